@@ -1,0 +1,172 @@
+.. ============================================================================
+.. design_review.rst : faults found in the plan and their cover
+.. ============================================================================
+
+===========================
+Derby-DMAP design review
+===========================
+
+The plan was reviewed before design work by reading only the requirements and
+the plan, and again later on the same terms. Each fault below was shown with a
+concrete failing case. The table gives the case, its severity, the fix that
+the specification now carries, and the test or run that covers it. Testbench
+runs are named by their ``+test`` argument.
+
+1 Findings
+==========
+
+The findings are listed below in the order they were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - Levels above 0 took raw TIE samples, so a 10 ns step reached levels 0
+       and 2 but not 1 or 3, MTIE fell as the window grew and TDEV of white
+       phase noise did not fall with level.
+     - high
+     - Cascade: each level pairs two inputs into a block and passes its
+       average and extremes up. Input slots in words 0 to 2, statistics in
+       words 3 to 5.
+     - ``octave``: entries against the model, MTIE never falls with level,
+       TDEV of white phase noise falls level by level.
+   * - 2
+     - The odd-frame level 1 + ctz(n) was undefined at n = 0 and reached 32
+       at n = 2^31, wrapping into level 0.
+     - high
+     - No update at n = 0, levels 0 to 31, host-loadable frame counter.
+     - ``wrap``: counter loaded just before the wrap, against the model.
+   * - 3
+     - A core reset just after the core raised its acknowledge cleared the
+       held read data, so the host got ``reg_ack`` without ``reg_err`` and
+       data 0. A register reset during a request cleared the held address
+       while the core sampled it.
+     - high
+     - Held request and response words have no reset. Only levels,
+       synchronizers and bridge state are reset. The outcome of an access
+       overtaken by either reset is specified.
+     - ``reset_sweep``: each reset alone and both together, at the minimum
+       length, in every cycle of a bridge transfer, from a random start.
+   * - 4
+     - An octave clear writes entry k in cycle k while a host read of another
+       entry can reach the same port in that cycle.
+     - medium
+     - Octave reads during a clear complete with ``reg_err``, and
+       ``STATUS.OCT_CLEARING`` shows the clear.
+     - ``clear_read``: reads during a clear and just after it ends.
+   * - 5
+     - In shift mode the reset synchronizers are bypassed, so the raw resets
+       reach the flops and a crossing check with only a synchronizer scheme
+       fails.
+     - high
+     - Mode ``shift`` holds both reset ports inactive by case analysis. Reset
+       crossings are listed for ``func`` only.
+     - Sign-off crossings and constraints checks in both modes.
+   * - 6
+     - With a client's records stopped the word clamps and the integrator
+       keeps falling until it wraps, so the word jumps from one limit to the
+       other.
+     - medium
+     - The integrator saturates, and holds while the word is clamped in its
+       direction.
+     - ``recovery``: loss of records and recovery, against the model.
+   * - 7
+     - TIE carried the constant offset between the NCO and timebase phase
+       origins, which leaked into I and Q up to 100 times the tone's signal,
+       and I and Q were read over arbitrary windows.
+     - high
+     - Per-client TIE origin loaded after a start. Start and stop take effect
+       at tone-phase wraps, so I and Q cover whole periods and are stable once
+       stopped.
+     - ``tone``: a tone of known amplitude and phase on a client with a large
+       initial offset, recovered within the model's tolerance.
+   * - 8
+     - The fields that feed the TDEV term needed more than one stacked macro
+       pair, so the chain crossed columns 725 to 1,450 um apart.
+     - medium
+     - Field map with widths (9 x 16 bits plus a 48-bit accumulator), input
+       slots in the top row, statistics in the bottom row, read-to-write
+       depth under 12 cycles.
+     - Placed timing of the octave channel at the slow corner.
+   * - 9
+     - ``ref_slot`` had no turnaround or output budget, so a timebase one
+       cycle late would pair every TIE with another client's reference.
+     - medium
+     - Turnaround of two cycles and an output budget of 4.3 ns.
+     - ``workload``: the timebase model follows ``ref_slot`` and TIE is
+       checked per client. The constraints time ``ref_slot``.
+   * - 10
+     - Only eight SRAM clock pins were led, but there are 14, so the write
+       ports' data and mask hold missed by about 0.6 ns on about 440 pins.
+     - medium
+     - All 14 clock pins lead their flops by 0.7 to 0.8 ns at the slow corner.
+     - Clock tree report of SRAM clock arrivals, and hold at slow and fast
+       after routing.
+   * - 11
+     - The block's grid used the whole 3% drop from assumed feed points,
+       leaving nothing for the chip's mesh above them.
+     - medium
+     - Grid designed for 2% from feed points every 150 um, and the chip is
+       given 1%.
+     - Sign-off static drop with those feed points as sources.
+   * - 12
+     - A clock gate driving 8 flops gives 0.19 ns of slew at the typical
+       corner, over the 150 ps held at register clock pins.
+     - high
+     - Leaves built to about 0.2 ns at slow, and clock gates drive a buffer.
+     - Sign-off clocks check and the project's clock slew script.
+   * - 13
+     - No logic between pin and flop left no room for a port buffer or hold
+       cells.
+     - medium
+     - No functional logic between pin and flop. A port buffer and hold cells
+       may stand there.
+     - Sign-off electrical check and fast-corner hold.
+   * - 14
+     - The frame counter value alone cannot decide block validity: the same
+       value marks an empty first block after a clear and a real one after a
+       wrap. Level 31 has one slot per wrap, so no counter bit separates its
+       two inputs, and level 30 never completes a valid block.
+     - high
+     - A 33-bit frame counter whose top bit pairs level 31, and validity
+       flags and valid-block counts per level, shared by all clients and
+       cleared by the memory clear.
+     - ``wrap`` and ``octave``: entries and term counts against the model
+       after a clear and across the wrap.
+   * - 15
+     - A request still high when the core leaves reset passed through a
+       synchronizer that reset to 0, so the edge detector saw a rising edge
+       and performed a write that the bridge had reported with ``reg_err``.
+     - high
+     - The request synchronizer resets to 1 as well as the edge detector.
+     - ``reset_sweep``: core reset in every cycle of a write, with the
+       register read back afterwards.
+   * - 16
+     - A host octave read in a free port-A cycle could read an entry that
+       port B writes back in the same cycle.
+     - medium
+     - The host read also waits until neither port-B write address equals
+       its entry.
+     - ``octave``: host reads of the entries written back in the same frame.
+   * - 17
+     - The 48-bit TDEV accumulator wraps silently: at full scale level 0
+       overflows in 9.1 ms.
+     - medium
+     - The accumulator saturates, all ones meaning overflow, and the
+       worst-case time to overflow per level is specified.
+     - Model only. A testbench run long enough to saturate level 0 takes
+       about a million cycles, beyond the testbench's time budget.
+   * - 18
+     - Only the stop was aligned to a tone wrap. A start at tone phase 90
+       degrees left the origin's offset in I and Q, 0.25 dB and 0.8 degrees
+       off.
+     - medium
+     - ``MEAS_START`` clears I and Q and accumulation begins at the next
+       tone-phase wrap.
+     - ``tone``: start at 90 degrees and stop 10.75 periods later.

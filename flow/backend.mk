@@ -1,0 +1,87 @@
+# =============================================================================
+# backend.mk : clock tree, routing, ECO, finishing and their checks
+# =============================================================================
+
+BACKEND_COMMON := $(STAGE_COMMON) $(CONSTRAINTS) $(call hashes,flow/layer_rc.tcl flow/stage_margins.tcl)
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+$(FLOW_DIR)/cts.odb: $(call hashes,flow/cts.tcl $(FLOW_DIR)/detail_place.odb) $(BACKEND_COMMON)
+	$(call openroad_stage,cts)
+
+# Global route is saved as groute.odb on the way.
+$(FLOW_DIR)/route.odb: $(call hashes,flow/route.tcl $(FLOW_DIR)/cts.odb) $(BACKEND_COMMON)
+	$(call openroad_stage,route)
+
+$(FLOW_DIR)/eco.odb: $(call hashes,flow/eco.tcl $(FLOW_DIR)/route.odb) $(BACKEND_COMMON)
+	$(call openroad_stage,eco)
+
+# The final database, DEF, GDS, netlist, hand-off views and layout picture
+$(FLOW_DIR)/final.odb: $(call hashes,flow/finish.tcl $(FLOW_DIR)/eco.odb) $(BACKEND_COMMON)
+	$(call openroad_stage,finish)
+
+# -----------------------------------------------------------------------------
+# Own checks on the final layout
+# -----------------------------------------------------------------------------
+define backend_check
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "$(1): $(OPENROAD) checks/$(1).tcl"
+	@$(OPENROAD) -no_init -no_splash -exit checks/$(1).tcl > $(FLOW_DIR)/logs/check_$(1).log 2>&1; status=$$?; \
+	    sed -n '/^Clock/,$$p' $(FLOW_DIR)/logs/check_$(1).log; exit $$status
+endef
+
+$(FLOW_DIR)/reports/clock_slew.txt: $(call hashes,checks/clock_slew.tcl $(FLOW_DIR)/final.odb) $(STAGE_COMMON) $(CONSTRAINTS)
+	$(call backend_check,clock_slew)
+
+$(FLOW_DIR)/reports/insertion.txt: $(call hashes,checks/insertion.tcl $(FLOW_DIR)/final.odb) $(STAGE_COMMON) $(CONSTRAINTS)
+	$(call backend_check,insertion)
+
+# Each check must fail on its bad input: a layout whose clk_reg sinks hang on
+# the port's net without a tree, and one whose SRAM clock pins hang on leaf nets.
+backend-check-cases: $(FLOW_DIR)/final.odb
+	@mkdir -p $(FLOW_DIR)/cases $(FLOW_DIR)/logs
+	$(OPENROAD) -no_init -no_splash -exit tests/cases/clock_slew/flat_tree.tcl > $(FLOW_DIR)/logs/case_flat_tree.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/case_flat_tree.log; exit 1; }
+	@if CHECK_ODB=$(FLOW_DIR)/cases/flat_tree.odb $(OPENROAD) -no_init -no_splash -exit checks/clock_slew.tcl \
+	    > $(FLOW_DIR)/logs/check_flat_tree.log 2>&1; then \
+	    echo "clock_slew passed a clock without its tree"; exit 1; \
+	else grep FAIL $(FLOW_DIR)/logs/check_flat_tree.log; echo "clock_slew failed the clock without its tree, as it must"; fi
+	$(OPENROAD) -no_init -no_splash -exit tests/cases/insertion/late_sram_clock.tcl > $(FLOW_DIR)/logs/case_late_sram_clock.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/case_late_sram_clock.log; exit 1; }
+	@if CHECK_ODB=$(FLOW_DIR)/cases/late_sram_clock.odb $(OPENROAD) -no_init -no_splash -exit checks/insertion.tcl \
+	    > $(FLOW_DIR)/logs/check_late_sram_clock.log 2>&1; then \
+	    echo "insertion passed late SRAM clocks"; exit 1; \
+	else grep FAIL $(FLOW_DIR)/logs/check_late_sram_clock.log; echo "insertion failed late SRAM clocks, as it must"; fi
+
+# -----------------------------------------------------------------------------
+# Layer RC and stage margins
+# -----------------------------------------------------------------------------
+# Both rewrite committed tables from the current run, so they are run by hand
+# once a run has reached the final layout. The stages that read the tables run
+# again on the next build.
+rc-fit: $(FLOW_DIR)/final.odb $(FLOW_DIR)/route.odb
+	$(OPENROAD) -python -no_init -no_splash -exit flow/rc_fit.py 2>&1 | tee $(FLOW_DIR)/logs/rc_fit.log; test $${PIPESTATUS[0]} -eq 0
+
+margins: $(FLOW_DIR)/final.odb $(FLOW_DIR)/cts.odb $(FLOW_DIR)/route.odb
+	$(OPENROAD) -no_init -no_splash -exit flow/margins.tcl 2>&1 | tee $(FLOW_DIR)/logs/margins.log; test $${PIPESTATUS[0]} -eq 0
+
+# Tables for a block that has not been extracted yet: the platform's layer RC
+# and no stage margin.
+rc-seed:
+	$(OPENROAD) -python -no_init -no_splash -exit flow/rc_fit.py seed
+
+margins-seed:
+	MARGINS_SEED=1 $(OPENROAD) -no_init -no_splash -exit flow/margins.tcl
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+cts:    $(FLOW_DIR)/cts.odb
+route:  $(FLOW_DIR)/route.odb
+eco:    $(FLOW_DIR)/eco.odb
+finish: $(FLOW_DIR)/final.odb
+views:  $(FLOW_DIR)/final.odb
+clock-checks: $(FLOW_DIR)/reports/clock_slew.txt $(FLOW_DIR)/reports/insertion.txt
+
+.PHONY: cts route eco finish views clock-checks backend-check-cases rc-fit margins rc-seed margins-seed

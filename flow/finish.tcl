@@ -1,0 +1,198 @@
+# =============================================================================
+# finish.tcl : fill, extraction, final database and hand-off views
+# =============================================================================
+
+source flow/settings.tcl
+set_thread_count 4
+
+set views_dir $flow_dir/views
+file mkdir $views_dir
+
+# Kit views by corner; SRAM views exist only down to -55 C at the fast corner.
+set corner_views {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    typ  {typ_1p20V_25C   typ_1p20V_25C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# -----------------------------------------------------------------------------
+# Liberty view of one corner
+# -----------------------------------------------------------------------------
+# Each corner's model is written in a session of its own: with several corners
+# loaded, the fast model took the slow clock-to-output. The drive is set to
+# zero because the model would otherwise count the input driver into every arc.
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corner $::env(VIEW_CORNER)
+    lassign [dict get $corner_views $corner] stdcell sram
+    read_db $flow_dir/final.odb
+    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell.lib
+    read_liberty $kit/sg13g2_sram/lib/${octave_master}_$sram.lib
+    read_liberty $kit/sg13g2_sram/lib/${capture_master}_$sram.lib
+    read_spef $views_dir/${design}_$corner.spef
+    set ::clock_tree_built 1
+    read_constraints constraints/func.sdc
+    set_drive 0 [all_inputs]
+    write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+    exit
+}
+
+load_stage $flow_dir/eco.odb
+source flow/layer_rc.tcl
+set ::clock_tree_built 1
+read_constraints {constraints/func.sdc constraints/flow.sdc}
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Fill and supplies
+# -----------------------------------------------------------------------------
+filler_placement $tech(fill_cells)
+global_connect
+check_placement
+
+# -----------------------------------------------------------------------------
+# Final database, DEF and netlist
+# -----------------------------------------------------------------------------
+# Both are written ahead of extraction, which drops the router's patches.
+save_stage final
+write_def $flow_dir/final.def
+write_verilog -remove_cells $tech(fill_cells) $flow_dir/final.v
+write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+
+# -----------------------------------------------------------------------------
+# Extraction
+# -----------------------------------------------------------------------------
+# The kit's extraction rules are nominal. Cut resistances come from the
+# technology LEF, since set_layer_rc replaced them in the database. The slow
+# and fast corners take the capacitance spread of the kit's other rule sets.
+set handle [open $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
+set lef [read $handle]
+close $handle
+set cut 0
+foreach line [split $lef \n] {
+    if {[regexp {^\s*LAYER\s+(\w+)} $line -> layer]} { set cut 0 }
+    if {[regexp {^\s*TYPE\s+CUT\M} $line]} { set cut 1 }
+    if {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}
+
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_dir/extracted.spef
+
+set handle [open $flow_dir/extracted.spef]
+set spef [read $handle]
+close $handle
+foreach {corner scale} {slow 1.12 typ 1.00 fast 0.88} {
+    set handle [open $views_dir/${design}_$corner.spef w]
+    puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
+    close $handle
+}
+unset spef
+
+# -----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# -----------------------------------------------------------------------------
+foreach corner {slow fast} {
+    read_spef -corner $corner $views_dir/${design}_$corner.spef
+}
+
+proc write_endpoint_slacks {file} {
+    set handle [open $file w]
+    foreach pin [sta::endpoints] {
+        set slack [get_property $pin slack_max]
+        if {$slack < 1e6} { puts $handle "[get_full_name $pin] [format %.4f $slack]" }
+    }
+    close $handle
+}
+
+set report $flow_dir/reports/final.txt
+set handle [open $report w]
+close $handle
+report_parasitic_annotation >> $report
+report_tns >> $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_clock_skew >> $report
+report_design_area >> $report
+write_endpoint_slacks $flow_dir/reports/endpoints_extracted.txt
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+foreach file [glob constraints/*.sdc] {
+    file copy -force $file $views_dir
+}
+
+foreach corner [dict keys $corner_views] {
+    exec env VIEW_CORNER=$corner openroad -no_init -exit flow/finish.tcl >& $flow_dir/views_$corner.log
+}
+
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
+# The LEF files are named in full, because KLayout otherwise looks for them
+# beside the DEF and streams a layout without vias, warning only.
+set lef_files [list \
+    $kit/sg13g2_stdcell/lef/sg13g2_tech.lef \
+    $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+    $kit/sg13g2_sram/lef/$octave_master.lef \
+    $kit/sg13g2_sram/lef/$capture_master.lef]
+set gds_files [list \
+    $kit/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $kit/sg13g2_sram/gds/$octave_master.gds \
+    $kit/sg13g2_sram/gds/$capture_master.gds]
+
+set stream {
+import re
+import sys
+import klayout.db as db
+
+tech_file, map_file, def_file, out_file, top_name = sys.argv[1:6]
+lef_files = sys.argv[6].split()
+gds_files = sys.argv[7].split()
+
+tech = db.Technology()
+tech.load(tech_file)
+options = tech.load_layout_options
+options.lefdef_config.map_file = map_file
+options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
+
+layout = db.Layout()
+layout.read(def_file, options)
+top_index = layout.cell(top_name).cell_index()
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+for gds_file in gds_files:
+    layout.read(gds_file)
+
+final = db.Layout()
+final.dbu = layout.dbu
+top = final.create_cell(top_name)
+top.copy_tree(layout.cell(top_name))
+
+# The SRAM views carry empty placeholder cells of their bit-cell kit.
+placeholders = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)$")
+empty = [cell.name for cell in final.each_cell() if cell.is_empty() and not placeholders.match(cell.name)]
+orphans = [cell.name for cell in final.each_cell() if cell.name != top_name and cell.parent_cells() == 0]
+for name in empty:
+    print(f"empty cell {name}")
+for name in orphans:
+    print(f"orphan cell {name}")
+if empty or orphans:
+    sys.exit(1)
+final.write(out_file)
+print(f"wrote {out_file}: {sum(1 for _ in final.each_cell())} cells")
+}
+exec $::env(PYTHON_EXE) - $platform/sg13g2.lyt $platform/sg13g2.map $flow_dir/final.def $flow_dir/final.gds \
+    $design $lef_files $gds_files << $stream >@ stdout 2>@ stderr
+
+# -----------------------------------------------------------------------------
+# Layout picture
+# -----------------------------------------------------------------------------
+exec $::env(PYTHON_EXE) flow/layout_image.py $flow_dir/final.def runs/layout.png >@ stdout 2>@ stderr

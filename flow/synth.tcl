@@ -1,0 +1,77 @@
+# =============================================================================
+# synth.tcl : Yosys synthesis to the slow-corner Liberty
+# =============================================================================
+
+yosys -import
+
+set flow_dir  $::env(FLOW_DIR)
+set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set slow_lib  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set macros    {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set period_ps 8695
+source $flow_dir/tech/cells.tcl
+
+# -----------------------------------------------------------------------------
+# Read
+# -----------------------------------------------------------------------------
+read_liberty -lib $slow_lib
+foreach macro $macros {
+    read_liberty -lib $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+
+set cell_names [concat $macros [regexp -all -inline {sg13g2_\w+} [exec grep -o {cell *( *sg13g2_[a-z0-9_]*} $slow_lib]]]
+set blackboxes {}
+foreach name [lsort -unique $cell_names] {
+    lappend blackboxes --blackboxed-module $name
+}
+read_slang --top derby_dmap --keep-hierarchy --ignore-assertions {*}$blackboxes {*}$::env(RTL_FILES)
+hierarchy -check -top derby_dmap
+
+# -----------------------------------------------------------------------------
+# Coarse, one module per unit
+# -----------------------------------------------------------------------------
+# The units under the top keep their hierarchy, so that their cells can be
+# counted, and everything below them is flattened into them.
+synth -top derby_dmap -run :fine
+set units [lsort -unique [regexp -all -inline {\S+} [tee -q -s result.string select -list-mod derby_dmap/c:* %x:+\[*\] %ci0 %M]]]
+foreach unit $units {
+    if {$unit eq "derby_dmap" || [string match "\$*" $unit]} continue
+    setattr -mod -set keep_hierarchy 1 $unit
+}
+synth -top derby_dmap -flatten -run coarse:fine
+
+# -----------------------------------------------------------------------------
+# Fine and mapping
+# -----------------------------------------------------------------------------
+# Carry chains become Kogge-Stone trees: a ripple adder of 48 bits alone takes
+# a whole period at the slow corner.
+synth -top derby_dmap -noabc -run fine:check -extra-map +/choices/kogge-stone.v
+
+# Registers are named after the nets that they drive, as in the RTL.
+splitnets
+yosys rename -wire t:*DFF*
+
+set dont_use_args {}
+foreach cell $tech(dont_use) {
+    lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $slow_lib {*}$dont_use_args
+opt
+
+setundef -zero
+abc -D $period_ps -liberty $slow_lib {*}$dont_use_args
+splitnets
+opt_clean -purge
+hilomap -hicell {*}$tech(tie_high) -locell {*}$tech(tie_low)
+
+# -----------------------------------------------------------------------------
+# Reports, then flatten and write
+# -----------------------------------------------------------------------------
+tee -o $flow_dir/reports/synth_check.txt check -assert -mapped
+tee -o $flow_dir/reports/synth_units.txt stat -liberty $slow_lib -top derby_dmap
+
+setattr -mod -unset keep_hierarchy
+flatten
+opt_clean -purge
+tee -o $flow_dir/reports/synth_stat.txt stat -liberty $slow_lib
+write_verilog -noattr -noexpr -nohex -nodec $flow_dir/synth.v

@@ -1,0 +1,84 @@
+// =============================================================================
+// dmap_octave_terms.sv : saturating TDEV term counters per level
+// =============================================================================
+
+module dmap_octave_terms (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_enable,
+    input  logic        clearing,
+    input  logic        increment,
+    input  logic [4:0]  increment_level,
+    input  logic [4:0]  read_level,
+    output logic [31:0] read_value
+);
+
+    wire [31:0] count [32];
+
+    // =========================================================================
+    // Increment pipeline
+    // =========================================================================
+
+    logic [1:0]  select_valid;
+    logic [31:0] select_onehot;
+    logic [31:0] selected;
+    logic [31:0] next_value;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_valid <= '0;
+        end else begin
+            select_valid <= {select_valid[0] & ~clearing, increment & ~clearing};
+        end
+    end
+
+    // One-hot select keeps the fanout of each select bit at one counter
+    always_ff @(posedge clk) begin
+        select_onehot <= 32'd1 << increment_level;
+    end
+
+    always_comb begin
+        selected = '0;
+        for (int level = 0; level < 32; level++) begin
+            selected = selected | ({32{select_onehot[level]}} & count[level]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        next_value <= clearing ? 32'd0 : selected + {31'd0, ~&selected};
+    end
+
+    // =========================================================================
+    // Counter bank
+    // =========================================================================
+
+    for (genvar level = 0; level < 32; level++) begin : g_level
+        logic        level_enable;
+        logic        level_clk;
+        logic [31:0] level_count;
+
+        assign level_enable = clearing | (select_valid[1] & select_onehot[level]);
+
+        dmap_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (level_enable),
+            .test_enable (test_enable),
+            .gated_clk   (level_clk)
+        );
+
+        always_ff @(posedge level_clk) begin
+            level_count <= next_value;
+        end
+
+        assign count[level] = level_count;
+    end
+
+    // =========================================================================
+    // Host read
+    // =========================================================================
+
+    always_ff @(posedge clk) begin
+        read_value <= count[read_level];
+    end
+
+endmodule
