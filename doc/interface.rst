@@ -10,7 +10,7 @@ Derby-DMAP recovers the clocks of up to 16 SONET/SDH clients carried over OTN
 by the bit-synchronous mapping procedure, and measures their wander and jitter
 transfer. This document gives everything that is seen at the ports and in the
 register map, fully enough to verify the block from. The parameter
-``CLIENTS`` (12 to 16, default 16) sets the number of clients. Every number
+``CLIENTS`` (12 to 16, default 12) sets the number of clients. Every number
 below holds for any ``CLIENTS`` unless it says otherwise.
 
 1 Ports
@@ -280,7 +280,8 @@ a valid block completes at level L, the level's statistics are updated:
 The TDEV accumulator is 48 bits unsigned and saturates at 2^48 - 1, which
 means overflow. Its worst-case time to overflow at level L, with every term at
 the full-scale value d^2 = 2^34, is 2^14 terms, one term every 2^(L+2) frames:
-at 16 clients that is 9.1 ms at level 0 and doubles with each level. A host
+at 12 clients that is 6.8 ms at level 0 (9.1 ms at 16) and doubles with each
+level. A host
 that needs longer measurements must keep OCT_SHIFT large enough, or read and
 clear the memory in time. ``OCT_TERMS`` counters are 32 bits and saturate.
 

@@ -99,10 +99,42 @@ the macros' address and data hold times of up to 1.03 ns against a flop clock
 to output of about 0.45 ns. ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST
 inputs are tied inactive.
 
-5 Clocks, resets and modes
+5 Size
+======
+
+``CLIENTS`` sets the number of clients and the update interval, which are
+equal. The requirements plan 16 clients and about 31,000 instances, and accept
+12 to 16 once trial synthesis gives the area. ``CLIENTS`` is therefore set to
+the value whose synthesized cell count comes nearest 31,000. The trial
+synthesis used the flow's own script (slow corner, Kogge-Stone adders,
+delay-driven mapping at 8.695 ns) on the full RTL, with the count per unit
+given below.
+
+==================  ===========  ===========  ===========
+Unit                12 clients   13 clients   16 clients
+==================  ===========  ===========  ===========
+DPLL                7,145        7,536        8,192
+Correlator          8,135        8,241        8,382
+Octave engine       10,722       10,780       10,710
+TIE                 3,316        3,511        3,569
+Ingress             1,386        1,474        1,705
+Tone                1,322        1,312        1,323
+Register file       1,247        1,271        1,281
+Register bridge     556          556          556
+Capture             964          964          964
+Top and resets      259          264          265
+Total               35,052       35,909       36,947
+==================  ===========  ===========  ===========
+
+The octave engine, tone, capture and register port do not scale with the
+client count, and the per-client banks are a smaller share than planned, so
+even 12 clients stay above 31,000. ``CLIENTS`` is 12, the nearest. The
+octave memory keeps its 512 entries, of which 384 are used.
+
+6 Clocks, resets and modes
 ==========================
 
-5.1 Clocks
+6.1 Clocks
 ----------
 
 The clocks and their periods in each mode are given below.
@@ -118,7 +150,7 @@ The clocks are asynchronous. Each crossing is bounded by a maximum delay of
 one ``clk_core`` period, ignoring clock latency, and its hold check is
 removed. There is no generated or divided clock.
 
-5.2 Crossings
+6.2 Crossings
 -------------
 
 The only crossings are listed below.
@@ -134,7 +166,7 @@ Core out-of-reset status             ``clk_core``  ``clk_reg``   two-flop synchr
 Resets                               ports         each domain   reset synchronizer
 ===================================  ============  ============  =========================
 
-5.3 Modes
+6.3 Modes
 ---------
 
 Mode ``func`` is the main mode. Mode ``shift`` holds ``test_mode`` and
@@ -143,7 +175,7 @@ scan chains at 25 MHz. Capture cycles of a scan test run at functional speed
 and are timed by ``func``. The reset crossings are listed for ``func`` only,
 because ``test_mode`` bypasses the reset synchronizers.
 
-6 Timing budgets
+7 Timing budgets
 ================
 
 The targets hold at the slow corner (1.08 V, 125 C) with 5% OCV on cells and
@@ -172,10 +204,10 @@ tree's insertion delay is at most 2.7 ns at the slow corner to every sink,
 SRAM clock pins included, so the tree balances with the deframer and the
 synthesizer on the chip's shared tree.
 
-7 Floorplan
+8 Floorplan
 ===========
 
-7.1 Outline
+8.1 Outline
 -----------
 
 The core is sized from the first scan-inserted netlist for 54% utilization
@@ -185,7 +217,7 @@ cell area of the scan netlist, the core area is
 (1,204,106 + A_cells) / 0.54, its height the square root of that over 1.4, and
 its width 1.4 times the height. The outline is fixed at RTL freeze.
 
-7.2 Regions
+8.2 Regions
 -----------
 
 Data flows from west to east through the middle of the die. The macros line
@@ -212,7 +244,7 @@ is 2,137 um, so the core must be at least that wide. Each input slot word and
 its statistics word sit in stacked macros, so one octave update moves data
 only across the channel.
 
-7.3 Pins
+8.3 Pins
 --------
 
 The deframer link and the reference phase are on the west edge, the frequency
@@ -220,7 +252,7 @@ words and ``ref_slot`` on the east edge, and the register port, clocks,
 resets and test ports on the south edge. ``clk_core`` enters at the centre of
 the south edge, between the capture SRAMs.
 
-8 Power grid
+9 Power grid
 ============
 
 The grid has Metal1 rails, Metal5 straps and TopMetal1 straps. The TopMetal1
@@ -233,8 +265,8 @@ the feed points for the block's drop analysis. The static drop limit is 3% of
 the block's grid is designed for 2% (24 mV) and the chip is given the
 remaining 1% in the integration notes.
 
-9 Clock tree
-============
+10 Clock tree
+=============
 
 The ``clk_core`` tree starts at the pin at the centre of the south edge. It is
 built only from ``sg13g2_buf_4``, ``_8`` and ``_16``, ``sg13g2_inv_4``, ``_8``
@@ -247,7 +279,7 @@ buffer rather than its flops. One clock gate serves each register group (each
 client's context, W, TIE origin and I and Q bank, and the configuration
 registers), and its test enable is driven by ``scan_en`` or ``test_mode``.
 
-10 Scan
+11 Scan
 =======
 
 All flops are scanned. Chains 0 to 6 hold ``clk_core`` flops and chain 7 the

@@ -574,8 +574,26 @@ def selfcheck(verbose=True):
     if not clamped or len({i for _, i in clamped}) != 1:
         raise AssertionError("integrator does not hold while the word is clamped")
 
+    # TDEV saturation: full-scale second differences at level 0 overflow
+    # after 2^14 terms, one term every 4 frames, 9.1 ms at 16 clients
+    engine = OctaveEngine(1)
+    full = [32767, -32768]
+    frames = 0
+    while engine.tdev[0][0] < TDEV_MAX and frames < 1 << 17:
+        engine.frame([full[(frames >> 2) & 1]])
+        frames += 1
+    terms = engine.terms[0]
+    milliseconds = frames * 16 * 8.695e-6
+    if engine.tdev[0][0] != TDEV_MAX or not 1 << 13 < terms <= (1 << 14) + 2 or not 8.0 < milliseconds < 9.2:
+        raise AssertionError(f"TDEV saturation after {terms} terms, {milliseconds:.2f} ms")
+    for _ in range(64):
+        engine.frame([full[(frames >> 2) & 1]])
+        frames += 1
+    if engine.tdev[0][0] != TDEV_MAX:
+        raise AssertionError("TDEV leaves saturation")
+
     if verbose:
-        print("model selfcheck: schedule, MTIE, TDEV, clamp ... ok")
+        print("model selfcheck: schedule, MTIE, TDEV, TDEV saturation, clamp ... ok")
 
 
 if __name__ == "__main__":

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module derby_dmap #(
-    parameter int CLIENTS = 16
+    parameter int CLIENTS = 12
 ) (
     input  logic         clk_core,
     input  logic         clk_reg,

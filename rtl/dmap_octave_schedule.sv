@@ -43,9 +43,11 @@ module dmap_octave_schedule (
     assign frame_step = frame_active & ~clear_start;
     assign load_now   = load_pending | frame_load;
 
+    // Each gate also opens during reset, so that a reset that is already low
+    // when simulation starts still clears the gated flops.
     dmap_clock_gate u_frame_gate (
         .clk         (clk),
-        .enable      (frame_start),
+        .enable      (frame_start | ~rst_n),
         .test_enable (test_enable),
         .gated_clk   (frame_clk)
     );
@@ -145,7 +147,7 @@ module dmap_octave_schedule (
 
     dmap_clock_gate u_plan_gate (
         .clk         (clk),
-        .enable      (decode_start),
+        .enable      (decode_start | ~rst_n),
         .test_enable (test_enable),
         .gated_clk   (plan_clk)
     );
@@ -214,7 +216,7 @@ module dmap_octave_schedule (
 
     dmap_clock_gate u_flag_gate (
         .clk         (clk),
-        .enable      (flag_enable),
+        .enable      (flag_enable | ~rst_n),
         .test_enable (test_enable),
         .gated_clk   (flag_clk)
     );
@@ -246,7 +248,7 @@ module dmap_octave_schedule (
 
     dmap_clock_gate u_decision_gate (
         .clk         (clk),
-        .enable      (decision_start),
+        .enable      (decision_start | ~rst_n),
         .test_enable (test_enable),
         .gated_clk   (decision_clk)
     );

@@ -1,0 +1,140 @@
+# =============================================================================
+# derby_dmap.toml : sign-off configuration of the block
+# =============================================================================
+
+include  = ["signoff/derby_dmap.limits.toml", "signoff/derby_dmap.power.toml"]
+design   = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth.v"
+odb   = "build/flow/final.odb"
+gds   = "build/flow/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Ports beyond the locked budgets
+# -----------------------------------------------------------------------------
+# The block's own output budgets, as for the frequency words
+[[timing.port]]
+name      = "ref_slot*"
+modes     = ["func"]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name      = "dfr_ready"
+modes     = ["func"]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name   = "clk_*"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name   = "rst_*"
+driver = "sg13g2_buf_2"
+
+# The tester's share is half of each shift clock period.
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 4.3475]
+output_ns = [0.0, 4.3475]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name   = "test_mode"
+driver = "sg13g2_buf_2"
+
+# Functional ports keep their functional delays while the chains shift.
+[[timing.port]]
+name      = "dfr_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.9]
+output_ns = [0.0, 4.3]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "ref_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 4.3]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "fw_*"
+modes     = ["shift"]
+output_ns = [0.0, 4.3]
+load_ff   = 20
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "every flop is replaced by its scan flop after synthesis and the chains are stitched after placement"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "asynchronous reset ports, released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.request_level"]
+reason = "request level from the register port into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.acknowledge_level"]
+reason = "acknowledge level from the core back to the register port"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.core_running"]
+reason = "core reset status into the register port domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.request_write", "u_bridge.request_address", "u_bridge.request_data"]
+reason = "request words held while the request level is high and sampled after its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.response_error", "u_bridge.response_data"]
+reason = "response words held while the acknowledge level is high and sampled after its synchronizer"
