@@ -36,6 +36,7 @@
     "files": ["tb/derby_dmap_tb.sv"],
     "inc": [],
     "data": ["tb/vectors"],
+    "timescale": "1ns/1ps",
     "seconds": 20,
     "plusargs": [
       "+test=workload",

@@ -145,15 +145,21 @@ The findings are listed below in the order they were raised.
        and performed a write that the bridge had reported with ``reg_err``.
      - high
      - The request synchronizer resets to 1 as well as the edge detector.
-     - ``reset_sweep``: core reset in every cycle of a write, with the
-       register read back afterwards.
+     - ``reset_sweep``: core reset in every cycle of a write and requests up
+       to 140 ns after the reset ends, with the register read back. Note that
+       the case cannot be reached with resets of legal length, because the
+       register side raises a request only once it sees the core running, so
+       a copy with the old synchronizer reset passes too.
    * - 16
      - A host octave read in a free port-A cycle could read an entry that
        port B writes back in the same cycle.
      - medium
      - The host read also waits until neither port-B write address equals
        its entry.
-     - ``octave``: host reads of the entries written back in the same frame.
+     - The X-check script's port collision monitor, which fails on a copy
+       without the address compare. The ``octave`` run cannot show it,
+       because the kit's two-port model returns the old word on a same-cycle
+       read.
    * - 17
      - The 48-bit TDEV accumulator wraps silently: at full scale level 0
        overflows in 9.1 ms.

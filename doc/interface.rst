@@ -470,7 +470,7 @@ The global registers are listed below.
 Address  Name              Acc   Reset        Fields
 =======  ================  ====  ===========  =====================================================
 0x0000   ID                RO    see field    [31:16] 0x444D, [15:8] 0x01 version, [7:0] CLIENTS
-0x0001   CLIENT_EN         RW    0            [15:0] enable of client c in bit c
+0x0001   CLIENT_EN         RW    0            [CLIENTS-1:0] enable of client c in bit c
 0x0002   LOOP_GAIN         RW    0x00000804   [5:0] KP, [13:8] KI
 0x0003   FREQ_INIT         RW    0            [31:0] initial frequency word
 0x0004   TONE_STEP         RW    0            [31:0] tone phase step per clk_core cycle
@@ -535,4 +535,6 @@ Address           Content
 0x2000 + 128c + j Capture sample j of client c (RO)
 ================  ====================================================
 
-Octave words 6 and 7 are unmapped.
+Octave words 6 and 7 are unmapped, and so are capture samples of clients of
+``CLIENTS`` or more. Octave entries of such clients stay mapped and read as
+cleared.

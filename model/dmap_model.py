@@ -10,6 +10,7 @@ MASK48 = (1 << 48) - 1
 F_MAX = (1 << 32) - 1
 TDEV_MAX = (1 << 48) - 1
 LEVELS = 32
+CLIENTS = 12
 
 IDLE, ARMED, RUN, STOPPING = 0, 1, 2, 3
 
@@ -81,7 +82,7 @@ def dpll_update(w, phase, integ, enabled, kp, ki, freq_init):
 # Octave engine
 # -----------------------------------------------------------------------------
 class OctaveEngine:
-    def __init__(self, clients=16):
+    def __init__(self, clients=CLIENTS):
         self.clients = clients
         self.fc = 0
         self.clear()
@@ -172,7 +173,7 @@ class OctaveEngine:
 # Correlator window
 # -----------------------------------------------------------------------------
 class Correlator:
-    def __init__(self, clients=16):
+    def __init__(self, clients=CLIENTS):
         self.clients = clients
         self.state = IDLE
         self.cycles = 0
@@ -209,7 +210,7 @@ class Correlator:
 # Capture
 # -----------------------------------------------------------------------------
 class Capture:
-    def __init__(self, clients=16, fill=0):
+    def __init__(self, clients=CLIENTS, fill=0):
         self.clients = clients
         self.memory = [[fill] * 512, [fill] * 512]
         self.armed = False
@@ -283,7 +284,7 @@ class Block:
     slot edge + 2, and the tone phase is the one of that same cycle.
     """
 
-    def __init__(self, clients=16):
+    def __init__(self, clients=CLIENTS):
         self.clients = clients
         self.regs = Registers()
         self.w = [0] * clients
@@ -506,7 +507,7 @@ def check_schedule(start, frames):
     return pairs
 
 
-def octave_run(x_of_frame, frames, fc_start, clients=16):
+def octave_run(x_of_frame, frames, fc_start, clients=CLIENTS):
     engine = OctaveEngine(clients)
     engine.fc = fc_start
     for n in range(frames):
@@ -534,13 +535,13 @@ def selfcheck(verbose=True):
     # MTIE never falls with level: a step over two frames after a clear
     step = 4000
     rng = random.Random(7)
-    noise = [[rng.randint(-200, 200) for _ in range(16)] for _ in range(4096)]
+    noise = [[rng.randint(-200, 200) for _ in range(CLIENTS)] for _ in range(4096)]
 
     def with_step(n):
         return [v + (step if n in (12, 13) else 0) for v in noise[n]]
 
     engine = octave_run(with_step, 4096, 0)
-    for c in range(16):
+    for c in range(CLIENTS):
         ok, values = mtie_monotonic(engine, c, 10)
         if not ok:
             raise AssertionError(f"MTIE falls with level: client {c} {values}")
@@ -550,11 +551,11 @@ def selfcheck(verbose=True):
     # TDEV of white phase noise: mean square second difference halves per level
     rng = random.Random(11)
     sigma = 600.0
-    white = [[int(rng.gauss(0, sigma)) for _ in range(16)] for _ in range(65536)]
+    white = [[int(rng.gauss(0, sigma)) for _ in range(CLIENTS)] for _ in range(65536)]
     engine = octave_run(lambda n: white[n], 65536, 0)
     for level in range(7):
         expect = 6 * sigma * sigma / 2 ** (level + 1)
-        measured = sum(engine.tdev[c][level] for c in range(16)) / (16 * engine.terms[level])
+        measured = sum(engine.tdev[c][level] for c in range(CLIENTS)) / (CLIENTS * engine.terms[level])
         if not 0.8 * expect < measured < 1.25 * expect:
             raise AssertionError(f"TDEV level {level}: {measured:.0f} against {expect:.0f}")
         if level and measured >= previous:
@@ -575,7 +576,7 @@ def selfcheck(verbose=True):
         raise AssertionError("integrator does not hold while the word is clamped")
 
     # TDEV saturation: full-scale second differences at level 0 overflow
-    # after 2^14 terms, one term every 4 frames, 9.1 ms at 16 clients
+    # after 2^14 terms, one term every 4 frames, 6.8 ms at 12 clients
     engine = OctaveEngine(1)
     full = [32767, -32768]
     frames = 0
@@ -583,8 +584,10 @@ def selfcheck(verbose=True):
         engine.frame([full[(frames >> 2) & 1]])
         frames += 1
     terms = engine.terms[0]
-    milliseconds = frames * 16 * 8.695e-6
-    if engine.tdev[0][0] != TDEV_MAX or not 1 << 13 < terms <= (1 << 14) + 2 or not 8.0 < milliseconds < 9.2:
+    milliseconds = frames * CLIENTS * 8.695e-6
+    worst = (1 << 16) * CLIENTS * 8.695e-6
+    if (engine.tdev[0][0] != TDEV_MAX or not 1 << 13 < terms <= (1 << 14) + 2
+            or not 0.9 * worst < milliseconds < 1.01 * worst):
         raise AssertionError(f"TDEV saturation after {terms} terms, {milliseconds:.2f} ms")
     for _ in range(64):
         engine.frame([full[(frames >> 2) & 1]])

@@ -4,9 +4,8 @@
 
 import math
 
-from dmap_model import MASK32, MASK48, Block, signed
+from dmap_model import CLIENTS, MASK32, MASK48, Block, signed
 
-CLIENTS = 16
 BYTES_PER_FRAME = 200
 LOCK_FREQ_INIT = BYTES_PER_FRAME << 24
 

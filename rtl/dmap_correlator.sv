@@ -171,13 +171,39 @@ module dmap_correlator #(
         end
     end
 
+    // -------------------------------------------------------------------------
+    // Stage 9 to 10: write-back register
+    // -------------------------------------------------------------------------
+
+    // The saturated sums are registered before they fan out to every bank,
+    // because the banks spread over the middle band after placement. A write
+    // still pending when MEAS_START clears the banks is dropped.
+    logic        s9_window;
+    logic [3:0]  s9_client;
+    logic [47:0] write_i;
+    logic [47:0] write_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s9_window <= 1'b0;
+        end else begin
+            s9_window <= s8_window & ~meas_start;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        s9_client <= s8_client;
+        write_i   <= next_i;
+        write_q   <= next_q;
+    end
+
     // Every gate is open during reset, so flops still clear at a clock edge
     // in a simulation that starts with the reset already low.
     for (genvar c = 0; c < CLIENTS; c++) begin : g_bank
 
         dmap_clock_gate u_bank_gate (
             .clk         (clk),
-            .enable      (!rst_n || meas_start || (s8_window && s8_client == 4'(c))),
+            .enable      (!rst_n || meas_start || (s9_window && s9_client == 4'(c))),
             .test_enable (test_enable),
             .gated_clk   (bank_clock[c])
         );
@@ -193,8 +219,8 @@ module dmap_correlator #(
                 client_i <= 48'd0;
                 client_q <= 48'd0;
             end else begin
-                client_i <= next_i;
-                client_q <= next_q;
+                client_i <= write_i;
+                client_q <= write_q;
             end
         end
 
@@ -207,6 +233,6 @@ module dmap_correlator #(
     // Busy until the last window sample is added
     // -------------------------------------------------------------------------
 
-    assign meas_busy = (meas_state != STATE_IDLE) | window_4 | window_5 | window_6 | window_7 | s8_window;
+    assign meas_busy = (meas_state != STATE_IDLE) | window_4 | window_5 | window_6 | window_7 | s8_window | s9_window;
 
 endmodule

@@ -8,7 +8,7 @@ module derby_dmap_tb;
   // ---------------------------------------------------------------------------
   // Constants
   // ---------------------------------------------------------------------------
-  localparam int      CLIENTS      = 16;
+  localparam int      CLIENTS      = 12;
   localparam longint  MASK32       = 64'hFFFF_FFFF;
   localparam longint  MASK48       = 64'hFFFF_FFFF_FFFF;
   localparam int      BYTES        = 200;
@@ -35,14 +35,16 @@ module derby_dmap_tb;
   localparam logic [15:0] A_OCT_TERMS       = 16'h0200;
   localparam logic [15:0] A_OCTAVE          = 16'h1000;
   localparam logic [15:0] A_CAPTURE         = 16'h2000;
+  localparam logic [31:0] ID_VALUE          = {16'h444D, 8'h01, 8'(CLIENTS)};
 
-  logic [15:0] refused_reads [] = '{16'h000F, 16'h0010, 16'h00FF, 16'h010F, 16'h01FF, 16'h0220, 16'h0300,
-                                    16'h0FFF, 16'h1006, 16'h1007, 16'h1FFF, 16'h2800, 16'h3000, 16'h8000,
-                                    16'hFFFF};
+  logic [15:0] refused_reads [] = '{16'h000F, 16'h0010, 16'h00FF, 16'h010F, 16'h01BF, 16'h01FF, 16'h0220,
+                                    16'h0300, 16'h0FFF, 16'h1006, 16'h1007, 16'h1FFF, 16'h2800, 16'h3000,
+                                    16'h8000, 16'hFFFF};
   logic [15:0] refused_writes [] = '{A_ID, A_STATUS, A_FRAME_LO, A_FRAME_HI, A_CORR_CYCLES, A_SNAPSHOT_HI,
-                                     16'h0100, 16'h0103, 16'h010C, 16'h01FE, 16'h0200, 16'h021F, 16'h1000,
-                                     16'h1005, 16'h2000, 16'h27FF, 16'h000F, 16'h0300, 16'hFFFF};
-  logic [15:0] high_addresses [] = '{16'h0101, 16'h0133, 16'h0175, 16'h0197, 16'h01B9, 16'h01DB, 16'h01FE,
+                                     16'h0100, 16'h0103, 16'h010C, 16'h01BE, 16'h01C0, 16'h01FE, 16'h0200,
+                                     16'h021F, 16'h1000, 16'h1005, 16'h2000, 16'h27FF, 16'h000F, 16'h0300,
+                                     16'hFFFF};
+  logic [15:0] high_addresses [] = '{16'h0101, 16'h0133, 16'h0175, 16'h0197, 16'h01AB, 16'h01B9, 16'h01BE,
                                      16'h000E, 16'h000A};
 
   localparam int R_W      = 0;
@@ -417,12 +419,15 @@ module derby_dmap_tb;
     e = core_e;
 
     // records accepted at this edge
-    if (e >= 1 && drove_valid && ready_seen)
+    if (e >= 1 && drove_valid && ready_seen && drove_client < CLIENTS)
       w_model[drove_client] = (w_model[drove_client] + drove_bytes) & MASK48;
     drove_valid = 1'b0;
 
-    // outputs held in reset
-    if (e <= 0) begin
+    // outputs held in reset; test mode moves the release, so the run that
+    // sets it checks the reset outputs itself
+    if (test_mode === 1'b1) begin
+      ready_seen = 1'b0;
+    end else if (e <= 0) begin
       if (rst_core_n === 1'b0 || e == 0) begin
         check(dfr_ready === 1'b0, "dfr_ready high while the core is in reset");
         check(fw_valid === 1'b0, "fw_valid high while the core is in reset");
@@ -514,7 +519,7 @@ module derby_dmap_tb;
       dfr_data <= hash64(core_abs) << 16;
       case (traffic)
         TRAFFIC_WORKLOAD: begin
-          if (e + 1 >= workload_base && e + 1 < workload_base + 16384) begin
+          if (e + 1 >= workload_base && e + 1 < workload_base + workload_frames * CLIENTS) begin
             client = int'(records[e + 1 - workload_base][19:16]);
             bytes = int'(records[e + 1 - workload_base][15:0]);
             drive_record(client, bytes);
@@ -535,7 +540,7 @@ module derby_dmap_tb;
         end
         TRAFFIC_RANDOM: begin
           if ($urandom_range(99) < random_rate)
-            drive_record(int'($urandom_range(CLIENTS - 1)), int'($urandom_range(400)));
+            drive_record(int'($urandom_range(15)), int'($urandom_range(400)));
         end
         default: ;
       endcase
@@ -934,7 +939,7 @@ module derby_dmap_tb;
     end
     wait_frame(capture_frame);
     arm_capture(first_start, last_start);
-    while (core_e < workload_base + 16384 + 64) begin
+    while (core_e < workload_base + workload_frames * CLIENTS + 64) begin
       check_freq_read(round % CLIENTS);
       check_w_read((round * 5) % CLIENTS);
       round++;
@@ -1236,7 +1241,7 @@ module derby_dmap_tb;
     reg_write(A_PRESET_HI, 32'(preset[32]));
     reg_write(A_COMMAND, CMD_OCT_CLEAR | CMD_LOAD);
     reg_expect(A_STATUS, ST_CLEARING, ST_CLEARING, {what, ": STATUS clearing"});
-    wait_frame(clear_frame + 40);
+    wait_frame(clear_frame + (512 + 64) / CLIENTS);
     reg_expect(A_STATUS, ST_FROZEN, ST_FROZEN | ST_CLEARING, {what, ": STATUS frozen after the clear"});
     reg_expect(A_FRAME_LO, preset[31:0], 32'hFFFF_FFFF, {what, ": FRAME_LO loaded"});
     reg_expect(A_FRAME_HI, 32'(preset[32]), 32'hFFFF_FFFF, {what, ": FRAME_HI loaded"});
@@ -1407,6 +1412,15 @@ module derby_dmap_tb;
       if (l > 0)
         check(pooled[l] < pooled[l - 1], $sformatf("octave: TDEV per term does not fall at level %0d", l));
     end
+
+    // entries of clients of CLIENTS or more keep the clear's zeros
+    for (int c = CLIENTS; c < 16; c++)
+      for (int l = 0; l < 3; l++) begin
+        read_entry(c, l);
+        for (int n = 0; n < 6; n++)
+          check(entry_read[n] === 32'h0, $sformatf("octave: absent client %0d level %0d word %0d %08h", c, l, n,
+                                                   entry_read[n]));
+      end
     check_words_flowing("octave");
   endtask
 
@@ -1443,7 +1457,55 @@ module derby_dmap_tb;
         octave_replay(presets[segment], unfreeze[segment] + candidate, frames, levels, clients,
                       (segment * 8 + candidate) * block, int'(params[P_SCALE][5:0]), $sformatf("wrap %0d", segment));
     end
+    top_levels(clients, 16 * block);
     check_words_flowing("wrap");
+  endtask
+
+  // Levels 30 and 31 with a constant TIE per client. After a clear and a
+  // warm-up, each FRAME_LOAD makes one frame complete a block at level L
+  // into output slot s; the frames between loads only reach low levels.
+  task automatic top_levels(int clients [], int base);
+    int first_level;
+    int index;
+    longint value;
+    bit high;
+    first_level = int'(test_word(16));
+    wait_frame(int'(test_word(14)) + 2);
+    reg_write(A_PRESET_LO, 32'h0);
+    reg_write(A_PRESET_HI, 32'h0);
+    reg_write(A_COMMAND, CMD_OCT_CLEAR | CMD_LOAD);
+    wait_frame(core_e / CLIENTS + (512 + 64) / CLIENTS);
+    reg_expect(A_STATUS, ST_FROZEN, ST_FROZEN | ST_CLEARING, "top levels: STATUS frozen after the clear");
+    reg_write(A_OCT_CTRL, 32'd0);
+    wait_frame(core_e / CLIENTS + int'(test_word(15)));
+    high = 1'b0;
+    for (int level = first_level; level < 32; level++)
+      for (int k = 0; k < (level < 30 ? 2 : 3); k++) begin
+        value = 1 + (64'd1 << level) + (64'd1 << (level + 1));
+        if (level < 31 && k == 1)
+          value += 64'd1 << (level + 2);
+        reg_write(A_PRESET_LO, value[31:0]);
+        if (value[32] != high) begin
+          reg_write(A_PRESET_HI, 32'(value[32]));
+          high = value[32];
+        end
+        reg_write(A_COMMAND, CMD_LOAD);
+      end
+    reg_write(A_OCT_CTRL, 32'd1);
+    host_idle(8);
+    for (int l = first_level + 1; l < 32; l++)
+      reg_expect(A_OCT_TERMS + 16'(l), vec32[base + l - first_level - 1], 32'hFFFF_FFFF,
+                 $sformatf("top levels: OCT_TERMS %0d", l));
+    index = base + 31 - first_level;
+    foreach (clients[i])
+      for (int k = 0; k < 4; k++) begin
+        read_entry(clients[i], int'(test_word(17 + k)));
+        for (int n = 0; n < 6; n++)
+          check(entry_read[n] === vec32[index + n],
+                $sformatf("top levels: client %0d level %0d word %0d %08h, model %08h", clients[i],
+                          test_word(17 + k), n, entry_read[n], vec32[index + n]));
+        index += 6;
+      end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1741,6 +1803,27 @@ module derby_dmap_tb;
   // ---------------------------------------------------------------------------
   // Run: capture
   // ---------------------------------------------------------------------------
+  // Capture addresses of clients of CLIENTS or more hold no samples: a read
+  // is refused, or returns the same word before and after the captures.
+  logic [31:0] absent_seen [16][128];
+  bit          absent_refused [16][128];
+
+  task automatic absent_capture(int client, int sample, bit again);
+    logic [31:0] data;
+    bit err;
+    bit acked;
+    access(1'b0, A_CAPTURE + 16'(128 * client + sample), 32'h0, data, err, acked);
+    check(acked, $sformatf("capture read of absent client %0d not acknowledged", client));
+    if (!again) begin
+      absent_seen[client][sample] = data;
+      absent_refused[client][sample] = err;
+    end else begin
+      check(err == absent_refused[client][sample] && (err || data === absent_seen[client][sample]),
+            $sformatf("capture of absent client %0d sample %0d: reg_err %0d data %08h, before %0d %08h", client,
+                      sample, err, data, absent_refused[client][sample], absent_seen[client][sample]));
+    end
+  endtask
+
   task automatic run_capture();
     int span;
     int first_start;
@@ -1762,6 +1845,9 @@ module derby_dmap_tb;
     arm_capture(first_start, last_start);
     watch_capture(first_start, last_start, "capture 1");
     check_capture(0, int'(test_word(0)), span, first_start, last_start, 1, 5, "capture 1", old_start);
+    for (int c = CLIENTS; c < 16; c++)
+      for (int j = c % 3; j < 128; j += 11)
+        absent_capture(c, j, 1'b0);
     check(core_e < frame_edge(int'(test_word(1))), "capture 1 read too slowly");
 
     // second capture, with reads of the samples being written
@@ -1793,6 +1879,9 @@ module derby_dmap_tb;
     arm_capture(first_start, last_start);
     watch_capture(first_start, last_start, "capture 3 restarted");
     check_capture(3 * span * CLIENTS, int'(test_word(3)), span, first_start, last_start, 1, 2, "capture 3", start);
+    for (int c = CLIENTS; c < 16; c++)
+      for (int j = c % 3; j < 128; j += 11)
+        absent_capture(c, j, 1'b1);
 
     // the memory keeps its contents through a core reset, and capture returns to idle
     for (int c = 0; c < CLIENTS; c++)
@@ -1854,8 +1943,8 @@ module derby_dmap_tb;
   localparam int RW_COUNT = 8;
   logic [15:0] rw_address [RW_COUNT] = '{A_CLIENT_EN, A_LOOP_GAIN, A_FREQ_INIT, A_TONE_STEP, A_SCALE, A_OCT_CTRL,
                                         A_PRESET_LO, A_PRESET_HI};
-  logic [31:0] rw_mask [RW_COUNT] = '{32'h0000_FFFF, 32'h0000_3F3F, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h003F_3F3F,
-                                     32'h0000_0001, 32'hFFFF_FFFF, 32'h0000_0001};
+  logic [31:0] rw_mask [RW_COUNT] = '{32'((1 << CLIENTS) - 1), 32'h0000_3F3F, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                                     32'h003F_3F3F, 32'h0000_0001, 32'hFFFF_FFFF, 32'h0000_0001};
   logic [31:0] rw_reset [RW_COUNT] = '{32'h0, 32'h0000_0804, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
 
   // Reading a _LO word first makes FRAME_PRESET_HI unambiguous, whether it
@@ -1869,7 +1958,7 @@ module derby_dmap_tb;
 
   task automatic check_reset_values(string what);
     logic [31:0] data;
-    reg_expect(A_ID, 32'h444D_0110, 32'hFFFF_FFFF, {what, " ID"});
+    reg_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, {what, " ID"});
     for (int i = 0; i < RW_COUNT; i++)
       rw_expect(i, rw_reset[i], what);
     reg_expect(A_COMMAND, 32'h0, 32'hFFFF_FFFF, {what, " COMMAND"});
@@ -1931,7 +2020,7 @@ module derby_dmap_tb;
     // only enabled clients send words, one per frame
     for (int bit_index = 0; bit_index < 16; bit_index++) begin
       reg_write(A_CLIENT_EN, 32'd1 << bit_index);
-      reg_expect(A_CLIENT_EN, 32'd1 << bit_index, 32'h0000_FFFF, "CLIENT_EN walking one");
+      reg_expect(A_CLIENT_EN, 32'd1 << bit_index, rw_mask[0], "CLIENT_EN walking one");
       wait_core_edge(core_e + 2 * CLIENTS);
       for (int c = 0; c < CLIENTS; c++)
         words_of[c] = 0;
@@ -1948,10 +2037,16 @@ module derby_dmap_tb;
       reg_refused(1'b0, refused_reads[i]);
     foreach (refused_writes[i])
       reg_refused(1'b1, refused_writes[i], 32'hFFFF_FFFF);
+    for (int c = CLIENTS; c < 16; c++)
+      for (int offset = 0; offset < 16; offset++) begin
+        reg_refused(1'b0, client_reg(c, offset));
+        if (offset % 4 == c % 4)
+          reg_refused(1'b1, client_reg(c, offset), 32'hFFFF_FFFF);
+      end
     for (int i = 0; i < RW_COUNT; i++)
       rw_expect(i, kept[i], "after refused writes");
-    reg_expect(A_ID, 32'h444D_0110, 32'hFFFF_FFFF, "ID after refused writes");
-    for (int c = 0; c < CLIENTS; c += 15) begin
+    reg_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after refused writes");
+    for (int c = 0; c < CLIENTS; c += CLIENTS - 1) begin
       for (int offset = R_W; offset <= R_PHASE + 1; offset++)
         reg_expect(client_reg(c, offset), 32'h0, 32'hFFFF_FFFF, "W and PHASE of a disabled client without records");
       reg_expect(client_reg(c, R_INTEG), kept[2], 32'hFFFF_FFFF, "INTEG_LO of a disabled client is FREQ_INIT");
@@ -1965,7 +2060,7 @@ module derby_dmap_tb;
     for (int i = 0; i < RW_COUNT; i++)
       rw_expect(i, kept[i], "back-to-back");
     host_chain = 1'b0;
-    reg_expect(A_ID, 32'h444D_0110, 32'hFFFF_FFFF, "ID after back-to-back reads");
+    reg_expect(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after back-to-back reads");
     host_slow = 1'b1;
     for (int i = 0; i < RW_COUNT; i++)
       rw_expect(i, kept[i], "slow host");
@@ -2026,6 +2121,60 @@ module derby_dmap_tb;
     reg_expect(A_FRAME_HI, 32'd0, 32'hFFFF_FFFF, "FRAME_HI after the wrap");
     reg_expect(A_SNAPSHOT_HI, 32'd0, 32'hFFFF_FFFF, "snapshot after FRAME_LO");
     check_words_flowing("regmap");
+    test_mode_resets();
+  endtask
+
+  // In test mode the reset synchronizers are bypassed: each domain is in
+  // reset exactly while its port is low. The run ends in test mode.
+  task automatic test_mode_resets();
+    int cycles;
+    logic [3:0] slot;
+    traffic = TRAFFIC_NONE;
+    host_idle(4);
+    test_mode = 1'b1;
+
+    // register side: a request held through the reset is served after it
+    @(negedge clk_reg);
+    rst_reg_n = 1'b0;
+    reg_req <= 1'b1;
+    reg_we <= 1'b0;
+    reg_addr <= A_ID;
+    repeat (8) @(negedge clk_reg);
+    #(2.9);
+    rst_reg_n = 1'b1;
+    host_waiting = 1'b1;
+    cycles = 0;
+    do begin
+      @(negedge clk_reg);
+      cycles++;
+    end while (reg_ack !== 1'b1 && cycles < 20);
+    check(reg_ack === 1'b1 && reg_err === 1'b0 && reg_rdata === ID_VALUE,
+          $sformatf("test mode: request held through a register reset: reg_ack %b reg_err %b data %08h", reg_ack,
+                    reg_err, reg_rdata));
+    host_waiting = 1'b0;
+    reg_req <= 1'b0;
+    host_idle(4);
+
+    // core side: in reset at once, out of it at the first edge after the port rises
+    @(negedge clk_core);
+    #(1.3);
+    rst_core_n = 1'b0;
+    #(0.5);
+    check(dfr_ready === 1'b0 && fw_valid === 1'b0, "test mode: dfr_ready or fw_valid high in core reset");
+    repeat (20) @(negedge clk_core);
+    check(dfr_ready === 1'b0 && ref_slot === 4'd0, "test mode: core outputs during the core reset");
+    #(1.1);
+    rst_core_n = 1'b1;
+    @(posedge clk_core);
+    #(0.5);
+    check(dfr_ready === 1'b1, "test mode: dfr_ready low at the first edge after the core reset");
+    slot = ref_slot;
+    for (int i = 0; i < 3; i++) begin
+      @(posedge clk_core);
+      #(0.5);
+      check(ref_slot === slot + 4'd1, $sformatf("test mode: ref_slot %0d after %0d", ref_slot, slot));
+      slot = ref_slot;
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2171,7 +2320,7 @@ module derby_dmap_tb;
     traffic = TRAFFIC_NONE;
     hold_resets(1'b1, 1'b1, 190.0);
     access(1'b0, A_ID, 32'h0, data, err, acked);
-    check(acked && (err || data == 32'h444D_0110), $sformatf("first read after both resets: acked %0d reg_err %0d data %08h",
+    check(acked && (err || data == ID_VALUE), $sformatf("first read after both resets: acked %0d reg_err %0d data %08h",
                                                            acked, err, data));
     wait_core_edge(1);
     host_idle(4);
@@ -2219,44 +2368,51 @@ module derby_dmap_tb;
   int          sweep_points = 0;
   int          sweep_refused = 0;
   int          sweep_lost = 0;
+  int          sweep_after = 0;
 
   task automatic sweep_point(bit core, bit register, bit write, real offset);
     logic [31:0] data;
     logic [31:0] value;
     bit err;
     bit acked;
-    real request_time;
+    real lead;
     string what;
     what = $sformatf("%s reset %0.1f ns from a %s", core && register ? "double" : core ? "core" : "register", offset,
                      write ? "write" : "read");
     value = 32'(hash32(sweep_points * 977 + 13));
     sweep_points++;
+    lead = 5.0 * REG_PERIOD;
+    while (lead + offset < REG_PERIOD)
+      lead += REG_PERIOD;
     @(negedge clk_reg);
-    request_time = $realtime + 5.0 * REG_PERIOD;
     fork
       begin
-        #(5.0 * REG_PERIOD - 1.0);
+        #(lead - 1.0);
         access(write, write ? A_FREQ_INIT : A_LOOP_GAIN, value, data, err, acked, 60);
       end
       begin
-        #(5.0 * REG_PERIOD + offset);
+        #(lead + offset);
         hold_resets(core, register, 160.0);
       end
     join
 
-    // outcome of the access that the reset met
-    if (register) begin
+    // outcome of the access that the reset met, or that followed it; the
+    // host drops a request that meets a register reset
+    if (register && offset >= 0.0) begin
       if (acked)
         check(!err && (write || data == sweep_loop),
               $sformatf("%s: acknowledged before the reset with reg_err %0d data %08h", what, err, data));
-    end else begin
+    end else if (core && (acked || !register)) begin
       check(acked, {what, ": no acknowledge after a core reset"});
       if (acked && !err && !write)
-        check(data == sweep_loop, $sformatf("%s: read data %08h without reg_err, register holds %08h", what, data,
-                                            sweep_loop));
-      if (offset <= -70.0)
+        check(data == (offset < 0.0 ? 32'h0000_0804 : sweep_loop),
+              $sformatf("%s: read data %08h without reg_err", what, data));
+      if (!register && offset >= -160.0 && offset <= -70.0)
         check(acked && err && last_latency <= 3,
               $sformatf("%s: request in core reset gave reg_err %0d after %0d cycles", what, err, last_latency));
+      if (offset < -160.0 && last_request_edge > 10)
+        check(acked && !err, $sformatf("%s: request %0d core cycles after dfr_ready gave reg_err %0d", what,
+                                       last_request_edge - 1, err));
     end
     sweep_refused += int'(acked && err);
     sweep_lost += int'(!acked);
@@ -2267,9 +2423,12 @@ module derby_dmap_tb;
       wait_core_edge(1);
       host_idle(4);
       reg_expect(A_LOOP_GAIN, 32'h0000_0804, 32'hFFFF_FFFF, {what, ": LOOP_GAIN after core reset"});
-      reg_expect(A_FREQ_INIT, 32'h0, 32'hFFFF_FFFF, {what, ": FREQ_INIT after core reset"});
+      // only a write that completed after the release may remain
+      reg_expect(A_FREQ_INIT, write && acked && !err && offset < 0.0 ? value : 32'h0, 32'hFFFF_FFFF,
+                 {what, ": FREQ_INIT after core reset"});
       reg_write(A_LOOP_GAIN, sweep_loop);
-      sweep_old = 32'h0;
+      sweep_old = write && acked && !err && offset < 0.0 ? value : 32'h0;
+      sweep_after += int'(acked && !err && offset < 0.0);
       traffic = TRAFFIC_RANDOM;
     end else begin
       reg_expect(A_LOOP_GAIN, sweep_loop, 32'hFFFF_FFFF, {what, ": first read after the register reset"});
@@ -2302,10 +2461,11 @@ module derby_dmap_tb;
     $display("reset_sweep: read takes %0d and write %0d register cycles", span[0], span[1]);
     for (int kind = 0; kind < 3; kind++)
       for (int write = 0; write < 2; write++)
-        for (real offset = -100.0; offset < REG_PERIOD * (span[write] + 3); offset += 2.9)
+        for (real offset = kind == 1 ? -100.0 : -300.0; offset < REG_PERIOD * (span[write] + 3);
+             offset += offset < -100.0 ? 3.7 : 2.9)
           sweep_point(kind != 1, kind != 0, write[0], offset);
-    $display("reset_sweep: %0d points, %0d refused, %0d without acknowledge", sweep_points, sweep_refused,
-             sweep_lost);
+    $display("reset_sweep: %0d points, %0d refused, %0d without acknowledge, %0d completed after the core reset",
+             sweep_points, sweep_refused, sweep_lost, sweep_after);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2326,17 +2486,17 @@ module derby_dmap_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     case (test_name)
-      "workload":      watchdog_us = 450.0;
-      "octave":        watchdog_us = 2200.0;
-      "wrap":          watchdog_us = 1700.0;
-      "reset_sweep":   watchdog_us = 1000.0;
-      "clear_read":    watchdog_us = 350.0;
-      "recovery":      watchdog_us = 300.0;
-      "tone":          watchdog_us = 1000.0;
-      "regmap":        watchdog_us = 400.0;
-      "capture":       watchdog_us = 1100.0;
-      "turnaround":    watchdog_us = 650.0;
-      "reset_traffic": watchdog_us = 750.0;
+      "workload":      watchdog_us = 320.0;
+      "octave":        watchdog_us = 1650.0;
+      "wrap":          watchdog_us = 1500.0;
+      "reset_sweep":   watchdog_us = 1350.0;
+      "clear_read":    watchdog_us = 250.0;
+      "recovery":      watchdog_us = 200.0;
+      "tone":          watchdog_us = 1050.0;
+      "regmap":        watchdog_us = 330.0;
+      "capture":       watchdog_us = 820.0;
+      "turnaround":    watchdog_us = 460.0;
+      "reset_traffic": watchdog_us = 540.0;
       default: ;
     endcase
     case (test_name)
