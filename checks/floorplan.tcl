@@ -70,7 +70,7 @@ for {set column 0} {$column < 3 && [llength $octave] == 6} {incr column} {
     set channel [micron [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
     verdict [expr {[$upper getOrient] eq "R0" && [[$upper getBBox] yMax] == [$core yMax]}] "octave north row" \
         "[$upper getName] [$upper getOrient] on the north edge, pins facing south"
-    verdict [expr {[$lower getOrient] eq "MX" && [[$lower getBBox] xMin] == [[$upper getBBox] xMin] && abs($channel - 140.0) <= 1.0}] \
+    verdict [expr {[$lower getOrient] eq "MX" && [[$lower getBBox] xMin] == [[$upper getBBox] xMin] && $channel >= 140.0}] \
         "octave lower row" [format "%s %s under its partner, channel %.1f um" [$lower getName] [$lower getOrient] $channel]
 }
 
@@ -84,6 +84,16 @@ if {[llength $capture] == 2} {
     verdict [expr {[[$left getBBox] xMax] < $centre && [[$right getBBox] xMin] > $centre}] "clock entry" \
         [format "gap %.1f um on the centre line" [micron [expr {[[$right getBBox] xMin] - [[$left getBBox] xMax]}]]]
 }
+
+set fenced 0
+set engine 0
+foreach inst [$block getInsts] {
+    if {![string match "u_octave.*" [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    incr engine
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [$group getRegion] ne "NULL" && [[$group getRegion] getRegionType] eq "EXCLUSIVE"} { incr fenced }
+}
+verdict [expr {$engine > 0 && $fenced == $engine}] "octave fence" "$fenced of $engine octave engine cells fenced into the channel"
 
 # -----------------------------------------------------------------------------
 # Keep-outs

@@ -34,18 +34,92 @@ puts "SRAM clock pins off the tree: [llength [concat {*}[dict values $sram_clock
 # -----------------------------------------------------------------------------
 # The kit's Liberty limits every fanout to 8, clock nets included, so leaf
 # clusters hold 8 sinks and a weak leaf buffer keeps the leaf slew near 0.2 ns.
+# The tree builder takes the clock gates as macros; clustering them in fours
+# halves the delay buffers that balance gated against free branches. Buffers
+# stand up to 300 um apart, since a stage costs far more than the wire.
 clock_tree_synthesis \
-    -root_buf                     sg13g2_buf_16 \
-    -tree_buf                     sg13g2_buf_8 \
-    -buf_list                     $tech(clock_buffers) \
+    -root_buf                      sg13g2_buf_16 \
+    -tree_buf                      sg13g2_buf_8 \
+    -buf_list                      $tech(clock_buffers) \
     -sink_clustering_enable \
-    -sink_clustering_size         8 \
-    -sink_clustering_max_diameter 60 \
-    -sink_clustering_buffer       sg13g2_buf_4 \
-    -distance_between_buffers     100 \
-    -dont_use_dummy_load \
-    -repair_clock_nets
+    -sink_clustering_size          8 \
+    -sink_clustering_max_diameter  60 \
+    -sink_clustering_buffer        sg13g2_buf_4 \
+    -macro_clustering_size         4 \
+    -macro_clustering_max_diameter 200 \
+    -distance_between_buffers      300 \
+    -dont_use_dummy_load
+detailed_placement
 
+# The tree's root sits amid its sinks, so the port's driver would charge the
+# whole wire from the pin. A strong buffer beside each clock pin takes it over.
+set die [$block getDieArea]
+foreach port {clk_core clk_reg} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set inward 8.0
+    set side [lindex [lsort -real -index 0 [list \
+        [list [expr {$y - [$die yMin] / $dbu}] 0 $inward] \
+        [list [expr {[$die yMax] / $dbu - $y}] 0 -$inward] \
+        [list [expr {$x - [$die xMin] / $dbu}] $inward 0] \
+        [list [expr {[$die xMax] / $dbu - $x}] -$inward 0]]] 0]
+    insert_buffer -net $port -buffer_cell sg13g2_buf_16 -buffer_name ${port}_root \
+        -location [list [expr {$x + [lindex $side 1]}] [expr {$y + [lindex $side 2]}]]
+}
+detailed_placement
+
+# -----------------------------------------------------------------------------
+# Fanout of 8
+# -----------------------------------------------------------------------------
+# Where a small tree's root drives more than 8 clusters, its loads are split
+# by halving the group across its longer side until every part holds 8 or
+# fewer, and each part gets a buffer at its centre.
+proc halve {iterms} {
+    if {[llength $iterms] <= 8} { return [list $iterms] }
+    set points [lmap iterm $iterms {lassign [$iterm getAvgXY] ok x y; list $x $y $iterm}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [halve [lrange $sorted 0 [expr {$half - 1}]]] [halve [lrange $sorted $half end]]]
+}
+
+set split 0
+set pending {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { lappend pending $net }
+}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] <= 8} continue
+    foreach group [halve $loads] {
+        set points [lmap iterm $group {lrange [$iterm getAvgXY] 1 2}]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]) / $dbu}]
+        set name clock_split_$split
+        place_inst -name $name -cell sg13g2_buf_8 -location [list $x $y] -status PLACED
+        set buffer [$block findInst $name]
+        set part [odb::dbNet_create $block ${name}_net]
+        $part setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $part
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $part
+        }
+        incr split
+    }
+    lappend pending $net
+}
+puts "clock nets split: $split buffers"
 detailed_placement
 
 set ::clock_tree_built 1
@@ -156,82 +230,121 @@ proc beside_pins {inst terms} {
     return [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
 }
 
-proc hang_macro {inst terms tap master location name} {
+# A branch is one buffer beside the macro's clock pins, fed straight from the
+# tap where the tap's buffer stands near, and otherwise through a feed buffer
+# beside the tap's buffer, so that the tap net gains no long wire.
+proc hang_macro {inst terms tap feed_master feed_location master location name} {
     set block [ord::get_db_block]
+    set source $tap
+    if {$feed_master ne ""} {
+        place_inst -name ${name}_feed -cell $feed_master -location $feed_location -status PLACED
+        set feed [$block findInst ${name}_feed]
+        set source [odb::dbNet_create $block ${name}_feed_net]
+        $source setSigType CLOCK
+        [$feed findITerm A] connect $tap
+        [$feed findITerm X] connect $source
+    }
     place_inst -name $name -cell $master -location $location -status PLACED
     set buffer [$block findInst $name]
     set net [odb::dbNet_create $block ${name}_net]
-    [$buffer findITerm A] connect $tap
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
     [$buffer findITerm X] connect $net
     foreach term $terms {
         [$inst findITerm $term] connect $net
     }
-    return $buffer
 }
 
-proc unhang_macro {buffer} {
-    set net [[$buffer findITerm X] getNet]
-    odb::dbInst_destroy $buffer
-    foreach iterm [$net getITerms] { $iterm disconnect }
-    odb::dbNet_destroy $net
+proc unhang_macro {name} {
+    set block [ord::get_db_block]
+    foreach inst_name [list $name ${name}_feed] {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        foreach iterm [$net getITerms] { $iterm disconnect }
+        odb::dbNet_destroy $net
+    }
 }
 
 proc pin_arrival {inst terms} {
     return [mean [lmap term $terms {arrival [get_pins [$inst getName]/$term]}]]
 }
 
-# Each trial hangs every macro not yet settled on the untried pair of tap and
-# buffer whose predicted arrival comes nearest its target, and one timing
-# update then measures them all. The prediction is the tap's arrival, a
-# buffer delay and a wire delay, corrected by what the macro's last trial missed.
+# Each round hangs every macro not yet settled on the untried branch whose
+# predicted arrival comes nearest its target, and one timing update then
+# measures them all. The prediction is the tap's arrival, buffer delays and a
+# wire delay, corrected by what the macro's last trial missed.
 set buffer_delay {sg13g2_buf_4 0.20 sg13g2_buf_8 0.17 sg13g2_buf_16 0.16}
-set wire_delay 0.0005
-set trunk [trunk_buffers clk_core]
+set wire_delay 0.0004
+set stub_limit 100.0
+# Taps are the trunk nets and, for a shallow tree, the port's own net beside
+# the pin.
+set taps {}
+set port_net [[$block findBTerm clk_core] getNet]
+set root [[lindex [$port_net getITerms] 0] getInst]
+lassign [$root getLocation] x y
+lappend taps [list [$port_net getName] [arrival [get_pins [$root getName]/A]] $x $y]
+foreach buffer [trunk_buffers clk_core] {
+    lassign [$buffer getLocation] x y
+    lappend taps [list [[[$buffer findITerm X] getNet] getName] [arrival [get_pins [$buffer getName]/X]] $x $y]
+}
 set macros {}
 set index 0
 dict for {inst terms} $sram_clock_pins {
     set neighbours [neighbour_clock_pins $inst]
     if {![llength $neighbours]} { error "[$inst getName]: no registers around the macro" }
     lassign [clock_pin_location $inst $terms] pin_x pin_y
-    set taps {}
-    foreach buffer $trunk {
-        lassign [$buffer getLocation] x y
+    set branches {}
+    foreach tap $taps {
+        lassign $tap net_name at x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        lappend taps [list [[$buffer findITerm X] getNet] [arrival [get_pins [$buffer getName]/X]] $distance]
+        set beside [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 5.0}]]
+        dict for {master delay} $buffer_delay {
+            if {$distance <= $stub_limit} {
+                lappend branches [list $net_name "" {} $master [expr {$at + $delay + $wire_delay * $distance}]]
+            }
+            foreach feed_master {sg13g2_buf_8 sg13g2_buf_16} {
+                lappend branches [list $net_name $feed_master $beside $master \
+                    [expr {$at + [dict get $buffer_delay $feed_master] + $delay + $wire_delay * $distance}]]
+            }
+        }
     }
-    dict set macros $inst [dict create terms $terms neighbours $neighbours taps $taps \
+    dict set macros $inst [dict create terms $terms neighbours $neighbours branches $branches \
         location [beside_pins $inst $terms] name sram_clock_buffer_$index \
         correction 0.0 tried {} best {} settled 0]
     incr index
 }
 
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 16} {incr round} {
     set trials {}
     dict for {inst macro} $macros {
         if {[dict get $macro settled]} continue
         set target [expr {[mean [lmap pin [dict get $macro neighbours] {arrival $pin}]] - $lead_target}]
         set choice {}
-        foreach tap [dict get $macro taps] {
-            lassign $tap net at distance
-            dict for {master delay} $buffer_delay {
-                if {[list [$net getName] $master] in [dict get $macro tried]} continue
-                set guess [expr {$at + $delay + $wire_delay * $distance + [dict get $macro correction]}]
-                set miss [expr {abs($guess - $target)}]
+        set position 0
+        foreach branch [dict get $macro branches] {
+            if {$position ni [dict get $macro tried]} {
+                set miss [expr {abs([lindex $branch 4] + [dict get $macro correction] - $target)}]
                 if {![llength $choice] || $miss < [lindex $choice 0]} {
-                    set choice [list $miss $net $master [expr {$guess - [dict get $macro correction]}]]
+                    set choice [list $miss $position]
                 }
             }
+            incr position
         }
-        lassign $choice miss net master guess
-        dict lappend macros $inst tried [list [$net getName] $master]
-        set buffer [hang_macro $inst [dict get $macro terms] $net $master [dict get $macro location] [dict get $macro name]]
-        lappend trials [list $inst $buffer [$net getName] $master $guess]
+        if {![llength $choice]} continue
+        set position [lindex $choice 1]
+        dict lappend macros $inst tried $position
+        lassign [lindex [dict get $macro branches] $position] net_name feed_master feed_location master guess
+        hang_macro $inst [dict get $macro terms] [$block findNet $net_name] $feed_master $feed_location \
+            $master [dict get $macro location] [dict get $macro name]
+        lappend trials [list $inst $position $guess]
     }
     if {![llength $trials]} break
 
     estimate_parasitics -placement
     foreach trial $trials {
-        lassign $trial inst buffer tap master guess
+        lassign $trial inst position guess
         set macro [dict get $macros $inst]
         set at [pin_arrival $inst [dict get $macro terms]]
         set lead [expr {[mean [lmap pin [dict get $macro neighbours] {arrival $pin}]] - $at}]
@@ -239,12 +352,12 @@ for {set round 0} {$round < 8} {incr round} {
         dict set macros $inst correction [expr {$at - $guess}]
         set best [dict get $macro best]
         if {![llength $best] || $miss < [lindex $best 0]} {
-            dict set macros $inst best [list $miss $lead $tap $master]
+            dict set macros $inst best [list $miss $lead $position]
         }
         if {$lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]} {
             dict set macros $inst settled 1
         } else {
-            unhang_macro $buffer
+            unhang_macro [dict get $macro name]
         }
     }
     puts "SRAM clock lead round $round: [llength $trials] trials"
@@ -252,11 +365,14 @@ for {set round 0} {$round < 8} {incr round} {
 
 set lead_rows {}
 dict for {inst macro} $macros {
-    lassign [dict get $macro best] miss lead tap master
+    lassign [dict get $macro best] miss lead position
+    lassign [lindex [dict get $macro branches] $position] net_name feed_master feed_location master guess
     if {![dict get $macro settled]} {
-        hang_macro $inst [dict get $macro terms] [$block findNet $tap] $master [dict get $macro location] [dict get $macro name]
+        hang_macro $inst [dict get $macro terms] [$block findNet $net_name] $feed_master $feed_location \
+            $master [dict get $macro location] [dict get $macro name]
     }
-    lappend lead_rows [list [$inst getName] [dict get $macro name] $master $tap [llength [dict get $macro neighbours]]]
+    lappend lead_rows [list [$inst getName] [dict get $macro name] [string trim "$feed_master $master"] $net_name \
+        [llength [dict get $macro neighbours]]]
 }
 
 detailed_placement
@@ -314,22 +430,40 @@ foreach row $lead_rows {
 }
 close $handle
 
+# Register clock arrivals at the slow corner, by clock
+set arrivals {}
+foreach pin [get_pins -hierarchical * -filter is_register_clock] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in $tech(clock_gates) || [get_property $cell is_memory]} continue
+    dict lappend arrivals [get_name [get_property $pin clocks]] [arrival $pin]
+}
 set clock_count {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match clkbuf* [$inst getName]] || [string match sram_clock_buffer* [$inst getName]]} {
-        dict incr clock_count $master
+    if {$master ni $clock_cells} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            dict incr clock_count $master
+        }
     }
 }
 set handle [open $flow_dir/reports/cts.txt w]
-puts $handle "clock cells: $clock_count"
+puts $handle "Register clock arrival at the slow corner, ns"
+puts $handle [format "%-9s %6s %7s %7s %7s %7s %7s" clock sinks min q10 median q90 max]
+dict for {clock times} $arrivals {
+    set times [lsort -real $times]
+    set count [llength $times]
+    puts $handle [format "%-9s %6d %7.3f %7.3f %7.3f %7.3f %7.3f" $clock $count [lindex $times 0] \
+        [lindex $times [expr {$count / 10}]] [lindex $times [expr {$count / 2}]] \
+        [lindex $times [expr {9 * $count / 10}]] [lindex $times end]]
+}
+puts $handle "\nClock buffers: $clock_count"
 close $handle
-report_clock_latency -include_internal_latency >> $flow_dir/reports/cts.txt
-report_clock_skew >> $flow_dir/reports/cts.txt
 report_tns >> $flow_dir/reports/cts.txt
 report_wns >> $flow_dir/reports/cts.txt
 report_worst_slack -min >> $flow_dir/reports/cts.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $flow_dir/reports/cts.txt
+report_design_area >> $flow_dir/reports/cts.txt
 
 write_endpoint_slacks $flow_dir/reports/endpoints_cts.txt
 save_stage cts

@@ -15,6 +15,7 @@ repair_timing -setup -setup_margin 0.0 -max_utilization 70
 # -----------------------------------------------------------------------------
 # Legal placement
 # -----------------------------------------------------------------------------
+adopt_fenced_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

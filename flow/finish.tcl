@@ -6,7 +6,7 @@ source flow/settings.tcl
 set_thread_count 4
 
 set views_dir $flow_dir/views
-file mkdir $views_dir
+file mkdir $views_dir $flow_dir/logs
 
 # Kit views by corner; SRAM views exist only down to -55 C at the fast corner.
 set corner_views {
@@ -16,13 +16,16 @@ set corner_views {
 }
 
 # -----------------------------------------------------------------------------
-# Liberty view of one corner
+# Timing views of one corner or mode
 # -----------------------------------------------------------------------------
 # Each corner's model is written in a session of its own: with several corners
 # loaded, the fast model took the slow clock-to-output. The drive is set to
 # zero because the model would otherwise count the input driver into every arc.
+# Each mode's constraints are written as the timer read them, port delays
+# resolved against this layout's clock arrival.
 if {[info exists ::env(VIEW_CORNER)]} {
     set corner $::env(VIEW_CORNER)
+    set mode $::env(VIEW_MODE)
     lassign [dict get $corner_views $corner] stdcell sram
     read_db $flow_dir/final.odb
     read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell.lib
@@ -30,9 +33,14 @@ if {[info exists ::env(VIEW_CORNER)]} {
     read_liberty $kit/sg13g2_sram/lib/${capture_master}_$sram.lib
     read_spef $views_dir/${design}_$corner.spef
     set ::clock_tree_built 1
-    read_constraints constraints/func.sdc
-    set_drive 0 [all_inputs]
-    write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+    read_constraints constraints/$mode.sdc
+    if {$corner eq "slow"} {
+        write_sdc $views_dir/${design}_$mode.sdc
+    }
+    if {$mode eq "func"} {
+        set_drive 0 [all_inputs]
+        write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+    }
     exit
 }
 
@@ -123,12 +131,9 @@ write_endpoint_slacks $flow_dir/reports/endpoints_extracted.txt
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-foreach file [glob constraints/*.sdc] {
-    file copy -force $file $views_dir
-}
-
-foreach corner [dict keys $corner_views] {
-    exec env VIEW_CORNER=$corner openroad -no_init -exit flow/finish.tcl >& $flow_dir/views_$corner.log
+foreach {corner mode} {slow func typ func fast func slow shift} {
+    exec env VIEW_CORNER=$corner VIEW_MODE=$mode openroad -no_init -exit flow/finish.tcl \
+        >& $flow_dir/logs/views_${corner}_$mode.log
 }
 
 # -----------------------------------------------------------------------------

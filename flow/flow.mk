@@ -140,4 +140,3 @@ flow-clean:
 
 .PHONY: images tech synth scan floorplan macro_place pin_place power_grid global_place detail_place place ci-flow check-cases flow-clean
 .DELETE_ON_ERROR:
-.SECONDARY:

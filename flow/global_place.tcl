@@ -37,6 +37,7 @@ foreach flop $flops {
     set loads [lsearch -all -inline -not [[[$flop findITerm Q] getNet] getITerms] [$flop findITerm Q]]
     if {[llength [[[$flop findITerm Q] getNet] getBTerms]] || [llength $loads] != 1} continue
     set load [lindex $loads 0]
+    if {[$load getInst] eq $flop} continue
     if {[[$load getMTerm] getName] ne "D" || [[$load getInst] findITerm SCD] eq "NULL"} continue
     if {[clock_source [[$flop findITerm CLK] getNet]] ne [clock_source [[[$load getInst] findITerm CLK] getNet]]} continue
     set next_of($flop) [$load getInst]

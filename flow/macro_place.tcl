@@ -45,8 +45,23 @@ lassign [size_of $capture_master] capture_width capture_height
 # -----------------------------------------------------------------------------
 # SRAMs 0 to 2 line the north edge with their pins facing south. SRAMs 3 to 5
 # sit under their partners, pins facing north, across the octave channel.
-set column_gap     40.0
-set octave_channel 140.0
+set column_gap 40.0
+set halo       15.0
+
+# The octave engine is fenced into the channel between the rows, so that only
+# its few ports cross the lower row. The channel holds the engine's cells at
+# 55% density between the halos, and is never under 140 um.
+set octave_cells {}
+set octave_area  0.0
+foreach inst [$block getInsts] {
+    if {[string match "u_octave.*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        lappend octave_cells $inst
+        set master [$inst getMaster]
+        set octave_area [expr {$octave_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+set channel_density 0.55
+set octave_channel [expr {max(140.0, ceil($octave_area / $channel_density / ($core_right - $core_left) + 2 * $halo))}]
 
 set row_width [expr {3 * $octave_width + 2 * $column_gap}]
 if {$row_width > $core_right - $core_left} {
@@ -99,7 +114,6 @@ foreach name [concat $octave $capture] {
 # A 15 um halo keeps cells off the SRAM edges and leaves the pin edge to the
 # router. Row pieces under 80 um wide are dropped with it, since a column that
 # narrow between SRAMs leads nowhere and would miss the supply straps.
-set halo 15.0
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 80
 
 # Soft blockages keep the placer out of the mouths of the columns beside and
@@ -132,9 +146,25 @@ soft_blockage [expr {$centre - $clock_gap}] [expr {$core_bottom + $capture_heigh
     [expr {$centre + $clock_gap}] [expr {$core_bottom + $capture_height + $entry_height}]
 
 # -----------------------------------------------------------------------------
+# Octave fence
+# -----------------------------------------------------------------------------
+set fence_bottom [expr {round(($south_bottom + $octave_height + $halo) * $dbu)}]
+set fence_top    [expr {round(($north_bottom - $halo) * $dbu)}]
+set region [odb::dbRegion_create $block octave_channel]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [$core xMin] $fence_bottom [$core xMax] $fence_top
+set group [odb::dbGroup_create $region octave_engine]
+foreach inst $octave_cells {
+    $group addInst $inst
+}
+
+# -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
 set handle [open $flow_dir/reports/macro_place.txt w]
+set line [format "octave channel %.1f um for %d cells of %.0f um2" $octave_channel [llength $octave_cells] $octave_area]
+puts $handle $line
+puts $line
 foreach name [concat $octave $capture] {
     set inst [$block findInst $name]
     set box [$inst getBBox]

@@ -40,20 +40,22 @@ set summary [list \
 # Each endpoint counts once, under the units that launch and capture it.
 proc unit_of {pin} {
     set name [sta::get_full_name $pin]
-    if {[$pin is_top_level_port]} { return "port" }
+    if {[string first "/" $name] < 0} { return "port" }
     if {[regexp {^([^./]+)\.} $name -> unit]} { return $unit }
     return "top"
 }
 
 set groups [dict create]
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 20000 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack] {
-    set key "[unit_of [$path startpoint]] -> [unit_of [$path endpoint]]"
-    set slack [sta::time_sta_ui [$path slack]]
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 20000 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack] {
+    set start [[[$path_end path] start_path] pin]
+    set end   [$path_end pin]
+    set key   "[unit_of $start] -> [unit_of $end]"
+    set slack [sta::time_sta_ui [$path_end slack]]
     if {![dict exists $groups $key]} {
-        dict set groups $key [list 0 $slack 0.0 [sta::get_full_name [$path startpoint]] [sta::get_full_name [$path endpoint]]]
+        dict set groups $key [list 0 $slack 0.0 [sta::get_full_name $start] [sta::get_full_name $end]]
     }
-    lassign [dict get $groups $key] count worst total start end
-    dict set groups $key [list [incr count] [expr {min($worst, $slack)}] [expr {$total + $slack}] $start $end]
+    lassign [dict get $groups $key] count worst total first last
+    dict set groups $key [list [incr count] [expr {min($worst, $slack)}] [expr {$total + $slack}] $first $last]
 }
 
 set handle [open $report w]

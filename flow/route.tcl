@@ -72,7 +72,7 @@ foreach {layer adjustment} {
 # Global route
 # -----------------------------------------------------------------------------
 pin_access
-route_globally -congestion_iterations 100 -verbose \
+route_globally -congestion_iterations 30 -verbose \
     -congestion_report_file $flow_dir/reports/congestion.rpt
 
 estimate_parasitics -global_routing

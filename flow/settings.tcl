@@ -161,3 +161,47 @@ proc driver_of {net} {
     }
     return NULL
 }
+
+# -----------------------------------------------------------------------------
+# Fences
+# -----------------------------------------------------------------------------
+# Repair and tie cells join no group, so the legalizer would push those placed
+# inside a fence out of it. Each one inside the hull of a fence and the SRAMs
+# that face it (buffers on SRAM nets, or in the columns between them) joins
+# the fence's group, since the nearest rows outside can be hundreds of um away.
+proc adopt_fenced_cells {} {
+    set block [ord::get_db_block]
+    set reach [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+    foreach region [$block getRegions] {
+        set groups [$region getGroups]
+        if {![llength $groups]} continue
+        set group [lindex $groups 0]
+        set hulls {}
+        foreach box [$region getBoundaries] {
+            lassign [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]] left bottom right top
+            foreach inst [$block getInsts] {
+                if {![[$inst getMaster] isBlock]} continue
+                set macro [$inst getBBox]
+                if {[$macro xMin] < [$box xMax] + $reach && [$box xMin] - $reach < [$macro xMax] &&
+                    [$macro yMin] < [$box yMax] + $reach && [$box yMin] - $reach < [$macro yMax]} {
+                    set left   [expr {min($left, [$macro xMin])}]
+                    set bottom [expr {min($bottom, [$macro yMin])}]
+                    set right  [expr {max($right, [$macro xMax])}]
+                    set top    [expr {max($top, [$macro yMax])}]
+                }
+            }
+            lappend hulls [list $left $bottom $right $top]
+        }
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+            lassign [$inst getLocation] x y
+            foreach hull $hulls {
+                lassign $hull left bottom right top
+                if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+                    $group addInst $inst
+                    break
+                }
+            }
+        }
+    }
+}

@@ -8,7 +8,6 @@ set flow_dir  $::env(FLOW_DIR)
 set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set slow_lib  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set macros    {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
-set period_ps 8695
 source $flow_dir/tech/cells.tcl
 
 # -----------------------------------------------------------------------------
@@ -58,8 +57,11 @@ foreach cell $tech(dont_use) {
 dfflibmap -liberty $slow_lib {*}$dont_use_args
 opt
 
+# ABC maps for delay with its standard-cell mapper, then buffers and sizes.
+# Its default &nf script recovers area once its own wireless delay estimate
+# meets the period, which left carry chains over a full period after placement.
 setundef -zero
-abc -D $period_ps -liberty $slow_lib {*}$dont_use_args
+abc -script {+strash;dc2;dch,-f;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c} -liberty $slow_lib {*}$dont_use_args
 splitnets
 opt_clean -purge
 hilomap -hicell {*}$tech(tie_high) -locell {*}$tech(tie_low)
@@ -70,6 +72,9 @@ hilomap -hicell {*}$tech(tie_high) -locell {*}$tech(tie_low)
 tee -o $flow_dir/reports/synth_check.txt check -assert -mapped
 tee -o $flow_dir/reports/synth_units.txt stat -liberty $slow_lib -top derby_dmap
 
+# Mapped cells get public names, so that they keep their unit's name as a
+# prefix once flattened.
+yosys rename -enumerate -pattern _%_ t:*
 setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge

@@ -1,0 +1,7 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,notes
+cts_insertion,2026-12-25,3f476b2+,cts,-1.69,-1884.5,-1.167,,,1138730,clk_core arrival 1.90 to 2.59 ns; SRAM lead 0.69 to 0.77 ns; hold miss is a clk_reg to clk_core scan hop
+groute_octave_row,2026-12-25,3f476b2+,groute,,,,18491,,1138730,vertical overflow over the lower octave SRAM row; detailed route not started
+place_adders,2026-12-25,3f476b2+,global_place,-4.87,,,,,,ripple carry chains in u_tie; Kogge-Stone map moved to the fine pass
+place_abc_script,2026-12-25,3f476b2+,detail_place,-1.36,-1178.6,-0.27,,,970506,ABC &nf script; u_correlator accumulation 30 stages deep
+place_abc_script,2026-12-25,3f476b2+,detail_place,-0.09,-0.22,,,,954510,ABC map script after dc2 and dch; kept
+place_scan_ties,2026-12-25,3f476b2+,global_place,-1.64,,,,,,chain 3 held two clk_reg flops; tie cells 5981 to 1853
