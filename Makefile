@@ -6,3 +6,17 @@
 
 # Implementation flow, synthesis to placement
 include flow/flow.mk
+
+# Clock tree, routing, finishing, ECO and hand-off views
+include flow/backend.mk
+
+# -----------------------------------------------------------------------------
+# Continuous integration and sign-off
+# -----------------------------------------------------------------------------
+ci:
+	scripts/ci.sh
+
+xcheck:
+	scripts/xcheck.sh --selftest
+
+.PHONY: ci xcheck

@@ -49,6 +49,10 @@ clock_tree_synthesis \
     -macro_clustering_max_diameter 200 \
     -distance_between_buffers      300 \
     -dont_use_dummy_load
+
+# New clock and repair buffers join the octave fence where they stand in it,
+# before every legalization.
+adopt_fenced_cells
 detailed_placement
 
 # The tree's root sits amid its sinks, so the port's driver would charge the
@@ -67,24 +71,34 @@ foreach port {clk_core clk_reg} {
     insert_buffer -net $port -buffer_cell sg13g2_buf_16 -buffer_name ${port}_root \
         -location [list [expr {$x + [lindex $side 1]}] [expr {$y + [lindex $side 2]}]]
 }
+adopt_fenced_cells
 detailed_placement
 
 # -----------------------------------------------------------------------------
-# Fanout of 8
+# Fanout and span of clock nets
 # -----------------------------------------------------------------------------
-# Where a small tree's root drives more than 8 clusters, its loads are split
-# by halving the group across its longer side until every part holds 8 or
-# fewer, and each part gets a buffer at its centre.
-proc halve {iterms} {
-    if {[llength $iterms] <= 8} { return [list $iterms] }
-    set points [lmap iterm $iterms {lassign [$iterm getAvgXY] ok x y; list $x $y $iterm}]
+# Where a small tree's root drives more than 8 clusters, or a leaf net strings
+# its registers along a channel, the loads are split by halving the group
+# across its longer side until every part holds 8 or fewer within the span
+# limit, and each part gets a buffer at its centre.
+set span_limit 150.0
+
+proc span {points} {
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc halve {iterms limit} {
+    set points [lmap iterm $iterms {lassign [$iterm getAvgXY] ok x y; list $x $y $iterm}]
+    lassign [span $points] width height
+    if {[llength $iterms] <= 8 && ($width + $height <= $limit || [llength $iterms] == 1)} {
+        return [list $iterms]
+    }
+    set sorted [lmap point [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points] {lindex $point 2}]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [halve [lrange $sorted 0 [expr {$half - 1}]]] [halve [lrange $sorted $half end]]]
+    return [concat [halve [lrange $sorted 0 [expr {$half - 1}]] $limit] [halve [lrange $sorted $half end] $limit]]
 }
 
 set split 0
@@ -96,11 +110,18 @@ while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
     set loads {}
+    set leaf 1
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
+        if {![$iterm isInputSignal]} continue
+        lappend loads $iterm
+        if {[[[$iterm getInst] getMaster] getName] in [concat $tech(clock_buffers) $tech(clock_gates)]} { set leaf 0 }
     }
-    if {[llength $loads] <= 8} continue
-    foreach group [halve $loads] {
+    # Only nets into registers are held to the span: trunk nets and those into
+    # clock gates span the die by design.
+    set limit [expr {$leaf ? $span_limit * $dbu : 1e12}]
+    set groups [halve $loads $limit]
+    if {[llength $groups] == 1} continue
+    foreach group $groups {
         set points [lmap iterm $group {lrange [$iterm getAvgXY] 1 2}]
         set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]) / $dbu}]
         set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]) / $dbu}]
@@ -120,6 +141,7 @@ while {[llength $pending]} {
     lappend pending $net
 }
 puts "clock nets split: $split buffers"
+adopt_fenced_cells
 detailed_placement
 
 set ::clock_tree_built 1
@@ -375,6 +397,8 @@ dict for {inst macro} $macros {
         [llength [dict get $macro neighbours]]]
 }
 
+adopt_fenced_cells
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -406,6 +430,8 @@ unset_dont_use $tech(hold_cells)
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $tech(dont_use)
 unset_dont_use $hold_only
+
+adopt_fenced_cells
 
 detailed_placement
 check_placement

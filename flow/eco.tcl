@@ -182,6 +182,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+adopt_fenced_cells
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

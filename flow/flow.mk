@@ -3,6 +3,7 @@
 # =============================================================================
 
 SHELL       := bash
+.SHELLFLAGS := -o pipefail -c
 FLOW_DIR    ?= build/flow
 DESIGN_JSON ?= design.json
 PYTHON_EXE  ?= python3
@@ -95,10 +96,10 @@ signoff/derby_dmap.power.toml: $(call hashes,$(FLOW_DIR)/power_grid.odb)
 # -----------------------------------------------------------------------------
 # The placed design against the floorplan and scan targets, and the check
 # itself against a damaged copy, on which it must fail.
-$(FLOW_DIR)/reports/check_floorplan.txt: $(call hashes,checks/floorplan.tcl flow/settings.tcl $(FLOW_DIR)/global_place.odb)
+$(FLOW_DIR)/reports/check_floorplan.txt: $(call hashes,checks/floorplan.tcl flow/settings.tcl $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/global_place.odb)
 	@mkdir -p $(FLOW_DIR)/logs
 	CHECK_ODB=$(FLOW_DIR)/global_place.odb $(OPENROAD) -no_init -no_splash -exit checks/floorplan.tcl \
-	    2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+	    2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
 	cp $(FLOW_DIR)/logs/check_floorplan.log $@
 
 check-cases: $(FLOW_DIR)/global_place.odb
@@ -132,7 +133,7 @@ power_grid:   $(FLOW_DIR)/power_grid.odb signoff/derby_dmap.power.toml
 global_place: $(FLOW_DIR)/global_place.odb
 detail_place: $(FLOW_DIR)/detail_place.odb
 place:        $(FLOW_DIR)/reports/timing_place.txt signoff/derby_dmap.power.toml
-ci-flow:      $(FLOW_DIR)/reports/check_floorplan.txt signoff/derby_dmap.power.toml
+ci-flow:      $(FLOW_DIR)/reports/check_floorplan.txt signoff/derby_dmap.power.toml check-cases
 images:       $(FLOW_DIR)/images/detail_place.png
 
 flow-clean:

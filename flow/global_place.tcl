@@ -12,7 +12,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
-global_placement -timing_driven -routability_driven -density 0.60
+# Buffers that timing-driven placement would keep join no group and land
+# outside the octave fence, so they are dropped and repair adds its own.
+global_placement -timing_driven -routability_driven -density 0.60 -keep_resize_below_overflow 0
 
 # -----------------------------------------------------------------------------
 # Scan chains
@@ -99,7 +101,8 @@ set chain_report {}
 set chain_lists {}
 dict for {clock count} $chain_count {
     set ordered {}
-    foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $segments($clock)]] {
+    # Band first, then the position along it
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $segments($clock)]] {
         lappend ordered {*}[lindex $entry 2]
     }
     set size [expr {int(ceil([llength $ordered] / double($count)))}]
@@ -181,6 +184,7 @@ foreach {master port} [concat $tech(tie_low) $tech(tie_high)] {
     }
 }
 puts "tie cells: $tie_count"
+adopt_fenced_cells
 
 # -----------------------------------------------------------------------------
 # Checks

@@ -84,6 +84,7 @@ report_worst_slack -min
 # -----------------------------------------------------------------------------
 repair_design
 global_route -start_incremental
+adopt_fenced_cells
 detailed_placement
 route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
 
@@ -104,6 +105,7 @@ set_dont_use $tech(dont_use)
 unset_dont_use $hold_only
 
 global_route -start_incremental
+adopt_fenced_cells
 detailed_placement
 route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
 

@@ -165,13 +165,41 @@ proc driver_of {net} {
 # -----------------------------------------------------------------------------
 # Fences
 # -----------------------------------------------------------------------------
-# Repair and tie cells join no group, so the legalizer would push those placed
-# inside a fence out of it. Each one inside the hull of a fence and the SRAMs
-# that face it (buffers on SRAM nets, or in the columns between them) joins
-# the fence's group, since the nearest rows outside can be hundreds of um away.
+# Repair and tie cells join no group, so the placer and legalizer keep them
+# out of fences. A cell whose every neighbour is in one fence's group joins
+# that group and moves to its neighbours' centre. So does every cell inside
+# the hull of a fence and the SRAMs that face it (in the columns between them,
+# say), since the nearest rows outside can be hundreds of um away.
 proc adopt_fenced_cells {} {
     set block [ord::get_db_block]
     set reach [expr {round(20.0 * [$block getDbUnitsPerMicron])}]
+    set adopted 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        set groups {}
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[llength [$net getBTerms]]} { set groups {NULL NULL}; break }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                lappend groups [$neighbour getGroup]
+                lassign [$neighbour getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+        set groups [lsort -unique $groups]
+        if {[llength $groups] != 1 || $groups eq "NULL"} continue
+        $groups addInst $inst
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        incr adopted
+    }
     foreach region [$block getRegions] {
         set groups [$region getGroups]
         if {![llength $groups]} continue
@@ -199,9 +227,11 @@ proc adopt_fenced_cells {} {
                 lassign $hull left bottom right top
                 if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
                     $group addInst $inst
+                    incr adopted
                     break
                 }
             }
         }
     }
+    puts "cells adopted by fences: $adopted"
 }

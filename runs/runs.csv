@@ -5,3 +5,5 @@ place_adders,2026-12-25,3f476b2+,global_place,-4.87,,,,,,ripple carry chains in 
 place_abc_script,2026-12-25,3f476b2+,detail_place,-1.36,-1178.6,-0.27,,,970506,ABC &nf script; u_correlator accumulation 30 stages deep
 place_abc_script,2026-12-25,3f476b2+,detail_place,-0.09,-0.22,,,,954510,ABC map script after dc2 and dch; kept
 place_scan_ties,2026-12-25,3f476b2+,global_place,-1.64,,,,,,chain 3 held two clk_reg flops; tie cells 5981 to 1853
+place_octave_channel,2026-12-25,3f476b2+,detail_place,-0.054,-0.10,-0.258,,,987097,140 um channel without a fence
+place_octave_channel,2026-12-25,3f476b2+,detail_place,-0.190,-1.5,-0.270,,,1009040,235 um fenced channel; 261 nets cross the lower octave row

@@ -5,7 +5,7 @@
 # octave SRAM 0 flipped, a frequency word port moved to the west edge, a
 # TopMetal2 strap added and one scan chain cut.
 
-set flow_dir $::env(FLOW_DIR)
+source flow/settings.tcl
 read_db $flow_dir/global_place.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -20,25 +20,27 @@ foreach inst [$block getInsts] {
 }
 
 # fw_valid on the west edge
-set pin [lindex [[$block findBTerm fw_valid] getBPins] 0]
+set bterm [$block findBTerm fw_valid]
+set pin [lindex [$bterm getBPins] 0]
 set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]
-set height [$box dy]
-set width [$box dx]
-odb::dbBox_destroy $box
+set width [$box getDX]
+set height [$box getDY]
+odb::dbBPin_destroy $pin
+set pin [odb::dbBPin_create $bterm]
 odb::dbBox_create $pin $layer 0 [expr {500 * $dbu}] $width [expr {500 * $dbu + $height}]
+$pin setPlacementStatus PLACED
 
 # A TopMetal2 strap on VDD
 set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
 odb::dbSBox_create $swire [[[ord::get_db] getTech] findLayer TopMetal2] 0 [expr {100 * $dbu}] [expr {1000 * $dbu}] [expr {104 * $dbu}] STRIPE
 
 # Chain 3 cut at its scan input
-foreach iterm [[[$block findBTerm scan_in\[3\]] getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "A"} {
-        foreach load [[[[$iterm getInst] findITerm X] getNet] getITerms] {
-            if {[[$load getMTerm] getName] eq "SCD"} { $load disconnect }
-        }
-    }
+foreach inst [$block getInsts] {
+    set scan_data [$inst findITerm SCD]
+    if {$scan_data eq "NULL" || [$scan_data getNet] eq "NULL"} continue
+    set source [driver_of [$scan_data getNet]]
+    if {[string match "*dbBTerm*" $source] && [$source getName] eq "scan_in\[3\]"} { $scan_data disconnect }
 }
 
 file mkdir $flow_dir/cases
