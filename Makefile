@@ -20,3 +20,8 @@ xcheck:
 	scripts/xcheck.sh --selftest
 
 .PHONY: ci xcheck
+
+scan-shift: $(FLOW_DIR)/detail_place.odb
+	scripts/scan_shift.sh --selftest
+
+.PHONY: scan-shift

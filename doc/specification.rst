@@ -131,6 +131,11 @@ client count, and the per-client banks are a smaller share than planned, so
 even 12 clients stay above 31,000. ``CLIENTS`` is 12, the nearest. The
 octave memory keeps its 512 entries, of which 384 are used.
 
+The flow's final synthesis script maps for delay with buffering and sizing,
+and gives 46,210 cells at 12 clients, under the sign-off ceiling of 62,000
+cells. The placed block has 47,692 instances on a core of
+2,365.44 by 1,689.66 um.
+
 6 Clocks, resets and modes
 ==========================
 
@@ -227,7 +232,7 @@ the north and south edges with their pin edges facing the logic.
 Region                      Contents
 ==========================  ===========================================================
 North edge                  Octave SRAMs 0 to 2 in a row, R0, pins facing south
-Octave channel, 140 um      Octave datapath and the SRAM read and write registers
+Octave channel, 235 um      Octave engine, fenced, with the SRAM read and write registers
 Below the channel           Octave SRAMs 3 to 5 in a row, MX, pins facing north, each
                             under its partner in the top row
 Middle band                 Ingress and TIE input registers at the west edge, context
@@ -240,7 +245,12 @@ South-west corner           Register bridge and ``clk_reg`` logic by the registe
 ==========================  ===========================================================
 
 A row of three octave SRAMs needs 3 x 685.49 um plus two 40 um channels, that
-is 2,137 um, so the core must be at least that wide. Each input slot word and
+is 2,137 um, so the core must be at least that wide. The octave channel is
+sized from the octave engine's own cell area (265,418 um2 after scan) for 55%
+density between 15 um halos, which gives 235 um, and every octave cell is
+fenced into it. A 140 um channel, as first planned, let the placer spread the
+engine over both sides of the lower SRAM row, and global routing overflowed
+18,491 tracks there. Each input slot word and
 its statistics word sit in stacked macros, so one octave update moves data
 only across the channel.
 

@@ -81,7 +81,7 @@ detailed_placement
 # its registers along a channel, the loads are split by halving the group
 # across its longer side until every part holds 8 or fewer within the span
 # limit, and each part gets a buffer at its centre.
-set span_limit 150.0
+set span_limit 400.0
 
 proc span {points} {
     set xs [lmap point $points {lindex $point 0}]

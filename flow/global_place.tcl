@@ -166,9 +166,10 @@ foreach {master port} [concat $tech(tie_low) $tech(tie_high)] {
     dict for {bin loads} $bins {
         for {set first 0} {$first < [llength $loads]} {incr first $tie_fanout} {
             set group [lrange $loads $first [expr {$first + $tie_fanout - 1}]]
+            # Cell and net names differ, since Verilog keeps both in one name space.
             set name "tie_[incr tie_count]"
             set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_net]
             [$tie findITerm $port] connect $net
             set sum_x 0
             set sum_y 0

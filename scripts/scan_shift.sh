@@ -101,19 +101,8 @@ EOF
 # -----------------------------------------------------------------------------
 # Netlist
 # -----------------------------------------------------------------------------
-# The tie cells and their nets share names, which Verilog does not allow in
-# one scope, so the nets are renamed in the written copy only.
 cat > "$root/write_netlist.tcl" << 'EOF'
 read_db $::env(SCAN_SHIFT_ODB)
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    if {![llength [$net getBTerms]] && [$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-        incr renamed
-    }
-}
-puts "nets renamed: $renamed"
 write_verilog $::env(SCAN_SHIFT_NETLIST)
 EOF
 if ! SCAN_SHIFT_ODB=$odb SCAN_SHIFT_NETLIST=$root/netlist.v \
