@@ -3,7 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
-set_thread_count 4
+set_thread_count 8
 
 set views_dir $flow_dir/views
 file mkdir $views_dir $flow_dir/logs

@@ -3,7 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
-set_thread_count 4
+set_thread_count 8
 load_stage $flow_dir/cts.odb
 source flow/layer_rc.tcl
 source flow/stage_margins.tcl

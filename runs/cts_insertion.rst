@@ -65,8 +65,47 @@ One endpoint still fails by 1.17 ns: a scan hop from a clk_reg register
 must remove. Setup stayed at -1.69 ns (TNS -1,885 ns, 1,768 endpoints) through repair,
 because the placed design already missed by 1.95 ns.
 
+Fenced octave channel
+---------------------
+
+The next floorplan fences the octave engine into a 235 um channel between the
+SRAM rows, at 12 clients (8,641 clk_core registers). The first tree on it
+stopped in legalization::
+
+    [ERROR DPL-0036] Detailed placement failed.
+
+The tree's buffers join no group, so those in the exclusive fence could not be
+placed. The script now lets every new buffer that stands in a fence join it
+before each legalization.
+
+The host read register's 192 bits lie along the whole channel, and its tree
+ended in leaf nets of six registers over up to 1.2 mm, driven from below the
+lower SRAM row (0.49 ns of slew at the registers). Nets into registers that
+span over 400 um are now split like the wide roots (37 buffers). Splitting at
+150 um took 1,787 buffers and raised the latest arrival to 2.98 ns. Moving
+leaf buffers into the fence, to their registers, raised it to 2.99 ns, and
+moving whole branches to 3.21 ns, because the wire then crossed the row from
+the parent, once from the weak clock gate itself. Both were dropped.
+
+The table below gives the clk_core register arrival in ns on the fenced floorplan.
+
+=======================================  =====  =====  ======  =====
+Tree                                     Min    Q10    Median  Max
+=======================================  =====  =====  ======  =====
+Flow script                              2.076  2.314  2.497   2.764
+Leaf nets split at 150 um                2.063  2.309  2.551   2.980
+Leaf buffers moved into the fence        2.068  2.319  2.501   2.993
+Branches moved into the fence            2.086  2.346  2.496   3.206
+=======================================  =====  =====  ======  =====
+
+With the flow script the SRAM clock pins lead by 0.72 to 0.79 ns, setup is
+-0.02 ns (TNS -0.04 ns) and hold +0.07 ns after 32 hold cells. The latest
+register, 2.76 ns, is over the 2.7 ns limit on placement parasitics, on the
+host read branch.
+
 Not checked
 -----------
 
 Arrivals rest on placement parasitics with the platform's layer RC, before the
-fit to this block's extraction. The tree has not been routed or extracted.
+fit to this block's extraction; routed and extracted figures are in the
+routing records.

@@ -20,11 +20,41 @@ one script per stage, driven by make.
 ## Status
 
 The block is **not signed off**. The RTL, testbench, model, constraints and
-the flow through detailed placement are complete at full size. STATUS_LINE
+the flow through detailed placement are complete at full size. The clock tree
+runs, global routing on the fenced floorplan was still being brought to zero
+overflow when this state was committed, and no database has been detail
+routed yet. So there is no GDS and no whole sign-off run, and
+`signoff/pending` holds no rows yet because nothing has been judged at the
+whole-run level. The figures below name the run that made them (records in
+`runs/`).
 
 The targets against the measured results are given below.
 
-TARGET_TABLE
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock | 8.695 ns (115 MHz) | WNS -0.02 ns, TNS -0.04 ns at slow after the clock tree, placement parasitics | cts_fenced |
+| Hold | 0 ns at slow and fast | +0.07 ns after the clock tree, placement parasitics | cts_fenced |
+| Update interval per client | at most 16 cycles | 12 cycles | testbench `workload`, commit 9c71211 |
+| Slot to frequency word | at most 8 cycles | 5 cycles | testbench `workload`, commit 9c71211 |
+| Core insertion delay | at most 2.7 ns at slow | 2.08 to 2.76 ns, placement parasitics (over by 0.06 ns) | cts_fenced |
+| SRAM clock lead | 0.7 to 0.8 ns | 0.72 to 0.79 ns | cts_fenced |
+| Starting utilization | 54% | 54.12% at floorplan, 55.37% placed | place_octave_channel |
+| Aspect ratio | 1.4:1 | 1.400 (core 2365.44 x 1689.66 um) | place_octave_channel |
+| Cells after synthesis | at most 62,000 (sign-off allows 1.5 times) | 46,210 | place_abc_script |
+| Line and branch coverage | 90% | 99.7% and 99.7% | sign-off function group, commit d26f94c |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off function group, commit d26f94c |
+| Static IR drop | 3% per rail (2% in the block) | not run yet | |
+| Transition | 1.2 ns core, 0.5 ns clock | not measured on a routed layout yet | |
+| Routing layers | signals on Metal1 to Metal5 | not routed yet | |
+| DRC, LVS, antenna | no violation | not run yet | |
+| Layer RC fit, stage margins | within 10% of extraction | not run yet, no extraction | |
+
+Known weaknesses: two mutants survive (bit 23 of a level-14 term counter,
+which no short run reaches, and the octave clear ending one cycle early,
+which the kit SRAM model's zero start hides), the 48-bit integrator and TDEV
+saturation branches are not reached by the testbench (TDEV saturation is
+checked in the model only), and the testbench cannot show a same-cycle SRAM
+port collision, which the X-check script's monitor covers instead.
 
 ## Documents
 
