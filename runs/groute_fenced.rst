@@ -1,0 +1,44 @@
+.. ============================================================================
+.. groute_fenced.rst : first global route of the fenced floorplan
+.. ============================================================================
+
+Global route of the fenced floorplan
+====================================
+
+``make route`` at commit 4a64f54 rebuilt placement and the clock tree on the
+fenced 235 um octave channel (the tie nets renamed) and started global
+routing with the stage's layer adjustments of 0.65 on Metal2, 0.50 on Metal3
+and 0.15 on Metal4 and Metal5. The router's resource table::
+
+    Layer     Direction    Resources     Resources    Reduction (%)
+    Metal2     Vertical       698584        230721          66.97%
+    Metal3     Horizontal     934194        447264          52.12%
+    Metal4     Vertical       703273        561397          20.17%
+    Metal5     Horizontal     945311        775169          18.00%
+
+The router ran six rounds of 30 extra congestion iterations, each ending
+with ``GRT-0273`` (non-default rules dropped from a clock net to reduce
+congestion) and a new round, for 28 minutes without reaching zero overflow,
+and the run was stopped. No congestion report was written, because the
+router had not returned.
+
+Diagnosis
+---------
+
+With the stock adjustments Metal2 keeps a third of its tracks and Metal3
+under half, on a block whose vertical demand already met the lower octave
+row. The same adjustments had failed on the unfenced floorplan too (run
+groute_octave_row), while 0.3 and 0.15 left only local overflow there. The
+next run judges lower adjustments (0.45, 0.35, 0.10, 0.10) at global route
+alone, with congestion allowed so that the map is written.
+
+========================  ==========  ==========
+Figure                    Before      This run
+========================  ==========  ==========
+Channel                   140 um      235 um, fenced
+Nets across lower row     1,483       261
+Global route              18,491      not converged after 6 x 30
+                          overflow    iterations
+========================  ==========  ==========
+
+Detailed routing was not started.
