@@ -58,12 +58,13 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Metal2 carries most pin access, so it keeps the most room.
+# Metal2 carries most pin access, so it keeps the most room. The stock 0.65
+# and 0.50 left Metal2 a third of its tracks and the router did not converge.
 foreach {layer adjustment} {
-    Metal2 0.65
-    Metal3 0.50
-    Metal4 0.15
-    Metal5 0.15
+    Metal2 0.45
+    Metal3 0.35
+    Metal4 0.10
+    Metal5 0.10
 } {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -42,3 +42,23 @@ Global route              18,491      not converged after 6 x 30
 ========================  ==========  ==========
 
 Detailed routing was not started.
+
+Follow-up run
+-------------
+
+A global route alone on the same clock-tree database, with adjustments of
+0.45 on Metal2, 0.35 on Metal3 and 0.10 on Metal4 and Metal5, finished in
+74 seconds with no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          368726        145669           39.51%             0 /  0 /  0
+    Metal3          597226        258135           43.22%             0 /  0 /  0
+    Metal4          605904         79291           13.09%             0 /  0 /  0
+    Metal5          832016        143068           17.20%             0 /  0 /  0
+    Total          2403872        626163           26.05%             0 /  0 /  0
+
+    [INFO GRT-0018] Total wirelength: 5667271 um
+    [INFO GRT-0014] Routed nets: 54190
+
+The route stage now uses these adjustments. Whether detailed routing closes
+at them is for the next run to show.
