@@ -21,8 +21,8 @@ one script per stage, driven by make.
 
 The block is **not signed off**. The RTL, testbench, model, constraints and
 the flow through detailed placement are complete at full size. The clock tree
-runs, global routing on the fenced floorplan was still being brought to zero
-overflow when this state was committed, and no database has been detail
+runs, and global routing of the fenced floorplan reaches zero overflow with
+the layer adjustments of run groute_adjust, but no database has been detail
 routed yet. So there is no GDS and no whole sign-off run, and
 `signoff/pending` holds no rows yet because nothing has been judged at the
 whole-run level. The figures below name the run that made them (records in
@@ -45,7 +45,8 @@ The targets against the measured results are given below.
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off function group, commit d26f94c |
 | Static IR drop | 3% per rail (2% in the block) | not run yet | |
 | Transition | 1.2 ns core, 0.5 ns clock | not measured on a routed layout yet | |
-| Routing layers | signals on Metal1 to Metal5 | not routed yet | |
+| Routing overflow | none before detailed routing | 0, global route only | groute_adjust |
+| Routing layers | signals on Metal1 to Metal5 | not detail routed yet | |
 | DRC, LVS, antenna | no violation | not run yet | |
 | Layer RC fit, stage margins | within 10% of extraction | not run yet, no extraction | |
 
