@@ -62,3 +62,23 @@ A global route alone on the same clock-tree database, with adjustments of
 
 The route stage now uses these adjustments. Whether detailed routing closes
 at them is for the next run to show.
+
+Route stage with the new adjustments
+------------------------------------
+
+``make route`` at commit eb660d9 rebuilt the clock tree and ran the route
+stage. Global routing again finished with no overflow (26.07% usage). The
+stage then stopped in the repair on global-route parasitics:
+``repair_design`` inserted 54 buffers on 27 nets (26 slew violations and one
+capacitance violation), and the following detailed placement could not place
+two of them::
+
+    [INFO DPL-0035]  wire41019
+    [INFO DPL-0035]  wire41021
+    [ERROR DPL-0036] Detailed placement failed.
+
+These are long-wire buffers, which ``repair_design`` drops on the wire's
+path, and the path of a net that crosses an SRAM row has no free row near
+it. The next run must move such buffers to the nearest legal rows before
+legalization, as ``adopt_fenced_cells`` already does for the octave fence.
+Detailed routing was not started.
