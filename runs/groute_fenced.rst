@@ -82,3 +82,13 @@ path, and the path of a net that crosses an SRAM row has no free row near
 it. The next run must move such buffers to the nearest legal rows before
 legalization, as ``adopt_fenced_cells`` already does for the octave fence.
 Detailed routing was not started.
+
+Before that repair the stage reported, on global-route parasitics::
+
+    worst slack max -2.54
+    worst slack min -0.69
+
+against -0.02 ns and +0.07 ns after the clock tree on placement parasitics.
+The 2.5 ns loss between the two estimates is the largest open timing item.
+Its paths were not read in this run, and the per-layer RC used at placement
+has not yet been fitted to extraction.

@@ -10,4 +10,4 @@ place_octave_channel,2026-12-25,3f476b2+,detail_place,-0.190,-1.5,-0.270,,,10090
 cts_fenced,2026-12-25,657b03d+,cts,-0.02,-0.04,0.07,,,1095133,12 clients; clk_core arrival 2.08 to 2.76 ns on placement parasitics; SRAM lead 0.72 to 0.79 ns
 groute_fenced,2026-12-25,4a64f54,groute,,,,not converged,,,adjustments 0.65/0.50/0.15/0.15; six rounds of 30 iterations stopped after 28 min
 groute_adjust,2026-12-25,4a64f54+,groute,,,,0,,,adjustments 0.45/0.35/0.10/0.10; 74 s; 54190 nets; 5.67 m of wire
-route_repair,2026-12-25,eb660d9,groute,,,,0,,,repair_design buffers over an SRAM row not legalized (DPL-0036); detailed route not started
+route_repair,2026-12-25,eb660d9,groute,-2.54,,-0.69,0,,,repair_design buffers over an SRAM row not legalized (DPL-0036); detailed route not started
