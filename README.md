@@ -33,6 +33,7 @@ The targets against the measured results are given below.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock | 8.695 ns (115 MHz) | WNS -0.02 ns, TNS -0.04 ns at slow after the clock tree, placement parasitics | cts_fenced |
+| Core clock, global route | 8.695 ns | WNS -2.54 ns, hold -0.69 ns on global-route parasitics, before repair | route_repair |
 | Hold | 0 ns at slow and fast | +0.07 ns after the clock tree, placement parasitics | cts_fenced |
 | Update interval per client | at most 16 cycles | 12 cycles | testbench `workload`, commit 9c71211 |
 | Slot to frequency word | at most 8 cycles | 5 cycles | testbench `workload`, commit 9c71211 |
