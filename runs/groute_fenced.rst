@@ -90,5 +90,23 @@ Before that repair the stage reported, on global-route parasitics::
 
 against -0.02 ns and +0.07 ns after the clock tree on placement parasitics.
 The 2.5 ns loss between the two estimates is the largest open timing item.
-Its paths were not read in this run, and the per-layer RC used at placement
-has not yet been fitted to extraction.
+A separate timing session on the zero-overflow global route of the
+follow-up run (before any repair) read the endpoints::
+
+    u_reg_file.access_rdata[31]$_DFFE_PP_/D   10.51   13.88   -3.37 (VIOLATED)
+    u_reg_file.access_rdata[16]$_DFFE_PP_/D   10.50   13.27   -2.76 (VIOLATED)
+    u_tie.tie_value[47]$_SDFF_PP0_/D          10.35   11.69   -1.34 (VIOLATED)
+    u_octave.u_terms.next_value[30]$_SDFF_PP0_/D  10.76  11.70  -0.94 (VIOLATED)
+
+The worst path runs from the bridge's held address through the register
+file's read multiplexer, where one sg13g2_a22oi_1 drives 0.22 pF across the
+die with 2.88 ns of transition::
+
+    1  0.22  2.88  2.78  11.22 ^ u_reg_file._1756_/Y (sg13g2_a22oi_1)
+
+That net is not yet repaired at this point, so part of the loss is the
+missing buffering, which the stage's repair_design adds. The read
+multiplexer gathers per-client values, octave words and term counts from the
+whole die in one cycle, so the RTL should register its sources near them
+before the final selection. The per-layer RC used at placement has not yet
+been fitted to extraction.
