@@ -6,7 +6,7 @@
 # over the clock transition limit.
 
 source flow/settings.tcl
-set_thread_count 4
+set_thread_count 8
 
 set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$flow_dir/final.odb"}]
 set work_dir $flow_dir/checks/clock_slew

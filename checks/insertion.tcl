@@ -7,7 +7,7 @@
 # limit, or an SRAM clock pin leads its flops by less or more than the window.
 
 source flow/settings.tcl
-set_thread_count 4
+set_thread_count 8
 
 set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$flow_dir/final.odb"}]
 set work_dir $flow_dir/checks/insertion

@@ -12,6 +12,22 @@ read_constraints {constraints/func.sdc constraints/flow.sdc}
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Repair buffers on nets that cross the SRAM rows are clamped to the core's
+# edge and stick out of it. Pulled inside, they fall within a fence's reach and
+# join it, where the legalizer finds rows.
+proc pull_into_core {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lassign [$inst getLocation] x y
+        set inside_x [expr {min(max($x, [$core xMin]), [$core xMax] - [$box getDX])}]
+        set inside_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$box getDY])}]
+        if {$inside_x != $x || $inside_y != $y} { $inst setLocation $inside_x $inside_y }
+    }
+}
+
 # -----------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # -----------------------------------------------------------------------------
@@ -52,6 +68,7 @@ clock_tree_synthesis \
 
 # New clock and repair buffers join the octave fence where they stand in it,
 # before every legalization.
+pull_into_core
 adopt_fenced_cells
 detailed_placement
 
@@ -71,6 +88,7 @@ foreach port {clk_core clk_reg} {
     insert_buffer -net $port -buffer_cell sg13g2_buf_16 -buffer_name ${port}_root \
         -location [list [expr {$x + [lindex $side 1]}] [expr {$y + [lindex $side 2]}]]
 }
+pull_into_core
 adopt_fenced_cells
 detailed_placement
 
@@ -141,6 +159,7 @@ while {[llength $pending]} {
     lappend pending $net
 }
 puts "clock nets split: $split buffers"
+pull_into_core
 adopt_fenced_cells
 detailed_placement
 
@@ -397,8 +416,8 @@ dict for {inst macro} $macros {
         [llength [dict get $macro neighbours]]]
 }
 
+pull_into_core
 adopt_fenced_cells
-
 detailed_placement
 estimate_parasitics -placement
 
@@ -431,8 +450,8 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $tech(dont_use)
 unset_dont_use $hold_only
 
+pull_into_core
 adopt_fenced_cells
-
 detailed_placement
 check_placement
 estimate_parasitics -placement

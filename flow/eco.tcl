@@ -45,6 +45,42 @@ set ::clock_tree_built 1
 read_constraints {constraints/func.sdc constraints/flow.sdc}
 
 set block [ord::get_db_block]
+
+# Repair buffers on nets that cross the SRAM rows are clamped to the core's
+# edge and stick out of it. Pulled inside, they fall within a fence's reach and
+# join it, where the legalizer finds rows.
+proc pull_into_core {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lassign [$inst getLocation] x y
+        set inside_x [expr {min(max($x, [$core xMin]), [$core xMax] - [$box getDX])}]
+        set inside_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$box getDY])}]
+        if {$inside_x != $x || $inside_y != $y} { $inst setLocation $inside_x $inside_y }
+    }
+}
+
+# Diodes go beside the pins that they protect, which in the octave channel is
+# inside an exclusive fence that they are not members of. The fences open for
+# antenna repair, and the diodes then join the fence they stand in.
+proc repair_antennas_in_fences {args} {
+    set block [ord::get_db_block]
+    set exclusive {}
+    foreach region [$block getRegions] {
+        if {[$region getRegionType] eq "EXCLUSIVE"} {
+            lappend exclusive $region
+            $region setRegionType INCLUSIVE
+        }
+    }
+    repair_antennas sg13g2_antennanp {*}$args
+    adopt_fenced_cells
+    foreach region $exclusive {
+        $region setRegionType EXCLUSIVE
+    }
+}
+
 set report $flow_dir/reports/eco.txt
 set handle [open $report w]
 close $handle
@@ -182,6 +218,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+pull_into_core
 adopt_fenced_cells
 detailed_placement
 foreach inst $locked {
@@ -217,7 +254,7 @@ detailed_route {*}$route_arguments
 
 set rounds 0
 while {[check_antennas] > 0 && $rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    repair_antennas_in_fences -iterations 1 -ratio_margin 10
     detailed_route {*}$route_arguments
     incr rounds
 }

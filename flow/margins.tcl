@@ -7,7 +7,7 @@
 # flow/stage_margins.tcl and runs/stage_margins.rst.
 
 source flow/settings.tcl
-set_thread_count 4
+set_thread_count 8
 
 proc write_table {values source} {
     set handle [open flow/stage_margins.tcl w]

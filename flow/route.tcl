@@ -14,6 +14,41 @@ set block [ord::get_db_block]
 set tech_db [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 
+# Repair buffers on nets that cross the SRAM rows are clamped to the core's
+# edge and stick out of it. Pulled inside, they fall within a fence's reach and
+# join it, where the legalizer finds rows.
+proc pull_into_core {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lassign [$inst getLocation] x y
+        set inside_x [expr {min(max($x, [$core xMin]), [$core xMax] - [$box getDX])}]
+        set inside_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$box getDY])}]
+        if {$inside_x != $x || $inside_y != $y} { $inst setLocation $inside_x $inside_y }
+    }
+}
+
+# Diodes go beside the pins that they protect, which in the octave channel is
+# inside an exclusive fence that they are not members of. The fences open for
+# antenna repair, and the diodes then join the fence they stand in.
+proc repair_antennas_in_fences {args} {
+    set block [ord::get_db_block]
+    set exclusive {}
+    foreach region [$block getRegions] {
+        if {[$region getRegionType] eq "EXCLUSIVE"} {
+            lappend exclusive $region
+            $region setRegionType INCLUSIVE
+        }
+    }
+    repair_antennas sg13g2_antennanp {*}$args
+    adopt_fenced_cells
+    foreach region $exclusive {
+        $region setRegionType EXCLUSIVE
+    }
+}
+
 proc write_endpoint_slacks {file} {
     set handle [open $file w]
     foreach pin [sta::endpoints] {
@@ -85,6 +120,7 @@ report_worst_slack -min
 # -----------------------------------------------------------------------------
 repair_design
 global_route -start_incremental
+pull_into_core
 adopt_fenced_cells
 detailed_placement
 route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
@@ -106,6 +142,7 @@ set_dont_use $tech(dont_use)
 unset_dont_use $hold_only
 
 global_route -start_incremental
+pull_into_core
 adopt_fenced_cells
 detailed_placement
 route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
@@ -113,7 +150,9 @@ route_globally -end_incremental -congestion_report_file $flow_dir/reports/conges
 # -----------------------------------------------------------------------------
 # Antennas
 # -----------------------------------------------------------------------------
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# Layer jumpers only: a diode beside one pin in the octave channel found no
+# legal site and stopped the stage. Diodes follow after detailed routing.
+repair_antennas_in_fences -iterations 5 -ratio_margin 20 -jumper_only
 check_placement
 
 estimate_parasitics -global_routing
@@ -162,7 +201,12 @@ detailed_route {*}$route_arguments
 set rounds 0
 while {[check_antennas] > 0 && $rounds < 3} {
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    if {[catch {repair_antennas_in_fences -iterations 1 -ratio_margin 10} message]} {
+        puts "antenna repair stopped: $message"
+        pull_into_core
+        adopt_fenced_cells
+        detailed_placement
+    }
     filler_placement $tech(fill_cells)
     detailed_route {*}$route_arguments
     incr rounds

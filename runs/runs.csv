@@ -11,3 +11,4 @@ cts_fenced,2026-12-25,657b03d+,cts,-0.02,-0.04,0.07,,,1095133,12 clients; clk_co
 groute_fenced,2026-12-25,4a64f54,groute,,,,not converged,,,adjustments 0.65/0.50/0.15/0.15; six rounds of 30 iterations stopped after 28 min
 groute_adjust,2026-12-25,4a64f54+,groute,,,,0,,,adjustments 0.45/0.35/0.10/0.10; 74 s; 54190 nets; 5.67 m of wire
 route_repair,2026-12-25,eb660d9,groute,-2.54,,-0.69,0,,,repair_design buffers over an SRAM row not legalized (DPL-0036); detailed route not started
+route_fenced,2026-12-25,5d7d9f3+,groute,-2.23,-86.2,-0.47,0,,1144783,buffers pulled into the core and diodes deferred; 316 setup endpoints left at global route; detailed route at 7 markers and still iterating when recorded

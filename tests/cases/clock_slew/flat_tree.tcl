@@ -7,7 +7,7 @@
 # again. checks/clock_slew.tcl must fail on it.
 
 source flow/settings.tcl
-set_thread_count 4
+set_thread_count 8
 load_stage $flow_dir/final.odb
 
 set block [ord::get_db_block]

@@ -7,7 +7,7 @@
 # flop, and those nets routed again. checks/insertion.tcl must fail on it.
 
 source flow/settings.tcl
-set_thread_count 4
+set_thread_count 8
 load_stage $flow_dir/final.odb
 
 set block [ord::get_db_block]
