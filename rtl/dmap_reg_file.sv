@@ -245,58 +245,48 @@ module dmap_reg_file #(
 
     logic [31:0] snapshot;
     logic [31:0] global_value;
-    logic        global_writable;
     logic        global_mapped;
 
     always_comb begin
-        global_value    = 32'd0;
-        global_writable = 1'b0;
-        global_mapped   = 1'b1;
-        case (register_index)
+        global_value  = 32'd0;
+        global_mapped = 1'b1;
+        case (read_index)
             GLOBAL_ID: begin
                 global_value = {16'h444D, 8'h01, 8'(CLIENTS)};
             end
             GLOBAL_CLIENT_EN: begin
-                global_value    = 32'(client_enable);
-                global_writable = 1'b1;
+                global_value = 32'(client_enable);
             end
             GLOBAL_LOOP_GAIN: begin
-                global_value    = {18'd0, gain_integral, 2'd0, gain_proportional};
-                global_writable = 1'b1;
+                global_value = {18'd0, gain_integral, 2'd0, gain_proportional};
             end
             GLOBAL_FREQ_INIT: begin
-                global_value    = freq_init;
-                global_writable = 1'b1;
+                global_value = freq_init;
             end
             GLOBAL_TONE_STEP: begin
-                global_value    = tone_step;
-                global_writable = 1'b1;
+                global_value = tone_step;
             end
             GLOBAL_SCALE: begin
-                global_value    = {10'd0, correlator_shift, 2'd0, capture_shift, 2'd0, octave_shift};
-                global_writable = 1'b1;
+                global_value = {10'd0, correlator_shift, 2'd0, capture_shift, 2'd0, octave_shift};
             end
             GLOBAL_COMMAND: begin
-                global_writable = 1'b1;
+                global_value = 32'd0;
             end
             GLOBAL_STATUS: begin
                 global_value = {21'd0, capture_done, capture_running, capture_armed, 2'd0,
                                 octave_frozen, octave_clearing, 1'b0, meas_busy, meas_state};
             end
             GLOBAL_OCT_CTRL: begin
-                global_value    = {31'd0, freeze};
-                global_writable = 1'b1;
+                global_value = {31'd0, freeze};
             end
             GLOBAL_FRAME_LO: begin
                 global_value = frame_count[31:0];
             end
             GLOBAL_PRESET_LO: begin
-                global_value    = preset_low;
-                global_writable = 1'b1;
+                global_value = preset_low;
             end
             GLOBAL_PRESET_HI: begin
-                global_value    = {31'd0, preset_high};
-                global_writable = 1'b1;
+                global_value = {31'd0, preset_high};
             end
             GLOBAL_CORR_CYCLES: begin
                 global_value = corr_cycles;
@@ -307,6 +297,18 @@ module dmap_reg_file #(
             default: begin
                 global_mapped = 1'b0;
             end
+        endcase
+    end
+
+    // Writes finish as they start, so their check decodes the address itself
+    logic write_allowed;
+
+    always_comb begin
+        case (register_index)
+            GLOBAL_CLIENT_EN, GLOBAL_LOOP_GAIN, GLOBAL_FREQ_INIT, GLOBAL_TONE_STEP,
+            GLOBAL_SCALE, GLOBAL_COMMAND, GLOBAL_OCT_CTRL, GLOBAL_PRESET_LO,
+            GLOBAL_PRESET_HI: write_allowed = 1'b1;
+            default:          write_allowed = 1'b0;
         endcase
     end
 
@@ -324,40 +326,40 @@ module dmap_reg_file #(
         client_hit    = 1'b0;
         client_value  = 48'd0;
         client_signed = 1'b1;
-        case (register_index)
+        case (read_index)
             CLIENT_W_LO: begin
-                client_hit    = context_valid && context_client == target_client;
+                client_hit    = context_valid && context_client == read_client;
                 client_value  = context_count;
                 client_signed = 1'b0;
             end
             CLIENT_PHASE_LO: begin
-                client_hit    = context_valid && context_client == target_client;
+                client_hit    = context_valid && context_client == read_client;
                 client_value  = context_phase;
                 client_signed = 1'b0;
             end
             CLIENT_INTEG_LO: begin
-                client_hit   = context_valid && context_client == target_client;
+                client_hit   = context_valid && context_client == read_client;
                 client_value = context_integ;
             end
             CLIENT_I_LO: begin
-                client_hit   = accum_valid && accum_client == target_client;
+                client_hit   = accum_valid && accum_client == read_client;
                 client_value = accum_i;
             end
             CLIENT_Q_LO: begin
-                client_hit   = accum_valid && accum_client == target_client;
+                client_hit   = accum_valid && accum_client == read_client;
                 client_value = accum_q;
             end
             CLIENT_ORIGIN_LO: begin
-                client_hit   = origin_valid && origin_client == target_client;
+                client_hit   = origin_valid && origin_client == read_client;
                 client_value = origin_value;
             end
             CLIENT_FREQ: begin
-                client_hit    = context_valid && context_client == target_client;
+                client_hit    = context_valid && context_client == read_client;
                 client_value  = {16'd0, context_freq};
                 client_signed = 1'b0;
             end
             CLIENT_TIE_LO: begin
-                client_hit   = tie_valid && tie_client == target_client;
+                client_hit   = tie_valid && tie_client == read_client;
                 client_value = tie_value;
             end
             default: begin
@@ -376,6 +378,19 @@ module dmap_reg_file #(
     localparam logic [2:0] ACCESS_OCTAVE  = 3'd3;
     localparam logic [2:0] ACCESS_CAPTURE = 3'd4;
 
+    localparam logic [2:0] ACCESS_GLOBAL  = 3'd5;
+    localparam logic [2:0] ACCESS_WORD    = 3'd6;
+
+    // Reads take their selection from registers loaded at the start of the
+    // access, and a per-client value is sampled into a local register before
+    // it is returned, so that no path runs from the bridge's address through
+    // the read multiplexer and across the die to the response register.
+    logic [3:0]  read_index;
+    logic [3:0]  read_client;
+    logic [2:0]  read_word;
+    logic        sample_hit;
+    logic [47:0] sample_value;
+    logic        sample_signed;
     logic [2:0]  access_state;
     logic [2:0]  state_next;
     logic        terms_wait;
@@ -404,14 +419,11 @@ module dmap_reg_file #(
         case (access_state)
             ACCESS_IDLE: begin
                 if (access_start) begin
-                    if (area_global) begin
+                    if (area_global && access_write) begin
                         finish       = 1'b1;
-                        finish_error = !global_mapped || (access_write && !global_writable);
-                        finish_data  = global_value;
-                        if (!access_write && register_index == GLOBAL_FRAME_LO) begin
-                            snapshot_load = 1'b1;
-                            snapshot_next = {31'd0, frame_count[32]};
-                        end
+                        finish_error = !write_allowed;
+                    end else if (area_global) begin
+                        state_next = ACCESS_GLOBAL;
                     end else if (access_write) begin
                         finish       = 1'b1;
                         finish_error = 1'b1;
@@ -429,8 +441,7 @@ module dmap_reg_file #(
                             octave_request_next = 1'b1;
                             state_next          = ACCESS_OCTAVE;
                         end else begin
-                            finish      = 1'b1;
-                            finish_data = octave_read_data[32 * octave_word +: 32];
+                            state_next = ACCESS_WORD;
                         end
                     end else if (area_capture && capture_exists) begin
                         capture_request_next = 1'b1;
@@ -441,13 +452,28 @@ module dmap_reg_file #(
                     end
                 end
             end
+            ACCESS_GLOBAL: begin
+                finish       = 1'b1;
+                finish_error = !global_mapped;
+                finish_data  = global_value;
+                state_next   = ACCESS_IDLE;
+                if (read_index == GLOBAL_FRAME_LO) begin
+                    snapshot_load = 1'b1;
+                    snapshot_next = {31'd0, frame_count[32]};
+                end
+            end
+            ACCESS_WORD: begin
+                finish      = 1'b1;
+                finish_data = octave_read_data[32 * read_word +: 32];
+                state_next  = ACCESS_IDLE;
+            end
             ACCESS_CLIENT: begin
-                if (client_hit) begin
+                if (sample_hit) begin
                     finish        = 1'b1;
-                    finish_data   = client_value[31:0];
+                    finish_data   = sample_value[31:0];
                     state_next    = ACCESS_IDLE;
-                    snapshot_load = register_index != CLIENT_FREQ;
-                    snapshot_next = {{16{client_signed & client_value[47]}}, client_value[47:32]};
+                    snapshot_load = read_index != CLIENT_FREQ;
+                    snapshot_next = {{16{sample_signed & sample_value[47]}}, sample_value[47:32]};
                 end
             end
             ACCESS_TERMS: begin
@@ -479,15 +505,31 @@ module dmap_reg_file #(
         if (!rst_n) begin
             access_state         <= ACCESS_IDLE;
             terms_wait           <= 1'b0;
+            sample_hit           <= 1'b0;
             access_done          <= 1'b0;
             octave_read_request  <= 1'b0;
             capture_read_request <= 1'b0;
         end else begin
             access_state         <= state_next;
             terms_wait           <= access_state == ACCESS_TERMS && !terms_wait;
+            sample_hit           <= access_state == ACCESS_CLIENT && !sample_hit && client_hit;
             access_done          <= finish;
             octave_read_request  <= octave_request_next;
             capture_read_request <= capture_request_next;
+        end
+    end
+
+    // Read selection, loaded as an access starts, and the sampled per-client
+    // value; no reset, since neither is used before it is loaded.
+    always_ff @(posedge clk) begin
+        if (access_start) begin
+            read_index  <= register_index;
+            read_client <= target_client;
+            read_word   <= octave_word;
+        end
+        if (access_state == ACCESS_CLIENT) begin
+            sample_value  <= client_value;
+            sample_signed <= client_signed;
         end
     end
 
