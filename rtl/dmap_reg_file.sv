@@ -112,6 +112,14 @@ module dmap_reg_file #(
     logic       client_high;
     logic [2:0] octave_word;
 
+    // Reads take their selection from registers loaded at the start of the
+    // access, and a per-client value is sampled into a local register before
+    // it is returned, so that no path runs from the bridge's address through
+    // the read multiplexer and across the die to the response register.
+    logic [3:0] read_index;
+    logic [3:0] read_client;
+    logic [2:0] read_word;
+
     assign area_global    = access_address[15:4] == 12'h000;
     assign area_client    = access_address[15:8] == 8'h01;
     assign area_terms     = access_address[15:5] == 11'h010;
@@ -381,13 +389,6 @@ module dmap_reg_file #(
     localparam logic [2:0] ACCESS_GLOBAL  = 3'd5;
     localparam logic [2:0] ACCESS_WORD    = 3'd6;
 
-    // Reads take their selection from registers loaded at the start of the
-    // access, and a per-client value is sampled into a local register before
-    // it is returned, so that no path runs from the bridge's address through
-    // the read multiplexer and across the die to the response register.
-    logic [3:0]  read_index;
-    logic [3:0]  read_client;
-    logic [2:0]  read_word;
     logic        sample_hit;
     logic [47:0] sample_value;
     logic        sample_signed;
