@@ -21,6 +21,13 @@ xcheck:
 
 .PHONY: ci xcheck
 
+# Every stage to the GDS, the own layout checks and the whole signoff run.
+# Hours long, outside CI.
+signoff:
+	scripts/signoff.sh
+
+.PHONY: signoff
+
 scan-shift: $(FLOW_DIR)/detail_place.odb
 	scripts/scan_shift.sh --selftest
 

@@ -6,6 +6,7 @@
 # over the clock transition limit.
 
 source flow/settings.tcl
+source flow/procs.tcl
 set_thread_count 8
 
 set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$flow_dir/final.odb"}]
@@ -13,9 +14,9 @@ set work_dir $flow_dir/checks/clock_slew
 file mkdir $work_dir
 
 set corner_views {
-    slow {slow_1p08V_125C slow_1p08V_125C 1.12}
-    typ  {typ_1p20V_25C   typ_1p20V_25C   1.00}
-    fast {fast_1p32V_m40C fast_1p32V_m55C 0.88}
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    typ  {typ_1p20V_25C   typ_1p20V_25C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
 }
 set modes {func shift}
 set limit $tech(clock_transition)
@@ -90,37 +91,13 @@ if {[info exists ::env(CHECK_CORNER)]} {
 # -----------------------------------------------------------------------------
 # Extraction
 # -----------------------------------------------------------------------------
-# Nominal rules with the cut resistances of the technology LEF. The slow and
-# fast corners take the capacitance spread of the kit's other rule sets.
+# Nominal rules with the capacitance spread of the kit's other rule sets at
+# the slow and fast corners (flow/procs.tcl).
 read_db $database
-set handle [open $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
-set lef [read $handle]
-close $handle
-set cut 0
-foreach line [split $lef \n] {
-    if {[regexp {^\s*LAYER\s+(\w+)} $line -> layer]} { set cut 0 }
-    if {[regexp {^\s*TYPE\s+CUT\M} $line]} { set cut 1 }
-    if {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-}
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $work_dir/nominal.spef
-
-set handle [open $work_dir/nominal.spef]
-set spef [read $handle]
-close $handle
-if {![string match {*\*D_NET*} $spef]} {
-    puts "clock_slew: extraction found no routed net"
+if {[catch {extract_corners $work_dir/ $capacitance_scale} message]} {
+    puts "clock_slew: $message"
     exit 1
 }
-dict for {corner views} $corner_views {
-    set handle [open $work_dir/$corner.spef w]
-    puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT [lindex $views 2] PF"]
-    close $handle
-}
-unset spef
 
 # -----------------------------------------------------------------------------
 # Corners and modes

@@ -7,6 +7,7 @@
 # limit, or an SRAM clock pin leads its flops by less or more than the window.
 
 source flow/settings.tcl
+source flow/procs.tcl
 set_thread_count 8
 
 set database [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$flow_dir/final.odb"}]
@@ -15,40 +16,17 @@ file mkdir $work_dir
 
 set insertion_limit 2.7
 set lead_window {0.70 0.80}
-set capacitance_scale 1.12
 
 # -----------------------------------------------------------------------------
 # Slow corner with extracted parasitics
 # -----------------------------------------------------------------------------
-# Nominal rules with the cut resistances of the technology LEF, and the
-# capacitance spread of the kit's other rule sets for the slow corner.
+# Nominal rules with the capacitance spread of the kit's other rule sets for
+# the slow corner (flow/procs.tcl).
 read_db $database
-set handle [open $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
-set lef [read $handle]
-close $handle
-set cut 0
-foreach line [split $lef \n] {
-    if {[regexp {^\s*LAYER\s+(\w+)} $line -> layer]} { set cut 0 }
-    if {[regexp {^\s*TYPE\s+CUT\M} $line]} { set cut 1 }
-    if {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-}
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $work_dir/nominal.spef
-
-set handle [open $work_dir/nominal.spef]
-set spef [read $handle]
-close $handle
-if {![string match {*\*D_NET*} $spef]} {
-    puts "insertion: extraction found no routed net"
+if {[catch {extract_corners $work_dir/ [dict filter $capacitance_scale key slow]} message]} {
+    puts "insertion: $message"
     exit 1
 }
-set handle [open $work_dir/slow.spef w]
-puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $capacitance_scale PF"]
-close $handle
-unset spef
 
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/${octave_master}_slow_1p08V_125C.lib

@@ -415,7 +415,10 @@ through a two-flop synchronizer. The request words and the response words
 (read data, error) are held in registers with no reset while the levels are
 up, so a reset on one side never changes a word the other side is sampling. A
 register access completes within 16 ``clk_reg`` cycles when it does not wait
-for a memory, and within 48 when it does.
+for a memory, and within 48 when it does. Inside the core a write finishes in
+the cycle it starts; a read finishes one cycle later at the earliest, since its
+selection is registered at the start and a per-client value is sampled into
+the register file before it is returned.
 
 The register side also synchronizes the core's "out of reset" status. The
 outcomes at a reset are given below.

@@ -2,7 +2,7 @@
 # backend.mk : clock tree, routing, ECO, finishing and their checks
 # =============================================================================
 
-BACKEND_COMMON := $(STAGE_COMMON) $(CONSTRAINTS) $(call hashes,flow/layer_rc.tcl flow/stage_margins.tcl)
+BACKEND_COMMON := $(STAGE_COMMON) $(CONSTRAINTS) $(call hashes,flow/procs.tcl flow/layer_rc.tcl flow/stage_margins.tcl)
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -10,8 +10,11 @@ BACKEND_COMMON := $(STAGE_COMMON) $(CONSTRAINTS) $(call hashes,flow/layer_rc.tcl
 $(FLOW_DIR)/cts.odb: $(call hashes,flow/cts.tcl $(FLOW_DIR)/detail_place.odb) $(BACKEND_COMMON)
 	$(call openroad_stage,cts)
 
-# Global route is saved as groute.odb on the way.
-$(FLOW_DIR)/route.odb: $(call hashes,flow/route.tcl $(FLOW_DIR)/cts.odb) $(BACKEND_COMMON)
+# Global route and its repairs: judged before detailed routing starts
+$(FLOW_DIR)/groute.odb: $(call hashes,flow/groute.tcl $(FLOW_DIR)/cts.odb) $(BACKEND_COMMON)
+	$(call openroad_stage,groute)
+
+$(FLOW_DIR)/route.odb: $(call hashes,flow/route.tcl $(FLOW_DIR)/groute.odb) $(BACKEND_COMMON)
 	$(call openroad_stage,route)
 
 $(FLOW_DIR)/eco.odb: $(call hashes,flow/eco.tcl $(FLOW_DIR)/route.odb) $(BACKEND_COMMON)
@@ -31,10 +34,10 @@ define backend_check
 	    sed -n '/^Clock/,$$p' $(FLOW_DIR)/logs/check_$(1).log; exit $$status
 endef
 
-$(FLOW_DIR)/reports/clock_slew.txt: $(call hashes,checks/clock_slew.tcl $(FLOW_DIR)/final.odb) $(STAGE_COMMON) $(CONSTRAINTS)
+$(FLOW_DIR)/reports/clock_slew.txt: $(call hashes,checks/clock_slew.tcl flow/procs.tcl $(FLOW_DIR)/final.odb) $(STAGE_COMMON) $(CONSTRAINTS)
 	$(call backend_check,clock_slew)
 
-$(FLOW_DIR)/reports/insertion.txt: $(call hashes,checks/insertion.tcl $(FLOW_DIR)/final.odb) $(STAGE_COMMON) $(CONSTRAINTS)
+$(FLOW_DIR)/reports/insertion.txt: $(call hashes,checks/insertion.tcl flow/procs.tcl $(FLOW_DIR)/final.odb) $(STAGE_COMMON) $(CONSTRAINTS)
 	$(call backend_check,insertion)
 
 # Each check must fail on its bad input: a layout whose clk_reg sinks hang on
@@ -60,10 +63,10 @@ backend-check-cases: $(FLOW_DIR)/final.odb
 # Both rewrite committed tables from the current run, so they are run by hand
 # once a run has reached the final layout. The stages that read the tables run
 # again on the next build.
-rc-fit: $(FLOW_DIR)/final.odb $(FLOW_DIR)/route.odb
+rc-fit: $(FLOW_DIR)/final.odb $(FLOW_DIR)/groute.odb
 	$(OPENROAD) -python -no_init -no_splash -exit flow/rc_fit.py 2>&1 | tee $(FLOW_DIR)/logs/rc_fit.log; test $${PIPESTATUS[0]} -eq 0
 
-margins: $(FLOW_DIR)/final.odb $(FLOW_DIR)/cts.odb $(FLOW_DIR)/route.odb
+margins: $(FLOW_DIR)/final.odb $(FLOW_DIR)/cts.odb $(FLOW_DIR)/groute.odb
 	$(OPENROAD) -no_init -no_splash -exit flow/margins.tcl 2>&1 | tee $(FLOW_DIR)/logs/margins.log; test $${PIPESTATUS[0]} -eq 0
 
 # Tables for a block that has not been extracted yet: the platform's layer RC
@@ -78,10 +81,11 @@ margins-seed:
 # Targets
 # -----------------------------------------------------------------------------
 cts:    $(FLOW_DIR)/cts.odb
+groute: $(FLOW_DIR)/groute.odb
 route:  $(FLOW_DIR)/route.odb
 eco:    $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.odb
 views:  $(FLOW_DIR)/final.odb
 clock-checks: $(FLOW_DIR)/reports/clock_slew.txt $(FLOW_DIR)/reports/insertion.txt
 
-.PHONY: cts route eco finish views clock-checks backend-check-cases rc-fit margins rc-seed margins-seed
+.PHONY: cts groute route eco finish views clock-checks backend-check-cases rc-fit margins rc-seed margins-seed

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/procs.tcl
 set_thread_count 8
 load_stage $flow_dir/detail_place.odb
 source flow/layer_rc.tcl
@@ -11,22 +12,6 @@ read_constraints {constraints/func.sdc constraints/flow.sdc}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-
-# Repair buffers on nets that cross the SRAM rows are clamped to the core's
-# edge and stick out of it. Pulled inside, they fall within a fence's reach and
-# join it, where the legalizer finds rows.
-proc pull_into_core {} {
-    set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        lassign [$inst getLocation] x y
-        set inside_x [expr {min(max($x, [$core xMin]), [$core xMax] - [$box getDX])}]
-        set inside_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$box getDY])}]
-        if {$inside_x != $x || $inside_y != $y} { $inst setLocation $inside_x $inside_y }
-    }
-}
 
 # -----------------------------------------------------------------------------
 # SRAM clock pins off the tree
@@ -68,9 +53,7 @@ clock_tree_synthesis \
 
 # New clock and repair buffers join the octave fence where they stand in it,
 # before every legalization.
-pull_into_core
-adopt_fenced_cells
-detailed_placement
+legalize
 
 # The tree's root sits amid its sinks, so the port's driver would charge the
 # whole wire from the pin. A strong buffer beside each clock pin takes it over.
@@ -88,9 +71,7 @@ foreach port {clk_core clk_reg} {
     insert_buffer -net $port -buffer_cell sg13g2_buf_16 -buffer_name ${port}_root \
         -location [list [expr {$x + [lindex $side 1]}] [expr {$y + [lindex $side 2]}]]
 }
-pull_into_core
-adopt_fenced_cells
-detailed_placement
+legalize
 
 # -----------------------------------------------------------------------------
 # Fanout and span of clock nets
@@ -159,9 +140,7 @@ while {[llength $pending]} {
     lappend pending $net
 }
 puts "clock nets split: $split buffers"
-pull_into_core
-adopt_fenced_cells
-detailed_placement
+legalize
 
 set ::clock_tree_built 1
 read_constraints {constraints/func.sdc constraints/flow.sdc}
@@ -416,43 +395,18 @@ dict for {inst macro} $macros {
         [llength [dict get $macro neighbours]]]
 }
 
-pull_into_core
-adopt_fenced_cells
-detailed_placement
+legalize
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-proc write_endpoint_slacks {file} {
-    set handle [open $file w]
-    foreach pin [sta::endpoints] {
-        set slack [get_property $pin slack_max]
-        if {$slack < 1e6} { puts $handle "[get_full_name $pin] [format %.4f $slack]" }
-    }
-    close $handle
-}
-
-# Delay cells are barred from signal use and freed for hold repair alone. Hold
-# repair uses only the hold cells, so the larger buffers are barred meanwhile.
 repair_design
 repair_timing -setup -setup_margin $stage_margin(cts) -repair_tns 100
 
-set hold_only {}
-foreach cell [get_lib_cells */sg13g2_buf_*] {
-    if {[get_name $cell] ni $tech(hold_cells)} { lappend hold_only [get_name $cell] }
-}
-set hold_only [lsort -unique $hold_only]
-set hold_margin 0.10
-set_dont_use $hold_only
-unset_dont_use $tech(hold_cells)
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $tech(dont_use)
-unset_dont_use $hold_only
+repair_hold 0.10
 
-pull_into_core
-adopt_fenced_cells
-detailed_placement
+legalize
 check_placement
 estimate_parasitics -placement
 

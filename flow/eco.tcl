@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/procs.tcl
 set_thread_count 8
 
 # -----------------------------------------------------------------------------
@@ -14,28 +15,7 @@ set_thread_count 8
 # sets at the slow and fast corners.
 if {[info exists ::env(ECO_EXTRACT)]} {
     read_db $flow_dir/route.odb
-    set handle [open $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
-    set lef [read $handle]
-    close $handle
-    set cut 0
-    foreach line [split $lef \n] {
-        if {[regexp {^\s*LAYER\s+(\w+)} $line -> layer]} { set cut 0 }
-        if {[regexp {^\s*TYPE\s+CUT\M} $line]} { set cut 1 }
-        if {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
-            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-        }
-    }
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $flow_dir/eco_nominal.spef
-    set handle [open $flow_dir/eco_nominal.spef]
-    set spef [read $handle]
-    close $handle
-    foreach {corner scale} {slow 1.12 fast 0.88} {
-        set handle [open $flow_dir/eco_$corner.spef w]
-        puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
-        close $handle
-    }
+    extract_corners $flow_dir/eco_ [dict filter $capacitance_scale key slow fast]
     exit
 }
 
@@ -45,41 +25,6 @@ set ::clock_tree_built 1
 read_constraints {constraints/func.sdc constraints/flow.sdc}
 
 set block [ord::get_db_block]
-
-# Repair buffers on nets that cross the SRAM rows are clamped to the core's
-# edge and stick out of it. Pulled inside, they fall within a fence's reach and
-# join it, where the legalizer finds rows.
-proc pull_into_core {} {
-    set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        lassign [$inst getLocation] x y
-        set inside_x [expr {min(max($x, [$core xMin]), [$core xMax] - [$box getDX])}]
-        set inside_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$box getDY])}]
-        if {$inside_x != $x || $inside_y != $y} { $inst setLocation $inside_x $inside_y }
-    }
-}
-
-# Diodes go beside the pins that they protect, which in the octave channel is
-# inside an exclusive fence that they are not members of. The fences open for
-# antenna repair, and the diodes then join the fence they stand in.
-proc repair_antennas_in_fences {args} {
-    set block [ord::get_db_block]
-    set exclusive {}
-    foreach region [$block getRegions] {
-        if {[$region getRegionType] eq "EXCLUSIVE"} {
-            lappend exclusive $region
-            $region setRegionType INCLUSIVE
-        }
-    }
-    repair_antennas sg13g2_antennanp {*}$args
-    adopt_fenced_cells
-    foreach region $exclusive {
-        $region setRegionType EXCLUSIVE
-    }
-}
 
 set report $flow_dir/reports/eco.txt
 set handle [open $report w]
@@ -189,17 +134,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
 
-set hold_margin 0.05
-set hold_only {}
-foreach cell [get_lib_cells */sg13g2_buf_*] {
-    if {[get_name $cell] ni $tech(hold_cells)} { lappend hold_only [get_name $cell] }
-}
-set hold_only [lsort -unique $hold_only]
-set_dont_use $hold_only
-unset_dont_use $tech(hold_cells)
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-set_dont_use $tech(dont_use)
-unset_dont_use $hold_only
+repair_hold 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 set after [violations]
 set handle [open $report a]
@@ -218,9 +153,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-pull_into_core
-adopt_fenced_cells
-detailed_placement
+legalize
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

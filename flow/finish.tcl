@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/procs.tcl
 set_thread_count 8
 
 set views_dir $flow_dir/views
@@ -70,49 +71,16 @@ write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 # -----------------------------------------------------------------------------
 # Extraction
 # -----------------------------------------------------------------------------
-# The kit's extraction rules are nominal. Cut resistances come from the
-# technology LEF, since set_layer_rc replaced them in the database. The slow
-# and fast corners take the capacitance spread of the kit's other rule sets.
-set handle [open $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
-set lef [read $handle]
-close $handle
-set cut 0
-foreach line [split $lef \n] {
-    if {[regexp {^\s*LAYER\s+(\w+)} $line -> layer]} { set cut 0 }
-    if {[regexp {^\s*TYPE\s+CUT\M} $line]} { set cut 1 }
-    if {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    }
-}
-
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/extracted.spef
-
-set handle [open $flow_dir/extracted.spef]
-set spef [read $handle]
-close $handle
-foreach {corner scale} {slow 1.12 typ 1.00 fast 0.88} {
-    set handle [open $views_dir/${design}_$corner.spef w]
-    puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
-    close $handle
-}
-unset spef
+# Nominal rules, with the capacitance spread of the kit's other rule sets at
+# the slow and fast corners (flow/procs.tcl).
+extract_corners $views_dir/${design}_ $capacitance_scale
+file rename -force $views_dir/${design}_nominal.spef $flow_dir/extracted.spef
 
 # -----------------------------------------------------------------------------
 # Timing on extracted parasitics
 # -----------------------------------------------------------------------------
 foreach corner {slow fast} {
     read_spef -corner $corner $views_dir/${design}_$corner.spef
-}
-
-proc write_endpoint_slacks {file} {
-    set handle [open $file w]
-    foreach pin [sta::endpoints] {
-        set slack [get_property $pin slack_max]
-        if {$slack < 1e6} { puts $handle "[get_full_name $pin] [format %.4f $slack]" }
-    }
-    close $handle
 }
 
 set report $flow_dir/reports/final.txt

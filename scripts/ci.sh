@@ -8,23 +8,7 @@ cd "$(dirname "$0")/.."
 config=signoff/derby_dmap.toml
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-
-# One step: its name, then its command. Its log is kept under build/ci.
-step() {
-    local name=$1
-    shift
-    local start=$SECONDS
-    if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  $name  ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $out/$name.log:"
-        tail -n 25 "$out/$name.log" | sed 's/^/      /'
-    fi
-}
+source scripts/steps.sh
 
 # -----------------------------------------------------------------------------
 # Function: lock, design, testbench, mutants and coverage

@@ -1,0 +1,116 @@
+# =============================================================================
+# groute.tcl : global route, repair on its parasitics and antenna jumpers
+# =============================================================================
+
+source flow/settings.tcl
+source flow/procs.tcl
+set_thread_count 8
+load_stage $flow_dir/cts.odb
+source flow/layer_rc.tcl
+source flow/stage_margins.tcl
+set ::clock_tree_built 1
+read_constraints {constraints/func.sdc constraints/flow.sdc}
+
+set block [ord::get_db_block]
+set tech_db [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+
+# Global routing stops the stage on any overflow, keeping the database for the
+# congestion map. An incremental round prints no congestion table, and fails
+# by itself where it leaves overflow.
+proc route_globally {args} {
+    global flow_dir
+    utl::teeStringBegin
+    set failed [catch {global_route {*}$args} message]
+    set output [utl::teeStringEnd]
+    set overflow [expr {"-end_incremental" in $args ? 0 : -1}]
+    foreach line [split $output \n] {
+        if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> total]} { set overflow $total }
+    }
+    if {$failed || $overflow != 0} {
+        write_db $flow_dir/groute_failed.odb
+        error "global route: overflow $overflow $message"
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Tracks and layers
+# -----------------------------------------------------------------------------
+# Signals use Metal1 to Metal5 on the cells' own grid, 0.48 um across and
+# 0.42 um up, which the floorplan laid.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set grid [$block findTrackGrid [$tech_db findLayer $layer]]
+    if {$grid eq "NULL"} { error "$layer has no tracks" }
+    lassign [$grid getGridPatternX 0] x_origin x_count x_step
+    lassign [$grid getGridPatternY 0] y_origin y_count y_step
+    if {$x_step != round(0.48 * $dbu) || $y_step != round(0.42 * $dbu)} {
+        error "$layer tracks step [expr {double($x_step) / $dbu}] by [expr {double($y_step) / $dbu}] um"
+    }
+}
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_layer_adjustments
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+pin_access
+route_globally -congestion_iterations 30 -verbose \
+    -congestion_report_file $flow_dir/reports/congestion.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# -----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# -----------------------------------------------------------------------------
+repair_design
+global_route -start_incremental
+legalize
+route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $stage_margin(groute) -repair_tns 100
+
+# Hold repair follows setup repair. A last design repair then mends the slew
+# and load of the nets that either repair lengthened or left weak.
+repair_hold 0.10
+repair_design
+
+global_route -start_incremental
+legalize
+route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+# Layer jumpers only: a diode beside one pin in the octave channel found no
+# legal site and stopped the stage. Diodes follow after detailed routing.
+repair_antennas_in_fences -iterations 5 -ratio_margin 20 -jumper_only
+check_placement
+
+estimate_parasitics -global_routing
+set handle [open $flow_dir/reports/groute.txt w]
+close $handle
+report_tns >> $flow_dir/reports/groute.txt
+report_wns >> $flow_dir/reports/groute.txt
+report_worst_slack -min >> $flow_dir/reports/groute.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $flow_dir/reports/groute.txt
+report_design_area >> $flow_dir/reports/groute.txt
+write_endpoint_slacks $flow_dir/reports/endpoints_groute.txt
+
+# Global-route length of every net on each layer, for the RC fit
+set lengths $flow_dir/reports/groute_wire_length.csv
+suppress_message GRT 241
+grt::create_wl_report_file $lengths 1
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+        grt::report_net_wire_length $net 1 0 1 $lengths
+    }
+}
+unsuppress_message GRT 241
+
+write_guides $flow_dir/route.guide
+save_stage groute
+

@@ -1,0 +1,128 @@
+# =============================================================================
+# procs.tcl : procedures shared by the stages after placement and the checks
+# =============================================================================
+# Sourced after flow/settings.tcl, whose variables (tech, kit, platform) the
+# procedures read as globals.
+
+# Repair buffers on nets that cross the SRAM rows are clamped to the core's
+# edge and stick out of it. Pulled inside, they fall within a fence's reach and
+# join it, where the legalizer finds rows.
+proc pull_into_core {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lassign [$inst getLocation] x y
+        set inside_x [expr {min(max($x, [$core xMin]), [$core xMax] - [$box getDX])}]
+        set inside_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$box getDY])}]
+        if {$inside_x != $x || $inside_y != $y} { $inst setLocation $inside_x $inside_y }
+    }
+}
+
+# New cells join the fence they stand in, then everything is legalized.
+proc legalize {} {
+    pull_into_core
+    adopt_fenced_cells
+    detailed_placement
+}
+
+# Diodes go beside the pins that they protect, which in the octave channel is
+# inside an exclusive fence that they are not members of. The fences open for
+# antenna repair, and the diodes then join the fence they stand in.
+proc repair_antennas_in_fences {args} {
+    set block [ord::get_db_block]
+    set exclusive {}
+    foreach region [$block getRegions] {
+        if {[$region getRegionType] eq "EXCLUSIVE"} {
+            lappend exclusive $region
+            $region setRegionType INCLUSIVE
+        }
+    }
+    set failed [catch {repair_antennas sg13g2_antennanp {*}$args} message]
+    adopt_fenced_cells
+    foreach region $exclusive {
+        $region setRegionType EXCLUSIVE
+    }
+    if {$failed} { error $message }
+}
+
+# Setup slack of every constrained endpoint, for the stage margins
+proc write_endpoint_slacks {file} {
+    set handle [open $file w]
+    foreach pin [sta::endpoints] {
+        set slack [get_property $pin slack_max]
+        if {$slack < 1e6} { puts $handle "[get_full_name $pin] [format %.4f $slack]" }
+    }
+    close $handle
+}
+
+# Hold repair with the delay cells alone: the other buffers are barred
+# meanwhile, and the delay cells are barred from signal use otherwise.
+proc repair_hold {margin args} {
+    global tech
+    set hold_only {}
+    foreach cell [get_lib_cells */sg13g2_buf_*] {
+        if {[get_name $cell] ni $tech(hold_cells)} { lappend hold_only [get_name $cell] }
+    }
+    set hold_only [lsort -unique $hold_only]
+    set_dont_use $hold_only
+    unset_dont_use $tech(hold_cells)
+    set failed [catch {repair_timing -hold -hold_margin $margin {*}$args} message]
+    set_dont_use $tech(dont_use)
+    unset_dont_use $hold_only
+    if {$failed} { error $message }
+}
+
+# Extracts the routed database in this session and writes one SPEF a corner.
+# The kit's extraction rules are nominal; cut resistances come from the
+# technology LEF, since set_layer_rc replaced them in the database, and the
+# corners take the capacitance spread of the kit's other rule sets as a scale
+# on the nominal file: scales is a dict of corner to factor. Extraction drops
+# the router's patches, so the session must not write the database after it.
+# Returns the number of nets in the file, and fails where there is none.
+proc extract_corners {prefix scales} {
+    global kit platform
+    set handle [open $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
+    set lef [read $handle]
+    close $handle
+    set cut 0
+    foreach line [split $lef \n] {
+        if {[regexp {^\s*LAYER\s+(\w+)} $line -> layer]} { set cut 0 }
+        if {[regexp {^\s*TYPE\s+CUT\M} $line]} { set cut 1 }
+        if {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        }
+    }
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef ${prefix}nominal.spef
+
+    set handle [open ${prefix}nominal.spef]
+    set spef [read $handle]
+    close $handle
+    set nets [llength [regexp -all -inline -line {^\*D_NET } $spef]]
+    if {!$nets} { error "extraction found no routed net" }
+    dict for {corner scale} $scales {
+        set handle [open ${prefix}$corner.spef w]
+        puts -nonewline $handle [regsub {\*C_UNIT 1 PF} $spef "*C_UNIT $scale PF"]
+        close $handle
+    }
+    return $nets
+}
+
+# Capacitance of the kit's slow, typical and fast rule sets against nominal
+set capacitance_scale {slow 1.12 typ 1.00 fast 0.88}
+
+# Metal2 carries most pin access, so it keeps the most room. The stock 0.65
+# and 0.50 left Metal2 a third of its tracks and the router did not converge.
+proc set_layer_adjustments {} {
+    foreach {layer adjustment} {
+        Metal2 0.45
+        Metal3 0.35
+        Metal4 0.10
+        Metal5 0.10
+    } {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}

@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# =============================================================================
+# signoff.sh : every stage to the GDS, the own layout checks and signoff run
+# =============================================================================
+# Usage: scripts/signoff.sh [--record]
+# Runs for hours and outside CI. Each step's log is under build/signoff_steps;
+# sign-off's own reports are under build/signoff/derby_dmap. The script fails
+# where a step fails or the verdict is neither PASS nor OPEN.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+config=signoff/derby_dmap.toml
+out=build/signoff_steps
+record=()
+for argument in "$@"; do
+    case $argument in
+        --record) record=(--record) ;;
+        *) echo "usage: scripts/signoff.sh [--record]"; exit 2 ;;
+    esac
+done
+rm -rf "$out"
+mkdir -p "$out"
+source scripts/steps.sh
+
+# -----------------------------------------------------------------------------
+# Every stage, from synthesis to the GDS
+# -----------------------------------------------------------------------------
+step flow make finish
+if [ ! -f build/flow/final.gds ]; then
+    echo "signoff: no GDS was built, so nothing further is run"
+    exit 1
+fi
+
+# -----------------------------------------------------------------------------
+# Own checks on the final layout, each with the bad input it must fail
+# -----------------------------------------------------------------------------
+step clock-checks make clock-checks
+step clock-check-cases make backend-check-cases
+step floorplan-final env CHECK_ODB=build/flow/final.odb openroad -no_init -no_splash -exit checks/floorplan.tcl
+step scan-shift scripts/scan_shift.sh final --selftest
+step xcheck scripts/xcheck.sh --selftest
+
+# -----------------------------------------------------------------------------
+# Sign-off, both modes and every corner
+# -----------------------------------------------------------------------------
+step signoff signoff run "$config" -j 8 "${record[@]}"
+verdict=$(grep -E '^SIGNOFF ' "$out/signoff.log" | tail -n 1)
+echo "${verdict:-signoff: no verdict line in $out/signoff.log}"
+case $verdict in
+    "SIGNOFF PASS"* | "SIGNOFF OPEN"*) ;;
+    *) failed=$((failed + 1)) ;;
+esac
+
+echo "signoff: $passed passed, $failed failed"
+test "$failed" -eq 0
