@@ -2,7 +2,7 @@
 # backend.mk : clock tree, routing, ECO, finishing and their checks
 # =============================================================================
 
-BACKEND_COMMON := $(STAGE_COMMON) $(CONSTRAINTS) $(call hashes,flow/procs.tcl flow/layer_rc.tcl flow/stage_margins.tcl)
+BACKEND_COMMON := $(TIMED_COMMON)
 
 # -----------------------------------------------------------------------------
 # Stages

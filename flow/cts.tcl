@@ -6,8 +6,6 @@ source flow/settings.tcl
 source flow/procs.tcl
 set_thread_count 8
 load_stage $flow_dir/detail_place.odb
-source flow/layer_rc.tcl
-source flow/stage_margins.tcl
 read_constraints {constraints/func.sdc constraints/flow.sdc}
 
 set block [ord::get_db_block]
@@ -402,9 +400,12 @@ estimate_parasitics -placement
 # Repair
 # -----------------------------------------------------------------------------
 repair_design
-repair_timing -setup -setup_margin $stage_margin(cts) -repair_tns 100
-
+repair_setup $stage_margin(cts) -repair_tns 100
 repair_hold 0.10
+
+# A last design repair mends the slew, load and fanout that either repair
+# left.
+repair_design
 
 legalize
 check_placement

@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/settings.tcl
+source flow/procs.tcl
 load_stage $flow_dir/global_place.odb
 read_constraints {constraints/func.sdc constraints/flow.sdc}
 
@@ -10,7 +11,7 @@ read_constraints {constraints/func.sdc constraints/flow.sdc}
 # Setup repair
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.0 -max_utilization 70
+repair_setup $stage_margin(place) -max_utilization 70
 
 # -----------------------------------------------------------------------------
 # Legal placement
@@ -29,4 +30,5 @@ check_constrained
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+write_endpoint_slacks $flow_dir/reports/endpoints_place.txt
 save_stage detail_place

@@ -20,7 +20,6 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 }
 
 load_stage $flow_dir/route.odb
-source flow/layer_rc.tcl
 set ::clock_tree_built 1
 read_constraints {constraints/func.sdc constraints/flow.sdc}
 

@@ -46,7 +46,6 @@ if {[info exists ::env(VIEW_CORNER)]} {
 }
 
 load_stage $flow_dir/eco.odb
-source flow/layer_rc.tcl
 set ::clock_tree_built 1
 read_constraints {constraints/func.sdc constraints/flow.sdc}
 

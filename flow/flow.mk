@@ -48,6 +48,8 @@ endef
 
 STAGE_COMMON := $(call hashes,flow/settings.tcl $(FLOW_DIR)/tech/cells.tcl) $(HASH_DIR)/kit.md5
 CONSTRAINTS  := $(call hashes,$(wildcard constraints/*.sdc))
+# Stages that time the design read the layer RC and the stage margins too.
+TIMED_COMMON := $(STAGE_COMMON) $(CONSTRAINTS) $(call hashes,flow/procs.tcl flow/layer_rc.tcl flow/stage_margins.tcl)
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -77,13 +79,13 @@ $(FLOW_DIR)/pin_place.odb: $(call hashes,flow/pin_place.tcl $(FLOW_DIR)/macro_pl
 $(FLOW_DIR)/power_grid.odb: $(call hashes,flow/power_grid.tcl $(FLOW_DIR)/pin_place.odb) $(STAGE_COMMON)
 	$(call openroad_stage,power_grid)
 
-$(FLOW_DIR)/global_place.odb: $(call hashes,flow/global_place.tcl $(FLOW_DIR)/power_grid.odb) $(STAGE_COMMON) $(CONSTRAINTS)
+$(FLOW_DIR)/global_place.odb: $(call hashes,flow/global_place.tcl $(FLOW_DIR)/power_grid.odb) $(TIMED_COMMON)
 	$(call openroad_stage,global_place)
 
-$(FLOW_DIR)/detail_place.odb: $(call hashes,flow/detail_place.tcl $(FLOW_DIR)/global_place.odb) $(STAGE_COMMON) $(CONSTRAINTS)
+$(FLOW_DIR)/detail_place.odb: $(call hashes,flow/detail_place.tcl $(FLOW_DIR)/global_place.odb) $(TIMED_COMMON)
 	$(call openroad_stage,detail_place)
 
-$(FLOW_DIR)/reports/timing_place.txt: $(call hashes,flow/report_timing.tcl $(FLOW_DIR)/detail_place.odb) $(STAGE_COMMON) $(CONSTRAINTS)
+$(FLOW_DIR)/reports/timing_place.txt: $(call hashes,flow/report_timing.tcl $(FLOW_DIR)/detail_place.odb) $(TIMED_COMMON)
 	$(call openroad_stage,report_timing)
 
 # The sign-off feed points follow the straps, so they are written again

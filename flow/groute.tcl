@@ -6,8 +6,6 @@ source flow/settings.tcl
 source flow/procs.tcl
 set_thread_count 8
 load_stage $flow_dir/cts.odb
-source flow/layer_rc.tcl
-source flow/stage_margins.tcl
 set ::clock_tree_built 1
 read_constraints {constraints/func.sdc constraints/flow.sdc}
 
@@ -71,7 +69,7 @@ legalize
 route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $stage_margin(groute) -repair_tns 100
+repair_setup $stage_margin(groute) -repair_tns 100
 
 # Hold repair follows setup repair. A last design repair then mends the slew
 # and load of the nets that either repair lengthened or left weak.

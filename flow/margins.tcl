@@ -34,22 +34,6 @@ set stages {place cts groute}
 set titles {place "Placement" cts "Clock tree" groute "Global route"}
 
 # -----------------------------------------------------------------------------
-# Placement slacks
-# -----------------------------------------------------------------------------
-# The placement stage keeps no slack list, so it is taken here from its
-# database, as that stage saw it.
-load_stage $flow_dir/detail_place.odb
-source flow/layer_rc.tcl
-read_constraints {constraints/func.sdc constraints/flow.sdc}
-estimate_parasitics -placement
-set handle [open $flow_dir/reports/endpoints_place.txt w]
-foreach pin [sta::endpoints] {
-    set slack [get_property $pin slack_max]
-    if {$slack < 1e6} { puts $handle "[get_full_name $pin] [format %.4f $slack]" }
-}
-close $handle
-
-# -----------------------------------------------------------------------------
 # Slack lists
 # -----------------------------------------------------------------------------
 proc read_slacks {file} {

@@ -126,3 +126,42 @@ proc set_layer_adjustments {} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
 }
+
+# Setup repair here can string dozens of single-fanout rebuffer cells on a
+# path and then fail on it (a chain of 30 buf_2 cost one correlator path
+# 3.3 ns). The members of every chain are taken out again, and the caller
+# repairs once more without buffering. Returns the number removed.
+proc remove_rebuffer_chains {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set member 0
+        foreach {term direction} {A output X input} {
+            set net [[$inst findITerm $term] getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] eq $inst} continue
+                set other [$iterm getInst]
+                if {[string match rebuffer* [$other getName]]
+                    && (($direction eq "output" && [$iterm isOutputSignal]) || ($direction eq "input" && [$iterm isInputSignal]))} {
+                    set member 1
+                }
+            }
+        }
+        if {$member} { lappend names [$inst getName] }
+    }
+    # An empty argument list would strip every buffer, the clock tree too.
+    if {[llength $names]} { remove_buffers {*}$names }
+    puts "rebuffer chains: [llength $names] cells removed"
+    return [llength $names]
+}
+
+# Setup repair in two passes: with buffering, then, once the chains are
+# out, without.
+proc repair_setup {margin args} {
+    repair_timing -setup -setup_margin $margin {*}$args
+    if {[remove_rebuffer_chains]} {
+        repair_timing -setup -setup_margin $margin -skip_buffering {*}$args
+    }
+}

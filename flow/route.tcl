@@ -6,7 +6,6 @@ source flow/settings.tcl
 source flow/procs.tcl
 set_thread_count 8
 load_stage $flow_dir/groute.odb
-source flow/layer_rc.tcl
 set ::clock_tree_built 1
 read_constraints {constraints/func.sdc constraints/flow.sdc}
 set block [ord::get_db_block]

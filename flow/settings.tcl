@@ -59,7 +59,8 @@ proc load_stage {odb} {
     read_db $odb
     read_timing_views
     set_dont_use $tech(dont_use)
-    source $platform/setRC.tcl
+    uplevel #0 source flow/layer_rc.tcl
+    uplevel #0 source flow/stage_margins.tcl
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     }

@@ -116,9 +116,11 @@ module dmap_reg_file #(
     // access, and a per-client value is sampled into a local register before
     // it is returned, so that no path runs from the bridge's address through
     // the read multiplexer and across the die to the response register.
-    logic [3:0] read_index;
-    logic [3:0] read_client;
-    logic [2:0] read_word;
+    // The selections are one-hot, so that each bit gates one source where it
+    // stands and no encoded index is decoded across the die.
+    logic [15:0] read_select;
+    logic [3:0]  read_client;
+    logic [5:0]  read_word;
 
     assign area_global    = access_address[15:4] == 12'h000;
     assign area_client    = access_address[15:8] == 8'h01;
@@ -255,57 +257,38 @@ module dmap_reg_file #(
     logic [31:0] global_value;
     logic        global_mapped;
 
+    // Register 0x0F is unmapped; COMMAND reads as zero.
+    localparam logic [15:0] GLOBAL_MAPPED = 16'h7FFF;
+
+    logic [31:0] global_word [16];
+
     always_comb begin
-        global_value  = 32'd0;
-        global_mapped = 1'b1;
-        case (read_index)
-            GLOBAL_ID: begin
-                global_value = {16'h444D, 8'h01, 8'(CLIENTS)};
-            end
-            GLOBAL_CLIENT_EN: begin
-                global_value = 32'(client_enable);
-            end
-            GLOBAL_LOOP_GAIN: begin
-                global_value = {18'd0, gain_integral, 2'd0, gain_proportional};
-            end
-            GLOBAL_FREQ_INIT: begin
-                global_value = freq_init;
-            end
-            GLOBAL_TONE_STEP: begin
-                global_value = tone_step;
-            end
-            GLOBAL_SCALE: begin
-                global_value = {10'd0, correlator_shift, 2'd0, capture_shift, 2'd0, octave_shift};
-            end
-            GLOBAL_COMMAND: begin
-                global_value = 32'd0;
-            end
-            GLOBAL_STATUS: begin
-                global_value = {21'd0, capture_done, capture_running, capture_armed, 2'd0,
-                                octave_frozen, octave_clearing, 1'b0, meas_busy, meas_state};
-            end
-            GLOBAL_OCT_CTRL: begin
-                global_value = {31'd0, freeze};
-            end
-            GLOBAL_FRAME_LO: begin
-                global_value = frame_count[31:0];
-            end
-            GLOBAL_PRESET_LO: begin
-                global_value = preset_low;
-            end
-            GLOBAL_PRESET_HI: begin
-                global_value = {31'd0, preset_high};
-            end
-            GLOBAL_CORR_CYCLES: begin
-                global_value = corr_cycles;
-            end
-            GLOBAL_FRAME_HI, GLOBAL_SNAPSHOT_HI: begin
-                global_value = snapshot;
-            end
-            default: begin
-                global_mapped = 1'b0;
-            end
-        endcase
+        for (int index = 0; index < 16; index++) begin
+            global_word[index] = 32'd0;
+        end
+        global_word[GLOBAL_ID]          = {16'h444D, 8'h01, 8'(CLIENTS)};
+        global_word[GLOBAL_CLIENT_EN]   = 32'(client_enable);
+        global_word[GLOBAL_LOOP_GAIN]   = {18'd0, gain_integral, 2'd0, gain_proportional};
+        global_word[GLOBAL_FREQ_INIT]   = freq_init;
+        global_word[GLOBAL_TONE_STEP]   = tone_step;
+        global_word[GLOBAL_SCALE]       = {10'd0, correlator_shift, 2'd0, capture_shift, 2'd0, octave_shift};
+        global_word[GLOBAL_STATUS]      = {21'd0, capture_done, capture_running, capture_armed, 2'd0,
+                                           octave_frozen, octave_clearing, 1'b0, meas_busy, meas_state};
+        global_word[GLOBAL_OCT_CTRL]    = {31'd0, freeze};
+        global_word[GLOBAL_FRAME_LO]    = frame_count[31:0];
+        global_word[GLOBAL_FRAME_HI]    = snapshot;
+        global_word[GLOBAL_PRESET_LO]   = preset_low;
+        global_word[GLOBAL_PRESET_HI]   = {31'd0, preset_high};
+        global_word[GLOBAL_CORR_CYCLES] = corr_cycles;
+        global_word[GLOBAL_SNAPSHOT_HI] = snapshot;
+    end
+
+    always_comb begin
+        global_value = 32'd0;
+        for (int index = 0; index < 16; index++) begin
+            global_value = global_value | ({32{read_select[index]}} & global_word[index]);
+        end
+        global_mapped = |(read_select & GLOBAL_MAPPED);
     end
 
     // Writes finish as they start, so their check decodes the address itself
@@ -330,50 +313,48 @@ module dmap_reg_file #(
     logic [47:0] client_value;
     logic        client_signed;
 
+    // Offsets of the per-client values, with the pipeline each is taken from
+    // and whether its snapshot half is sign-extended.
+    logic [15:0] client_valid;
+    logic [15:0] client_signed_word;
+    logic [47:0] client_word [16];
+
     always_comb begin
-        client_hit    = 1'b0;
-        client_value  = 48'd0;
-        client_signed = 1'b1;
-        case (read_index)
-            CLIENT_W_LO: begin
-                client_hit    = context_valid && context_client == read_client;
-                client_value  = context_count;
-                client_signed = 1'b0;
-            end
-            CLIENT_PHASE_LO: begin
-                client_hit    = context_valid && context_client == read_client;
-                client_value  = context_phase;
-                client_signed = 1'b0;
-            end
-            CLIENT_INTEG_LO: begin
-                client_hit   = context_valid && context_client == read_client;
-                client_value = context_integ;
-            end
-            CLIENT_I_LO: begin
-                client_hit   = accum_valid && accum_client == read_client;
-                client_value = accum_i;
-            end
-            CLIENT_Q_LO: begin
-                client_hit   = accum_valid && accum_client == read_client;
-                client_value = accum_q;
-            end
-            CLIENT_ORIGIN_LO: begin
-                client_hit   = origin_valid && origin_client == read_client;
-                client_value = origin_value;
-            end
-            CLIENT_FREQ: begin
-                client_hit    = context_valid && context_client == read_client;
-                client_value  = {16'd0, context_freq};
-                client_signed = 1'b0;
-            end
-            CLIENT_TIE_LO: begin
-                client_hit   = tie_valid && tie_client == read_client;
-                client_value = tie_value;
-            end
-            default: begin
-                client_hit = 1'b0;
-            end
-        endcase
+        client_valid       = 16'd0;
+        client_signed_word = 16'd0;
+        for (int index = 0; index < 16; index++) begin
+            client_word[index] = 48'd0;
+        end
+        client_valid[CLIENT_W_LO]      = context_valid && context_client == read_client;
+        client_valid[CLIENT_PHASE_LO]  = context_valid && context_client == read_client;
+        client_valid[CLIENT_INTEG_LO]  = context_valid && context_client == read_client;
+        client_valid[CLIENT_I_LO]      = accum_valid && accum_client == read_client;
+        client_valid[CLIENT_Q_LO]      = accum_valid && accum_client == read_client;
+        client_valid[CLIENT_ORIGIN_LO] = origin_valid && origin_client == read_client;
+        client_valid[CLIENT_FREQ]      = context_valid && context_client == read_client;
+        client_valid[CLIENT_TIE_LO]    = tie_valid && tie_client == read_client;
+        client_word[CLIENT_W_LO]       = context_count;
+        client_word[CLIENT_PHASE_LO]   = context_phase;
+        client_word[CLIENT_INTEG_LO]   = context_integ;
+        client_word[CLIENT_I_LO]       = accum_i;
+        client_word[CLIENT_Q_LO]       = accum_q;
+        client_word[CLIENT_ORIGIN_LO]  = origin_value;
+        client_word[CLIENT_FREQ]       = {16'd0, context_freq};
+        client_word[CLIENT_TIE_LO]     = tie_value;
+        client_signed_word[CLIENT_INTEG_LO]  = 1'b1;
+        client_signed_word[CLIENT_I_LO]      = 1'b1;
+        client_signed_word[CLIENT_Q_LO]      = 1'b1;
+        client_signed_word[CLIENT_ORIGIN_LO] = 1'b1;
+        client_signed_word[CLIENT_TIE_LO]    = 1'b1;
+    end
+
+    always_comb begin
+        client_value = 48'd0;
+        for (int index = 0; index < 16; index++) begin
+            client_value = client_value | ({48{read_select[index]}} & client_word[index]);
+        end
+        client_hit    = |(read_select & client_valid);
+        client_signed = |(read_select & client_signed_word);
     end
 
     // -------------------------------------------------------------------------
@@ -458,14 +439,16 @@ module dmap_reg_file #(
                 finish_error = !global_mapped;
                 finish_data  = global_value;
                 state_next   = ACCESS_IDLE;
-                if (read_index == GLOBAL_FRAME_LO) begin
+                if (read_select[GLOBAL_FRAME_LO]) begin
                     snapshot_load = 1'b1;
                     snapshot_next = {31'd0, frame_count[32]};
                 end
             end
             ACCESS_WORD: begin
                 finish      = 1'b1;
-                finish_data = octave_read_data[32 * read_word +: 32];
+                for (int word = 1; word < 6; word++) begin
+                    finish_data = finish_data | ({32{read_word[word]}} & octave_read_data[32 * word +: 32]);
+                end
                 state_next  = ACCESS_IDLE;
             end
             ACCESS_CLIENT: begin
@@ -473,7 +456,7 @@ module dmap_reg_file #(
                     finish        = 1'b1;
                     finish_data   = sample_value[31:0];
                     state_next    = ACCESS_IDLE;
-                    snapshot_load = read_index != CLIENT_FREQ;
+                    snapshot_load = !read_select[CLIENT_FREQ];
                     snapshot_next = {{16{sample_signed & sample_value[47]}}, sample_value[47:32]};
                 end
             end
@@ -524,9 +507,9 @@ module dmap_reg_file #(
     // value; no reset, since neither is used before it is loaded.
     always_ff @(posedge clk) begin
         if (access_start) begin
-            read_index  <= register_index;
+            read_select <= 16'd1 << register_index;
             read_client <= target_client;
-            read_word   <= octave_word;
+            read_word   <= 6'd1 << octave_word;
         end
         if (access_state == ACCESS_CLIENT) begin
             sample_value  <= client_value;
