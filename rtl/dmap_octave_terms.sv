@@ -19,16 +19,19 @@ module dmap_octave_terms (
     // Increment pipeline
     // =========================================================================
 
-    logic [1:0]  select_valid;
+    // Increments come at most once a frame, so the three stages (select,
+    // read, add) never hold two increments of one level.
+    logic [2:0]  select_valid;
     logic [31:0] select_onehot;
     logic [31:0] selected;
+    logic [31:0] selected_count;
     logic [31:0] next_value;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             select_valid <= '0;
         end else begin
-            select_valid <= {select_valid[0] & ~clearing, increment & ~clearing};
+            select_valid <= {select_valid[1:0] & ~{2{clearing}}, increment & ~clearing};
         end
     end
 
@@ -45,7 +48,8 @@ module dmap_octave_terms (
     end
 
     always_ff @(posedge clk) begin
-        next_value <= clearing ? 32'd0 : selected + {31'd0, ~&selected};
+        selected_count <= selected;
+        next_value     <= clearing ? 32'd0 : selected_count + {31'd0, ~&selected_count};
     end
 
     // =========================================================================
@@ -57,7 +61,7 @@ module dmap_octave_terms (
         logic        level_clk;
         logic [31:0] level_count;
 
-        assign level_enable = clearing | (select_valid[1] & select_onehot[level]);
+        assign level_enable = clearing | (select_valid[2] & select_onehot[level]);
 
         dmap_clock_gate u_gate (
             .clk         (clk),
@@ -77,8 +81,25 @@ module dmap_octave_terms (
     // Host read
     // =========================================================================
 
+    // The level comes from the register bridge across the die, so it is
+    // registered here as a one-hot selection first. The register file waits
+    // two cycles for the value.
+    logic [31:0] read_select;
+    logic [31:0] read_next;
+
     always_ff @(posedge clk) begin
-        read_value <= count[read_level];
+        read_select <= 32'd1 << read_level;
+    end
+
+    always_comb begin
+        read_next = '0;
+        for (int level = 0; level < 32; level++) begin
+            read_next = read_next | ({32{read_select[level]}} & count[level]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        read_value <= read_next;
     end
 
 endmodule
