@@ -128,11 +128,14 @@ proc set_layer_adjustments {} {
 }
 
 # Setup repair here can string dozens of single-fanout rebuffer cells on a
-# path and then fail on it (a chain of 30 buf_2 cost one correlator path
-# 3.3 ns). The members of every chain are taken out again, and the caller
-# repairs once more without buffering. Returns the number removed.
-proc remove_rebuffer_chains {} {
+# path and then fail on it (a chain of 30 buf_2 a few microns apart cost one
+# correlator path 3.3 ns). The members of every such chain are taken out
+# again, and the caller repairs once more without buffering. Repeaters along
+# a long wire are kept: two cells count as chained only when they stand
+# within $reach um. Returns the number removed.
+proc remove_rebuffer_chains {{reach 25.0}} {
     set block [ord::get_db_block]
+    set limit [expr {$reach * [$block getDbUnitsPerMicron]}]
     set names {}
     foreach inst [$block getInsts] {
         if {![string match rebuffer* [$inst getName]]} continue
@@ -143,6 +146,9 @@ proc remove_rebuffer_chains {} {
             foreach iterm [$net getITerms] {
                 if {[$iterm getInst] eq $inst} continue
                 set other [$iterm getInst]
+                lassign [$inst getLocation] x y
+                lassign [$other getLocation] other_x other_y
+                if {abs($x - $other_x) + abs($y - $other_y) > $limit} continue
                 if {[string match rebuffer* [$other getName]]
                     && (($direction eq "output" && [$iterm isOutputSignal]) || ($direction eq "input" && [$iterm isInputSignal]))} {
                     set member 1

@@ -109,18 +109,16 @@ module dmap_correlator #(
     end
 
     // -------------------------------------------------------------------------
-    // Stage 8: products and accumulator read
+    // Stage 8: input registers
     // -------------------------------------------------------------------------
-
-    logic [CLIENTS-1:0][47:0] bank_i;
-    logic [CLIENTS-1:0][47:0] bank_q;
-    logic                     s8_valid;
-    logic                     s8_window;
-    logic [3:0]               s8_client;
-    logic signed [39:0]       product_i;
-    logic signed [39:0]       product_q;
-    logic [47:0]              read_i;
-    logic [47:0]              read_q;
+    // The samples come from the TIE unit across the die, so they, the tone
+    // and the window flag are registered here before the multipliers.
+    logic               s8_valid;
+    logic               s8_window;
+    logic [3:0]         s8_client;
+    logic signed [23:0] s8_value;
+    logic signed [15:0] s8_sine;
+    logic signed [15:0] s8_cosine;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -134,29 +132,85 @@ module dmap_correlator #(
 
     always_ff @(posedge clk) begin
         s8_client <= sample_client;
-        product_i <= $signed(sample_value) * $signed(sine);
-        product_q <= $signed(sample_value) * $signed(cosine);
-        read_i    <= bank_i[sample_client];
-        read_q    <= bank_q[sample_client];
+        s8_value  <= sample_value;
+        s8_sine   <= sine;
+        s8_cosine <= cosine;
     end
 
-    assign accum_valid  = s8_valid;
-    assign accum_client = s8_client;
+    // -------------------------------------------------------------------------
+    // Stage 9: products and accumulator read
+    // -------------------------------------------------------------------------
+    logic [CLIENTS-1:0][47:0] bank_i;
+    logic [CLIENTS-1:0][47:0] bank_q;
+    logic                     s9_valid;
+    logic                     s9_window;
+    logic [3:0]               s9_client;
+    logic signed [39:0]       product_i;
+    logic signed [39:0]       product_q;
+    logic [47:0]              read_i;
+    logic [47:0]              read_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s9_valid  <= 1'b0;
+            s9_window <= 1'b0;
+        end else begin
+            s9_valid  <= s8_valid;
+            s9_window <= s8_window & ~meas_start;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        s9_client <= s8_client;
+        product_i <= s8_value * s8_sine;
+        product_q <= s8_value * s8_cosine;
+        read_i    <= bank_i[s8_client];
+        read_q    <= bank_q[s8_client];
+    end
+
+    // The host reads a client's I and Q as they pass here
+    assign accum_valid  = s9_valid;
+    assign accum_client = s9_client;
     assign accum_i      = read_i;
     assign accum_q      = read_q;
 
     // -------------------------------------------------------------------------
-    // Stage 8 to 9: saturating accumulation
+    // Stage 10: sums
     // -------------------------------------------------------------------------
+    logic        s10_window;
+    logic [3:0]  s10_client;
+    logic [48:0] sum_i;
+    logic [48:0] sum_q;
 
-    logic [48:0]        sum_i;
-    logic [48:0]        sum_q;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            s10_window <= 1'b0;
+        end else begin
+            s10_window <= s9_window & ~meas_start;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        s10_client <= s9_client;
+        sum_i      <= {read_i[47], read_i} + 49'(product_i);
+        sum_q      <= {read_q[47], read_q} + 49'(product_q);
+    end
+
+    // -------------------------------------------------------------------------
+    // Stage 11: saturation and write-back register
+    // -------------------------------------------------------------------------
+    // The saturated sums are registered before they fan out to every bank,
+    // because the banks spread over the middle band after placement. A write
+    // still pending when MEAS_START clears the banks is dropped. A client's
+    // bank is written at the end of stage 11 and read again at stage 9 of its
+    // next sample, CLIENTS cycles later, so CLIENTS must be 3 or more.
     logic [47:0]        next_i;
     logic [47:0]        next_q;
+    logic               s11_window;
+    logic [3:0]         s11_client;
+    logic [47:0]        write_i;
+    logic [47:0]        write_q;
     logic [CLIENTS-1:0] bank_clock;
-
-    assign sum_i = {read_i[47], read_i} + 49'(product_i);
-    assign sum_q = {read_q[47], read_q} + 49'(product_q);
 
     always_comb begin
         if (sum_i[48] != sum_i[47]) begin
@@ -171,30 +225,18 @@ module dmap_correlator #(
         end
     end
 
-    // -------------------------------------------------------------------------
-    // Stage 9 to 10: write-back register
-    // -------------------------------------------------------------------------
-
-    // The saturated sums are registered before they fan out to every bank,
-    // because the banks spread over the middle band after placement. A write
-    // still pending when MEAS_START clears the banks is dropped.
-    logic        s9_window;
-    logic [3:0]  s9_client;
-    logic [47:0] write_i;
-    logic [47:0] write_q;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            s9_window <= 1'b0;
+            s11_window <= 1'b0;
         end else begin
-            s9_window <= s8_window & ~meas_start;
+            s11_window <= s10_window & ~meas_start;
         end
     end
 
     always_ff @(posedge clk) begin
-        s9_client <= s8_client;
-        write_i   <= next_i;
-        write_q   <= next_q;
+        s11_client <= s10_client;
+        write_i    <= next_i;
+        write_q    <= next_q;
     end
 
     // Every gate is open during reset, so flops still clear at a clock edge
@@ -203,7 +245,7 @@ module dmap_correlator #(
 
         dmap_clock_gate u_bank_gate (
             .clk         (clk),
-            .enable      (!rst_n || meas_start || (s9_window && s9_client == 4'(c))),
+            .enable      (!rst_n || meas_start || (s11_window && s11_client == 4'(c))),
             .test_enable (test_enable),
             .gated_clk   (bank_clock[c])
         );
@@ -233,6 +275,7 @@ module dmap_correlator #(
     // Busy until the last window sample is added
     // -------------------------------------------------------------------------
 
-    assign meas_busy = (meas_state != STATE_IDLE) | window_4 | window_5 | window_6 | window_7 | s8_window | s9_window;
+    assign meas_busy = (meas_state != STATE_IDLE) | window_4 | window_5 | window_6 | window_7 | s8_window | s9_window
+                     | s10_window | s11_window;
 
 endmodule

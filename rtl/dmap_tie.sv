@@ -39,15 +39,19 @@ module dmap_tie #(
     // Stage 5: base less reference, and origin read
     // -------------------------------------------------------------------------
 
+    // The base less both the reference and the client's origin is formed
+    // here too, so that stage 6 adds only the DPLL's step to it.
     logic [CLIENTS-1:0][47:0] origin;
     logic [47:0]              reference_4;
     logic [47:0]              relative_base;
     logic [47:0]              origin_read;
+    logic [47:0]              base_less_origin;
 
     always_ff @(posedge clk) begin
-        reference_4   <= reference_phase;
-        relative_base <= lookahead_base - reference_4;
-        origin_read   <= origin[lookahead_client];
+        reference_4      <= reference_phase;
+        relative_base    <= lookahead_base - reference_4;
+        origin_read      <= origin[lookahead_client];
+        base_less_origin <= lookahead_base - reference_4 - origin[lookahead_client];
     end
 
     assign origin_valid  = update_valid;
@@ -76,10 +80,11 @@ module dmap_tie #(
         end
     end
 
-    // Both sums are written out in full so that each maps to one carry-save
-    // tree and one adder rather than two adders in series.
+    // Each sum is one adder after the step arrives from the DPLL. A client's
+    // origin is written at stage 5 and read again at stage 4 of its next
+    // update, CLIENTS cycles later.
     assign difference = relative_base + 48'(update_step);
-    assign tie_full   = relative_base + 48'(update_step) - origin_read;
+    assign tie_full   = base_less_origin + 48'(update_step);
 
     // Every gate is open during reset, so flops still clear at a clock edge
     // in a simulation that starts with the reset already low.

@@ -1,0 +1,61 @@
+Register read paths and rebuffer chains
+=======================================
+
+These runs followed the global-route failures of run route_fenced (WNS
+-2.23 ns, worst paths into the register file's access_rdata) back to the RTL
+and to the setup repair. Slacks are at the slow corner.
+
+Register file read multiplexer
+------------------------------
+
+Run route_fenced read its worst endpoints through the read multiplexer, from
+the bridge's held address to access_rdata. The first RTL change registered
+the selection at the start of the access and sampled per-client values
+locally (commit cdef9ba). After the clock tree on placement parasitics the
+path still held +0.003 ns only, and the report showed why::
+
+    u_reg_file.read_index[2]$_DFFE_PP_/Q (sg13g2_sdfrbpq_2)  0.689  3.122
+    fanout34110/X (sg13g2_buf_2)                             0.442  3.564
+    fanout34109/X (sg13g2_buf_2)                             0.484  4.047
+    ...
+    u_reg_file._1615_/Y (sg13g2_nand3_1)                     1.125  9.847
+
+The encoded four-bit index fanned out across the die to every source before
+it was decoded, 3.5 ns of buffers. The selections are now one-hot registers
+(16 for the global and per-client words, 6 for the octave words), so each bit
+gates its own source where it stands.
+
+Rebuffer chains
+---------------
+
+The worst path after the clock tree (-0.44 ns, u_correlator.product_i[10])
+carried a chain of 30 single-fanout sg13g2_buf_2 cells named rebuffer*, each
+on its own two-pin net, 3.3 ns in all::
+
+    rebuffer38276/X (sg13g2_buf_2)   0.166   7.120
+    rebuffer38275/X (sg13g2_buf_2)   0.108   7.228
+    ...
+    rebuffer38122/X (sg13g2_buf_2)   0.112  10.449
+
+Counting cells whose input or output net joins another rebuffer cell alone:
+
+=================  ========  =======
+Database           rebuffer  chained
+=================  ========  =======
+detail_place.odb   462       226
+cts.odb            881       407
+=================  ========  =======
+
+Setup repair now takes the chained cells out and repairs once more without
+buffering (repair_setup in flow/procs.tcl). In detailed placement of the next
+run that removed 147 cells, and the stage's WNS went from -0.128 ns to
+-0.032 ns.
+
+Term counters
+-------------
+
+With those two fixed, the worst placed endpoints (ideal clocks) were the
+TDEV term counters' next_value, -0.45 ns: a 32-to-1 selection of 32-bit counts
+and the saturating increment in one cycle. The selected count is now
+registered before the add, and the host read registers its level as a
+one-hot selection (25 read_value endpoints were within 0.6 ns).
