@@ -59,3 +59,28 @@ TDEV term counters' next_value, -0.45 ns: a 32-to-1 selection of 32-bit counts
 and the saturating increment in one cycle. The selected count is now
 registered before the add, and the host read registers its level as a
 one-hot selection (25 read_value endpoints were within 0.6 ns).
+
+Global route after these changes
+--------------------------------
+
+Run groute_readpath (commit 63d8ce8) reached zero overflow and read WNS
+-0.90 ns before repair and -0.72 ns, TNS -21.4 ns and hold -0.06 ns after it,
+against -2.23 ns, -86.2 ns and -0.47 ns in run route_fenced. No register file
+path failed; the 88 failing endpoints were::
+
+     42 u_correlator.write_q[]
+     15 u_correlator.product_i[]
+     11 u_correlator.product_q[]
+     10 u_tie.tie_value[]
+      4 u_ingress.g_count[].count[]
+      4 u_correlator.write_i[]
+      2 u_octave.u_schedule.plan_level[]
+
+The correlator's products and saturating sums each filled a cycle with a
+long wire in front (samples from the TIE unit) or behind (the write-back to
+the banks), and tie_value added the DPLL's step and two registers in one
+carry-save sum. The correlator gained an input stage and a sum stage, and TIE
+forms base less reference less origin a stage earlier (commit 3693ad0). In
+this run the second setup pass after removing chained rebuffer cells made
+WNS worse (-0.45 to -0.62 ns): at global route the chains included repeaters
+on long wires, so cells now count as chained only within 25 um of each other.

@@ -12,3 +12,5 @@ groute_fenced,2026-12-25,4a64f54,groute,,,,not converged,,,adjustments 0.65/0.50
 groute_adjust,2026-12-25,4a64f54+,groute,,,,0,,,adjustments 0.45/0.35/0.10/0.10; 74 s; 54190 nets; 5.67 m of wire
 route_repair,2026-12-25,eb660d9,groute,-2.54,,-0.69,0,,,repair_design buffers over an SRAM row not legalized (DPL-0036); detailed route not started
 route_fenced,2026-12-25,5d7d9f3+,groute,-2.23,-86.2,-0.47,0,,1144783,buffers pulled into the core and diodes deferred; 316 setup endpoints left at global route; detailed route at 7 markers and still iterating when recorded
+cts_readpath,2026-12-25,63d8ce8,cts,-0.08,-0.30,0.09,,,2320167,one-hot read selection and term stage; clk_core arrival 1.99 to 2.62 ns; SRAM lead 0.71 to 0.81 ns; area is design area with macros
+groute_readpath,2026-12-25,63d8ce8,groute,-0.72,-21.39,-0.06,0,,2336837,88 failing endpoints: correlator 72; tie_value 10; ingress 4; schedule 2; -0.90 before repair; no slew or load miss
