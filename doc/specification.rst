@@ -74,6 +74,14 @@ phase are sampled at edge k + 3 for every client, so the delay from sample to
 correlator is the same for all clients and jitter-transfer phase needs no
 calibration.
 
+Behind the DPLL, TIE forms base less reference less origin at edge k + 5 and
+the TIE sample at k + 6, so that k + 6 adds only the step. The scaled samples
+are registered at k + 7. The correlator registers sample, sine, cosine and
+window flag at k + 8, the products and the accumulator read at k + 9 (where
+the host reads I and Q), the sums at k + 10 and the saturated write-back word
+at k + 11; the bank is written at k + 12, before the next read of the client
+at k + 9 + ``CLIENTS``.
+
 4 Memories
 ==========
 
