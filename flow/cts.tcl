@@ -118,6 +118,42 @@ while {[llength $pending]} {
     set limit [expr {$leaf ? $span_limit * $dbu : 1e12}]
     set groups [halve $loads $limit]
     if {[llength $groups] == 1} continue
+
+    # A leaf net whose buffer's own input net has room is split by cloning
+    # the buffer for every part but the first, so the registers gain no stage;
+    # an added stage made its registers the tree's latest (0.19 ns late).
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$leaf && $driver ne "NULL" && [[$driver getMaster] getName] in $tech(clock_buffers)} {
+        set feed [[$driver findITerm A] getNet]
+        set feed_loads 0
+        foreach iterm [$feed getITerms] {
+            if {[$iterm isInputSignal]} { incr feed_loads }
+        }
+        if {$feed_loads + [llength $groups] - 1 <= 8} {
+            foreach group [lrange $groups 1 end] {
+                set points [lmap iterm $group {lrange [$iterm getAvgXY] 1 2}]
+                set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]) / $dbu}]
+                set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]) / $dbu}]
+                set name clock_clone_$split
+                place_inst -name $name -cell [[$driver getMaster] getName] -location [list $x $y] -status PLACED
+                set buffer [$block findInst $name]
+                set part [odb::dbNet_create $block ${name}_net]
+                $part setSigType CLOCK
+                [$buffer findITerm A] connect $feed
+                [$buffer findITerm X] connect $part
+                foreach iterm $group {
+                    $iterm disconnect
+                    $iterm connect $part
+                }
+                incr split
+            }
+            continue
+        }
+    }
+
     foreach group $groups {
         set points [lmap iterm $group {lrange [$iterm getAvgXY] 1 2}]
         set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]) / $dbu}]
@@ -137,7 +173,7 @@ while {[llength $pending]} {
     }
     lappend pending $net
 }
-puts "clock nets split: $split buffers"
+puts "clock nets split: $split buffers or clones"
 legalize
 
 set ::clock_tree_built 1
@@ -459,11 +495,11 @@ dict for {clock times} $arrivals {
 }
 puts $handle "\nClock buffers: $clock_count"
 close $handle
-report_tns >> $flow_dir/reports/cts.txt
-report_wns >> $flow_dir/reports/cts.txt
-report_worst_slack -min >> $flow_dir/reports/cts.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $flow_dir/reports/cts.txt
-report_design_area >> $flow_dir/reports/cts.txt
-
+append_report $flow_dir/reports/cts.txt report_tns
+append_report $flow_dir/reports/cts.txt report_wns
+append_report $flow_dir/reports/cts.txt report_worst_slack -min
+append_report $flow_dir/reports/cts.txt report_check_types -max_slew -max_capacitance -max_fanout -violators
+append_report $flow_dir/reports/cts.txt report_design_area
+append_report $flow_dir/reports/cts.txt report_checks -path_delay min -group_path_count 3 -fields {cap slew fanout} -digits 3
 write_endpoint_slacks $flow_dir/reports/endpoints_cts.txt
 save_stage cts

@@ -85,14 +85,14 @@ foreach corner {slow fast} {
 set report $flow_dir/reports/final.txt
 set handle [open $report w]
 close $handle
-report_parasitic_annotation >> $report
-report_tns >> $report
-report_wns >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_clock_skew >> $report
-report_design_area >> $report
+append_report $report report_parasitic_annotation
+append_report $report report_tns
+append_report $report report_wns
+append_report $report report_worst_slack -max
+append_report $report report_worst_slack -min
+append_report $report report_check_types -max_slew -max_capacitance -max_fanout -violators
+append_report $report report_clock_skew
+append_report $report report_design_area
 write_endpoint_slacks $flow_dir/reports/endpoints_extracted.txt
 
 # -----------------------------------------------------------------------------

@@ -171,3 +171,16 @@ proc repair_setup {margin args} {
         repair_timing -setup -setup_margin $margin -skip_buffering {*}$args
     }
 }
+
+# Appends what a report command prints to a file. OpenSTA's own redirection
+# failed here on report_check_types with violators ("can't read
+# flow_diax_slew"), so the output is captured instead.
+proc append_report {file args} {
+    utl::teeStringBegin
+    set failed [catch {uplevel 1 $args} message]
+    set output [utl::teeStringEnd]
+    set handle [open $file a]
+    puts -nonewline $handle $output
+    close $handle
+    if {$failed} { error $message }
+}

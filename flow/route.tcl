@@ -59,6 +59,5 @@ set handle [open $flow_dir/reports/route.txt w]
 puts $handle "router violations: $markers"
 puts $handle "antenna violations: $antennas"
 close $handle
-report_design_area >> $flow_dir/reports/route.txt
-
+append_report $flow_dir/reports/route.txt report_design_area
 save_stage route

@@ -138,15 +138,21 @@ module dmap_correlator #(
     end
 
     // -------------------------------------------------------------------------
-    // Stage 9: products and accumulator read
+    // Stage 9: partial products and accumulator read
     // -------------------------------------------------------------------------
+    // Each product is formed as two partial products, by the signed high byte
+    // and the unsigned low byte of the tone, which the sum at stage 10 adds
+    // with the accumulator. A 24 by 16 product in one cycle missed by 0.14 ns
+    // after the clock tree.
     logic [CLIENTS-1:0][47:0] bank_i;
     logic [CLIENTS-1:0][47:0] bank_q;
     logic                     s9_valid;
     logic                     s9_window;
     logic [3:0]               s9_client;
-    logic signed [39:0]       product_i;
-    logic signed [39:0]       product_q;
+    logic signed [31:0]       product_i_high;
+    logic signed [31:0]       product_q_high;
+    logic signed [32:0]       product_i_low;
+    logic signed [32:0]       product_q_low;
     logic [47:0]              read_i;
     logic [47:0]              read_q;
 
@@ -162,8 +168,10 @@ module dmap_correlator #(
 
     always_ff @(posedge clk) begin
         s9_client <= s8_client;
-        product_i <= s8_value * s8_sine;
-        product_q <= s8_value * s8_cosine;
+        product_i_high <= s8_value * $signed(s8_sine[15:8]);
+        product_q_high <= s8_value * $signed(s8_cosine[15:8]);
+        product_i_low  <= s8_value * $signed({1'b0, s8_sine[7:0]});
+        product_q_low  <= s8_value * $signed({1'b0, s8_cosine[7:0]});
         read_i    <= bank_i[s8_client];
         read_q    <= bank_q[s8_client];
     end
@@ -192,8 +200,8 @@ module dmap_correlator #(
 
     always_ff @(posedge clk) begin
         s10_client <= s9_client;
-        sum_i      <= {read_i[47], read_i} + 49'(product_i);
-        sum_q      <= {read_q[47], read_q} + 49'(product_q);
+        sum_i      <= {read_i[47], read_i} + (49'(product_i_high) <<< 8) + 49'(product_i_low);
+        sum_q      <= {read_q[47], read_q} + (49'(product_q_high) <<< 8) + 49'(product_q_low);
     end
 
     // -------------------------------------------------------------------------
