@@ -84,3 +84,27 @@ forms base less reference less origin a stage earlier (commit 3693ad0). In
 this run the second setup pass after removing chained rebuffer cells made
 WNS worse (-0.45 to -0.62 ns): at global route the chains included repeaters
 on long wires, so cells now count as chained only within 25 um of each other.
+
+Global route of the pipelined correlator and TIE
+------------------------------------------------
+
+Run groute_pipelined (commit 5f7252e; partial products, clock leaf splits by
+cloned buffers) read, at the slow corner for setup and the fast one for hold:
+
+=============================  =========  ========  =========
+Step                           WNS ns     TNS ns    Hold ns
+=============================  =========  ========  =========
+After the clock tree           -0.01      -0.01     +0.10
+Global route, before repair    -2.27                -0.70
+Global route, after repair     -0.25      -1.33     -0.09
+=============================  =========  ========  =========
+
+clk_core reached its registers at 1.97 to 2.51 ns after the tree (placement
+parasitics), inside the 2.7 ns limit; the cloned leaf buffers took the octave
+host-read registers from 2.77 ns back into the spread. Seventeen endpoints
+failed setup, led by a term read (u_octave.u_terms.read_value[0], -0.25 ns)
+and u_tie.base_less_origin (-0.22 ns). The hold misses ran from the gated
+term counters to their ungated readers at the fast corner (-0.09 ns), where
+the gated branch arrives late. With zero overflow and setup within 3% of the
+period, detailed routing started from this database; the remaining misses
+are left to the extracted timing and the ECO stage.

@@ -14,3 +14,5 @@ route_repair,2026-12-25,eb660d9,groute,-2.54,,-0.69,0,,,repair_design buffers ov
 route_fenced,2026-12-25,5d7d9f3+,groute,-2.23,-86.2,-0.47,0,,1144783,buffers pulled into the core and diodes deferred; 316 setup endpoints left at global route; detailed route at 7 markers and still iterating when recorded
 cts_readpath,2026-12-25,63d8ce8,cts,-0.08,-0.30,0.09,,,2320167,one-hot read selection and term stage; clk_core arrival 1.99 to 2.62 ns; SRAM lead 0.71 to 0.81 ns; area is design area with macros
 groute_readpath,2026-12-25,63d8ce8,groute,-0.72,-21.39,-0.06,0,,2336837,88 failing endpoints: correlator 72; tie_value 10; ingress 4; schedule 2; -0.90 before repair; no slew or load miss
+cts_pipelined,2026-12-25,5f7252e,cts,-0.01,-0.01,0.10,,,2322910,correlator and TIE stages; leaf splits by cloned buffers; clk_core arrival 1.97 to 2.51 ns; area is design area with macros
+groute_pipelined,2026-12-25,5f7252e,groute,-0.25,-1.33,-0.09,0,,2346771,17 failing endpoints: term read_value and tie base_less_origin lead; hold misses from gated term counters to selected_count at fast; -2.27 before repair; detailed route started
