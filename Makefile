@@ -22,9 +22,10 @@ xcheck:
 .PHONY: ci xcheck
 
 # Every stage to the GDS, the own layout checks and the whole signoff run.
-# Hours long, outside CI.
+# Hours long, outside CI. RECORD=1 records the run's figures in
+# runs/signoff.csv.
 signoff:
-	scripts/signoff.sh
+	scripts/signoff.sh $(if $(RECORD),--record)
 
 .PHONY: signoff
 
