@@ -136,6 +136,7 @@ repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_
 repair_hold 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 set after [violations]
+append_report $report report_check_types -max_slew -max_capacitance -max_fanout -violators
 set handle [open $report a]
 puts $handle "after repair, changed nets estimated: $after"
 close $handle
@@ -156,7 +157,13 @@ legalize
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-check_placement
+# Where a new cell found no free site beside locked neighbours (three
+# overlaps in the first routed run), the neighbours may move too; their nets
+# are rerouted like the others below.
+if {[catch check_placement]} {
+    legalize
+    check_placement
+}
 
 set touched 0
 set prints_after [net_prints]
