@@ -124,6 +124,15 @@ proc net_prints {} {
 set prints_before [net_prints]
 remove_fillers
 
+# Detailed routing leaves every cell FIRM, which legalization never moves, so
+# a resized cell overlapped its neighbours. Standard cells become PLACED, and
+# the unchanged ones are locked around legalization below.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -162,7 +171,9 @@ foreach inst $locked {
 # are rerouted like the others below.
 if {[catch check_placement]} {
     legalize
-    check_placement
+    if {[catch {check_placement -verbose} message]} {
+        error "legalization left overlaps: $message"
+    }
 }
 
 set touched 0
@@ -191,13 +202,9 @@ set route_arguments [list \
     -verbose 1]
 detailed_route {*}$route_arguments
 
-set rounds 0
-while {[check_antennas] > 0 && $rounds < 3} {
-    repair_antennas_in_fences -iterations 1 -ratio_margin 10
-    detailed_route {*}$route_arguments
-    incr rounds
-}
-
+# No diode round here: in the route stage three rounds added 285 diodes and
+# left the same 72 nets over the cumulative ratio, and a diode without a
+# legal site stopped this stage. The count is reported below.
 filler_placement $tech(fill_cells)
 global_connect
 check_placement
