@@ -16,3 +16,5 @@ cts_readpath,2026-12-25,63d8ce8,cts,-0.08,-0.30,0.09,,,2320167,one-hot read sele
 groute_readpath,2026-12-25,63d8ce8,groute,-0.72,-21.39,-0.06,0,,2336837,88 failing endpoints: correlator 72; tie_value 10; ingress 4; schedule 2; -0.90 before repair; no slew or load miss
 cts_pipelined,2026-12-25,5f7252e,cts,-0.01,-0.01,0.10,,,2322910,correlator and TIE stages; leaf splits by cloned buffers; clk_core arrival 1.97 to 2.51 ns; area is design area with macros
 groute_pipelined,2026-12-25,5f7252e,groute,-0.25,-1.33,-0.09,0,,2346771,17 failing endpoints: term read_value and tie base_less_origin lead; hold misses from gated term counters to selected_count at fast; -2.27 before repair; detailed route started
+route_pipelined,2026-12-25,5f7252e,route,,,,0,0,2348323,detailed route converged to 0 markers in about 30 min; 3 diode rounds (285 diodes) left 72 nets over the cumulative antenna ratio; 4.41 m of wire; 60 min in all
+eco_first,2026-12-25,5f7252e,eco,-1.256,,0.046,,,,own extraction of route_pipelined before repair: 193 slew 13 capacitance 18 fanout violations; stopped at legalization (cells FIRM after routing); fixed in 96c3990
