@@ -106,6 +106,21 @@ stage  = "layout"
 reason = "every flop is replaced by its scan flop after synthesis and the chains are stitched after placement"
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["dfr_data[16]", "dfr_data[17]", "dfr_data[18]", "dfr_data[19]", "dfr_data[20]", "dfr_data[21]",
+          "dfr_data[22]", "dfr_data[23]", "dfr_data[24]", "dfr_data[25]", "dfr_data[26]", "dfr_data[27]",
+          "dfr_data[28]", "dfr_data[29]", "dfr_data[30]", "dfr_data[31]", "dfr_data[32]", "dfr_data[33]",
+          "dfr_data[34]", "dfr_data[35]", "dfr_data[36]", "dfr_data[37]", "dfr_data[38]", "dfr_data[39]",
+          "dfr_data[40]", "dfr_data[41]", "dfr_data[42]", "dfr_data[43]", "dfr_data[44]", "dfr_data[45]",
+          "dfr_data[46]", "dfr_data[47]", "dfr_data[48]", "dfr_data[49]", "dfr_data[50]", "dfr_data[51]",
+          "dfr_data[52]", "dfr_data[53]", "dfr_data[54]", "dfr_data[55]", "dfr_data[56]", "dfr_data[57]",
+          "dfr_data[58]", "dfr_data[59]"]
+reason = "bits 59 to 16 of the deframer record are ignored by the interface specification's record layout"
+
+# -----------------------------------------------------------------------------
 # Crossings
 # -----------------------------------------------------------------------------
 [[crossing]]
