@@ -15,48 +15,99 @@ single-port SRAMs. A 50 MHz register port configures the block and reads its
 results. The block is built with the team's own Yosys and OpenROAD Tcl flow,
 one script per stage, driven by make.
 
-![Placed layout](runs/place_octave_channel.png)
+![Routed layout, run signoff_first](runs/layout.png)
+
+The picture is the final layout of run signoff_first (commit 96c3990):
+octave SRAMs in two rows along the north edge with the fenced octave logic
+between them, the main logic in the middle band and the capture SRAMs on the
+south edge.
 
 ## Status
 
-The block is **not signed off**. The RTL, testbench, model, constraints and
-the flow through detailed placement are complete at full size. The clock tree
-runs, and global routing of the fenced floorplan reaches zero overflow with
-the layer adjustments of run groute_adjust, but no database has been detail
-routed yet. So there is no GDS and no whole sign-off run, and
-`signoff/pending` holds no rows yet because nothing has been judged at the
-whole-run level. The figures below name the run that made them (records in
-`runs/`).
+The block is **not signed off**. The RTL is frozen at commit 5f7252e (see
+below). `make signoff` has run from a clean checkout to a GDS and a whole
+`signoff run` in both modes (run signoff_first, commit 96c3990); its misses
+stand in `signoff/pending`, a row each, with their figures. The figures
+below name the run that made them (records in `runs/`).
 
-The targets against the measured results are given below.
+Sign-off checks of run signoff_first:
+
+| Group | Passed | Failed (in signoff/pending) |
+|---|---|---|
+| project | lock | |
+| function | design, bench, coverage, mutants, gatesim | |
+| logic | size, equiv, crossings | rtl (unmatched and unproved registers after synthesis); structure failed on the unread reserved bits of dfr_data, which are now listed under [[allow]] (commit 0091df2) and pass on the same netlist |
+| layout | placement, macros, grid, power, ir | routing and lvs (51 nets open at an unconnected diode), antenna (59 nets) |
+| decks | DRC_ROW | |
+| timing | slack, corners, clocks, constrained, exceptions, sdc | parasitics (the 51 open nets), electrical (39 slew and up to 12 load misses) |
+
+Setup and hold slack are non-negative in both modes at the slow, typical and
+fast corners on sign-off's own extraction. The remaining misses come from two
+flow faults that this pass found and fixed only in the scripts: the route
+stage's diodes were added without global-route guides, so they stayed
+unwired, and placement and global route estimated wires with the platform's
+layer RC, which extraction showed to be far off (slew misses after the ECO).
+Both fixes, and the fitted RC, take effect on the next pass; none of them
+has run at full size yet.
+
+The targets against the measured results:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.695 ns (115 MHz) | WNS -0.02 ns, TNS -0.04 ns at slow after the clock tree, placement parasitics | cts_fenced |
-| Core clock, global route | 8.695 ns | WNS -2.54 ns, hold -0.69 ns on global-route parasitics, before repair | route_repair |
-| Hold | 0 ns at slow and fast | +0.07 ns after the clock tree, placement parasitics | cts_fenced |
-| Update interval per client | at most 16 cycles | 12 cycles | testbench `workload`, commit 9c71211 |
-| Slot to frequency word | at most 8 cycles | 5 cycles | testbench `workload`, commit 9c71211 |
-| Core insertion delay | at most 2.7 ns at slow | 2.08 to 2.76 ns, placement parasitics (over by 0.06 ns) | cts_fenced |
-| SRAM clock lead | 0.7 to 0.8 ns | 0.72 to 0.79 ns | cts_fenced |
-| Starting utilization | 54% | 54.12% at floorplan, 55.37% placed | place_octave_channel |
-| Aspect ratio | 1.4:1 | 1.400 (core 2365.44 x 1689.66 um) | place_octave_channel |
-| Cells after synthesis | at most 62,000 (sign-off allows 1.5 times) | 46,210 | place_abc_script |
-| Line and branch coverage | 90% | 99.7% and 99.7% | sign-off function group, commit d26f94c |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | sign-off function group, commit d26f94c |
-| Static IR drop | 3% per rail (2% in the block) | not run yet | |
-| Transition | 1.2 ns core, 0.5 ns clock | not measured on a routed layout yet | |
-| Routing overflow | none before detailed routing | 0, global route only | groute_adjust |
-| Routing layers | signals on Metal1 to Metal5 | not detail routed yet | |
-| DRC, LVS, antenna | no violation | not run yet | |
-| Layer RC fit, stage margins | within 10% of extraction | not run yet, no extraction | |
+| Core clock, setup | 8.695 ns (115 MHz) | met in both modes at every corner (sign-off slack) | signoff_first |
+| Hold | 0 ns at slow and fast | met in both modes at every corner (sign-off slack) | signoff_first |
+| Core clock, global route | nearly met before detailed routing | WNS -0.25 ns, TNS -1.33 ns, hold -0.09 ns, no overflow | groute_pipelined |
+| Update interval per client | at most 16 cycles | 12 cycles | sign-off bench, signoff_first |
+| Slot to frequency word | at most 8 cycles | 5 cycles | sign-off bench, signoff_first |
+| Core insertion delay | at most 2.7 ns at slow | 1.97 to 2.51 ns after the tree (placement parasitics); 1.02 to 2.88 ns on the final extraction, 147 sinks over (miss; octave term and datapath registers) | cts_pipelined, signoff_first |
+| Clock slew | 0.5 ns at every clock pin | 0.548 and 0.520 ns at the inputs of two SRAM clock buffers at slow (miss); registers 0.143 ns at typical | signoff_first |
+| SRAM clock lead | 0.7 to 0.8 ns | 0.71 to 0.81 ns after the tree; 0.81 to 1.31 ns on the final extraction (miss) | cts_pipelined, signoff_first |
+| Starting utilization | 54% | 54.22% at floorplan | signoff_first |
+| Aspect ratio | 1.4:1 | 1.400 | signoff_first |
+| Outline | | die 2396.16 x 1719.90 um (4.12 mm2), core 2376.00 x 1697.22 um (4.03 mm2) | signoff_first |
+| Cells after synthesis | 1.5 times the plan (sign-off size) | 45,648 | signoff_first |
+| Line and branch coverage | 90% | 99.7% and 99.7% | sign-off coverage, signoff_first |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off mutants, signoff_first |
+| Static IR drop | 3% per rail | 0.05% on VDD (0.56 mV) and on VSS (0.55 mV), fed at 341 and 352 TopMetal2 crossings (every 150 um) | signoff_first |
+| Transition | 1.2 ns | 39 pins over at slow, worst 1.507 ns (miss) | signoff_first |
+| Routing | signals on Metal1 to Metal5, no overflow | 0 overflow, 0 router markers, nothing on TopMetal2; 51 open nets (miss) | route_pipelined, signoff_first |
+| DRC, LVS, antenna | no violation | DRC_FIGURE; LVS 51 opens; 59 antenna nets (misses) | signoff_first |
+| Layer RC fit | within 10% of extraction | fitted totals equal extraction on Metal2 to Metal5; per-net mean error 31 to 54% | rc_fit_first |
+| Stage margins | from the endpoint slacks | computed, not adopted (see below) | signoff_first |
 
-Known weaknesses: two mutants survive (bit 23 of a level-14 term counter,
-which no short run reaches, and the octave clear ending one cycle early,
-which the kit SRAM model's zero start hides), the 48-bit integrator and TDEV
-saturation branches are not reached by the testbench (TDEV saturation is
-checked in the model only), and the testbench cannot show a same-cycle SRAM
-port collision, which the X-check script's monitor covers instead.
+Known weaknesses and open items:
+
+- The route stage's diode rounds (three, 285 diodes) neither cleared the
+  antenna violations nor left the diodes wired (runs/route_pipelined.rst).
+  The rounds now run inside an incremental global route; not yet run.
+- The ECO stage's design repair left slew and load misses on extracted
+  parasitics; with the fitted layer RC, placement and global route should
+  see these nets as they are.
+- The stage margins computed from this run (4.23, 4.15 and 2.10 ns at
+  placement, clock tree and global route; runs/stage_margins.rst) are led by
+  24 test_mode paths to the clock gates' SCE pins, which the flow's own
+  constraints bound by one period and sign-off holds by case analysis. The
+  rule "largest loss among near-critical endpoints" takes these outliers, so
+  the margins were not adopted: flow/stage_margins.tcl still holds zeros
+  and the rule needs those endpoints left out.
+- The final-stage report of the flow (build/flow/reports/final.txt) reads WNS
+  -1.23 ns on those same test_mode paths, against sign-off's met slack.
+- The rtl check does not match 199 registers after synthesis and reports one
+  register (u_octave.stage_client[0]) as different; this was not analysed.
+  gatesim passes the bench on the synthesised and the final netlist.
+- Two mutants of the first session (a level-14 term counter bit, the
+  octave clear ending one cycle early) survived an earlier mutant draw; the
+  draw of this RTL catches all 50. The 48-bit integrator and TDEV saturation
+  branches are not reached by the testbench (TDEV saturation is checked in
+  the model only), and the testbench cannot show a same-cycle SRAM port
+  collision, which the X-check script's monitor covers instead.
+
+RTL freeze: the RTL is frozen at commit 5f7252e. The changes that led there
+each came from a report of this pass (runs/read_paths.rst): the register
+file's read selection, the term counters' increment and read stages, the
+correlator's input, partial-product and sum stages, and TIE's stage-5
+subtraction. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## Documents
 
