@@ -173,12 +173,26 @@ foreach net [$block getNets] {
             } elseif {[[$box getTechLayer] getName] eq "TopMetal2"} { incr top_metal2 }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach {layer} [lmap shape [$wire getShapes] {expr {[$shape isVia] ? "" : [[$shape getTechLayer] getName]}}] {
-            if {$layer eq "TopMetal2"} { incr top_metal2 }
-        }
+}
+# Routed signal wires are read from a DEF of the loaded database, since the
+# database's wire shapes have no Tcl iterator: every routed segment on
+# TopMetal2 names the layer there.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { incr routed }
+}
+if {$routed} {
+    set def_file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] floorplan_check_[pid].def]
+    write_def $def_file
+    set handle [open $def_file]
+    set section ""
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^(NETS|SPECIALNETS|PINS)\M} $line -> name]} { set section $name }
+        if {[regexp {^END (NETS|SPECIALNETS|PINS)} $line]} { set section "" }
+        if {$section eq "NETS" && [regexp {\mTopMetal2\M} $line]} { incr top_metal2 }
     }
+    close $handle
+    file delete $def_file
 }
 foreach bterm [$block getBTerms] {
     foreach pin [$bterm getBPins] {
@@ -199,9 +213,22 @@ foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
 }
 
+# Buffers and delay cells that repair put on a chain's nets are passed
+# through.
+proc chain_driver {net} {
+    set source [driver_of $net]
+    while {$source ne "NULL" && [string match "*dbInst*" $source]
+           && [regexp {^sg13g2_(buf|dlygate)} [[$source getMaster] getName]]} {
+        set input [[$source findITerm A] getNet]
+        if {$input eq "NULL"} { return NULL }
+        set source [driver_of $input]
+    }
+    return $source
+}
+
 set chained 0
 dict for {chain clock} $chain_clock {
-    set source [driver_of [[$block findBTerm scan_out\[$chain\]] getNet]]
+    set source [chain_driver [[$block findBTerm scan_out\[$chain\]] getNet]]
     set length 0
     set wrong_clock 0
     set last $source
@@ -210,7 +237,7 @@ dict for {chain clock} $chain_clock {
         incr length
         set net [[$source findITerm SCD] getNet]
         if {$net eq "NULL" || $length > $scan_flops} { set source NULL; break }
-        set source [driver_of $net]
+        set source [chain_driver $net]
     }
     set closed [expr {$source ne "NULL" && [string match "*dbBTerm*" $source] && [$source getName] eq "scan_in\[$chain\]"}]
 
