@@ -25,10 +25,17 @@ south edge.
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit 5f7252e (see
-below). `make signoff` has run from a clean checkout to a GDS and a whole
-`signoff run` in both modes (run signoff_first, commit 96c3990); its misses
-stand in `signoff/pending`, a row each, with their figures. The figures
-below name the run that made them (records in `runs/`).
+below). Run signoff_first built every stage with `make signoff` in a fresh
+clone, from synthesis to the GDS: the clone started at commit 558438d, whose
+ECO stage stopped; it was then brought to commit 96c3990, which changed only
+the ECO stage, and `make signoff` went on from the routed database of the
+same clone to the GDS and the project's own checks. The whole `signoff run`,
+both modes and every corner, was run on that GDS beside it with the
+configuration of commit 96c3990, and again with `--record` under the
+configuration and pending list of commit c49d7d7; make signoff's own sign-off
+step was stopped to free the machine for them. Its misses stand in
+`signoff/pending`, a row each, with their figures. The figures below name
+the run that made them (records in `runs/`).
 
 Sign-off checks of run signoff_first:
 
@@ -148,15 +155,23 @@ go to `build/`, which is best made a link to a cache folder.
 ## Own checks
 
 `signoff` judges the block. The project's own scripts cover what it does not
-measure:
+measure; `make signoff` runs them on the final layout and fails where one
+fails:
 
-| Script | Checks |
-|---|---|
-| scripts/xcheck.sh | Four-state Icarus simulation: no control output unknown after reset, no SRAM port collision |
-| scripts/scan_shift.sh | Scan shift simulation through every chain of the netlist |
-| checks/floorplan.tcl | Utilization, aspect, keep-outs, pin sides, macro orientation, chains, routing layers |
-| checks/clock_slew.tcl | Slew at every clock tree pin, at every corner and mode, against 0.5 ns |
-| checks/insertion.tcl | Core insertion delay against 2.7 ns and the SRAM clock lead |
+| Script | Checks | Run signoff_first |
+|---|---|---|
+| scripts/xcheck.sh | Four-state Icarus simulation: no control output unknown after reset, no SRAM port collision | passed (CI at commit 0091df2, same RTL) |
+| scripts/scan_shift.sh | Scan shift simulation through every chain of the netlist | passed on the final netlist: all 8 chains (7 of 1,287 to 1,293 flops on clk_core, 145 on clk_reg), 2,689 shift cycles at 40 ns |
+| checks/floorplan.tcl | Utilization, aspect, keep-outs, pin sides, macro orientation, chains, routing layers, no TopMetal2 shape | passed on the final layout after the fix of commit b78c699; it had stopped on the routed wires |
+| checks/clock_slew.tcl | Slew at every clock tree pin, at every corner and mode, against 0.5 ns | failed: 0.548 and 0.520 ns at two SRAM clock buffer inputs, slow corner |
+| checks/insertion.tcl | Core insertion delay against 2.7 ns and the SRAM clock lead | failed: 147 sinks up to 2.883 ns; leads 0.81 to 1.31 ns |
 
-Each of them is shown to fail on a bad input kept under `tests/cases/`. Flat
-timing across a hierarchy does not apply, because the block is one flat level.
+The two misses stand in `signoff/pending` as the project's own rows
+(own:clock_slew, own:insertion). Each script is shown to fail on a bad input
+kept under `tests/cases/`: in run signoff_first the clock-slew check failed
+the layout without a clk_reg tree, as it must; the insertion check's bad case
+(tests/cases/insertion/late_sram_clock.tcl) was stopped unfinished to free
+the machine, so at full size it has not yet been seen to fail; it was seen
+failing only on a small trial design. The floorplan check's branch that reads
+routed wires has not yet been shown to fail on a bad input. Flat timing
+across a hierarchy does not apply, because the block is one flat level.
