@@ -19,3 +19,4 @@ groute_pipelined,2026-12-25,5f7252e,groute,-0.25,-1.33,-0.09,0,,2346771,17 faili
 route_pipelined,2026-12-25,5f7252e,route,,,,0,0,2348323,detailed route converged to 0 markers in about 30 min; 3 diode rounds (285 diodes) left 72 nets over the cumulative antenna ratio; 4.41 m of wire; 60 min in all
 eco_first,2026-12-25,5f7252e,eco,-1.256,,0.046,,,,own extraction of route_pipelined before repair: 193 slew 13 capacitance 18 fanout violations; stopped at legalization (cells FIRM after routing); fixed in 96c3990
 rc_fit_first,2026-12-25,96c3990,finish,,,,,,,layer capacitance fitted to OpenRCX of the routed block: Metal2 0.169 to 0.114; Metal3 0.183 to 0.148; Metal4 0.166 to 0.140; Metal5 0.086 to 0.163 fF/um; 16792 nets over 50 um
+signoff_first,2026-12-25,96c3990,signoff,0.052,,0.093,0,0,1145242,whole signoff run on the make signoff GDS: 22 passed; failed rtl structure routing antenna lvs parasitics electrical record; power 84.5 mW; IR 0.047%; area is cell area

@@ -45,11 +45,14 @@ Sign-off checks of run signoff_first:
 | function | design, bench, coverage, mutants, gatesim | |
 | logic | size, equiv, crossings | rtl (unmatched and unproved registers after synthesis); structure failed on the unread reserved bits of dfr_data, which are now listed under [[allow]] (commit 0091df2) and pass on the same netlist |
 | layout | placement, macros, grid, power, ir | routing and lvs (51 nets open at an unconnected diode), antenna (59 nets) |
-| decks | DRC_ROW | |
+| decks | drc (kit deck, 862 rules: no marker; density not checked by sign-off) | |
 | timing | slack, corners, clocks, constrained, exceptions, sdc | parasitics (the 51 open nets), electrical (39 slew and up to 12 load misses) |
 
 Setup and hold slack are non-negative in both modes at the slow, typical and
-fast corners on sign-off's own extraction. The remaining misses come from two
+fast corners on sign-off's own extraction, and the kit's DRC deck finds
+nothing. The run's verdict was SIGNOFF FAIL with the configuration of commit
+96c3990: rtl, structure, routing, antenna, lvs, parasitics, electrical and
+record failed (record because runs/signoff.csv did not exist yet). The remaining misses come from two
 flow faults that this pass found and fixed only in the scripts: the route
 stage's diodes were added without global-route guides, so they stayed
 unwired, and placement and global route estimated wires with the platform's
@@ -61,8 +64,8 @@ The targets against the measured results:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.695 ns (115 MHz) | met in both modes at every corner (sign-off slack) | signoff_first |
-| Hold | 0 ns at slow and fast | met in both modes at every corner (sign-off slack) | signoff_first |
+| Core clock, setup | 8.695 ns (115 MHz) | +0.052 ns at slow, func (u_octave.u_terms read_select to read_value); shift +7.43 ns | signoff_first |
+| Hold | 0 ns at slow and fast | +0.093 ns at fast (a scan path), +0.278 ns at slow | signoff_first |
 | Core clock, global route | nearly met before detailed routing | WNS -0.25 ns, TNS -1.33 ns, hold -0.09 ns, no overflow | groute_pipelined |
 | Update interval per client | at most 16 cycles | 12 cycles | sign-off bench, signoff_first |
 | Slot to frequency word | at most 8 cycles | 5 cycles | sign-off bench, signoff_first |
@@ -72,13 +75,14 @@ The targets against the measured results:
 | Starting utilization | 54% | 54.22% at floorplan | signoff_first |
 | Aspect ratio | 1.4:1 | 1.400 | signoff_first |
 | Outline | | die 2396.16 x 1719.90 um (4.12 mm2), core 2376.00 x 1697.22 um (4.03 mm2) | signoff_first |
-| Cells after synthesis | 1.5 times the plan (sign-off size) | 45,648 | signoff_first |
+| Cells after synthesis | 1.5 times the plan (sign-off size) | 46,456 (54,468 placed cells at the end, utilization 58.3% with the SRAMs) | signoff_first |
 | Line and branch coverage | 90% | 99.7% and 99.7% | sign-off coverage, signoff_first |
 | Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off mutants, signoff_first |
-| Static IR drop | 3% per rail | 0.05% on VDD (0.56 mV) and on VSS (0.55 mV), fed at 341 and 352 TopMetal2 crossings (every 150 um) | signoff_first |
+| Static IR drop | 3% per rail | 0.047% on VDD (0.56 mV) and 0.046% on VSS (0.55 mV), fed at 341 and 352 TopMetal2 crossings (every 150 um) | signoff_first |
+| Power | | 84.5 mW at typical on the workload run (clock 14.3, sequential 34.9, combinational 19.9, SRAMs 15.4 mW) | signoff_first |
 | Transition | 1.2 ns | 39 pins over at slow, worst 1.507 ns (miss) | signoff_first |
 | Routing | signals on Metal1 to Metal5, no overflow | 0 overflow, 0 router markers, nothing on TopMetal2; 51 open nets (miss) | route_pipelined, signoff_first |
-| DRC, LVS, antenna | no violation | DRC_FIGURE; LVS 51 opens; 59 antenna nets (misses) | signoff_first |
+| DRC, LVS, antenna | no violation | DRC 0 markers; LVS 51 opens; 59 antenna nets (misses) | signoff_first |
 | Layer RC fit | within 10% of extraction | fitted totals equal extraction on Metal2 to Metal5; per-net mean error 31 to 54% | rc_fit_first |
 | Stage margins | from the endpoint slacks | computed, not adopted (see below) | signoff_first |
 
