@@ -140,9 +140,11 @@ even 12 clients stay above 31,000. ``CLIENTS`` is 12, the nearest. The
 octave memory keeps its 512 entries, of which 384 are used.
 
 The flow's final synthesis script maps for delay with buffering and sizing,
-and gives 46,210 cells at 12 clients, under the sign-off ceiling of 62,000
-cells. The placed block has 47,692 instances on a core of
-2,365.44 by 1,689.66 um.
+and gives 46,456 cells at 12 clients for the frozen RTL (sign-off run
+signoff_first), under the sign-off ceiling of 62,000 cells. The final layout
+of that run has 54,468 cells on a core of 2,376.00 by 1,697.22 um
+(4.03 mm2) in a die of 2,396.16 by 1,719.90 um (4.12 mm2), from 54.22%
+utilization at the floorplan on a 1.4:1 core.
 
 6 Clocks, resets and modes
 ==========================
