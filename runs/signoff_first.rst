@@ -76,3 +76,15 @@ Static drop 0.047% on VDD (0.561 mV at clkbuf_5_12_0_clk_core_regs) and
 0.046% on VSS, fed at 341 and 352 points. Power 84.5 mW at typical on the
 workload run: internal 61.1, switching 23.5, leakage 0.02 mW; clock 14.3,
 sequential 34.9, combinational 19.9, SRAMs 15.4 mW.
+
+Recorded run
+------------
+
+The same GDS judged again with --record under the configuration and pending
+list of commit c49d7d7::
+
+    SIGNOFF OPEN derby_dmap (not signed off): 23 passed; open: rtl, routing,
+    antenna, lvs, parasitics, electrical; not applicable: frozen, rebuilt,
+    levels, faults, record
+
+Its figures are in runs/signoff.csv.

@@ -50,9 +50,12 @@ Sign-off checks of run signoff_first:
 
 Setup and hold slack are non-negative in both modes at the slow, typical and
 fast corners on sign-off's own extraction, and the kit's DRC deck finds
-nothing. The run's verdict was SIGNOFF FAIL with the configuration of commit
-96c3990: rtl, structure, routing, antenna, lvs, parasitics, electrical and
-record failed (record because runs/signoff.csv did not exist yet). The remaining misses come from two
+nothing. With the configuration and pending list of commit c49d7d7 and
+`--record`, the verdict is **SIGNOFF OPEN**: 23 passed; open: rtl, routing,
+antenna, lvs, parasitics, electrical; its figures are recorded in
+runs/signoff.csv. With the configuration of commit 96c3990 the same GDS had
+given SIGNOFF FAIL, since structure (the reserved dfr_data bits, now listed)
+and record (no runs/signoff.csv yet) failed too. The remaining misses come from two
 flow faults that this pass found and fixed only in the scripts: the route
 stage's diodes were added without global-route guides, so they stayed
 unwired, and placement and global route estimated wires with the platform's
