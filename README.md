@@ -156,7 +156,7 @@ failed`.
 Other targets: `make place` (synthesis to detailed placement), `make cts`,
 `make route`, `make eco`, `make finish` (final database, GDS, netlist, LEF,
 Liberty, SPEF, SDC and picture), `make signoff` (everything from a clean
-checkout, then the whole sign-off run and the project's own scripts). Results
+checkout, then the whole sign-off run and the project's own scripts; `make signoff RECORD=1` also records the run's figures in runs/signoff.csv). Results
 go to `build/`, which is best made a link to a cache folder.
 
 ## Own checks
