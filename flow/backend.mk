@@ -41,7 +41,8 @@ $(FLOW_DIR)/reports/insertion.txt: $(call hashes,checks/insertion.tcl flow/procs
 	$(call backend_check,insertion)
 
 # Each check must fail on its bad input: a layout whose clk_reg sinks hang on
-# the port's net without a tree, and one whose SRAM clock pins hang on leaf nets.
+# the port's net without a tree, one whose SRAM clock pins hang on leaf nets,
+# and one with a signal wire on TopMetal2.
 backend-check-cases: $(FLOW_DIR)/final.odb
 	@mkdir -p $(FLOW_DIR)/cases $(FLOW_DIR)/logs
 	$(OPENROAD) -no_init -no_splash -exit tests/cases/clock_slew/flat_tree.tcl > $(FLOW_DIR)/logs/case_flat_tree.log 2>&1 \
@@ -56,6 +57,14 @@ backend-check-cases: $(FLOW_DIR)/final.odb
 	    > $(FLOW_DIR)/logs/check_late_sram_clock.log 2>&1; then \
 	    echo "insertion passed late SRAM clocks"; exit 1; \
 	else grep FAIL $(FLOW_DIR)/logs/check_late_sram_clock.log; echo "insertion failed late SRAM clocks, as it must"; fi
+	$(OPENROAD) -no_init -no_splash -exit tests/cases/floorplan/top_metal2_wire.tcl > $(FLOW_DIR)/logs/case_top_metal2_wire.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/case_top_metal2_wire.log; exit 1; }
+	@if CHECK_ODB=$(FLOW_DIR)/cases/top_metal2_wire.odb $(OPENROAD) -no_init -no_splash -exit checks/floorplan.tcl \
+	    > $(FLOW_DIR)/logs/check_top_metal2_wire.log 2>&1; then \
+	    echo "check_floorplan passed a routed TopMetal2 wire"; exit 1; \
+	elif grep '^FAIL *TopMetal2' $(FLOW_DIR)/logs/check_top_metal2_wire.log; then \
+	    echo "check_floorplan failed the routed TopMetal2 wire, as it must"; \
+	else grep FAIL $(FLOW_DIR)/logs/check_top_metal2_wire.log; echo "check_floorplan failed, but not on the TopMetal2 wire"; exit 1; fi
 
 # -----------------------------------------------------------------------------
 # Layer RC and stage margins

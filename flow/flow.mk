@@ -106,7 +106,7 @@ $(FLOW_DIR)/reports/check_floorplan.txt: $(call hashes,checks/floorplan.tcl flow
 
 check-cases: $(FLOW_DIR)/global_place.odb
 	@mkdir -p $(FLOW_DIR)/cases
-	$(OPENROAD) -no_init -no_splash -exit tests/cases/damaged_floorplan.tcl > $(FLOW_DIR)/logs/damage.log 2>&1 \
+	$(OPENROAD) -no_init -no_splash -exit tests/cases/floorplan/damaged_floorplan.tcl > $(FLOW_DIR)/logs/damage.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/damage.log; exit 1; }
 	@if CHECK_ODB=$(FLOW_DIR)/cases/damaged.odb $(OPENROAD) -no_init -no_splash -exit checks/floorplan.tcl \
 	    > $(FLOW_DIR)/logs/check_damaged.log 2>&1; then \
