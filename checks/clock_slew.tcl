@@ -149,7 +149,12 @@ foreach mode $modes {
 # -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
-set handle [open $flow_dir/reports/clock_slew.txt w]
+# A bad input's report is kept apart from the final layout's.
+set report $flow_dir/reports/clock_slew.txt
+if {[file normalize $database] ne [file normalize $flow_dir/final.odb]} {
+    set report $flow_dir/reports/clock_slew_[file rootname [file tail $database]].txt
+}
+set handle [open $report w]
 foreach channel [list stdout $handle] {
     puts $channel "Clock-network slew of $database, limit $limit ns"
     puts $channel [format "%-6s %-5s %7s %8s  %s" mode corner pins worst_ns pin]

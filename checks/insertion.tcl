@@ -145,7 +145,12 @@ if {!$macro_pins} { lappend failures "no SRAM clock pin found" }
 # -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
-set handle [open $flow_dir/reports/insertion.txt w]
+# A bad input's report is kept apart from the final layout's.
+set report $flow_dir/reports/insertion.txt
+if {[file normalize $database] ne [file normalize $flow_dir/final.odb]} {
+    set report $flow_dir/reports/insertion_[file rootname [file tail $database]].txt
+}
+set handle [open $report w]
 foreach channel [list stdout $handle] {
     puts $channel "Clock insertion of $database at the slow corner, clk_core limit $insertion_limit ns"
     puts $channel [format "%-9s %6s %8s %8s %8s %8s  %s" clock sinks min_ns mean_ns max_ns skew_ns latest]

@@ -49,9 +49,17 @@ proc read_slacks {file} {
     return $slacks
 }
 
-set extracted [read_slacks $flow_dir/reports/endpoints_extracted.txt]
+# Scan and test enables (SCE pins) are timed from scan_en and test_mode only
+# in the flow, which leaves both ports free so that their nets are buffered.
+# Both sign-off modes hold the two ports constant, so these endpoints set no
+# margin.
+proc signed_off {slacks} {
+    return [dict filter $slacks script {name slack} {expr {![string match */SCE $name]}}]
+}
+
+set extracted [signed_off [read_slacks $flow_dir/reports/endpoints_extracted.txt]]
 foreach stage $stages {
-    set slacks($stage) [read_slacks $flow_dir/reports/endpoints_$stage.txt]
+    set slacks($stage) [signed_off [read_slacks $flow_dir/reports/endpoints_$stage.txt]]
 }
 
 proc percentile {sorted fraction} {
@@ -135,14 +143,14 @@ set lines [list \
     "Stage setup margins" \
     "===================" \
     "" \
-    "Every endpoint's setup slack at the slow corner is recorded at placement, after the clock tree and its repair, and at global route after repair, and compared with its slack on the extracted layout. The loss is the stage's slack less the extracted slack, so a positive loss is slack that the later steps took away. Near-critical endpoints are those within $window ns of failing after extraction, and the largest loss among them, rounded up to 10 ps, is the stage's margin. Met counts the endpoints that reach that margin at the stage, and Missed those of them that fail after extraction." \
+    "Every endpoint's setup slack at the slow corner is recorded at placement, after the clock tree and its repair, and at global route after repair, and compared with its slack on the extracted layout. The loss is the stage's slack less the extracted slack, so a positive loss is slack that the later steps took away. Near-critical endpoints are those within $window ns of failing after extraction, and the largest loss among them, rounded up to 10 ps, is the stage's margin. Met counts the endpoints that reach that margin at the stage, and Missed those of them that fail after extraction. Scan and test enable pins (SCE) are left out, because both sign-off modes hold scan_en and test_mode constant." \
     "" \
     "The table below gives the loss in ns for each stage." \
     "" \
     $rule [table_line $header $widths] $rule]
 foreach row $table { lappend lines [table_line $row $widths] }
 lappend lines $rule "" \
-    "The worst extracted setup slack of this run is [format %+.3f $extracted_worst] ns. The margins stand in flow/stage_margins.tcl, from which each stage's repair takes its target."
+    "The worst extracted setup slack of this run, enables left out, is [format %+.3f $extracted_worst] ns. The margins stand in flow/stage_margins.tcl, from which each stage's repair takes its target."
 set handle [open runs/stage_margins.rst w]
 puts $handle [join $lines \n]
 close $handle
