@@ -286,8 +286,10 @@ proc beside_pins {inst terms} {
 
 # A branch is one buffer beside the macro's clock pins, fed straight from the
 # tap where the tap's buffer stands near, and otherwise through a feed buffer
-# beside the tap's buffer, so that the tap net gains no long wire.
-proc hang_macro {inst terms tap feed_master feed_location master location name} {
+# beside the tap's buffer, so that the tap net gains no long wire. A long feed
+# gets a repeater halfway: unrepeated feeds of 1250 and 1360 um reached 0.52
+# and 0.55 ns of slew at the slow corner in the first routed run.
+proc hang_macro {inst terms tap feed_master feed_location repeat_location master location name} {
     set block [ord::get_db_block]
     set source $tap
     if {$feed_master ne ""} {
@@ -297,6 +299,14 @@ proc hang_macro {inst terms tap feed_master feed_location master location name} 
         $source setSigType CLOCK
         [$feed findITerm A] connect $tap
         [$feed findITerm X] connect $source
+    }
+    if {[llength $repeat_location]} {
+        place_inst -name ${name}_repeat -cell sg13g2_buf_8 -location $repeat_location -status PLACED
+        set repeater [$block findInst ${name}_repeat]
+        [$repeater findITerm A] connect $source
+        set source [odb::dbNet_create $block ${name}_repeat_net]
+        $source setSigType CLOCK
+        [$repeater findITerm X] connect $source
     }
     place_inst -name $name -cell $master -location $location -status PLACED
     set buffer [$block findInst $name]
@@ -311,7 +321,7 @@ proc hang_macro {inst terms tap feed_master feed_location master location name} 
 
 proc unhang_macro {name} {
     set block [ord::get_db_block]
-    foreach inst_name [list $name ${name}_feed] {
+    foreach inst_name [list $name ${name}_feed ${name}_repeat] {
         set inst [$block findInst $inst_name]
         if {$inst eq "NULL"} continue
         set net [[$inst findITerm X] getNet]
@@ -332,6 +342,7 @@ proc pin_arrival {inst terms} {
 set buffer_delay {sg13g2_buf_4 0.20 sg13g2_buf_8 0.17 sg13g2_buf_16 0.16}
 set wire_delay 0.0004
 set stub_limit 100.0
+set repeat_limit 800.0
 # Taps are the trunk nets and, for a shallow tree, the port's own net beside
 # the pin.
 set taps {}
@@ -349,83 +360,120 @@ dict for {inst terms} $sram_clock_pins {
     set neighbours [neighbour_clock_pins $inst]
     if {![llength $neighbours]} { error "[$inst getName]: no registers around the macro" }
     lassign [clock_pin_location $inst $terms] pin_x pin_y
+    set location [beside_pins $inst $terms]
     set branches {}
     foreach tap $taps {
         lassign $tap net_name at x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
         set beside [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 5.0}]]
+        set repeat {}
+        set repeat_delay 0.0
+        if {$distance > $repeat_limit} {
+            set repeat [list [expr {([lindex $beside 0] + [lindex $location 0]) / 2.0}] \
+                [expr {([lindex $beside 1] + [lindex $location 1]) / 2.0}]]
+            set repeat_delay [dict get $buffer_delay sg13g2_buf_8]
+        }
         dict for {master delay} $buffer_delay {
             if {$distance <= $stub_limit} {
-                lappend branches [list $net_name "" {} $master [expr {$at + $delay + $wire_delay * $distance}]]
+                lappend branches [list $net_name "" {} {} $master [expr {$at + $delay + $wire_delay * $distance}]]
             }
             foreach feed_master {sg13g2_buf_8 sg13g2_buf_16} {
-                lappend branches [list $net_name $feed_master $beside $master \
-                    [expr {$at + [dict get $buffer_delay $feed_master] + $delay + $wire_delay * $distance}]]
+                lappend branches [list $net_name $feed_master $beside $repeat $master \
+                    [expr {$at + [dict get $buffer_delay $feed_master] + $repeat_delay + $delay + $wire_delay * $distance}]]
             }
         }
     }
     dict set macros $inst [dict create terms $terms neighbours $neighbours branches $branches \
-        location [beside_pins $inst $terms] name sram_clock_buffer_$index \
+        location $location name sram_clock_buffer_$index \
         correction 0.0 tried {} best {} settled 0]
     incr index
 }
 
-for {set round 0} {$round < 16} {incr round} {
-    set trials {}
-    dict for {inst macro} $macros {
-        if {[dict get $macro settled]} continue
-        set target [expr {[mean [lmap pin [dict get $macro neighbours] {arrival $pin}]] - $lead_target}]
-        set choice {}
-        set position 0
-        foreach branch [dict get $macro branches] {
-            if {$position ni [dict get $macro tried]} {
-                set miss [expr {abs([lindex $branch 4] + [dict get $macro correction] - $target)}]
-                if {![llength $choice] || $miss < [lindex $choice 0]} {
-                    set choice [list $miss $position]
+# Each tap feeds one macro at most, so that a trial does not load another
+# macro's settled branch. Trials still load the trunk above the flops, so the
+# settled leads are measured again after the rounds, and those that drifted
+# out of the specified 0.7 to 0.8 ns are tried again.
+set used_taps {}
+set lead_limits {0.70 0.80}
+for {set pass 0} {$pass < 3} {incr pass} {
+    for {set round 0} {$round < 16} {incr round} {
+        set trials {}
+        dict for {inst macro} $macros {
+            if {[dict get $macro settled]} continue
+            set target [expr {[mean [lmap pin [dict get $macro neighbours] {arrival $pin}]] - $lead_target}]
+            set choice {}
+            set position 0
+            foreach branch [dict get $macro branches] {
+                if {$position ni [dict get $macro tried] && [lindex $branch 0] ni $used_taps} {
+                    set miss [expr {abs([lindex $branch 5] + [dict get $macro correction] - $target)}]
+                    if {![llength $choice] || $miss < [lindex $choice 0]} {
+                        set choice [list $miss $position]
+                    }
                 }
+                incr position
             }
-            incr position
+            if {![llength $choice]} continue
+            set position [lindex $choice 1]
+            dict lappend macros $inst tried $position
+            lassign [lindex [dict get $macro branches] $position] net_name feed_master feed_location repeat_location master guess
+            hang_macro $inst [dict get $macro terms] [$block findNet $net_name] $feed_master $feed_location \
+                $repeat_location $master [dict get $macro location] [dict get $macro name]
+            lappend used_taps $net_name
+            lappend trials [list $inst $position $guess]
         }
-        if {![llength $choice]} continue
-        set position [lindex $choice 1]
-        dict lappend macros $inst tried $position
-        lassign [lindex [dict get $macro branches] $position] net_name feed_master feed_location master guess
-        hang_macro $inst [dict get $macro terms] [$block findNet $net_name] $feed_master $feed_location \
-            $master [dict get $macro location] [dict get $macro name]
-        lappend trials [list $inst $position $guess]
+        if {![llength $trials]} break
+
+        estimate_parasitics -placement
+        foreach trial $trials {
+            lassign $trial inst position guess
+            set macro [dict get $macros $inst]
+            set at [pin_arrival $inst [dict get $macro terms]]
+            set lead [expr {[mean [lmap pin [dict get $macro neighbours] {arrival $pin}]] - $at}]
+            set miss [expr {abs($lead - $lead_target)}]
+            dict set macros $inst correction [expr {$at - $guess}]
+            set best [dict get $macro best]
+            if {![llength $best] || $miss < [lindex $best 0]} {
+                dict set macros $inst best [list $miss $lead $position]
+            }
+            if {$lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]} {
+                dict set macros $inst settled 1
+            } else {
+                unhang_macro [dict get $macro name]
+                set net_name [lindex [dict get $macro branches] $position 0]
+                set used_taps [lsearch -all -inline -exact -not $used_taps $net_name]
+            }
+        }
+        puts "SRAM clock lead round $round: [llength $trials] trials"
     }
-    if {![llength $trials]} break
 
     estimate_parasitics -placement
-    foreach trial $trials {
-        lassign $trial inst position guess
-        set macro [dict get $macros $inst]
-        set at [pin_arrival $inst [dict get $macro terms]]
-        set lead [expr {[mean [lmap pin [dict get $macro neighbours] {arrival $pin}]] - $at}]
-        set miss [expr {abs($lead - $lead_target)}]
-        dict set macros $inst correction [expr {$at - $guess}]
-        set best [dict get $macro best]
-        if {![llength $best] || $miss < [lindex $best 0]} {
-            dict set macros $inst best [list $miss $lead $position]
-        }
-        if {$lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]} {
-            dict set macros $inst settled 1
-        } else {
+    set drifted 0
+    dict for {inst macro} $macros {
+        if {![dict get $macro settled]} continue
+        set lead [expr {[mean [lmap pin [dict get $macro neighbours] {arrival $pin}]] - [pin_arrival $inst [dict get $macro terms]]}]
+        if {$lead < [lindex $lead_limits 0] || $lead > [lindex $lead_limits 1]} {
             unhang_macro [dict get $macro name]
+            set net_name [lindex [dict get $macro branches] [lindex [dict get $macro best] 2] 0]
+            set used_taps [lsearch -all -inline -exact -not $used_taps $net_name]
+            dict set macros $inst settled 0
+            dict set macros $inst best {}
+            incr drifted
         }
     }
-    puts "SRAM clock lead round $round: [llength $trials] trials"
+    puts "SRAM clock lead pass $pass: $drifted settled leads drifted out of [join $lead_limits { to }] ns"
+    if {!$drifted} break
 }
 
 set lead_rows {}
 dict for {inst macro} $macros {
     lassign [dict get $macro best] miss lead position
-    lassign [lindex [dict get $macro branches] $position] net_name feed_master feed_location master guess
+    lassign [lindex [dict get $macro branches] $position] net_name feed_master feed_location repeat_location master guess
     if {![dict get $macro settled]} {
         hang_macro $inst [dict get $macro terms] [$block findNet $net_name] $feed_master $feed_location \
-            $master [dict get $macro location] [dict get $macro name]
+            $repeat_location $master [dict get $macro location] [dict get $macro name]
     }
-    lappend lead_rows [list [$inst getName] [dict get $macro name] [string trim "$feed_master $master"] $net_name \
+    set cells [string trim "$feed_master [expr {[llength $repeat_location] ? {sg13g2_buf_8} : {}}] $master"]
+    lappend lead_rows [list [$inst getName] [dict get $macro name] [join $cells +] $net_name \
         [llength [dict get $macro neighbours]]]
 }
 
@@ -451,7 +499,7 @@ estimate_parasitics -placement
 # Reports
 # -----------------------------------------------------------------------------
 set handle [open $flow_dir/reports/cts_sram_lead.txt w]
-puts $handle [format "%-34s %-22s %-14s %8s %8s %8s %6s  %s" macro buffer cell pin_ns flops_ns lead_ns flops tap]
+puts $handle [format "%-34s %-22s %-44s %8s %8s %8s %6s  %s" macro buffer cell pin_ns flops_ns lead_ns flops tap]
 foreach row $lead_rows {
     lassign $row inst_name buffer_name master tap_name count
     set inst [$block findInst $inst_name]
@@ -460,7 +508,7 @@ foreach row $lead_rows {
     set flops [mean [lmap pin $neighbours {arrival $pin}]]
     foreach term $terms {
         set at [arrival [get_pins $inst_name/$term]]
-        puts $handle [format "%-34s %-22s %-14s %8.3f %8.3f %8.3f %6d  %s" $inst_name/$term $buffer_name $master \
+        puts $handle [format "%-34s %-22s %-44s %8.3f %8.3f %8.3f %6d  %s" $inst_name/$term $buffer_name $master \
             $at $flops [expr {$flops - $at}] [llength $neighbours] $tap_name]
     }
 }

@@ -139,7 +139,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
 
 repair_hold 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
@@ -201,11 +201,10 @@ set route_arguments [list \
     -droute_end_iter 64 \
     -verbose 1]
 detailed_route {*}$route_arguments
-
-# No diode round here: in the route stage three rounds added 285 diodes and
-# left the same 72 nets over the cumulative ratio, and a diode without a
-# legal site stopped this stage. The count is reported below.
 filler_placement $tech(fill_cells)
+
+# Rerouted nets can break the antenna rules again.
+antenna_rounds $route_arguments 2
 global_connect
 check_placement
 

@@ -63,7 +63,11 @@ report_worst_slack -min
 # -----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # -----------------------------------------------------------------------------
-repair_design
+# Slew and load keep a quarter in hand: after detailed routing and the ECO of
+# the first routed run, extraction still found 39 pins up to 1.51 ns against
+# 1.2 and SRAM read-data pins up to 100 fF against 64.
+set design_margins {-slew_margin 25 -cap_margin 25}
+repair_design {*}$design_margins
 global_route -start_incremental
 legalize
 route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
@@ -76,7 +80,7 @@ repair_timing -setup -setup_margin $stage_margin(groute) -repair_tns 100
 # Hold repair follows setup repair. A last design repair then mends the slew
 # and load of the nets that either repair lengthened or left weak.
 repair_hold 0.10
-repair_design
+repair_design {*}$design_margins
 
 global_route -start_incremental
 legalize

@@ -184,3 +184,46 @@ proc append_report {file args} {
     close $handle
     if {$failed} { error $message }
 }
+
+# Diodes where the routed wires break the antenna rules, and a new detailed
+# route, for at most the given number of rounds. The diodes' pins need
+# global-route guides: without the incremental global route around the
+# repair, the first routed run left 51 nets with diodes unconnected.
+proc antenna_rounds {route_arguments limit} {
+    global tech
+    set block [ord::get_db_block]
+    set rounds 0
+    while {[check_antennas] > 0 && $rounds < $limit} {
+        remove_fillers
+        set before {}
+        foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+        global_route -start_incremental
+        if {[catch {repair_antennas_in_fences -iterations 1 -ratio_margin 10} message]
+            && [catch legalize]} {
+            # Diodes without a legal site are taken out again, and the rounds
+            # end with the violations reported.
+            foreach inst [$block getInsts] {
+                if {![dict exists $before [$inst getName]]} { odb::dbInst_destroy $inst }
+            }
+            global_route -end_incremental
+            puts "antenna repair stopped: $message"
+            filler_placement $tech(fill_cells)
+            return
+        }
+
+        # Every net that gained a diode is routed again from its new guides.
+        foreach inst [$block getInsts] {
+            if {[dict exists $before [$inst getName]]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        global_route -end_incremental
+        filler_placement $tech(fill_cells)
+        detailed_route {*}$route_arguments
+        incr rounds
+    }
+}

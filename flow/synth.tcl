@@ -29,22 +29,63 @@ hierarchy -check -top derby_dmap
 # -----------------------------------------------------------------------------
 # Coarse, one module per unit
 # -----------------------------------------------------------------------------
+# Synth's own steps, run with opt -keepdc and without opt_mem_widen, so that
+# every RTL register keeps its name. Plain opt merges flops of equal next state
+# and opt_mem_widen files a register array under the name of its first word,
+# and the sign-off comparison with the RTL matches neither.
+proc coarse {args} {
+    yosys proc
+    check
+    if {"-flatten" in $args} { flatten }
+    opt_expr -keepdc
+    opt_clean
+    check
+    opt -keepdc -nodffe -nosdff
+    fsm
+    opt -keepdc
+    wreduce -keepdc
+    peepopt
+    opt_clean
+    alumacc
+    share
+    opt -keepdc
+    opt_mem
+    opt_mem_priority
+    opt_mem_feedback
+    memory_bmux2rom
+    memory_dff
+    opt_clean
+    memory_share
+    opt_clean
+    memory_collect
+    opt_clean
+}
+
+coarse
+
 # The units under the top keep their hierarchy, so that their cells can be
 # counted, and everything below them is flattened into them.
-synth -top derby_dmap -run :fine
 set units [lsort -unique [regexp -all -inline {\S+} [tee -q -s result.string select -list-mod derby_dmap/c:* %x:+\[*\] %ci0 %M]]]
 foreach unit $units {
     if {$unit eq "derby_dmap" || [string match "\$*" $unit]} continue
     setattr -mod -set keep_hierarchy 1 $unit
 }
-synth -top derby_dmap -flatten -run coarse:fine
+coarse -flatten
 
 # -----------------------------------------------------------------------------
 # Fine and mapping
 # -----------------------------------------------------------------------------
+opt -keepdc -fast -full
+memory_map
+opt -keepdc -full
+
 # Carry chains become Kogge-Stone trees: a ripple adder of 48 bits alone takes
 # a whole period at the slow corner.
-synth -top derby_dmap -noabc -run fine:check -extra-map +/choices/kogge-stone.v
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -keepdc -fast
+
+# Flops that can only hold a constant are dropped, as plain opt would do.
+opt_dff
 
 # Registers are named after the nets that they drive, as in the RTL.
 splitnets
