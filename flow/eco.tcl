@@ -138,9 +138,13 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Setup repair may buffer: in the first run with the fitted RC, the worst
+# endpoints after extraction were driven by single-strength gates through
+# 0.12 pF of routed wire (0.8 ns of slew), which sizing alone left 0.99 ns
+# short.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
 
 repair_hold 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
