@@ -158,7 +158,10 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpo
         set net [$block findNet $net_name]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net_name in $buffered} continue
         lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
-        insert_buffer -net $net_name -buffer_cell sg13g2_buf_8 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        # Without explicit names, insert_buffer crashed in the name uniquifier.
+        set name eco_buffer_[llength $buffered]
+        insert_buffer -net $net_name -buffer_cell sg13g2_buf_8 -buffer_name $name -net_name ${name}_net \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         lappend buffered $net_name
     }
 }

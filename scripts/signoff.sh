@@ -25,9 +25,10 @@ source scripts/steps.sh
 # -----------------------------------------------------------------------------
 # Every stage, from synthesis to the GDS
 # -----------------------------------------------------------------------------
+# A GDS left by an earlier run must not be judged after a failed stage.
 step flow make finish
-if [ ! -f build/flow/final.gds ]; then
-    echo "signoff: no GDS was built, so nothing further is run"
+if [ "$failed" -ne 0 ] || [ ! -f build/flow/final.gds ]; then
+    echo "signoff: the flow did not build the GDS, so nothing further is run"
     exit 1
 fi
 
