@@ -140,11 +140,13 @@ even 12 clients stay above 31,000. ``CLIENTS`` is 12, the nearest. The
 octave memory keeps its 512 entries, of which 384 are used.
 
 The flow's final synthesis script maps for delay with buffering and sizing,
-and gives 46,456 cells at 12 clients for the frozen RTL (sign-off run
-signoff_first), under the sign-off ceiling of 62,000 cells. The final layout
-of that run has 54,468 cells on a core of 2,376.00 by 1,697.22 um
-(4.03 mm2) in a die of 2,396.16 by 1,719.90 um (4.12 mm2), from 54.22%
-utilization at the floorplan on a 1.4:1 core.
+and keeps every RTL register under its own name. It gives 46,492 cells at 12
+clients for the frozen RTL (sign-off run signoff_third), under the sign-off
+ceiling of 62,000 cells. The final layout of that run has 53,506 cells on a
+core of 2,381.28 by 1,701.00 um (4.05 mm2) in a die of 2,401.44 by
+1,723.68 um (4.14 mm2), from 54.06% utilization at the floorplan on a 1.4:1
+core. The first full layout (signoff_first), before synthesis kept every
+register, had a core of 2,376.00 by 1,697.22 um.
 
 6 Clocks, resets and modes
 ==========================

@@ -20,3 +20,12 @@ route_pipelined,2026-12-25,5f7252e,route,,,,0,0,2348323,detailed route converged
 eco_first,2026-12-25,5f7252e,eco,-1.256,,0.046,,,,own extraction of route_pipelined before repair: 193 slew 13 capacitance 18 fanout violations; stopped at legalization (cells FIRM after routing); fixed in 96c3990
 rc_fit_first,2026-12-25,96c3990,finish,,,,,,,layer capacitance fitted to OpenRCX of the routed block: Metal2 0.169 to 0.114; Metal3 0.183 to 0.148; Metal4 0.166 to 0.140; Metal5 0.086 to 0.163 fF/um; 16792 nets over 50 um
 signoff_first,2026-12-25,96c3990,signoff,0.052,,0.093,0,0,1145242,whole signoff run on the make signoff GDS: 22 passed; failed rtl structure routing antenna lvs parasitics electrical record; power 84.5 mW; IR 0.047%; area is cell area
+signoff_second,2026-12-25,fcc93c4,groute,-0.16,-0.28,-0.10,0,,2326281,fitted layer RC; -0.93 before repair; make signoff from an empty build
+signoff_second,2026-12-25,fcc93c4,route,,,,0,0,2326972,86 antenna nets after detailed route and 0 after one diode round inside an incremental global route
+signoff_second,2026-12-25,fcc93c4,finish,-0.69,-3.87,0.04,,0,2328310,flow extraction; ECO without diode round left 8 antenna nets; stopped after the own clock checks
+signoff_third,2026-12-25,ba1a330,groute,-0.22,-0.34,0.08,0,,2343540,synthesis keeps every RTL register (46500 cells); 25% slew and load margin; -2.27 before repair; make signoff from an empty build
+signoff_third,2026-12-25,ba1a330,route,,,,0,0,2344068,65 antenna nets after detailed route then 3 then 0 over two diode rounds
+signoff_third,2026-12-25,ba1a330,eco,-1.372,,0.061,,0,,own extraction before repair: 18 slew 0 capacitance 8 fanout; sizing-only repair estimated -0.758; 84 nets rerouted; 0 antenna nets
+signoff_third,2026-12-25,ba1a330,finish,-0.99,-1.81,0.06,,0,2344530,flow extraction; clk_core insertion 1.251 to 2.488 ns
+signoff_third,2026-12-25,ba1a330,signoff,-0.818,-1.199,0.069,0,0,1140425,whole signoff run: 23 passed; failed slack electrical and five stale pending rows; rtl proves all registers; power 85.5 mW; IR 0.055%; area is cell area
+signoff_fourth,2026-12-25,13fb743,finish,-1.05,-2.23,0.06,,0,,ECO with buffering and pin swaps on the routed database of signoff_third; estimated -0.596 before reroute; rebuffering failed (RSZ-0075)
