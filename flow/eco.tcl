@@ -24,6 +24,7 @@ set ::clock_tree_built 1
 read_constraints {constraints/func.sdc constraints/flow.sdc}
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 set report $flow_dir/reports/eco.txt
 set handle [open $report w]
@@ -138,15 +139,43 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Setup repair may buffer: in the first run with the fitted RC, the worst
+# endpoints after extraction were driven by single-strength gates through
+# 0.12 pF of routed wire (0.8 ns of slew), which sizing alone left 0.99 ns
+# short.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
+
+# A gate on a failing path that drives long routed wire gets a buffer beside
+# it. The rebuffering of repair_timing failed on such nets (RSZ-0075), and
+# single-strength gates were left driving 0.12 pF at 0.8 ns of slew.
+set buffered {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0 -corner slow] {
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.5} continue
+        set net_name [get_full_name [get_nets -of_objects $pin]]
+        set net [$block findNet $net_name]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net_name in $buffered} continue
+        lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+        # Without explicit names, insert_buffer crashed in the name uniquifier.
+        set name eco_buffer_[llength $buffered]
+        insert_buffer -net $net_name -buffer_cell sg13g2_buf_8 -buffer_name $name -net_name ${name}_net \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        lappend buffered $net_name
+    }
+}
+puts "weak drivers buffered: [llength $buffered]"
+if {[llength $buffered]} {
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -skip_buffering
+}
 
 repair_hold 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 set after [violations]
 append_report $report report_check_types -max_slew -max_capacitance -max_fanout -violators
 set handle [open $report a]
+puts $handle "weak drivers buffered: [llength $buffered]"
 puts $handle "after repair, changed nets estimated: $after"
 close $handle
 puts "after repair: $after"
