@@ -28,4 +28,6 @@ signoff_third,2026-12-25,ba1a330,route,,,,0,0,2344068,65 antenna nets after deta
 signoff_third,2026-12-25,ba1a330,eco,-1.372,,0.061,,0,,own extraction before repair: 18 slew 0 capacitance 8 fanout; sizing-only repair estimated -0.758; 84 nets rerouted; 0 antenna nets
 signoff_third,2026-12-25,ba1a330,finish,-0.99,-1.81,0.06,,0,2344530,flow extraction; clk_core insertion 1.251 to 2.488 ns
 signoff_third,2026-12-25,ba1a330,signoff,-0.818,-1.199,0.069,0,0,1140425,whole signoff run: 23 passed; failed slack electrical and five stale pending rows; rtl proves all registers; power 85.5 mW; IR 0.055%; area is cell area
-signoff_fourth,2026-12-25,13fb743,finish,-1.05,-2.23,0.06,,0,,ECO with buffering and pin swaps on the routed database of signoff_third; estimated -0.596 before reroute; rebuffering failed (RSZ-0075)
+signoff_fourth,2026-12-25,13fb743,finish,-1.05,-2.23,0.06,,0,,ECO with buffering and pin swaps on the routed database of signoff_third; estimated -0.596 before reroute; rebuffering failed (RSZ-0075); stopped before its own checks
+signoff_fifth,2026-12-25,042f511,finish,-0.80,-1.55,0.06,,0,,ECO on the routed database of signoff_third: sizing then a buf_8 after 3 weak gates of failing paths; 113 nets rerouted; 0 router markers; 0 antenna nets
+signoff_fifth,2026-12-25,042f511,signoff,-0.618,-0.886,0.069,0,0,1140517,whole signoff run with --record under the pending list of c0d68e5: SIGNOFF OPEN; 27 passed; open slack electrical; power 85.5 mW; IR 0.055%; area is cell area

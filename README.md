@@ -15,9 +15,9 @@ single-port SRAMs. A 50 MHz register port configures the block and reads its
 results. The block is built with the team's own Yosys and OpenROAD Tcl flow,
 one script per stage, driven by make.
 
-![Routed layout, run signoff_first](runs/layout.png)
+![Routed layout, run signoff_fifth](runs/layout.png)
 
-The picture is the final layout of run signoff_first (commit 96c3990):
+The picture is the final layout of run signoff_fifth (commit 042f511):
 octave SRAMs in two rows along the north edge with the fenced octave logic
 between them, the main logic in the middle band and the capture SRAMs on the
 south edge.
@@ -25,99 +25,102 @@ south edge.
 ## Status
 
 The block is **not signed off**. The RTL is frozen at commit 5f7252e (see
-below). Run signoff_first built every stage with `make signoff` in a fresh
-clone, from synthesis to the GDS: the clone started at commit 558438d, whose
-ECO stage stopped; it was then brought to commit 96c3990, which changed only
-the ECO stage, and `make signoff` went on from the routed database of the
-same clone to the GDS and the project's own checks. The whole `signoff run`,
-both modes and every corner, was run on that GDS beside it with the
-configuration of commit 96c3990, and again with `--record` under the
-configuration and pending list of commit c49d7d7; make signoff's own sign-off
-step was stopped to free the machine for them. Its misses stand in
-`signoff/pending`, a row each, with their figures. The figures below name
-the run that made them (records in `runs/`).
+below). Two runs stand behind the figures, and runs/signoff_third.rst records
+both:
 
-Sign-off checks of run signoff_first:
+- Run signoff_third is the latest pass from an empty build. `make signoff
+  RECORD=1` at commit ba1a330 built every stage in a fresh clone and ran the
+  project's own checks and the whole `signoff run`, both modes and every
+  corner, to its end. Its verdict was SIGNOFF FAIL, because setup missed and
+  five pending rows of the first pass no longer matched a failure (antenna,
+  routing and lvs opens, parasitics, load). With the pending list of commit
+  2c27b82 the same GDS gives SIGNOFF OPEN (27 passed; open: slack,
+  electrical).
+- Run signoff_fifth continued from the routed database of that clone with
+  the ECO of commit 042f511, which buffers the weak gates of failing paths.
+  Its own checks were run by hand with the same scripts, and the whole
+  `signoff run --record` under the pending list of commit c0d68e5 gives
+  **SIGNOFF OPEN** (27 passed; open: slack, electrical), recorded in runs/signoff.csv.
+
+The flow stages of the current commit are those of signoff_fifth, so `make`
+rebuilds its layout. The figures below name the run that made them.
+
+Sign-off checks of run signoff_fifth:
 
 | Group | Passed | Failed (in signoff/pending) |
 |---|---|---|
 | project | lock | |
 | function | design, bench, coverage, mutants, gatesim | |
-| logic | size, equiv, crossings | rtl (unmatched and unproved registers after synthesis); structure failed on the unread reserved bits of dfr_data, which are now listed under [[allow]] (commit 0091df2) and pass on the same netlist |
-| layout | placement, macros, grid, power, ir | routing and lvs (51 nets open at an unconnected diode), antenna (59 nets) |
-| decks | drc (kit deck, 862 rules: no marker; density not checked by sign-off) | |
-| timing | slack, corners, clocks, constrained, exceptions, sdc | parasitics (the 51 open nets), electrical (39 slew and up to 12 load misses) |
+| logic | size, structure, equiv, rtl, crossings | |
+| layout | placement, routing, antenna, grid, macros, power, ir, lvs | |
+| decks | drc (kit deck: no marker; density not checked by sign-off) | |
+| timing | corners, clocks, constrained, exceptions, sdc, parasitics | slack (setup -0.618 ns at slow in func, 3 endpoints), electrical (4 pins up to 1.215 ns against 1.2 ns) |
 
-Setup and hold slack are non-negative in both modes at the slow, typical and
-fast corners on sign-off's own extraction, and the kit's DRC deck finds
-nothing. With the configuration and pending list of commit c49d7d7 and
-`--record`, the verdict is **SIGNOFF OPEN**: 23 passed; open: rtl, routing,
-antenna, lvs, parasitics, electrical; its figures are recorded in
-runs/signoff.csv. With the configuration of commit 96c3990 the same GDS had
-given SIGNOFF FAIL, since structure (the reserved dfr_data bits, now listed)
-and record (no runs/signoff.csv yet) failed too. The remaining misses come from two
-flow faults that this pass found and fixed only in the scripts: the route
-stage's diodes were added without global-route guides, so they stayed
-unwired, and placement and global route estimated wires with the platform's
-layer RC, which extraction showed to be far off (slew misses after the ECO).
-Both fixes, and the fitted RC, take effect on the next pass; none of them
-has run at full size yet.
+Against the first pass (signoff_first), the 51 open nets at unwired diodes,
+the 59 antenna nets, the 12 load misses and the 200 unproved registers are
+gone, and insertion delay meets its limit. Setup, which the first pass met
+by 0.052 ns, now misses by 0.618 ns on three octave term-count endpoints
+(0.818 ns in signoff_third, whose ECO only sized cells).
 
 The targets against the measured results:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.695 ns (115 MHz) | +0.052 ns at slow, func (u_octave.u_terms read_select to read_value); shift +7.43 ns | signoff_first |
-| Hold | 0 ns at slow and fast | +0.093 ns at fast (a scan path), +0.278 ns at slow | signoff_first |
-| Core clock, global route | nearly met before detailed routing | WNS -0.25 ns, TNS -1.33 ns, hold -0.09 ns, no overflow | groute_pipelined |
-| Update interval per client | at most 16 cycles | 12 cycles | sign-off bench, signoff_first |
-| Slot to frequency word | at most 8 cycles | 5 cycles | sign-off bench, signoff_first |
-| Core insertion delay | at most 2.7 ns at slow | 1.97 to 2.51 ns after the tree (placement parasitics); 1.02 to 2.88 ns on the final extraction, 147 sinks over (miss; octave term and datapath registers) | cts_pipelined, signoff_first |
-| Clock slew | 0.5 ns at every clock pin | 0.548 and 0.520 ns at the inputs of two SRAM clock buffers at slow (miss); registers 0.143 ns at typical | signoff_first |
-| SRAM clock lead | 0.7 to 0.8 ns | 0.71 to 0.81 ns after the tree; 0.81 to 1.31 ns on the final extraction (miss) | cts_pipelined, signoff_first |
-| Starting utilization | 54% | 54.22% at floorplan | signoff_first |
-| Aspect ratio | 1.4:1 | 1.400 | signoff_first |
-| Outline | | die 2396.16 x 1719.90 um (4.12 mm2), core 2376.00 x 1697.22 um (4.03 mm2) | signoff_first |
-| Cells after synthesis | 1.5 times the plan (sign-off size) | 46,456 (54,468 placed cells at the end, utilization 58.3% with the SRAMs) | signoff_first |
-| Line and branch coverage | 90% | 99.7% and 99.7% | sign-off coverage, signoff_first |
-| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off mutants, signoff_first |
-| Static IR drop | 3% per rail | 0.047% on VDD (0.56 mV) and 0.046% on VSS (0.55 mV), fed at 341 and 352 TopMetal2 crossings (every 150 um) | signoff_first |
-| Power | | 84.5 mW at typical on the workload run (clock 14.3, sequential 34.9, combinational 19.9, SRAMs 15.4 mW) | signoff_first |
-| Transition | 1.2 ns | 39 pins over at slow, worst 1.507 ns (miss) | signoff_first |
-| Routing | signals on Metal1 to Metal5, no overflow | 0 overflow, 0 router markers, nothing on TopMetal2; 51 open nets (miss) | route_pipelined, signoff_first |
-| DRC, LVS, antenna | no violation | DRC 0 markers; LVS 51 opens; 59 antenna nets (misses) | signoff_first |
-| Layer RC fit | within 10% of extraction | fitted totals equal extraction on Metal2 to Metal5; per-net mean error 31 to 54% | rc_fit_first |
-| Stage margins | from the endpoint slacks | computed, not adopted (see below) | signoff_first |
+| Core clock, setup | 8.695 ns (115 MHz) | -0.618 ns at slow, func (u_octave.u_terms selected_count to next_value[29]; miss; TNS -0.886 ns); +2.915 ns at typical, +3.323 ns at fast; shift +7.423 ns | signoff_fifth |
+| Hold | 0 ns at slow and fast | +0.069 ns at fast (a scan path), +0.196 ns at slow | signoff_fifth |
+| Core clock, global route | nearly met before detailed routing | WNS -0.22 ns, TNS -0.34 ns, hold +0.08 ns, no overflow | signoff_third |
+| Update interval per client | at most 16 cycles | 12 cycles | sign-off bench, signoff_fifth |
+| Slot to frequency word | at most 8 cycles | 5 cycles | sign-off bench, signoff_fifth |
+| Core insertion delay | at most 2.7 ns at slow | 1.259 to 2.489 ns on the final extraction (2.883 ns in the first pass) | signoff_fifth |
+| Clock slew | 0.5 ns at every clock pin | 0.519 ns at sram_clock_buffer_2_repeat/A at slow (miss); registers 0.094 ns at typical | signoff_fifth |
+| SRAM clock lead | 0.7 to 0.8 ns | 0.697 to 0.831 ns after the tree; on the final extraction 0.487, 0.665 and 0.925 ns at octave SRAMs 0, 4 and 2 (miss), the others 0.735 to 0.787 ns | signoff_third, signoff_fifth |
+| Starting utilization | 54% | 54.06% at floorplan | signoff_third |
+| Aspect ratio | 1.4:1 | 1.400 | signoff_third |
+| Outline | | die 2401.44 x 1723.68 um (4.14 mm2), core 2381.28 x 1701.00 um (4.05 mm2) | signoff_third |
+| Cells after synthesis | 1.5 times the plan (sign-off size) | 46,492 (53,509 placed cells at the end, utilization 57.9% with the SRAMs) | signoff_fifth |
+| Line and branch coverage | 90% | 99.7% and 99.7% | sign-off coverage, signoff_fifth |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off mutants, signoff_fifth |
+| Static IR drop | 3% per rail | 0.055% (0.66 mV), fed at 341 VDD and 352 VSS TopMetal2 crossings (every 150 um) | signoff_fifth |
+| Power | | 85.5 mW at typical on the workload run (clock 15.3, sequential 35.2, combinational 19.6, SRAMs 15.4 mW) | signoff_fifth |
+| Transition | 1.2 ns | 4 pins over at slow, worst 1.215 ns (miss) | signoff_fifth |
+| Routing | signals on Metal1 to Metal5, no overflow | 0 overflow, 0 router markers, nothing on TopMetal2, no open net | signoff_fifth |
+| DRC, LVS, antenna | no violation | DRC 0 markers, LVS clean, no antenna net | signoff_fifth |
+| Layer RC fit | within 10% of extraction | table of rc_fit_first against this extraction: totals within 3.2% on Metal2 to Metal5; the mean per-net ratio is 18 to 47% high | signoff_third |
+| Stage margins | from the endpoint slacks | 2.03, 1.70 and 0.94 ns at placement, tree and global route; not yet used by a run | signoff_third |
 
 Known weaknesses and open items:
 
-- The route stage's diode rounds (three, 285 diodes) neither cleared the
-  antenna violations nor left the diodes wired (runs/route_pipelined.rst).
-  The rounds now run inside an incremental global route; not yet run.
-- The ECO stage's design repair left slew and load misses on extracted
-  parasitics; with the fitted layer RC, placement and global route should
-  see these nets as they are.
-- The stage margins computed from this run (4.23, 4.15 and 2.10 ns at
-  placement, clock tree and global route; runs/stage_margins.rst) are led by
-  24 test_mode paths to the clock gates' SCE pins, which the flow's own
-  constraints bound by one period and sign-off holds by case analysis. The
-  rule "largest loss among near-critical endpoints" takes these outliers, so
-  the margins were not adopted: flow/stage_margins.tcl still holds zeros
-  and the rule needs those endpoints left out.
-- The final-stage report of the flow (build/flow/reports/final.txt) reads WNS
-  -1.23 ns on those same test_mode paths, against sign-off's met slack.
-- The rtl check does not match 199 registers after synthesis and reports one
-  register (u_octave.stage_client[0]) as different; this was not analysed.
-  gatesim passes the bench on the synthesised and the final netlist.
+- Setup misses by 0.618 ns on three u_octave.u_terms next_value endpoints.
+  The path has about 30 stages, and its weakest gates drive long routed
+  nets. Global route read -0.22 ns, and the ECO won back 0.20 ns of the loss
+  after extraction. The fix belongs before routing: the stage margins of
+  signoff_third (0.94 ns at global route) or a placement that keeps the term
+  counters together. The RTL is frozen, and no report yet calls for a change
+  there.
+- The ECO's rebuffering fails on exactly those nets (RSZ-0075), and
+  insert_buffer without explicit names crashes OpenROAD (signal 11 in the
+  name uniquifier), so the ECO names the buffers that it places by hand.
+- Three SRAM clock leads drift out of 0.7 to 0.8 ns between the tree and
+  extraction, and one feed still reaches 0.521 ns of slew. The clock nets'
+  capacitance varies with their neighbours (coupling 12 to 135 fF on two
+  nets of the same level). A non-default rule with double spacing on the
+  clock nets, a buf_16 feed before every repeater, and a lead search that
+  runs again after the tree's repairs have not been tried.
+- The stage margins of signoff_third are recorded, not adopted: no run has
+  used margins of 2.03, 1.70 and 0.94 ns, and the flow keeps zeros.
+- The flow's own final report (build/flow/reports/final.txt) reads WNS
+  -0.80 ns on the endpoint where sign-off reads -0.618 ns. The cause of the
+  difference has not been traced.
 - Two mutants of the first session (a level-14 term counter bit, the
   octave clear ending one cycle early) survived an earlier mutant draw; the
-  draw of this RTL catches all 50. The 48-bit integrator and TDEV saturation
-  branches are not reached by the testbench (TDEV saturation is checked in
-  the model only), and the testbench cannot show a same-cycle SRAM port
-  collision, which the X-check script's monitor covers instead.
+  draw of this RTL catches all 50.
+- The 48-bit integrator and TDEV saturation branches are not reached by the
+  testbench (TDEV saturation is checked in the model only), and the testbench
+  cannot show a same-cycle SRAM port collision, which the X-check script's
+  monitor covers instead.
 
 RTL freeze: the RTL is frozen at commit 5f7252e. The changes that led there
-each came from a report of this pass (runs/read_paths.rst): the register
+each came from a report of the first pass (runs/read_paths.rst): the register
 file's read selection, the term counters' increment and read stages, the
 correlator's input, partial-product and sum stages, and TIE's stage-5
 subtraction. Later RTL changes need a reason from a report, a review or a
@@ -162,23 +165,26 @@ go to `build/`, which is best made a link to a cache folder.
 ## Own checks
 
 `signoff` judges the block. The project's own scripts cover what it does not
-measure; `make signoff` runs them on the final layout and fails where one
+measure. `make signoff` runs them on the final layout and fails where one
 fails:
 
-| Script | Checks | Run signoff_first |
+| Script | Checks | Runs signoff_third and signoff_fifth |
 |---|---|---|
-| scripts/xcheck.sh | Four-state Icarus simulation: no control output unknown after reset, no SRAM port collision | passed (CI at commit 0091df2, same RTL) |
-| scripts/scan_shift.sh | Scan shift simulation through every chain of the netlist | passed on the final netlist: all 8 chains (7 of 1,287 to 1,293 flops on clk_core, 145 on clk_reg), 2,689 shift cycles at 40 ns |
-| checks/floorplan.tcl | Utilization, aspect, keep-outs, pin sides, macro orientation, chains, routing layers, no TopMetal2 shape | passed on the final layout after the fix of commit b78c699; it had stopped on the routed wires |
-| checks/clock_slew.tcl | Slew at every clock tree pin, at every corner and mode, against 0.5 ns | failed: 0.548 and 0.520 ns at two SRAM clock buffer inputs, slow corner |
-| checks/insertion.tcl | Core insertion delay against 2.7 ns and the SRAM clock lead | failed: 147 sinks up to 2.883 ns; leads 0.81 to 1.31 ns |
+| scripts/xcheck.sh | Four-state Icarus simulation: no control output unknown after reset, no SRAM port collision | passed, with its broken cases failing |
+| scripts/scan_shift.sh | Scan shift simulation through every chain of the netlist | passed on the final netlist, all 8 chains (1,295 to 1,298 flops on clk_core, 145 on clk_reg in signoff_fifth) |
+| checks/floorplan.tcl | Utilization, aspect, keep-outs, pin sides, macro orientation, chains, routing layers, no TopMetal2 shape | passed on the final layout |
+| checks/clock_slew.tcl | Slew at every clock tree pin, at every corner and mode, against 0.5 ns | failed: 0.521 ns (0.519 ns in signoff_fifth) at sram_clock_buffer_2_repeat/A at slow |
+| checks/insertion.tcl | Core insertion delay against 2.7 ns and the SRAM clock lead | insertion met (up to 2.489 ns); failed on three SRAM clock leads (0.487, 0.925 and 0.665 ns) |
 
+In signoff_third make signoff ran them. In signoff_fifth, which changed only
+the ECO, they were run by hand on its final layout with the same scripts.
 The two misses stand in `signoff/pending` as the project's own rows
 (own:clock_slew, own:insertion). Each script is shown to fail on a bad input
-kept under `tests/cases/`: in run signoff_first the clock-slew check failed
-the layout without a clk_reg tree, as it must; the insertion check's bad case
-(tests/cases/insertion/late_sram_clock.tcl) was stopped unfinished to free
-the machine, so at full size it has not yet been seen to fail; it was seen
-failing only on a small trial design. The floorplan check's branch that reads
-routed wires has not yet been shown to fail on a bad input. Flat timing
-across a hierarchy does not apply, because the block is one flat level.
+kept under `tests/cases/`. In run signoff_third, at full size, the clock slew
+check failed the layout without a clk_reg tree (872 pins over 0.5 ns), the
+insertion check failed the layout whose SRAM clock pins hang on leaf nets (14
+findings), and the floorplan check failed the final layout with one signal
+wire on TopMetal2, on that item alone. The X-check and scan shift scripts
+run with their broken cases in make signoff, the X-check in CI too, and CI
+shows the floorplan check failing on a damaged placed database. Flat timing across a hierarchy does not apply, because
+the block is one flat level.
