@@ -120,7 +120,8 @@ at 2.66 ns to a gated capture at 1.90 ns. The clock nets' capacitance varies
 with their neighbours: clknet_5_14_0_clk_core_regs has 790 um of routed wire
 and 214 fF, 135 fF of it coupling, while clknet_5_4_0_clk_core_regs has
 178 um and 44 fF, 12 fF of it coupling. A non-default rule with double
-spacing on the clock nets would cut that spread. It has not been tried.
+spacing on the clock nets is the usual cure for that spread. It has not been
+tried.
 
 6 Layer RC and stage margins
 ----------------------------
