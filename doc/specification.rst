@@ -269,9 +269,10 @@ only across the channel.
 8.3 Pins
 --------
 
-The deframer link and the reference phase are on the west edge, the frequency
-words and ``ref_slot`` on the east edge, and the register port, clocks,
-resets and test ports on the south edge. ``clk_core`` enters at the centre of
+The deframer link, the reference phase and ``ref_slot`` are on the west
+edge, the frequency words on the east edge, and the register port, clocks,
+resets and test ports on the south edge. ``ref_slot`` sits beside
+``ref_phase``, because the timebase that reads it drives the reference phase. ``clk_core`` enters at the centre of
 the south edge, between the capture SRAMs.
 
 9 Power grid

@@ -70,3 +70,9 @@ max    = 16                    # longest gap between two frequency words of one 
 [[goal]]
 figure = "bench_slot_to_fw_cycles"
 max    = 8                     # update slot to frequency word at the output register
+
+# Outline fixed at RTL freeze: die 2401.44 x 1723.68 um, from 54% starting
+# utilization on a 1.4:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max    = 4139320

@@ -44,11 +44,21 @@ driver = "sg13g2_buf_2"
 name   = "rst_*"
 driver = "sg13g2_buf_2"
 
-# The tester's share is half of each shift clock period.
+# The tester takes half of each period of the chain's clock. In func, chain 7
+# runs on clk_reg and gets 10 ns, above the core chains' bound.
 [[timing.port]]
 name      = "scan_*"
+modes     = ["func"]
 input_ns  = [0.0, 4.3475]
 output_ns = [0.0, 4.3475]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
 driver    = "sg13g2_buf_2"
 load_ff   = 20
 
