@@ -1,0 +1,740 @@
+.. ============================================================================
+.. flow.rst : implementation flow, stages, settings and run costs
+.. ============================================================================
+
+====================================
+Derby-DMAP implementation flow
+====================================
+
+1 Flow
+======
+
+Derby-DMAP is built from its RTL to a GDS by the team's own flow for IHP
+SG13G2. Yosys synthesizes the block and OpenROAD implements it, one Tcl script
+per stage, and make runs the stages in order. Every stage reads the database
+that the stage before it saved and saves one of its own in the build folder
+(``build/flow`` by default, set by ``FLOW_DIR``). The kit is read at run time
+from ``$PDK_ROOT/ihp-sg13g2`` and the platform files from
+``$FLOW_HOME/platforms/ihp-sg13g2``, and nothing of either is copied into the
+repository.
+
+The stages, their scripts and the files that each one reads and saves are
+listed below. Every path under ``FLOW_DIR`` is given relative to it.
+
+==============  =========================  ==========================  ==============================================
+Stage           Script                     Reads                       Saves
+==============  =========================  ==========================  ==============================================
+tech            flow/tech_setup.tcl        kit Liberty, platform       tech/cells.tcl, tech/lists.txt, one list a file
+                                           config.mk
+synth           flow/synth.tcl             design.json, RTL,           synth.v
+                                           tech/cells.tcl
+scan            flow/scan.tcl              synth.v                     scan.odb, scan.v
+floorplan       flow/floorplan.tcl         scan.odb                    floorplan.odb
+macro_place     flow/macro_place.tcl       floorplan.odb               macro_place.odb
+pin_place       flow/pin_place.tcl         macro_place.odb             pin_place.odb
+power_grid      flow/power_grid.tcl        pin_place.odb               power_grid.odb, reports/power_sources.toml
+global_place    flow/global_place.tcl      power_grid.odb, SDC         global_place.odb, scan_chains.txt
+detail_place    flow/detail_place.tcl      global_place.odb, SDC       detail_place.odb
+cts             flow/cts.tcl               detail_place.odb, SDC       cts.odb
+groute          flow/groute.tcl            cts.odb, SDC                groute.odb, route.guide,
+                                                                       reports/groute_wire_length.csv
+route           flow/route.tcl             groute.odb, SDC             route.odb
+eco             flow/eco.tcl               route.odb, SDC, SPEF        eco.odb
+finish          flow/finish.tcl            eco.odb, SDC                final.odb, final.def, final.v, final.gds,
+                                                                       extracted.spef, views/, runs/layout.png
+==============  =========================  ==========================  ==============================================
+
+Every OpenROAD stage sources flow/settings.tcl, which reads the tech lists,
+sets 8 threads and defines the kit views. Every stage that reads a database
+also sources the layer RC table flow/layer_rc.tcl and the stage margin table
+flow/stage_margins.tcl. From global placement on, the stages read
+``constraints/func.sdc`` with ``constraints/flow.sdc``, and from detailed
+placement on they also source flow/procs.tcl. Setup is timed at the slow
+corner (1.08 V, 125 C) and hold at the slow and fast corners. The flow's SDC
+releases ``scan_en`` and ``test_mode``, so that shift paths are repaired for
+hold with the functional ones.
+
+Each stage writes its database under a temporary name and renames it once
+complete, so an interrupted stage leaves no database behind. A stage that
+fails stops make, and make shows the last 40 lines of its log from
+``logs/STAGE.log``.
+
+2 Reruns
+========
+
+2.1 Content hashes
+------------------
+
+make compares content, not dates. Every input of a stage is represented by a
+hash file under ``hash/`` that is rewritten only when the input's md5 sum
+changes, and the stage depends on those hash files. A fresh checkout with new
+file dates therefore reruns nothing, and a stage reruns exactly when the
+content of one of its inputs changes. The kit views and the platform's
+``config.mk`` and ``setRC.tcl`` share one hash (``hash/kit.md5``), on which
+every stage depends.
+
+The inputs that each group of stages hashes are given below.
+
+==========================  ======================================================================
+Stages                      Inputs hashed
+==========================  ======================================================================
+tech                        flow/tech_setup.tcl, kit
+synth                       flow/synth.tcl, design.json, every RTL file, tech/cells.tcl, kit
+scan to power_grid          own script, previous database, flow/settings.tcl, tech/cells.tcl, kit
+global_place to finish      as above, and constraints/\*.sdc, flow/procs.tcl, flow/layer_rc.tcl,
+                            flow/stage_margins.tcl
+==========================  ======================================================================
+
+Because each stage hashes the database of the stage before it, a rerun
+continues only as far as a saved database actually differs. This matters
+most for the tech stage, whose script can change without changing
+``tech/cells.tcl``. Nothing after it then runs again.
+
+2.2 Where a rerun starts
+------------------------
+
+The first stage to run again after a change is given below.
+
+=====================================================  ==============================
+Change                                                 Rerun starts at
+=====================================================  ==============================
+Kit views, platform config.mk or setRC.tcl             tech, then every stage
+flow/tech_setup.tcl with a new tech/cells.tcl          tech, then synth
+RTL, design.json or flow/synth.tcl                     synth
+flow/settings.tcl                                      scan
+A stage script                                         that stage
+constraints/\*.sdc, flow/procs.tcl                     global_place
+flow/layer_rc.tcl, flow/stage_margins.tcl              global_place
+=====================================================  ==============================
+
+The stages before global placement also source the two tables but time
+nothing, so they do not hash them. ``make rc-fit`` and ``make margins``
+rewrite the two committed tables from a finished run (section 5.4 and 5.5),
+and the next build therefore starts again at global placement.
+
+The power grid's feed points are copied to ``signoff/derby_dmap.power.toml``
+whenever ``power_grid.odb`` changes, because sign-off reads them from there.
+
+3 Technology set-up
+===================
+
+The tech stage builds its lists from the installed kit at build time. It
+only removes cells from use or tightens limits against the kit, and it stops
+where a named cell is missing or a limit would not be tighter than the kit's
+own. It reads the slow Liberty file
+(``sg13g2_stdcell_slow_1p08V_125C.lib``, 84 cells) and the platform's
+``DONT_USE_CELLS``, and writes ``tech/cells.tcl`` (the ``tech()`` array that
+every stage sources), ``tech/lists.txt`` (the tables below) and one file per
+list. The lists are:
+
+- Cells kept from signal use. The weakest drive of every footprint with more
+  than one drive, the delay cells, and the platform's own bars.
+- Delay cells and two buffers left for hold repair. Hold repair releases the
+  delay cells and bars the other buffers while it runs (flow/procs.tcl).
+- Clock-tree buffers and inverters, drive 4, 8 and 16.
+- Clock gates. Both are barred from signal use, and the RTL's clock gate
+  wrapper instantiates ``sg13g2_slgcp_1`` itself.
+- Tie cells and plain fill. The kit's decap cells are left out because they
+  break rule M1.b.
+
+The tables in this section are copied from ``tech/lists.txt``, which
+flow/tech_setup.tcl generates from the installed kit. Where the kit changes,
+the generated file is the reference.
+
+The cells kept from signal use (``tech(dont_use)``, 30 cells) are listed
+below.
+
+====================  ============================
+Cell                  Reason
+====================  ============================
+sg13g2_a21o_1         weakest of footprint a21o
+sg13g2_a21oi_1        weakest of footprint a21oi
+sg13g2_and2_1         weakest of footprint and2
+sg13g2_and3_1         weakest of footprint and3
+sg13g2_and4_1         weakest of footprint and4
+sg13g2_buf_1          weakest of footprint buf
+sg13g2_dfrbp_1        weakest of footprint dfrbp
+sg13g2_dfrbp_2        platform DONT_USE_CELLS
+sg13g2_dfrbpq_1       weakest of footprint dfrbpq
+sg13g2_dlygate4sd1_1  delay cell, hold repair only
+sg13g2_dlygate4sd2_1  delay cell, hold repair only
+sg13g2_dlygate4sd3_1  delay cell, hold repair only
+sg13g2_ebufn_2        weakest of footprint ebufn
+sg13g2_einvn_2        weakest of footprint einvn
+sg13g2_inv_1          weakest of footprint inv
+sg13g2_lgcp_1         platform DONT_USE_CELLS
+sg13g2_mux2_1         weakest of footprint mux2
+sg13g2_nand2_1        weakest of footprint nand2
+sg13g2_nand2b_1       weakest of footprint nand2b
+sg13g2_nor2_1         weakest of footprint nor2
+sg13g2_nor2b_1        weakest of footprint nor2b
+sg13g2_nor3_1         weakest of footprint nor3
+sg13g2_nor4_1         weakest of footprint nor4
+sg13g2_or2_1          weakest of footprint or2
+sg13g2_or3_1          weakest of footprint or3
+sg13g2_or4_1          weakest of footprint or4
+sg13g2_sdfrbp_1       weakest of footprint sdfrbp
+sg13g2_sdfrbpq_1      weakest of footprint sdfrbpq
+sg13g2_sighold        platform DONT_USE_CELLS
+sg13g2_slgcp_1        platform DONT_USE_CELLS
+====================  ============================
+
+The cells left for hold repair (``tech(hold_cells)``) are listed below.
+
+====================  ===========  ======================
+Cell                  Footprint    Note
+====================  ===========  ======================
+sg13g2_dlygate4sd1_1  dlygate4sd1  barred from signal use
+sg13g2_dlygate4sd2_1  dlygate4sd2  barred from signal use
+sg13g2_dlygate4sd3_1  dlygate4sd3  barred from signal use
+sg13g2_buf_2          buf
+sg13g2_buf_4          buf
+====================  ===========  ======================
+
+The clock-tree buffers and inverters (``tech(clock_buffers)``,
+``tech(clock_inverters)``) are listed below.
+
+=============  =========  =====
+Cell           Footprint  Drive
+=============  =========  =====
+sg13g2_buf_4   buf        4
+sg13g2_buf_8   buf        8
+sg13g2_buf_16  buf        16
+sg13g2_inv_4   inv        4
+sg13g2_inv_8   inv        8
+sg13g2_inv_16  inv        16
+=============  =========  =====
+
+The clock gates (``tech(clock_gates)``) are listed below.
+
+==============  =========  ======================
+Cell            Footprint  Note
+==============  =========  ======================
+sg13g2_lgcp_1   lgcp       barred from signal use
+sg13g2_slgcp_1  slgcp      barred from signal use
+==============  =========  ======================
+
+The tie and fill cells (``tech(tie_high)``, ``tech(tie_low)``,
+``tech(fill_cells)``) are listed below.
+
+=============  ==========  ===========
+Cell           List        Note
+=============  ==========  ===========
+sg13g2_tiehi   tie_high    output L_HI
+sg13g2_tielo   tie_low     output L_LO
+sg13g2_fill_1  fill_cells
+sg13g2_fill_2  fill_cells
+sg13g2_fill_4  fill_cells
+sg13g2_fill_8  fill_cells
+=============  ==========  ===========
+
+The limits tightened against the kit are given below. The kit's value is the
+smallest ``max_transition`` of its slow Liberty file.
+
+==========================  ======  =========  =====================================
+Limit                       Set     Kit        Kit source
+==========================  ======  =========  =====================================
+max transition, every net   1.2 ns  2.5074 ns  default_max_transition, every pin
+max transition, clock nets  0.5 ns  2.5074 ns  no clock limit, the pin limit applies
+==========================  ======  =========  =====================================
+
+The two limits are those of the Derby-DMAP block specification, section 7.
+``constraints/block.sdc`` applies them to the timer, and the clock slew check
+reads ``tech(clock_transition)``. The SDC's fanout limit of 8 equals the kit's
+``default_max_fanout`` and tightens nothing, and the kit's
+``default_max_capacitance`` of 0.3 pF is left as it is.
+
+4 Stages
+========
+
+4.1 Synthesis
+-------------
+
+Yosys reads the RTL with ``read_slang``, the kit cells and SRAMs as black
+boxes, and runs its coarse steps with ``opt -keepdc`` and without
+``opt_mem_widen``, so that every RTL register keeps its own name for the
+sign-off comparison with the RTL. Each unit keeps its hierarchy until the
+per-unit report is written (``reports/synth_units.txt``), and the block is
+then flattened. Carry chains are mapped to Kogge-Stone trees, because a
+48-bit ripple adder alone takes a whole period at the slow corner. Flops and
+logic are mapped to the slow Liberty file with the cells of section 3 barred.
+ABC maps for delay after ``dc2`` and ``dch`` and then buffers and sizes
+(run place_abc_script). Its script is given below.
+
+::
+
+    +strash;dc2;dch,-f;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c
+
+Constants get the kit's tie cells. In run signoff_third synthesis gave 46,500
+cells (46,492 in sign-off's count).
+
+4.2 Scan
+--------
+
+Every flop is replaced by the smallest scan flop that is still allowed
+(``sg13g2_sdfrbpq_2`` or ``sg13g2_sdfrbp_2``), and its scan enable is tied to
+``scan_en``. The stage stops on a sequential cell without a scan twin, clock
+gates and SRAMs excepted. The chains are stitched after global placement
+(section 4.7). Run signoff_third swapped 9,228 flops.
+
+4.3 Floorplan
+-------------
+
+The core is sized from the standard-cell and macro area of the scan netlist
+for 54% utilization on a core 1.4 times as wide as it is tall (section 5.1).
+The die adds 21 sites (10.08 um) on each side and three rows (11.34 um) top
+and bottom for the pins and the ends of the supply straps. Routing tracks on
+Metal1 to Metal5 follow the cells' own grid, 0.48 um across and 0.42 um up.
+
+4.4 Macro placement
+-------------------
+
+The six octave SRAMs stand in two rows of three, 40 um apart. The upper row
+lines the north edge (R0, pins facing south), and the lower row sits under it
+across the octave channel (MX, pins facing north). The two capture SRAMs sit
+on the south edge (MX), either side of a 40 um gap on the centre line where
+``clk_core`` enters. A 15 um halo keeps cells off every SRAM, and row pieces
+under 80 um are cut away with it. Soft blockages close the mouths of the
+columns beside the octave SRAMs and an 80 by 45 um clock entry above the
+capture gap. Every standard cell of ``u_octave`` is fenced into the channel by
+an exclusive region (section 5.2). The macros are left FIRM.
+
+4.5 Pin placement
+-----------------
+
+Ports are spread evenly along stretches of the die edge on the track grid,
+on Metal3 at the west and east edges and on Metal2 at the south edge. The
+deframer link and the reference phase are on the west edge and the frequency
+words on the east edge, all within the band between the capture SRAMs and
+the lower octave row. The register port, ``clk_reg`` and chain 7 are on the
+south edge west of capture SRAM 0, ``clk_core`` is in the capture gap, and the
+other test ports are east of capture SRAM 1.
+
+4.6 Power grid
+--------------
+
+The standard cells are fed by Metal1 rails (0.44 um) and TopMetal1 straps
+(6.0 um wide, 75 um pitch), which are the block's supply pins. Each SRAM gets
+Metal5 straps (4.0 um wide, 30 um pitch, offset 6 um) over its Metal4 supply
+pins, tied down to Metal4 and up to TopMetal1. Nothing is drawn on
+TopMetal2. The stage stops on an open supply pin or a broken grid, and writes
+the feed points for sign-off's drop analysis, one every 150 um along each
+TopMetal1 strap, where the chip's TopMetal2 straps are assumed to cross.
+
+4.7 Global placement
+--------------------
+
+Placement is timing and routability driven at a target density of 0.60. The
+scan chains are then stitched in serpentine order over 45 um bands of the
+core, chains 0 to 6 on ``clk_core`` flops and chain 7 on ``clk_reg`` flops.
+A flop whose only load is the data input of another flop on the same clock
+(a synchronizer's first stage, say) is followed by that flop in its chain.
+Port buffers and a design repair follow. Synthesis gives every constant pin
+its own tie cell, so the stage regroups them, one tie cell for up to 8 pins
+within a 25 um square (2,099 tie cells in run signoff_third). New cells
+inside the octave fence join it. The stage stops on an open supply or an
+unconstrained endpoint (``check_setup``).
+
+4.8 Detailed placement
+----------------------
+
+Setup is repaired on placement parasitics with the placement margin of
+flow/stage_margins.tcl and at most 70% utilization, and any chains of
+rebuffer cells that the repair strung are taken out and repaired again
+without buffering. The cells are then legalized and mirrored. The stage
+writes every endpoint's setup slack to ``reports/endpoints_place.txt`` for
+the stage margins. ``make place`` also writes ``reports/timing_place.txt``,
+the placed timing at the slow corner with the failing endpoints grouped by
+unit.
+
+4.9 Clock tree
+--------------
+
+The 14 SRAM clock pins are taken off the clock nets before the tree is built.
+The tree uses ``sg13g2_buf_16`` at the root, ``sg13g2_buf_8`` in the trunk
+and the clock buffers of section 3, with leaf clusters of 8 sinks within
+60 um driven by ``sg13g2_buf_4`` (a weak leaf buffer keeps the leaf slew near
+0.2 ns), clock gates clustered in fours within 200 um, and buffers up to
+300 um apart. A ``sg13g2_buf_16`` is placed 8 um inside each clock port.
+Clock nets with more than 8 loads, and leaf nets that span more than 400 um,
+are split, by cloning the leaf buffer where its feed has room and otherwise
+by a ``sg13g2_buf_8`` for each part. A clock gate that drives flops directly
+gets a buffer.
+
+Each SRAM's clock pins are then hung on one buffer beside them, fed from the
+trunk level whose arrival leads the SRAM's neighbouring flops by 0.75 ns. The
+search tries feeds of ``sg13g2_buf_8`` or ``sg13g2_buf_16``, with a repeater
+on feeds over 800 um, settles a macro within 0.72 to 0.78 ns, and tries
+again those that drift out of 0.70 to 0.80 ns in later rounds. The lead
+itself comes from the SRAM read path (Derby-DMAP block specification,
+section 4). The stage then repairs design rules, setup with the clock-tree
+margin, and hold with a margin of 0.10 ns using the hold cells alone, and
+repairs design rules once more. In run signoff_third the leads after the tree
+were 0.697 to 0.831 ns and hold repair added 1,422 cells.
+
+4.10 Global route
+-----------------
+
+Signals and clocks are routed on Metal2 to Metal5 with the layer adjustments
+of section 5.3 and 30 congestion iterations. Any overflow stops the stage and
+keeps ``groute_failed.odb`` for the congestion map. On global-route
+parasitics the stage repairs slew and load with 25% in hand, setup with the
+global-route margin, hold with 0.10 ns, and slew and load again, rerouting
+incrementally after each group. Antennas are repaired with layer jumpers
+only, because a diode in the octave channel found no legal site and stopped
+the stage. The global-route length of every net on every layer is written
+for the RC fit. In run signoff_third setup went from -2.27 ns before repair to
+-0.22 ns (TNS -0.34 ns), hold to +0.08 ns, with no overflow.
+
+The 25% slew and load margin was set after the first routed run, whose
+extraction found 39 pins up to 1.51 ns against 1.2 ns and SRAM read-data pins
+up to 100 fF against 64 fF.
+
+4.11 Detailed route
+-------------------
+
+Plain fill is placed first, so the router routes around it. The router runs
+for up to 64 iterations. Diodes then go where routed wires still break the
+antenna rules, in up to three rounds, each inside an incremental global route
+so that the new pins have guides, and every net that gained a diode is routed
+again. In run signoff_third the router ended with 0 markers, and 65, 3 and
+then 0 nets broke the antenna rules.
+
+4.12 ECO
+--------
+
+The ECO repairs the routed layout on extracted parasitics. It reads sign-off's
+SPEF where that is newer than the routed database and covers every routed net.
+Otherwise it extracts the layout in an OpenROAD process of its own, since
+extraction drops the router's patches. Extraction uses the platform's nominal
+rules, the cut resistances of the technology LEF, and capacitance scaled by
+1.12 at the slow and 0.88 at the fast corner. The stage repairs slew and load
+with 10% in hand, setup with 0.05 ns of margin, puts a named ``sg13g2_buf_8``
+beside every gate of a failing path whose output slew exceeds 0.5 ns, sizes
+again, and repairs hold with 0.05 ns. Unchanged cells are locked while the new
+and resized ones are legalized, only the nets whose pins or cells changed lose
+their wires, and those are routed again with up to two diode rounds.
+
+The buffers are named in the script because ``insert_buffer`` without names
+crashed OpenROAD (signal 11), and the explicit buffers replace
+``repair_timing`` rebuffering, which failed on those nets (RSZ-0075). The
+results of both runs are given below.
+
+=================  ===============  =============  ================  ==========
+Run                Setup before     Estimated      Nets rerouted     Extracted
+=================  ===============  =============  ================  ==========
+signoff_third      -1.372 ns        -0.758 ns      84                -0.99 ns
+signoff_fifth      -1.372 ns        -0.778 ns      113               -0.80 ns
+=================  ===============  =============  ================  ==========
+
+Run signoff_third used sizing alone, and signoff_fifth added the three
+buffers. The extracted figure is that of the finish stage.
+
+4.13 Finish
+-----------
+
+The finish stage fills the rows, saves ``final.odb`` and writes the DEF, the
+netlist without fill and an abstract LEF, all ahead of extraction. It then
+extracts the layout as the ECO does, writes one SPEF per corner, times the
+layout (``reports/final.txt``, ``reports/endpoints_extracted.txt``), writes a
+Liberty model per corner and the SDC of both modes, each in an OpenROAD
+process of its own, and streams the GDS with KLayout from the DEF, the kit's
+LEF files and GDS views. The stage stops on an empty or orphaned cell in the
+GDS, the SRAMs' empty bit-cell placeholders excepted. It also draws
+``runs/layout.png``.
+
+5 Derived settings
+==================
+
+5.1 Outline
+-----------
+
+With A_cells the standard-cell area and A_macros the macro area of the scan
+netlist, the core area is (A_cells + A_macros) / 0.54, its height the square
+root of that over 1.4, rounded down to whole rows of 3.78 um, and its width
+1.4 times the height, rounded to whole sites of 0.48 um. Utilization and
+aspect come from the Derby-DMAP block specification, section 8.1. The
+figures of run signoff_third are given below.
+
+=====================  ==================
+Figure                 signoff_third
+=====================  ==================
+Standard-cell area     985,475 um2
+Macro area             1,204,106 um2
+Core                   2,381.28 x 1,701.00 um
+Die                    2,401.44 x 1,723.68 um
+Utilization            54.06%
+Aspect                 1.400
+=====================  ==================
+
+5.2 Octave fence
+----------------
+
+The channel between the octave SRAM rows holds the octave engine's standard
+cells at 55% density between the two 15 um halos, and is never under 140 um.
+Its height is the engine's cell area over 0.55 and the core width, plus the
+two halos. Run signoff_third gave 233.0 um for 12,732 cells of 264,810 um2.
+The fence is an exclusive region between the halos across the full core
+width, and every ``u_octave`` cell is a member. The repair and tie cells
+belong to no group, so the placer would keep them out of the fence. Before
+every legalization a cell whose neighbours all lie in one fence's group, or
+that stands inside the hull of a fence and the SRAMs facing it, joins that
+group (``adopt_fenced_cells`` in flow/settings.tcl). Antenna repair opens the
+fences while it runs, and the diodes join the fence they stand in.
+
+A 140 um channel without a fence let the placer spread the engine over both
+sides of the lower SRAM row, and global routing overflowed by 18,491 there
+(runs groute_octave_row and place_octave_channel).
+
+5.3 Layer adjustments
+---------------------
+
+The global router reserves part of each layer's tracks as follows.
+
+========  ==========
+Layer     Adjustment
+========  ==========
+Metal2    0.45
+Metal3    0.35
+Metal4    0.10
+Metal5    0.10
+========  ==========
+
+Metal2 carries most pin access, so it keeps the most room. With 0.65, 0.50,
+0.15 and 0.15, Metal2 kept a third of its tracks and the router did not
+converge in 28 minutes (run groute_fenced). With the values above it reached
+no overflow in 74 s (run groute_adjust), and no run since has overflowed.
+
+5.4 Layer RC
+------------
+
+flow/layer_rc.tcl gives each routing layer's resistance and capacitance per
+micron, the via resistances, and the slow and fast corners' capacitance
+(scaled by 1.12 and 0.88). Every stage that times the design reads it, so
+estimated parasitics follow the block's own extraction rather than the
+platform's values, which were fitted on other designs. ``make rc-fit`` runs
+flow/rc_fit.py on a finished run. It takes every net over 50 um that the
+global route also holds, fits per layer the values per micron of global-route
+length that reproduce the extracted totals, and rewrites flow/layer_rc.tcl
+and its record runs/rc_fit.rst. ``make rc-seed`` writes the platform's values
+instead, for a block that has not been extracted yet. The target is agreement
+within 10% of extraction.
+
+The table in use was fitted on run rc_fit_first (commit 96c3990, 16,792
+nets). Its capacitance against the platform's is given below. Every figure of
+this table is replaced when the table is fitted again, and must be read again
+from flow/layer_rc.tcl after the next ``make rc-fit``.
+
+========  =================  ================  ==========
+Layer     Platform fF/um     In use fF/um      In use
+                                               ohm/um
+========  =================  ================  ==========
+Metal2    0.1691             0.1142            1.581
+Metal3    0.1828             0.1480            0.895
+Metal4    0.1665             0.1404            0.927
+Metal5    0.0857             0.1630            0.578
+========  =================  ================  ==========
+
+Against the extraction of run signoff_third the totals of this table agree
+within 3.2% on Metal2 to Metal5, while the mean of the per-net ratios lies
+18 to 47% high, because a short net's capacitance depends on its neighbours.
+The run record of signoff_third gives this comparison in its section 6. That
+fit was measured in a scratch checkout and not committed.
+
+5.5 Stage margins
+-----------------
+
+Setup is repaired at detailed placement, after the clock tree and at global
+route with a margin from flow/stage_margins.tcl, so that the slack that later
+steps take away is kept in hand. ``make margins`` runs flow/margins.tcl on a
+finished run. It compares every endpoint's setup slack at each of the three
+stages with its slack after extraction, leaving out the scan and test enable
+pins, which both sign-off modes hold constant. The margin of a stage is the
+largest loss among the endpoints that end within 0.5 ns of failing, rounded
+up to 10 ps. The script rewrites flow/stage_margins.tcl and its record
+runs/stage_margins.rst, or the record alone with ``MARGINS_RECORD_ONLY=1``.
+``make margins-seed`` writes zeros for a new block.
+
+The margins in use and those recorded from run signoff_third are given
+below. The figures of both columns must be read again from
+flow/stage_margins.tcl and runs/stage_margins.rst after the next
+``make margins``.
+
+==============  ===========  ===================
+Stage           In use       signoff_third
+==============  ===========  ===================
+Placement       0.00 ns      2.03 ns (recorded)
+Clock tree      0.00 ns      1.70 ns (recorded)
+Global route    0.00 ns      0.94 ns (recorded)
+==============  ===========  ===================
+
+No run has used the recorded margins yet, so their effect on area, hold and
+run time is not measured.
+
+5.6 Repair margins
+------------------
+
+The fixed margins of the repairs are given below. Those without a reason
+come from no run record.
+
+==================  =====================  ==============================================
+Stage               Margin                 Reason
+==================  =====================  ==============================================
+global_place        density 0.60           none recorded
+detail_place        70% utilization        none recorded
+cts, groute         hold 0.10 ns           none recorded
+groute              slew and load 25%      section 4.10
+eco                 slew and load 10%,     none recorded
+                    setup 0.05 ns,
+                    hold 0.05 ns
+==================  =====================  ==============================================
+
+6 Checks and sign-off
+=====================
+
+The project's own checks and the targets that run them are given below.
+Every check but the placed timing report is also shown failing on a bad input
+kept under ``tests/cases``.
+
+==========================  ==================================  =================================================
+Check                       Target                              Reads and judges
+==========================  ==================================  =================================================
+Placed timing               make place                          detail_place.odb, slow corner, failing endpoints
+                                                                by unit (reports only)
+Floorplan and scan          make ci-flow                        global_place.odb against utilization, aspect,
+                                                                keep-outs, pin sides, macro orientation, chains,
+                                                                routing layers, TopMetal2
+Damaged floorplan           make check-cases                    the floorplan check must fail a damaged copy
+Clock slew                  make clock-checks                   final.odb, every clock pin at every corner and
+                                                                mode against 0.5 ns
+Insertion delay             make clock-checks                   final.odb, clk_core insertion against 2.7 ns and
+                                                                the SRAM clock lead against 0.7 to 0.8 ns
+Bad layouts                 make backend-check-cases            both clock checks and the floorplan check must
+                                                                fail their bad inputs
+X-check                     make xcheck                         four-state simulation of the RTL
+Scan shift                  make scan-shift                     shift through every chain of the netlist
+==========================  ==================================  =================================================
+
+``make ci`` runs the sign-off function group, the X-check, the flow through
+global placement with the floorplan check and its damaged case, and early
+sign-off of the placed database. ``make signoff`` runs every stage to the
+GDS, the own checks on the final layout with their bad inputs, and then the
+machine's ``signoff run`` on both modes and every corner with 8 jobs.
+``make signoff RECORD=1`` also records the run's figures in
+``runs/signoff.csv``. Sign-off's own checks are its own and are not
+described here.
+
+7 Block-specific scripts
+========================
+
+Most scripts carry over to another SG13G2 block unchanged. The parts that
+hold Derby-DMAP's own floorplan, macros, pins, fence and scan chains, and
+what another block sets in their place, are given below.
+
+============================  ========================================  ==========================================
+Script or setting             Derby-DMAP                                Another block
+============================  ========================================  ==========================================
+flow/settings.tcl             design name, SRAM masters, corners        its own design name and macro masters
+flow/flow.mk, KIT_FILES       the two SRAM LEF and Liberty views        the views of its own macros
+flow/synth.tcl                top name and SRAM black boxes             its own top and macros
+flow/floorplan.tcl            54% on 1.4:1, die margins                 its own utilization and aspect
+flow/macro_place.tcl          octave rows, capture SRAMs, halos,        its own macro places, or a script that
+                              blockages, octave fence                   only cuts rows where it has no macro
+flow/pin_place.tcl            port groups on three edges                its own port order and edges
+flow/power_grid.tcl           SRAM grids, 150 um feed pitch             its own macro grids and the chip's feed
+                                                                        pitch
+flow/scan.tcl                 scan twins of four flops                  the twins of the flops that it maps to
+flow/global_place.tcl         7 clk_core chains, 1 clk_reg chain        its own chain count for each clock
+flow/cts.tcl                  SRAM clock lead of 0.75 ns, root          its own lead from its macros' timing, or
+                              buffers on clk_core and clk_reg           none, and its own clock ports
+checks/insertion.tcl          2.7 ns insertion, 0.7 to 0.8 ns lead      its own limits
+flow/eco.tcl                  sign-off parasitics under                 its own sign-off folder
+                              build/signoff/derby_dmap
+flow/layer_rc.tcl             fitted on this block                      ``make rc-seed``, then ``make rc-fit``
+                                                                        after its first extraction
+flow/stage_margins.tcl        this block's table                        ``make margins-seed``, then
+                                                                        ``make margins``
+constraints/\*.sdc            clocks, ports, crossings, modes           its own
+checks/floorplan.tcl          this block's floorplan targets            its own targets
+============================  ========================================  ==========================================
+
+The fence procedure (``adopt_fenced_cells``) and the antenna repair inside
+fences do nothing on a block without regions. The tech set-up, flow/procs.tcl,
+the global route, the detailed route, the finish stage and the two fitting
+scripts hold nothing of Derby-DMAP beyond the design name and macro masters
+read from flow/settings.tcl.
+
+8 Run time, threads and memory
+==============================
+
+The figures below were measured on runs signoff_third and signoff_fifth.
+OpenROAD prints no total time or memory for a stage, so the time of a stage
+is the span between the database that it saved and that of the stage before
+it, taken from the file times in the run's build folder, which includes
+make's hashing. The eco stage of signoff_fifth is timed from the rewrite of
+its script's hash, when make started it. Memory is the peak that the
+detailed router reports in the stage's log, which covers the process up to
+that point only, and Yosys's own peak for synthesis (ABC runs as a process of
+its own and is not counted). Every OpenROAD stage ran with 8 threads
+(``ORD-0030`` in each log), and in the detailed router the CPU time was about
+six times the elapsed time. Run signoff_fifth continued from the routed
+database of signoff_third, so its stages up to route are those of
+signoff_third.
+
+==============  ==============  ============  =======  ============================
+Stage           Run             Time          Threads  Peak memory
+==============  ==============  ============  =======  ============================
+tech            signoff_third   under 1 s     1        not measured
+synth           signoff_third   21.6 s        1        193 MB (Yosys)
+scan            signoff_third   2.3 s         8        not measured
+floorplan       signoff_third   1.0 s         8        not measured
+macro_place     signoff_third   1.0 s         8        not measured
+pin_place       signoff_third   1.0 s         8        not measured
+power_grid      signoff_third   12.1 s        8        not measured
+global_place    signoff_third   7 min 14 s    8        not measured
+detail_place    signoff_third   1 min 20 s    8        not measured
+cts             signoff_third   4 min 8 s     8        not measured
+groute          signoff_third   7 min 30 s    8        767 MB (pin access)
+route           signoff_third   58 min 50 s   8        6,072 MB (detailed router)
+eco             signoff_third   29 min 12 s   8        5,983 MB (detailed router)
+finish          signoff_third   2 min 40 s    8        not measured
+eco             signoff_fifth   56 min 14 s   8        6,065 MB (detailed router)
+finish          signoff_fifth   2 min 46 s    8        not measured
+==============  ==============  ============  =======  ============================
+
+In run signoff_third ``make finish`` took 1 h 51 min from an empty build,
+and the whole ``make signoff`` about 3 h 4 min. The steps after the flow took
+the times below, measured the same way from their logs. Their memory was not
+measured.
+
+=================================  ==============  ============
+Step                               Run             Time
+=================================  ==============  ============
+Clock slew and insertion checks    signoff_third   3 min 4 s
+Bad layouts of the own checks      signoff_third   21 min 39 s
+Floorplan check, final layout      signoff_third   13 s
+Scan shift with its bad chains     signoff_third   2 min 10 s
+X-check with its broken cases      signoff_third   1 min 18 s
+signoff run, 8 jobs                signoff_third   44 min 22 s
+=================================  ==============  ============
+
+The ECO of signoff_fifth took nearly twice as long as that of
+signoff_third. It rerouted 113 nets against 84, and the cause of the
+difference in time has not been traced. ``make ci``, ``make rc-fit`` and
+``make margins`` were not part of either run and their cost is not measured.
+
+9 Figures that follow the tables
+================================
+
+flow/layer_rc.tcl and flow/stage_margins.tcl are rewritten whenever a run is
+fitted, and the following figures of this document must then be read again:
+
+- The in-use capacitance and resistance of section 5.4, the run that the
+  table was fitted on, its net count, and the agreement with extraction
+  (3.2% on the totals, 18 to 47% on the per-net mean).
+- The margins in use and the recorded margins of section 5.5, and the run
+  that they come from.
+- The results of global route, detailed route, ECO and finish quoted in
+  sections 4.9 to 4.12, which a new table changes.
+- The run times of section 8 from global placement on, which a nonzero
+  margin changes.
