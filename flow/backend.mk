@@ -78,6 +78,18 @@ rc-fit: $(FLOW_DIR)/final.odb $(FLOW_DIR)/groute.odb
 margins: $(FLOW_DIR)/final.odb $(FLOW_DIR)/cts.odb $(FLOW_DIR)/groute.odb
 	$(OPENROAD) -no_init -no_splash -exit flow/margins.tcl 2>&1 | tee $(FLOW_DIR)/logs/margins.log; test $${PIPESTATUS[0]} -eq 0
 
+# The margins that the run carried, held to requirement 9 on its extraction,
+# and the same check with one endpoint made to fail, which it must catch.
+margins-check: $(FLOW_DIR)/final.odb $(FLOW_DIR)/cts.odb $(FLOW_DIR)/groute.odb
+	MARGINS_RECORD_ONLY=1 RUN_NAME="$(RUN_NAME)" $(OPENROAD) -no_init -no_splash -exit flow/margins.tcl \
+	    2>&1 | tee $(FLOW_DIR)/logs/margins.log; test $${PIPESTATUS[0]} -eq 0
+	@if MARGINS_DAMAGE=1 $(OPENROAD) -no_init -no_splash -exit flow/margins.tcl \
+	    > $(FLOW_DIR)/logs/margins_damaged.log 2>&1; then \
+	    echo "margins passed an endpoint that fails after extraction"; exit 1; \
+	elif grep '^FAIL' $(FLOW_DIR)/logs/margins_damaged.log; then \
+	    echo "margins failed the damaged endpoint, as it must"; \
+	else tail -5 $(FLOW_DIR)/logs/margins_damaged.log; echo "margins failed without a FAIL line"; exit 1; fi
+
 # Tables for a block that has not been extracted yet: the platform's layer RC
 # and no stage margin.
 rc-seed:
@@ -87,6 +99,56 @@ margins-seed:
 	MARGINS_SEED=1 $(OPENROAD) -no_init -no_splash -exit flow/margins.tcl
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# The LEF, SPEF and GDS come with the final database. The models, netlists and
+# mode constraints are written from it, and every view is checked against the
+# block on each run, so the reports are never taken from an older run.
+VIEW_FILES := $(addprefix $(FLOW_DIR)/views/derby_dmap,.v _supplies.v _func.sdc _shift.sdc _slow.lib _typ.lib _fast.lib)
+
+$(VIEW_FILES) &: $(call hashes,flow/views.tcl $(FLOW_DIR)/final.odb) $(STAGE_COMMON) $(CONSTRAINTS)
+	$(call openroad_stage,views)
+
+VIEW_CHECKS := lef liberty netlist files
+view_check_lef     := $(OPENROAD) -no_init -no_splash -exit checks/views_lef.tcl
+view_check_liberty := $(OPENROAD) -no_init -no_splash -exit checks/views_liberty.tcl
+view_check_netlist := $(OPENROAD) -python -no_init -no_splash -exit checks/views_netlist.py
+view_check_files   := $(OPENROAD) -no_init -no_splash -exit checks/views_files.tcl
+
+$(addprefix views-check-,$(VIEW_CHECKS)): views-check-%: $(VIEW_FILES) $(FLOW_DIR)/final.gds
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@echo "views_$*: $(view_check_$*)"
+	@$(view_check_$*) > $(FLOW_DIR)/logs/check_views_$*.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|ARCS) ' $(FLOW_DIR)/logs/check_views_$*.log > $(FLOW_DIR)/reports/views_$*.txt; \
+	    cat $(FLOW_DIR)/reports/views_$*.txt; \
+	    if [ $$status -ne 0 ]; then tail -3 $(FLOW_DIR)/logs/check_views_$*.log; echo "FAIL  views_$* exit $$status" | tee -a $(FLOW_DIR)/reports/views_$*.txt; fi; \
+	    exit $$status
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+	@test -s $@ || { echo "$@ missing after the finish stage"; exit 1; }
+
+# Each check must fail on its damaged views: a LEF pin moved to another edge,
+# a model setup arc 200 ps late, a supply pin on the other supply, and a SPEF
+# cut in half beside a missing mode SDC.
+define view_case
+	@echo "views_$(1) on $(2): $$($(PYTHON_EXE) tests/cases/views/damage.py $(2))"
+	@if VIEW_DIR=$(FLOW_DIR)/cases/views_$(2) $(view_check_$(1)) > $(FLOW_DIR)/logs/case_views_$(2).log 2>&1; then \
+	    echo "views_$(1) passed the damaged views of $(2)"; exit 1; \
+	elif grep -E '$(3)' $(FLOW_DIR)/logs/case_views_$(2).log; then \
+	    echo "views_$(1) failed $(2), as it must"; \
+	else tail -5 $(FLOW_DIR)/logs/case_views_$(2).log; echo "views_$(1) failed $(2), but not on the damage"; exit 1; fi
+endef
+
+views-check-cases: $(VIEW_FILES)
+	@mkdir -p $(FLOW_DIR)/cases $(FLOW_DIR)/logs
+	$(call view_case,lef,moved_pin,^FAIL  pin )
+	$(call view_case,liberty,shifted_arc,^FAIL slow .*setup_rising)
+	$(call view_case,netlist,wrong_supply,^FAIL  supply pins )
+	$(call view_case,files,broken_parasitics,^FAIL  fast$$)
+	@grep -E '^FAIL  sdc shift' $(FLOW_DIR)/logs/case_views_broken_parasitics.log \
+	    || { echo "views_files passed a missing shift SDC"; exit 1; }
+
+# -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 cts:    $(FLOW_DIR)/cts.odb
@@ -94,7 +156,7 @@ groute: $(FLOW_DIR)/groute.odb
 route:  $(FLOW_DIR)/route.odb
 eco:    $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.odb
-views:  $(FLOW_DIR)/final.odb
+views:  $(addprefix views-check-,$(VIEW_CHECKS))
 clock-checks: $(FLOW_DIR)/reports/clock_slew.txt $(FLOW_DIR)/reports/insertion.txt
 
-.PHONY: cts groute route eco finish views clock-checks backend-check-cases rc-fit margins rc-seed margins-seed
+.PHONY: cts groute route eco finish views clock-checks backend-check-cases views-check-cases $(addprefix views-check-,$(VIEW_CHECKS)) rc-fit margins margins-check rc-seed margins-seed

@@ -9,39 +9,39 @@ set_thread_count 8
 set views_dir $flow_dir/views
 file mkdir $views_dir $flow_dir/logs
 
-# Kit views by corner; SRAM views exist only down to -55 C at the fast corner.
-set corner_views {
-    slow {slow_1p08V_125C slow_1p08V_125C}
-    typ  {typ_1p20V_25C   typ_1p20V_25C}
-    fast {fast_1p32V_m40C fast_1p32V_m55C}
-}
-
 # -----------------------------------------------------------------------------
-# Timing views of one corner or mode
+# Timing on extracted parasitics
 # -----------------------------------------------------------------------------
-# Each corner's model is written in a session of its own: with several corners
-# loaded, the fast model took the slow clock-to-output. The drive is set to
-# zero because the model would otherwise count the input driver into every arc.
-# Each mode's constraints are written as the timer read them, port delays
-# resolved against this layout's clock arrival.
-if {[info exists ::env(VIEW_CORNER)]} {
-    set corner $::env(VIEW_CORNER)
-    set mode $::env(VIEW_MODE)
-    lassign [dict get $corner_views $corner] stdcell sram
+# The report is made in a session of its own, timed as sign-off times the
+# layout. Parasitics are read ahead of the constraints, so that port delays
+# resolve against the extracted clock arrival, and func.sdc stands alone,
+# since flow.sdc releases the test inputs for repair only. The standard cells
+# are the platform's copy that sign-off reads: the kit's newer release has
+# other pin capacitance ranges and delay tables, and read 0.18 ns worse than
+# sign-off on the worst endpoint of run signoff_fifth.
+if {[info exists ::env(FINAL_REPORT)]} {
     read_db $flow_dir/final.odb
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell.lib
-    read_liberty $kit/sg13g2_sram/lib/${octave_master}_$sram.lib
-    read_liberty $kit/sg13g2_sram/lib/${capture_master}_$sram.lib
-    read_spef $views_dir/${design}_$corner.spef
+    read_timing_views $platform/lib
+    foreach corner {slow fast} {
+        read_spef -corner $corner $views_dir/${design}_$corner.spef
+    }
     set ::clock_tree_built 1
-    read_constraints constraints/$mode.sdc
-    if {$corner eq "slow"} {
-        write_sdc $views_dir/${design}_$mode.sdc
-    }
-    if {$mode eq "func"} {
-        set_drive 0 [all_inputs]
-        write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
-    }
+    read_constraints constraints/func.sdc
+
+    set report $flow_dir/reports/final.txt
+    set handle [open $report w]
+    close $handle
+    append_report $report report_parasitic_annotation
+    append_report $report report_tns
+    append_report $report report_wns
+    append_report $report report_worst_slack -max
+    append_report $report report_worst_slack -min
+    append_report $report report_check_types -max_slew -max_capacitance -max_fanout -violators
+    append_report $report report_clock_skew
+    append_report $report report_design_area
+    append_report $report report_checks -path_delay max -corner slow -group_path_count 3 \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 4
+    write_endpoint_slacks $flow_dir/reports/endpoints_extracted.txt
     exit
 }
 
@@ -75,33 +75,7 @@ write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 extract_corners $views_dir/${design}_ $capacitance_scale
 file rename -force $views_dir/${design}_nominal.spef $flow_dir/extracted.spef
 
-# -----------------------------------------------------------------------------
-# Timing on extracted parasitics
-# -----------------------------------------------------------------------------
-foreach corner {slow fast} {
-    read_spef -corner $corner $views_dir/${design}_$corner.spef
-}
-
-set report $flow_dir/reports/final.txt
-set handle [open $report w]
-close $handle
-append_report $report report_parasitic_annotation
-append_report $report report_tns
-append_report $report report_wns
-append_report $report report_worst_slack -max
-append_report $report report_worst_slack -min
-append_report $report report_check_types -max_slew -max_capacitance -max_fanout -violators
-append_report $report report_clock_skew
-append_report $report report_design_area
-write_endpoint_slacks $flow_dir/reports/endpoints_extracted.txt
-
-# -----------------------------------------------------------------------------
-# Hand-off views
-# -----------------------------------------------------------------------------
-foreach {corner mode} {slow func typ func fast func slow shift} {
-    exec env VIEW_CORNER=$corner VIEW_MODE=$mode openroad -no_init -exit flow/finish.tcl \
-        >& $flow_dir/logs/views_${corner}_$mode.log
-}
+exec env FINAL_REPORT=1 openroad -no_init -exit flow/finish.tcl >& $flow_dir/logs/final_report.log
 
 # -----------------------------------------------------------------------------
 # GDS

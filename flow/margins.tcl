@@ -28,6 +28,10 @@ if {[info exists ::env(MARGINS_SEED)]} {
     exit
 }
 
+# Margins that the run used
+source flow/stage_margins.tcl
+array set used_margin [array get stage_margin]
+
 # Endpoints that end this close to failing after extraction set the margin.
 set window 0.5
 set stages {place cts groute}
@@ -60,6 +64,15 @@ proc signed_off {slacks} {
 set extracted [signed_off [read_slacks $flow_dir/reports/endpoints_extracted.txt]]
 foreach stage $stages {
     set slacks($stage) [signed_off [read_slacks $flow_dir/reports/endpoints_$stage.txt]]
+}
+
+# The bad input: the endpoint with the most slack at global route fails after
+# extraction. The check must fail on it, and no record is written.
+set write_record [expr {![info exists ::env(MARGINS_DAMAGE)]}]
+if {!$write_record} {
+    set victim [lindex [lsort -real -stride 2 -index 1 -decreasing $slacks(groute)] 0]
+    dict set extracted $victim -0.100
+    puts "damaged: $victim fails by 0.100 ns after extraction"
 }
 
 proc percentile {sorted fraction} {
@@ -96,16 +109,26 @@ foreach stage $stages {
 
     set met 0
     set missed 0
+    set used_met 0
+    set used_missed 0
     dict for {name slack} $slacks($stage) {
-        if {![dict exists $extracted $name] || $slack < $margin} continue
-        incr met
-        if {[dict get $extracted $name] < 0.0} { incr missed }
+        if {![dict exists $extracted $name]} continue
+        set failed [expr {[dict get $extracted $name] < 0.0}]
+        if {$slack >= $margin} {
+            incr met
+            incr missed $failed
+        }
+        if {$slack >= $used_margin($stage)} {
+            incr used_met
+            incr used_missed $failed
+        }
     }
     set stage_margin($stage) $margin
     lappend rows [list $stage $common [llength $losses] $mean $spread \
         [expr {[llength $losses] ? [percentile $losses 0.5] : 0.0}] \
         [expr {[llength $losses] ? [percentile $losses 0.99] : 0.0}] \
-        [expr {[llength $losses] ? [lindex $losses end] : 0.0}] $margin $met $missed]
+        [expr {[llength $losses] ? [lindex $losses end] : 0.0}] $margin $met $missed \
+        $used_margin($stage) $used_met $used_missed]
 }
 
 set extracted_worst [tcl::mathfunc::min {*}[dict values $extracted]]
@@ -121,17 +144,18 @@ set source [expr {[info exists ::env(RUN_NAME)] ? "run $::env(RUN_NAME)" : $flow
 
 # With MARGINS_RECORD_ONLY set, the record is written and the table in use
 # stays, for margins that no run has used yet.
-set adopt [expr {![info exists ::env(MARGINS_RECORD_ONLY)]}]
+set adopt [expr {$write_record && ![info exists ::env(MARGINS_RECORD_ONLY)]}]
 if {$adopt} {
     write_table $values "the endpoint slacks of $source"
 }
 
-set header {Stage Endpoints Near Mean Sigma Median P99 Worst Margin Met Missed}
+set header {Stage Endpoints Near Mean Sigma Median P99 Worst Margin Met Missed "In use" "Met in use" "Missed in use"}
 set table {}
 foreach row $rows {
-    lassign $row stage common near mean spread median p99 worst margin met missed
+    lassign $row stage common near mean spread median p99 worst margin met missed used used_met used_missed
     lappend table [list [dict get $titles $stage] $common $near [format %+.3f $mean] [format %.3f $spread] \
-        [format %+.3f $median] [format %+.3f $p99] [format %+.3f $worst] [format %.2f $margin] $met $missed]
+        [format %+.3f $median] [format %+.3f $p99] [format %+.3f $worst] [format %.2f $margin] $met $missed \
+        [format %.2f $used] $used_met $used_missed]
 }
 set widths {}
 for {set index 0} {$index < [llength $header]} {incr index} {
@@ -150,7 +174,7 @@ set lines [list \
     "Stage setup margins" \
     "===================" \
     "" \
-    "Every endpoint's setup slack at the slow corner is recorded at placement, after the clock tree and its repair, and at global route after repair, and compared with its slack on the extracted layout. The loss is the stage's slack less the extracted slack, so a positive loss is slack that the later steps took away. Near-critical endpoints are those within $window ns of failing after extraction, and the largest loss among them, rounded up to 10 ps, is the stage's margin. Met counts the endpoints that reach that margin at the stage, and Missed those of them that fail after extraction. Scan and test enable pins (SCE) are left out, because both sign-off modes hold scan_en and test_mode constant." \
+    "Every endpoint's setup slack at the slow corner is recorded at placement, after the clock tree and its repair, and at global route after repair, and compared with its slack on the extracted layout. The loss is the stage's slack less the extracted slack, so a positive loss is slack that the later steps took away. Near-critical endpoints are those within $window ns of failing after extraction, and the largest loss among them, rounded up to 10 ps, is the stage's margin. Met counts the endpoints that reach that margin at the stage, and Missed those of them that fail after extraction. The last three columns do the same for the margin that the run carried (In use), which is the check of the stage margins: Missed in use must be 0. Scan and test enable pins (SCE) are left out, because both sign-off modes hold scan_en and test_mode constant." \
     "" \
     "The table below gives the loss in ns for each stage." \
     "" \
@@ -158,7 +182,27 @@ set lines [list \
 foreach row $table { lappend lines [table_line $row $widths] }
 lappend lines $rule "" \
     "The worst extracted setup slack of this run, enables left out, is [format %+.3f $extracted_worst] ns. [expr {$adopt ? "The margins stand in flow/stage_margins.tcl, from which each stage's repair takes its target." : "These margins are recorded only: flow/stage_margins.tcl keeps the margins that the run used."}]"
-set handle [open runs/stage_margins.rst w]
-puts $handle [join $lines \n]
-close $handle
+if {$write_record} {
+    set handle [open runs/stage_margins.rst w]
+    puts $handle [join $lines \n]
+    close $handle
+}
 puts [join $lines \n]
+
+# -----------------------------------------------------------------------------
+# Check
+# -----------------------------------------------------------------------------
+# Requirement: no endpoint that meets its stage target with the margin in use
+# fails after extraction.
+set failures 0
+foreach row $rows {
+    lassign $row stage
+    set used_missed [lindex $row end]
+    if {$used_missed} {
+        puts "FAIL  [dict get $titles $stage]: $used_missed endpoints met the $used_margin($stage) ns margin in use and fail after extraction"
+        incr failures
+    } else {
+        puts "PASS  [dict get $titles $stage]: every endpoint that met the $used_margin($stage) ns margin in use meets timing after extraction"
+    }
+}
+if {$failures} { exit 1 }

@@ -25,15 +25,18 @@ proc read_physical_views {} {
     read_lef $kit/sg13g2_sram/lef/$capture_master.lef
 }
 
-# Setup is judged at slow and hold at both corners.
-proc read_timing_views {} {
+# Setup is judged at slow and hold at both corners. The stages time the
+# kit's standard cells, and the final report the platform's copy that
+# sign-off reads (see finish.tcl).
+proc read_timing_views {{stdcell_dir ""}} {
     global kit octave_master capture_master
+    if {$stdcell_dir eq ""} { set stdcell_dir $kit/sg13g2_stdcell/lib }
     define_corners slow fast
     foreach {corner stdcell sram} {
         slow slow_1p08V_125C slow_1p08V_125C
         fast fast_1p32V_m40C fast_1p32V_m55C
     } {
-        read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell.lib
+        read_liberty -corner $corner $stdcell_dir/sg13g2_stdcell_$stdcell.lib
         read_liberty -corner $corner $kit/sg13g2_sram/lib/${octave_master}_$sram.lib
         read_liberty -corner $corner $kit/sg13g2_sram/lib/${capture_master}_$sram.lib
     }

@@ -40,6 +40,9 @@ step clock-check-cases make backend-check-cases
 step floorplan-final env CHECK_ODB=build/flow/final.odb openroad -no_init -no_splash -exit checks/floorplan.tcl
 step scan-shift scripts/scan_shift.sh final --selftest
 step xcheck scripts/xcheck.sh --selftest
+step views make views
+step views-cases make views-check-cases
+step margins make margins-check RUN_NAME="make signoff at commit $(git rev-parse --short HEAD)"
 
 # -----------------------------------------------------------------------------
 # Sign-off, both modes and every corner
