@@ -78,6 +78,18 @@ rc-fit: $(FLOW_DIR)/final.odb $(FLOW_DIR)/groute.odb
 margins: $(FLOW_DIR)/final.odb $(FLOW_DIR)/cts.odb $(FLOW_DIR)/groute.odb
 	$(OPENROAD) -no_init -no_splash -exit flow/margins.tcl 2>&1 | tee $(FLOW_DIR)/logs/margins.log; test $${PIPESTATUS[0]} -eq 0
 
+# The layer RC that the run used, held to requirement 8 on its extraction,
+# and the same check with the table a quarter high, which it must catch.
+rc-check: $(FLOW_DIR)/final.odb $(FLOW_DIR)/groute.odb
+	RC_RECORD_ONLY=1 RUN_NAME="$(RUN_NAME)" $(OPENROAD) -python -no_init -no_splash -exit flow/rc_fit.py \
+	    2>&1 | tee $(FLOW_DIR)/logs/rc_fit.log; test $${PIPESTATUS[0]} -eq 0
+	@if RC_DAMAGE=1 $(OPENROAD) -python -no_init -no_splash -exit flow/rc_fit.py \
+	    > $(FLOW_DIR)/logs/rc_fit_damaged.log 2>&1; then \
+	    echo "rc_fit passed a table a quarter high"; exit 1; \
+	elif grep '^FAIL' $(FLOW_DIR)/logs/rc_fit_damaged.log; then \
+	    echo "rc_fit failed the table a quarter high, as it must"; \
+	else tail -5 $(FLOW_DIR)/logs/rc_fit_damaged.log; echo "rc_fit failed without a FAIL line"; exit 1; fi
+
 # The margins that the run carried, held to requirement 9 on its extraction,
 # and the same check with one endpoint made to fail, which it must catch.
 margins-check: $(FLOW_DIR)/final.odb $(FLOW_DIR)/cts.odb $(FLOW_DIR)/groute.odb
@@ -159,4 +171,4 @@ finish: $(FLOW_DIR)/final.odb
 views:  $(addprefix views-check-,$(VIEW_CHECKS))
 clock-checks: $(FLOW_DIR)/reports/clock_slew.txt $(FLOW_DIR)/reports/insertion.txt
 
-.PHONY: cts groute route eco finish views clock-checks backend-check-cases views-check-cases $(addprefix views-check-,$(VIEW_CHECKS)) rc-fit margins margins-check rc-seed margins-seed
+.PHONY: cts groute route eco finish views clock-checks backend-check-cases views-check-cases $(addprefix views-check-,$(VIEW_CHECKS)) rc-fit rc-check margins margins-check rc-seed margins-seed

@@ -288,7 +288,8 @@ proc beside_pins {inst terms} {
 # tap where the tap's buffer stands near, and otherwise through a feed buffer
 # beside the tap's buffer, so that the tap net gains no long wire. A long feed
 # gets a repeater halfway: unrepeated feeds of 1250 and 1360 um reached 0.52
-# and 0.55 ns of slew at the slow corner in the first routed run.
+# and 0.55 ns of slew at the slow corner in the first routed run, and a
+# repeater fed by sg13g2_buf_8 still saw 0.519 ns in run signoff_fifth.
 proc hang_macro {inst terms tap feed_master feed_location repeat_location master location name} {
     set block [ord::get_db_block]
     set source $tap
@@ -301,7 +302,7 @@ proc hang_macro {inst terms tap feed_master feed_location repeat_location master
         [$feed findITerm X] connect $source
     }
     if {[llength $repeat_location]} {
-        place_inst -name ${name}_repeat -cell sg13g2_buf_8 -location $repeat_location -status PLACED
+        place_inst -name ${name}_repeat -cell sg13g2_buf_16 -location $repeat_location -status PLACED
         set repeater [$block findInst ${name}_repeat]
         [$repeater findITerm A] connect $source
         set source [odb::dbNet_create $block ${name}_repeat_net]
@@ -343,6 +344,7 @@ set buffer_delay {sg13g2_buf_4 0.20 sg13g2_buf_8 0.17 sg13g2_buf_16 0.16}
 set wire_delay 0.0004
 set stub_limit 100.0
 set repeat_limit 800.0
+set strong_feed_limit 400.0
 # Taps are the trunk nets and, for a shallow tree, the port's own net beside
 # the pin.
 set taps {}
@@ -371,13 +373,14 @@ dict for {inst terms} $sram_clock_pins {
         if {$distance > $repeat_limit} {
             set repeat [list [expr {([lindex $beside 0] + [lindex $location 0]) / 2.0}] \
                 [expr {([lindex $beside 1] + [lindex $location 1]) / 2.0}]]
-            set repeat_delay [dict get $buffer_delay sg13g2_buf_8]
+            set repeat_delay [dict get $buffer_delay sg13g2_buf_16]
         }
         dict for {master delay} $buffer_delay {
             if {$distance <= $stub_limit} {
                 lappend branches [list $net_name "" {} {} $master [expr {$at + $delay + $wire_delay * $distance}]]
             }
-            foreach feed_master {sg13g2_buf_8 sg13g2_buf_16} {
+            set feed_masters [expr {$distance > $strong_feed_limit ? {sg13g2_buf_16} : {sg13g2_buf_8 sg13g2_buf_16}}]
+            foreach feed_master $feed_masters {
                 lappend branches [list $net_name $feed_master $beside $repeat $master \
                     [expr {$at + [dict get $buffer_delay $feed_master] + $repeat_delay + $delay + $wire_delay * $distance}]]
             }
@@ -395,87 +398,92 @@ dict for {inst terms} $sram_clock_pins {
 # out of the specified 0.7 to 0.8 ns are tried again.
 set used_taps {}
 set lead_limits {0.70 0.80}
-for {set pass 0} {$pass < 3} {incr pass} {
-    for {set round 0} {$round < 16} {incr round} {
-        set trials {}
-        dict for {inst macro} $macros {
-            if {[dict get $macro settled]} continue
-            set target [expr {[mean [lmap pin [dict get $macro neighbours] {arrival $pin}]] - $lead_target}]
-            set choice {}
-            set position 0
-            foreach branch [dict get $macro branches] {
-                if {$position ni [dict get $macro tried] && [lindex $branch 0] ni $used_taps} {
-                    set miss [expr {abs([lindex $branch 5] + [dict get $macro correction] - $target)}]
-                    if {![llength $choice] || $miss < [lindex $choice 0]} {
-                        set choice [list $miss $position]
+proc settle_leads {} {
+    global macros used_taps block lead_target lead_window lead_limits
+    for {set pass 0} {$pass < 3} {incr pass} {
+        for {set round 0} {$round < 16} {incr round} {
+            set trials {}
+            dict for {inst macro} $macros {
+                if {[dict get $macro settled]} continue
+                set target [expr {[mean [lmap pin [dict get $macro neighbours] {arrival $pin}]] - $lead_target}]
+                set choice {}
+                set position 0
+                foreach branch [dict get $macro branches] {
+                    if {$position ni [dict get $macro tried] && [lindex $branch 0] ni $used_taps} {
+                        set miss [expr {abs([lindex $branch 5] + [dict get $macro correction] - $target)}]
+                        if {![llength $choice] || $miss < [lindex $choice 0]} {
+                            set choice [list $miss $position]
+                        }
                     }
+                    incr position
                 }
-                incr position
+                if {![llength $choice]} continue
+                set position [lindex $choice 1]
+                dict lappend macros $inst tried $position
+                lassign [lindex [dict get $macro branches] $position] net_name feed_master feed_location repeat_location master guess
+                hang_macro $inst [dict get $macro terms] [$block findNet $net_name] $feed_master $feed_location \
+                    $repeat_location $master [dict get $macro location] [dict get $macro name]
+                lappend used_taps $net_name
+                lappend trials [list $inst $position $guess]
             }
-            if {![llength $choice]} continue
-            set position [lindex $choice 1]
-            dict lappend macros $inst tried $position
-            lassign [lindex [dict get $macro branches] $position] net_name feed_master feed_location repeat_location master guess
-            hang_macro $inst [dict get $macro terms] [$block findNet $net_name] $feed_master $feed_location \
-                $repeat_location $master [dict get $macro location] [dict get $macro name]
-            lappend used_taps $net_name
-            lappend trials [list $inst $position $guess]
+            if {![llength $trials]} break
+
+            estimate_parasitics -placement
+            foreach trial $trials {
+                lassign $trial inst position guess
+                set macro [dict get $macros $inst]
+                set at [pin_arrival $inst [dict get $macro terms]]
+                set lead [expr {[mean [lmap pin [dict get $macro neighbours] {arrival $pin}]] - $at}]
+                set miss [expr {abs($lead - $lead_target)}]
+                dict set macros $inst correction [expr {$at - $guess}]
+                set best [dict get $macro best]
+                if {![llength $best] || $miss < [lindex $best 0]} {
+                    dict set macros $inst best [list $miss $lead $position]
+                }
+                if {$lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]} {
+                    dict set macros $inst settled 1
+                } else {
+                    unhang_macro [dict get $macro name]
+                    set net_name [lindex [dict get $macro branches] $position 0]
+                    set used_taps [lsearch -all -inline -exact -not $used_taps $net_name]
+                }
+            }
+            puts "SRAM clock lead round $round: [llength $trials] trials"
         }
-        if {![llength $trials]} break
 
         estimate_parasitics -placement
-        foreach trial $trials {
-            lassign $trial inst position guess
-            set macro [dict get $macros $inst]
-            set at [pin_arrival $inst [dict get $macro terms]]
-            set lead [expr {[mean [lmap pin [dict get $macro neighbours] {arrival $pin}]] - $at}]
-            set miss [expr {abs($lead - $lead_target)}]
-            dict set macros $inst correction [expr {$at - $guess}]
-            set best [dict get $macro best]
-            if {![llength $best] || $miss < [lindex $best 0]} {
-                dict set macros $inst best [list $miss $lead $position]
-            }
-            if {$lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]} {
-                dict set macros $inst settled 1
-            } else {
+        set drifted 0
+        dict for {inst macro} $macros {
+            if {![dict get $macro settled]} continue
+            set lead [expr {[mean [lmap pin [dict get $macro neighbours] {arrival $pin}]] - [pin_arrival $inst [dict get $macro terms]]}]
+            if {$lead < [lindex $lead_limits 0] || $lead > [lindex $lead_limits 1]} {
                 unhang_macro [dict get $macro name]
-                set net_name [lindex [dict get $macro branches] $position 0]
+                set net_name [lindex [dict get $macro branches] [lindex [dict get $macro best] 2] 0]
                 set used_taps [lsearch -all -inline -exact -not $used_taps $net_name]
+                dict set macros $inst settled 0
+                dict set macros $inst best {}
+                incr drifted
             }
         }
-        puts "SRAM clock lead round $round: [llength $trials] trials"
+        puts "SRAM clock lead pass $pass: $drifted settled leads drifted out of [join $lead_limits { to }] ns"
+        if {!$drifted} break
     }
-
-    estimate_parasitics -placement
-    set drifted 0
-    dict for {inst macro} $macros {
-        if {![dict get $macro settled]} continue
-        set lead [expr {[mean [lmap pin [dict get $macro neighbours] {arrival $pin}]] - [pin_arrival $inst [dict get $macro terms]]}]
-        if {$lead < [lindex $lead_limits 0] || $lead > [lindex $lead_limits 1]} {
-            unhang_macro [dict get $macro name]
-            set net_name [lindex [dict get $macro branches] [lindex [dict get $macro best] 2] 0]
-            set used_taps [lsearch -all -inline -exact -not $used_taps $net_name]
-            dict set macros $inst settled 0
-            dict set macros $inst best {}
-            incr drifted
-        }
-    }
-    puts "SRAM clock lead pass $pass: $drifted settled leads drifted out of [join $lead_limits { to }] ns"
-    if {!$drifted} break
 }
 
-set lead_rows {}
-dict for {inst macro} $macros {
-    lassign [dict get $macro best] miss lead position
-    lassign [lindex [dict get $macro branches] $position] net_name feed_master feed_location repeat_location master guess
-    if {![dict get $macro settled]} {
+# Macros left unsettled hang on their best trial.
+proc hang_best {} {
+    global macros block
+    dict for {inst macro} $macros {
+        if {[dict get $macro settled]} continue
+        lassign [dict get $macro best] miss lead position
+        lassign [lindex [dict get $macro branches] $position] net_name feed_master feed_location repeat_location master guess
         hang_macro $inst [dict get $macro terms] [$block findNet $net_name] $feed_master $feed_location \
             $repeat_location $master [dict get $macro location] [dict get $macro name]
     }
-    set cells [string trim "$feed_master [expr {[llength $repeat_location] ? {sg13g2_buf_8} : {}}] $master"]
-    lappend lead_rows [list [$inst getName] [dict get $macro name] [join $cells +] $net_name \
-        [llength [dict get $macro neighbours]]]
 }
+
+settle_leads
+hang_best
 
 legalize
 estimate_parasitics -placement
@@ -484,8 +492,55 @@ estimate_parasitics -placement
 # Repair
 # -----------------------------------------------------------------------------
 repair_design
-repair_setup $stage_margin(cts) -repair_tns 100
+
+# Buffer removal is skipped: with the stage margin, its slew estimate ran for
+# over 20 minutes on the first endpoint, a scan enable of a clock gate.
+repair_setup $stage_margin(cts) -repair_tns 100 -skip_buffer_removal
 repair_hold 0.10
+
+# -----------------------------------------------------------------------------
+# SRAM clock lead after repair
+# -----------------------------------------------------------------------------
+# Legalization and repair move the branches' buffers and the flops' loads, so
+# every lead is measured again. A macro outside 0.7 to 0.8 ns starts a new
+# search over all its branches; in run signoff_third two macros had not
+# settled, and the passes retried only leads that had drifted.
+estimate_parasitics -placement
+set restarted 0
+dict for {inst macro} $macros {
+    set lead [expr {[mean [lmap pin [dict get $macro neighbours] {arrival $pin}]] - [pin_arrival $inst [dict get $macro terms]]}]
+    if {$lead >= [lindex $lead_limits 0] && $lead <= [lindex $lead_limits 1]} {
+        dict set macros $inst settled 1
+        continue
+    }
+    unhang_macro [dict get $macro name]
+    set position [lindex [dict get $macro best] 2]
+    set used_taps [lsearch -all -inline -exact -not $used_taps [lindex [dict get $macro branches] $position 0]]
+    dict set macros $inst settled 0
+    dict set macros $inst best {}
+    dict set macros $inst tried {}
+    dict set macros $inst correction 0.0
+    incr restarted
+}
+puts "SRAM clock leads searched again after repair: $restarted"
+if {$restarted} {
+    settle_leads
+    hang_best
+    legalize
+    estimate_parasitics -placement
+    repair_setup $stage_margin(cts) -repair_tns 100 -skip_buffer_removal
+    repair_hold 0.10
+}
+
+set lead_rows {}
+dict for {inst macro} $macros {
+    lassign [dict get $macro best] miss lead position
+    lassign [lindex [dict get $macro branches] $position] net_name feed_master feed_location repeat_location master guess
+    set cells [string trim "$feed_master [expr {[llength $repeat_location] ? {sg13g2_buf_16} : {}}] $master"]
+    lappend lead_rows [list [$inst getName] [dict get $macro name] [join $cells +] $net_name \
+        [llength [dict get $macro neighbours]]]
+}
+
 
 # A last design repair mends the slew, load and fanout that either repair
 # left.
@@ -494,6 +549,31 @@ repair_design
 legalize
 check_placement
 estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Clock net spacing
+# -----------------------------------------------------------------------------
+# Clock nets above the leaves are routed at double spacing on Metal2 to
+# Metal5. In run signoff_third their coupling ran from 12 to 135 fF per net,
+# and the SRAM clock leads drifted by up to 0.2 ns between the tree and
+# extraction. Leaf nets into registers stay on the default rule, so that the
+# rows of flops keep their pin access.
+create_ndr -name clock_spacing -spacing {Metal1 *1 Metal2:Metal5 *2 TopMetal1:TopMetal2 *1} -width *1
+set clock_rule [$block findNonDefaultRule clock_spacing]
+set spaced 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [$master getName] in [concat $clock_cells $tech(clock_gates)]} { set leaf 0 }
+    }
+    if {$leaf} continue
+    $net setNonDefaultRule $clock_rule
+    incr spaced
+}
+puts "clock nets at double spacing: $spaced"
 
 # -----------------------------------------------------------------------------
 # Reports

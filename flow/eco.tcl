@@ -151,19 +151,34 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip
 # it. The rebuffering of repair_timing failed on such nets (RSZ-0075), and
 # single-strength gates were left driving 0.12 pF at 0.8 ns of slew.
 set buffered {}
+proc buffer_driver {pin} {
+    global buffered dbu
+    set net [get_nets -of_objects $pin]
+    if {$net eq ""} return
+    set net_name [get_full_name $net]
+    if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL" || $net_name in $buffered} return
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    # Without explicit names, insert_buffer crashed in the name uniquifier.
+    set name eco_buffer_[llength $buffered]
+    insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name $name -net_name ${name}_net \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    lappend buffered $net_name
+}
+
 foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0 -corner slow] {
     foreach pin [[$path_end path] pins] {
         if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.5} continue
-        set net_name [get_full_name [get_nets -of_objects $pin]]
-        set net [$block findNet $net_name]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net_name in $buffered} continue
-        lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
-        # Without explicit names, insert_buffer crashed in the name uniquifier.
-        set name eco_buffer_[llength $buffered]
-        insert_buffer -net $net_name -buffer_cell sg13g2_buf_8 -buffer_name $name -net_name ${name}_net \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        lappend buffered $net_name
+        buffer_driver $pin
     }
+}
+
+# Drivers within a tenth of the transition limit after extraction get the same
+# buffer. repair_design judges a routed net by its estimate, and in run
+# signoff_fifth left a single-strength gate at 1.22 ns on a clock gate enable.
+set slew_limit [expr {0.9 * $tech(max_transition)}]
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction==output"] {
+    if {[get_property $pin slew_max] <= $slew_limit} continue
+    buffer_driver $pin
 }
 puts "weak drivers buffered: [llength $buffered]"
 if {[llength $buffered]} {

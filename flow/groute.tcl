@@ -74,8 +74,9 @@ route_globally -end_incremental -congestion_report_file $flow_dir/reports/conges
 
 estimate_parasitics -global_routing
 # Plain setup repair: here the chained rebuffer cells that repair_setup
-# removes were mostly repeaters, and taking them out cost 0.37 ns.
-repair_timing -setup -setup_margin $stage_margin(groute) -repair_tns 100
+# removes were mostly repeaters, and taking them out cost 0.37 ns. Buffer
+# removal is skipped, as in the clock tree stage.
+repair_timing -setup -setup_margin $stage_margin(groute) -repair_tns 100 -skip_buffer_removal
 
 # Hold repair follows setup repair. A last design repair then mends the slew
 # and load of the nets that either repair lengthened or left weak.

@@ -6,8 +6,10 @@
 # wrote, and writes flow/layer_rc.tcl and runs/rc_fit.rst. With seed, it writes
 # the platform's values instead.
 
+import bisect
 import csv
 import math
+import statistics
 import os
 import re
 import sys
@@ -19,7 +21,15 @@ flow_dir = os.environ["FLOW_DIR"]
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 database = os.path.join(flow_dir, "final.odb")
+source = f"the routed block of run {os.environ['RUN_NAME']}" if "RUN_NAME" in os.environ else database
+
+# RC_RECORD_ONLY keeps the table in use and writes the record. RC_DAMAGE is
+# the bad input of the check: the table in use reads a quarter high, and
+# nothing is written.
+record_only = "RC_RECORD_ONLY" in os.environ
+damaged = "RC_DAMAGE" in os.environ
 route_lengths = os.path.join(flow_dir, "reports", "groute_wire_length.csv")
+route_guides = os.path.join(flow_dir, "route.guide")
 table_file = "flow/layer_rc.tcl"
 record_file = "runs/rc_fit.rst"
 
@@ -83,6 +93,9 @@ in_use = read_table(table_file, {})
 for layer in layers[1:]:
     if layer not in in_use:
         fail(f"{table_file} sets no RC for {layer}")
+if damaged:
+    for layer in layers:
+        in_use[layer]["c"] *= 1.25
 
 # -----------------------------------------------------------------------------
 # Global-route lengths
@@ -123,6 +136,80 @@ for line in open(os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef")):
     if cut and match:
         block.getDataBase().getTech().findLayer(layer_name).setResistance(float(match.group(1)))
 
+# -----------------------------------------------------------------------------
+# Estimate lengths
+# -----------------------------------------------------------------------------
+# estimate_parasitics -global_routing charges each layer with its segments
+# from gcell centre to gcell centre, one gcell shorter than the guide box that
+# the length report counts, and adds a wire from every pin to the centre of
+# its gcell on the pin layer, Metal2 at least. The fit uses these lengths.
+grid = block.getGCellGrid()
+if grid is None:
+    fail(f"{database} holds no gcell grid")
+grid_x = list(grid.getGridX())
+grid_y = list(grid.getGridY())
+die = block.getDieArea()
+if len(grid_x) < 2 or len(grid_y) < 2:
+    fail("gcell grid has fewer than two lines")
+gcell = min(grid_x[1] - grid_x[0], grid_y[1] - grid_y[0])
+
+
+def gcell_centre(value, lines, upper):
+    index = max(bisect.bisect_right(lines, value) - 1, 0)
+    end = lines[index + 1] if index + 1 < len(lines) else upper
+    return (lines[index] + end) // 2
+
+
+if not os.path.exists(route_guides):
+    fail(f"{route_guides} not found")
+estimate_length = {}
+with open(route_guides) as handle:
+    name = None
+    for line in handle:
+        words = line.split()
+        if not words or words[0] in ("(", ")"):
+            continue
+        if len(words) == 1:
+            name = words[0]
+            estimate_length[name] = {layer: 0.0 for layer in layers}
+            continue
+        if len(words) != 5 or name is None:
+            fail(f"unread line in {route_guides}: {line.strip()}")
+        x0, y0, x1, y1 = (int(word) for word in words[:4])
+        extent = max(x1 - x0, y1 - y0)
+        if words[4] in layers and extent > gcell:
+            estimate_length[name][words[4]] += (extent - gcell) / dbu
+
+
+def pin_layer(shapes):
+    level = 1
+    for shape in shapes:
+        layer = shape.getTechLayer()
+        if layer is not None and layer.getName() in layers:
+            level = max(level, layers.index(layer.getName()))
+    return layers[level]
+
+
+for net in block.getNets():
+    lengths = estimate_length.get(net.getName())
+    if lengths is None:
+        continue
+    pins = []
+    for iterm in net.getITerms():
+        found, x, y = iterm.getAvgXY()
+        if found:
+            shapes = [box for pin in iterm.getMTerm().getMPins() for box in pin.getGeometry()]
+            pins.append((x, y, pin_layer(shapes)))
+    for bterm in net.getBTerms():
+        found, x, y = bterm.getFirstPinLocation()
+        if found:
+            pins.append((x, y, pin_layer([box for pin in bterm.getBPins() for box in pin.getBoxes()])))
+    for x, y, layer in pins:
+        stub = abs(x - gcell_centre(x, grid_x, die.xMax())) + abs(y - gcell_centre(y, grid_y, die.yMax()))
+        lengths[layer] += stub / dbu
+if len(estimate_length) < 100:
+    fail(f"{route_guides} holds {len(estimate_length)} nets")
+
 design.evalTclString("define_process_corner -ext_model_index 0 nominal")
 design.evalTclString(f"extract_parasitics -max_res 0 -ext_model_file {platform}/rcx_patterns.rules")
 
@@ -153,17 +240,18 @@ for net in block.getNets():
 
 # Nets over the length limit that the global route also holds
 selected = [name for name, entry in nets.items()
-            if sum(entry["length"].values()) > min_length and name in global_length]
+            if sum(entry["length"].values()) > min_length and name in global_length and name in estimate_length]
 if len(selected) < 100:
     fail(f"only {len(selected)} nets over {min_length} um")
-unmatched = sum(1 for name, entry in nets.items() if sum(entry["length"].values()) > min_length and name not in global_length)
+unmatched = sum(1 for name, entry in nets.items() if sum(entry["length"].values()) > min_length
+                and (name not in global_length or name not in estimate_length))
 
 # -----------------------------------------------------------------------------
 # Fit
 # -----------------------------------------------------------------------------
-# Per layer, the capacitance and resistance per micron of global-route length
-# that reproduce the extracted totals. Metal1 carries no global route, so its
-# values are per micron of routed length.
+# Per layer, the capacitance and resistance per micron of estimate length that
+# reproduce the extracted totals. Metal1 carries no global route, so its values
+# are per micron of routed length.
 fitted = {}
 for layer in layers:
     base = "length" if layer == "Metal1" else "global"
@@ -172,7 +260,7 @@ for layer in layers:
     total_r = 0.0
     for name in selected:
         entry = nets[name]
-        total_length += entry["length"].get(layer, 0.0) if base == "length" else global_length[name][layer]
+        total_length += entry["length"].get(layer, 0.0) if base == "length" else estimate_length[name][layer]
         total_c += entry["c"].get(layer, 0.0)
         total_r += entry["r"].get(layer, 0.0)
     if total_length <= 0.0 and layer == "Metal1":
@@ -199,27 +287,44 @@ via_ohms = {via: sum(values) / len(values) for via, values in vias.items() if re
 # Error against extraction
 # -----------------------------------------------------------------------------
 def errors(table, layer):
-    """Length-weighted and per-net mean error of the estimated capacitance, in percent."""
+    """Capacitance error of the estimate against extraction, in percent."""
     estimated = 0.0
     extracted = 0.0
     ratios = []
     for name in selected:
-        length = global_length[name][layer] if layer != "Metal1" else nets[name]["length"].get(layer, 0.0)
+        length = estimate_length[name][layer] if layer != "Metal1" else nets[name]["length"].get(layer, 0.0)
         value = nets[name]["c"].get(layer, 0.0)
         estimate = table[layer]["c"] * 1e3 * length
         estimated += estimate
         extracted += value
         if value > 0.0 and estimate > 0.0:
             ratios.append(estimate / value - 1.0)
-    total = 100.0 * (estimated / extracted - 1.0) if extracted else math.nan
-    mean = 100.0 * sum(ratios) / len(ratios) if ratios else math.nan
-    absolute = 100.0 * sum(abs(ratio) for ratio in ratios) / len(ratios) if ratios else math.nan
-    return total, mean, absolute, len(ratios)
+    if not ratios or not extracted:
+        return (math.nan,) * 6 + (0,)
+    ratios.sort()
+    total = 100.0 * (estimated / extracted - 1.0)
+    mean = 100.0 * statistics.fmean(ratios)
+    median = 100.0 * statistics.median(ratios)
+    low = 100.0 * ratios[int(0.1 * (len(ratios) - 1))]
+    high = 100.0 * ratios[int(0.9 * (len(ratios) - 1))]
+    absolute = 100.0 * statistics.fmean(abs(ratio) for ratio in ratios)
+    return total, mean, median, low, high, absolute, len(ratios)
+
+
+# Routed and estimate length on each layer, and extracted capacitance per
+# routed micron, over the same nets
+def length_split(layer):
+    routed = sum(nets[name]["length"].get(layer, 0.0) for name in selected)
+    estimate = sum(estimate_length[name][layer] for name in selected)
+    extracted = sum(nets[name]["c"].get(layer, 0.0) for name in selected)
+    if routed <= 0.0:
+        return math.nan, math.nan
+    return 100.0 * (estimate / routed - 1.0), extracted / routed
 
 
 rows = []
 for layer in layers:
-    before = errors(in_use, layer) if layer in in_use else (math.nan,) * 4
+    before = errors(in_use, layer) if layer in in_use else (math.nan,) * 6 + (0,)
     after = errors(fitted, layer)
     rows.append((layer, in_use.get(layer, {}).get("c", math.nan), fitted[layer]["c"], before, after))
 
@@ -227,7 +332,7 @@ for layer in layers:
 # Table
 # -----------------------------------------------------------------------------
 lines = [
-    f"# Generated by flow/rc_fit.py from the extraction of {database}; refresh with make rc-fit",
+    f"# Generated by flow/rc_fit.py from the extraction of {source}; refresh with make rc-fit",
     "# " + "=" * 77,
     "# layer_rc.tcl : per-layer RC fitted to extraction",
     "# " + "=" * 77,
@@ -248,38 +353,54 @@ for corner, scale in corner_scale.items():
     for kind in ("signal", "clock"):
         lines.append(f"set_wire_rc -corner {corner} -{kind:<6} -resistance {fitted[kind]['r']:.5e} "
                      f"-capacitance {fitted[kind]['c'] * scale:.5e}")
-open(table_file, "w").write("\n".join(lines) + "\n")
+if not (record_only or damaged):
+    open(table_file, "w").write("\n".join(lines) + "\n")
 
 # -----------------------------------------------------------------------------
 # Record
 # -----------------------------------------------------------------------------
 width = 8
 record = [
-    f".. Generated by flow/rc_fit.py from the extraction of {database}; refresh with make rc-fit",
+    f".. Generated by flow/rc_fit.py from the extraction of {source}; refresh with make rc-fit",
     "",
     "Layer RC fit",
     "============",
     "",
-    f"The wire capacitance that the flow estimates from global-route lengths is compared, layer by layer, "
+    f"The wire capacitance that the flow estimates from the global route is compared, layer by layer, "
     f"with OpenRCX extraction of the routed block, with nominal rules. {len(selected)} nets longer than "
     f"{min_length:g} um take part ({unmatched} such nets had no global route and are left out). "
-    "The total error is the estimate summed over the nets against the extraction summed likewise. "
-    "The per-net errors average the ratio of estimate to extraction over nets that use the layer.",
+    "The estimate takes the lengths that estimate_parasitics -global_routing uses, which are the guide "
+    "segments from gcell centre to gcell centre and a wire from each pin to the centre of its gcell.",
     "",
-    "The table below gives the capacitance per micron and the errors, first for the table that this run "
-    "used and then for the new fit on the same nets.",
+    "The requirement is judged by the total error, the estimate summed over the nets against the "
+    "extraction summed likewise, which is the per-net error weighted by extracted capacitance. "
+    "The unweighted mean, median and 10th and 90th percentiles of the per-net error, over nets that carry "
+    "both an estimate and an extracted capacitance on the layer, are given beside it.",
     "",
 ]
-header = ("Layer", "In use fF/um", "Fitted fF/um", "Total %", "Mean %", "Mean abs %", "Nets",
-          "Total % fit", "Mean % fit", "Mean abs % fit")
+header = ("Layer", "Table", "fF/um", "Total %", "Mean %", "Median %", "P10 %", "P90 %", "Nets")
 table_rows = []
 for layer, old_c, new_c, before, after in rows:
-    table_rows.append((layer, f"{old_c * 1e3:.4f}", f"{new_c * 1e3:.4f}", f"{before[0]:+.1f}", f"{before[1]:+.1f}",
-                       f"{before[2]:.1f}", f"{after[3]}", f"{after[0]:+.1f}", f"{after[1]:+.1f}", f"{after[2]:.1f}"))
+    for label, value, result in (("in use", old_c, before), ("fitted", new_c, after)):
+        table_rows.append((layer, label, f"{value * 1e3:.4f}", *(f"{item:+.1f}" for item in result[:5]), f"{result[6]}"))
 widths = [max(len(str(item)) for item in column) for column in zip(header, *table_rows)]
 rule = "  ".join("=" * w for w in widths)
+record += ["The table below gives the capacitance per micron and the errors of the table that this run "
+           "used and of the new fit on the same nets.", ""]
 record += [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)), rule]
-record += ["  ".join(str(v).ljust(w) for v, w in zip(row, widths)) for row in table_rows]
+record += ["  ".join(str(v).ljust(w) for v, w in zip(row, widths)).rstrip() for row in table_rows]
+record += [rule, ""]
+
+split_header = ("Layer", "Estimate vs routed length %", "Extracted fF per routed um")
+split_rows = []
+for layer in layers[1:]:
+    excess, per_micron = length_split(layer)
+    split_rows.append((layer, f"{excess:+.1f}", f"{per_micron:.4f}"))
+widths = [max(len(str(item)) for item in column) for column in zip(split_header, *split_rows)]
+rule = "  ".join("=" * w for w in widths)
+record += ["The estimate length differs from the routed length as follows, on the same nets.", ""]
+record += [rule, "  ".join(h.ljust(w) for h, w in zip(split_header, widths)), rule]
+record += ["  ".join(str(v).ljust(w) for v, w in zip(row, widths)).rstrip() for row in split_rows]
 record += [rule, ""]
 record += [
     "Metal1 carries no global route, so its row compares routed length times the table's value with extraction, "
@@ -287,5 +408,26 @@ record += [
     "Resistance per micron was fitted the same way and stands in flow/layer_rc.tcl with the via resistances.",
     "",
 ]
-open(record_file, "w").write("\n".join(record))
+if not damaged:
+    open(record_file, "w").write("\n".join(record))
+print("\n".join(record))
+
+# -----------------------------------------------------------------------------
+# Check
+# -----------------------------------------------------------------------------
+# Requirement: on nets over 50 um, the estimate with the table in use is
+# within 10% of extraction on each routed layer, by the total error.
+failures = 0
+for layer, old_c, new_c, before, after in rows:
+    total, nets = before[0], before[6]
+    if nets == 0:
+        print(f"N/A   {layer}: no net over {min_length:g} um is routed on the layer")
+        continue
+    if math.isnan(total) or abs(total) > 10.0:
+        print(f"FAIL  {layer}: estimate with the table in use {total:+.1f}% against extraction, limit 10%")
+        failures += 1
+    else:
+        print(f"PASS  {layer}: estimate with the table in use {total:+.1f}% against extraction, limit 10%")
+if failures and (record_only or damaged):
+    sys.exit(1)
 print("\n".join(record))

@@ -19,19 +19,24 @@ module dmap_octave_terms (
     // Increment pipeline
     // =========================================================================
 
-    // Increments come at most once a frame, so the three stages (select,
-    // read, add) never hold two increments of one level.
-    logic [2:0]  select_valid;
+    // Increments come at most once a frame, so the four stages (select,
+    // read, low add, high add) never hold two increments of one level, and
+    // the level stays put from one frame's plan to the next.
+    logic [3:0]  select_valid;
     logic [31:0] select_onehot;
     logic [31:0] selected;
     logic [31:0] selected_count;
+    logic [15:0] low_sum;
+    logic        low_carry;
+    logic [15:0] high_count;
+    logic        high_full;
     logic [31:0] next_value;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             select_valid <= '0;
         end else begin
-            select_valid <= {select_valid[1:0] & ~{2{clearing}}, increment & ~clearing};
+            select_valid <= {select_valid[2:0] & ~{3{clearing}}, increment & ~clearing};
         end
     end
 
@@ -47,9 +52,25 @@ module dmap_octave_terms (
         end
     end
 
+    // The add is split at bit 16: the 32-bit count selected from a bank that
+    // spans the octave channel did not increment within one period once
+    // routed.
     always_ff @(posedge clk) begin
-        selected_count <= selected;
-        next_value     <= clearing ? 32'd0 : selected_count + {31'd0, ~&selected_count};
+        selected_count         <= selected;
+        {low_carry, low_sum}   <= {1'b0, selected_count[15:0]} + 17'd1;
+        high_count             <= selected_count[31:16];
+        high_full              <= &selected_count[31:16];
+    end
+
+    // Saturates at all ones
+    always_ff @(posedge clk) begin
+        if (clearing) begin
+            next_value <= '0;
+        end else if (low_carry & high_full) begin
+            next_value <= '1;
+        end else begin
+            next_value <= {high_count + {15'd0, low_carry}, low_sum};
+        end
     end
 
     // =========================================================================
@@ -61,7 +82,7 @@ module dmap_octave_terms (
         logic        level_clk;
         logic [31:0] level_count;
 
-        assign level_enable = clearing | (select_valid[2] & select_onehot[level]);
+        assign level_enable = clearing | (select_valid[3] & select_onehot[level]);
 
         dmap_clock_gate u_gate (
             .clk         (clk),

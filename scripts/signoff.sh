@@ -2,7 +2,7 @@
 # =============================================================================
 # signoff.sh : every stage to the GDS, the own layout checks and signoff run
 # =============================================================================
-# Usage: scripts/signoff.sh [--record]
+# Usage: [RUN_NAME=name] scripts/signoff.sh [--record]
 # Runs for hours and outside CI. Each step's log is under build/signoff_steps;
 # sign-off's own reports are under build/signoff/derby_dmap. The script fails
 # where a step fails or the verdict is neither PASS nor OPEN.
@@ -42,7 +42,9 @@ step scan-shift scripts/scan_shift.sh final --selftest
 step xcheck scripts/xcheck.sh --selftest
 step views make views
 step views-cases make views-check-cases
-step margins make margins-check RUN_NAME="make signoff at commit $(git rev-parse --short HEAD)"
+run_name="${RUN_NAME:-make signoff} (commit $(git rev-parse --short HEAD))"
+step rc-check make rc-check RUN_NAME="$run_name"
+step margins make margins-check RUN_NAME="$run_name"
 
 # -----------------------------------------------------------------------------
 # Sign-off, both modes and every corner
