@@ -67,7 +67,7 @@ report_worst_slack -min
 # the first routed run, extraction still found 39 pins up to 1.51 ns against
 # 1.2 and SRAM read-data pins up to 100 fF against 64.
 set design_margins {-slew_margin 25 -cap_margin 25}
-repair_design {*}$design_margins
+with_open_fences repair_design {*}$design_margins
 global_route -start_incremental
 legalize
 route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
@@ -76,12 +76,12 @@ estimate_parasitics -global_routing
 # Plain setup repair: here the chained rebuffer cells that repair_setup
 # removes were mostly repeaters, and taking them out cost 0.37 ns. Buffer
 # removal is skipped, as in the clock tree stage.
-repair_timing -setup -setup_margin $stage_margin(groute) -repair_tns 100 -skip_buffer_removal
+with_open_fences repair_timing -setup -setup_margin $stage_margin(groute) -repair_tns 100 -skip_buffer_removal
 
 # Hold repair follows setup repair. A last design repair then mends the slew
 # and load of the nets that either repair lengthened or left weak.
-repair_hold 0.10
-repair_design {*}$design_margins
+with_open_fences repair_hold 0.10
+with_open_fences repair_design {*}$design_margins
 
 global_route -start_incremental
 legalize

@@ -27,10 +27,12 @@ proc legalize {} {
     detailed_placement
 }
 
-# Diodes go beside the pins that they protect, which in the octave channel is
-# inside an exclusive fence that they are not members of. The fences open for
-# antenna repair, and the diodes then join the fence they stand in.
-proc repair_antennas_in_fences {args} {
+# Runs a repair command with the exclusive fences opened, and then lets the
+# new cells join the fence that they stand in. Once a global route exists,
+# the repair legalizes its own cells, and a buffer that it puts in the octave
+# channel has no free site outside the fence within reach (23 long-wire
+# buffers stopped the global-route stage this way).
+proc with_open_fences {args} {
     set block [ord::get_db_block]
     set exclusive {}
     foreach region [$block getRegions] {
@@ -39,12 +41,18 @@ proc repair_antennas_in_fences {args} {
             $region setRegionType INCLUSIVE
         }
     }
-    set failed [catch {repair_antennas sg13g2_antennanp {*}$args} message]
+    set failed [catch {uplevel 1 $args} message]
     adopt_fenced_cells
     foreach region $exclusive {
         $region setRegionType EXCLUSIVE
     }
     if {$failed} { error $message }
+}
+
+# Diodes go beside the pins that they protect, which in the octave channel is
+# inside an exclusive fence that they are not members of.
+proc repair_antennas_in_fences {args} {
+    with_open_fences repair_antennas sg13g2_antennanp {*}$args
 }
 
 # Setup slack of every constrained endpoint, for the stage margins
