@@ -66,8 +66,13 @@ report_worst_slack -min
 # Slew and load keep a quarter in hand: after detailed routing and the ECO of
 # the first routed run, extraction still found 39 pins up to 1.51 ns against
 # 1.2 and SRAM read-data pins up to 100 fF against 64.
+# Design repair judges the placement estimate and leaves its cells to the
+# legalization below. On global-route parasitics it legalized its own
+# long-wire buffers, 23 of which stood over the SRAM rows or at the core's
+# top edge with no free site within reach, and the stage stopped (DPL-0036).
 set design_margins {-slew_margin 25 -cap_margin 25}
-with_open_fences repair_design {*}$design_margins
+estimate_parasitics -placement
+repair_design {*}$design_margins
 global_route -start_incremental
 legalize
 route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
@@ -81,7 +86,8 @@ with_open_fences repair_timing -setup -setup_margin $stage_margin(groute) -repai
 # Hold repair follows setup repair. A last design repair then mends the slew
 # and load of the nets that either repair lengthened or left weak.
 with_open_fences repair_hold 0.10
-with_open_fences repair_design {*}$design_margins
+estimate_parasitics -placement
+repair_design {*}$design_margins
 
 global_route -start_incremental
 legalize
