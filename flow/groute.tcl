@@ -70,10 +70,11 @@ report_worst_slack -min
 # legalization below. On global-route parasitics it legalized its own
 # long-wire buffers, 23 of which stood over the SRAM rows or at the core's
 # top edge with no free site within reach, and the stage stopped (DPL-0036).
+# The incremental global route starts first, so that it follows the new nets.
 set design_margins {-slew_margin 25 -cap_margin 25}
 estimate_parasitics -placement
-repair_design {*}$design_margins
 global_route -start_incremental
+repair_design {*}$design_margins
 legalize
 route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
 
@@ -87,9 +88,8 @@ with_open_fences repair_timing -setup -setup_margin $stage_margin(groute) -repai
 # and load of the nets that either repair lengthened or left weak.
 with_open_fences repair_hold 0.10
 estimate_parasitics -placement
-repair_design {*}$design_margins
-
 global_route -start_incremental
+repair_design {*}$design_margins
 legalize
 route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
 
