@@ -144,8 +144,8 @@ foreach inst [$block getInsts] {
 # 0.12 pF of routed wire (0.8 ns of slew), which sizing alone left 0.99 ns
 # short.
 global_route -start_incremental
-with_open_fences repair_design -slew_margin 10 -cap_margin 10
-with_open_fences repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
 
 # A gate on a failing path that drives long routed wire gets a buffer beside
 # it. The rebuffering of repair_timing failed on such nets (RSZ-0075), and
@@ -185,7 +185,7 @@ if {[llength $buffered]} {
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -skip_buffering
 }
 
-with_open_fences repair_hold 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_hold 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 set after [violations]
 append_report $report report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -82,11 +82,11 @@ estimate_parasitics -global_routing
 # Plain setup repair: here the chained rebuffer cells that repair_setup
 # removes were mostly repeaters, and taking them out cost 0.37 ns. Buffer
 # removal is skipped, as in the clock tree stage.
-with_open_fences repair_timing -setup -setup_margin $stage_margin(groute) -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $stage_margin(groute) -repair_tns 100 -skip_buffer_removal
 
 # Hold repair follows setup repair. A last design repair then mends the slew
 # and load of the nets that either repair lengthened or left weak.
-with_open_fences repair_hold 0.10
+repair_hold 0.10
 estimate_parasitics -placement
 global_route -start_incremental
 repair_design {*}$design_margins
