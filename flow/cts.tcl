@@ -551,31 +551,6 @@ check_placement
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
-# Clock net spacing
-# -----------------------------------------------------------------------------
-# Clock nets above the leaves are routed at double spacing on Metal2 to
-# Metal5. In run signoff_third their coupling ran from 12 to 135 fF per net,
-# and the SRAM clock leads drifted by up to 0.2 ns between the tree and
-# extraction. Leaf nets into registers stay on the default rule, so that the
-# rows of flops keep their pin access.
-create_ndr -name clock_spacing -spacing {Metal1 *1 Metal2:Metal5 *2 TopMetal1:TopMetal2 *1} -width *1
-set clock_rule [$block findNonDefaultRule clock_spacing]
-set spaced 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set leaf 1
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [$master getName] in [concat $clock_cells $tech(clock_gates)]} { set leaf 0 }
-    }
-    if {$leaf} continue
-    $net setNonDefaultRule $clock_rule
-    incr spaced
-}
-puts "clock nets at double spacing: $spaced"
-
-# -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
 set handle [open $flow_dir/reports/cts_sram_lead.txt w]

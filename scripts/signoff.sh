@@ -33,6 +33,15 @@ if [ "$failed" -ne 0 ] || [ ! -f build/flow/final.gds ]; then
 fi
 
 # -----------------------------------------------------------------------------
+# Sign-off, both modes and every corner, beside the own checks
+# -----------------------------------------------------------------------------
+# Both only read the final layout and write apart, so the sign-off run starts
+# first and the own checks run while it does.
+signoff_start=$SECONDS
+signoff run "$config" -j 8 "${record[@]}" > "$out/signoff.log" 2>&1 &
+signoff_pid=$!
+
+# -----------------------------------------------------------------------------
 # Own checks on the final layout, each with the bad input it must fail
 # -----------------------------------------------------------------------------
 step clock-checks make -k clock-checks
@@ -47,14 +56,20 @@ step rc-check make rc-check RUN_NAME="$run_name"
 step margins make margins-check RUN_NAME="$run_name"
 
 # -----------------------------------------------------------------------------
-# Sign-off, both modes and every corner
+# Sign-off verdict
 # -----------------------------------------------------------------------------
-step signoff signoff run "$config" -j 8 "${record[@]}"
+wait "$signoff_pid"
+signoff_status=$?
 verdict=$(grep -E '^SIGNOFF ' "$out/signoff.log" | tail -n 1)
 echo "${verdict:-signoff: no verdict line in $out/signoff.log}"
 case $verdict in
-    "SIGNOFF PASS"* | "SIGNOFF OPEN"*) ;;
-    *) failed=$((failed + 1)) ;;
+    "SIGNOFF PASS"* | "SIGNOFF OPEN"*)
+        passed=$((passed + 1))
+        echo "PASS  signoff  ($((SECONDS - signoff_start)) s, exit $signoff_status)" ;;
+    *)
+        failed=$((failed + 1))
+        echo "FAIL  signoff  ($((SECONDS - signoff_start)) s, exit $signoff_status), last lines of $out/signoff.log:"
+        tail -n 25 "$out/signoff.log" | sed 's/^/      /' ;;
 esac
 
 echo "signoff: $passed passed, $failed failed"
