@@ -13,10 +13,11 @@ Derby-DMAP is built from its RTL to a GDS by the team's own flow for IHP
 SG13G2. Yosys synthesizes the block and OpenROAD implements it, one Tcl script
 per stage, and make runs the stages in order. Every stage reads the database
 that the stage before it saved and saves one of its own in the build folder
-(``build/flow`` by default, set by ``FLOW_DIR``). The kit is read at run time
-from ``$PDK_ROOT/ihp-sg13g2`` and the platform files from
-``$FLOW_HOME/platforms/ihp-sg13g2``, and nothing of either is copied into the
-repository.
+(``build/flow`` by default, set by ``FLOW_DIR``). The hand-off views are
+written after the finish stage by ``make views``, which also checks them
+(section 4.14). The kit is read at run time from ``$PDK_ROOT/ihp-sg13g2`` and
+the platform files from ``$FLOW_HOME/platforms/ihp-sg13g2``, and nothing of
+either is copied into the repository.
 
 The stages, their scripts and the files that each one reads and saves are
 listed below. Every path under ``FLOW_DIR`` is given relative to it.
@@ -41,18 +42,24 @@ groute          flow/groute.tcl            cts.odb, SDC                groute.od
 route           flow/route.tcl             groute.odb, SDC             route.odb
 eco             flow/eco.tcl               route.odb, SDC, SPEF        eco.odb
 finish          flow/finish.tcl            eco.odb, SDC                final.odb, final.def, final.v, final.gds,
-                                                                       extracted.spef, views/, runs/layout.png
+                                                                       extracted.spef, views/ LEF and SPEF,
+                                                                       runs/layout.png
+views           flow/views.tcl             final.odb, views/ SPEF,     views/ netlists, mode SDC, Liberty
+                                           SDC                         models
 ==============  =========================  ==========================  ==============================================
 
 Every OpenROAD stage sources flow/settings.tcl, which reads the tech lists,
 sets 8 threads and defines the kit views. Every stage that reads a database
 also sources the layer RC table flow/layer_rc.tcl and the stage margin table
-flow/stage_margins.tcl. From global placement on, the stages read
-``constraints/func.sdc`` with ``constraints/flow.sdc``, and from detailed
-placement on they also source flow/procs.tcl. Setup is timed at the slow
-corner (1.08 V, 125 C) and hold at the slow and fast corners. The flow's SDC
-releases ``scan_en`` and ``test_mode``, so that shift paths are repaired for
-hold with the functional ones.
+flow/stage_margins.tcl. The views stage is the exception, as it times the
+extracted parasitics without the two tables and runs on 2 threads. From global
+placement on, the stages read ``constraints/func.sdc`` with
+``constraints/flow.sdc``, and from detailed placement on they also source
+flow/procs.tcl. Setup is timed at the slow corner (1.08 V, 125 C) and hold at
+the slow and fast corners. The stages time the kit's standard-cell Liberty
+files, and the final report times the platform's copy that sign-off reads
+(section 4.13). The flow's SDC releases ``scan_en`` and ``test_mode``, so that
+shift paths are repaired for hold with the functional ones.
 
 Each stage writes its database under a temporary name and renames it once
 complete, so an interrupted stage leaves no database behind. A stage that
@@ -70,8 +77,8 @@ hash file under ``hash/`` that is rewritten only when the input's md5 sum
 changes, and the stage depends on those hash files. A fresh checkout with new
 file dates therefore reruns nothing, and a stage reruns exactly when the
 content of one of its inputs changes. The kit views and the platform's
-``config.mk`` and ``setRC.tcl`` share one hash (``hash/kit.md5``), on which
-every stage depends.
+``config.mk``, ``setRC.tcl`` and standard-cell Liberty files share one hash
+(``hash/kit.md5``), on which every stage depends.
 
 The inputs that each group of stages hashes are given below.
 
@@ -83,6 +90,8 @@ synth                       flow/synth.tcl, design.json, every RTL file, tech/ce
 scan to power_grid          own script, previous database, flow/settings.tcl, tech/cells.tcl, kit
 global_place to finish      as above, and constraints/\*.sdc, flow/procs.tcl, flow/layer_rc.tcl,
                             flow/stage_margins.tcl
+views                       flow/views.tcl, final.odb, flow/settings.tcl, tech/cells.tcl,
+                            constraints/\*.sdc, kit
 ==========================  ======================================================================
 
 Because each stage hashes the database of the stage before it, a rerun
@@ -95,22 +104,25 @@ most for the tech stage, whose script can change without changing
 
 The first stage to run again after a change is given below.
 
-=====================================================  ==============================
-Change                                                 Rerun starts at
-=====================================================  ==============================
-Kit views, platform config.mk or setRC.tcl             tech, then every stage
-flow/tech_setup.tcl with a new tech/cells.tcl          tech, then synth
-RTL, design.json or flow/synth.tcl                     synth
-flow/settings.tcl                                      scan
-A stage script                                         that stage
-constraints/\*.sdc, flow/procs.tcl                     global_place
-flow/layer_rc.tcl, flow/stage_margins.tcl              global_place
-=====================================================  ==============================
+=========================================================  ======================
+Change                                                     Rerun starts at
+=========================================================  ======================
+Kit views, platform config.mk, setRC.tcl or cell Liberty   tech, then every stage
+flow/tech_setup.tcl with a new tech/cells.tcl              tech, then synth
+RTL, design.json or flow/synth.tcl                         synth
+flow/settings.tcl                                          scan
+A stage script                                             that stage
+constraints/\*.sdc, flow/procs.tcl                         global_place
+flow/layer_rc.tcl, flow/stage_margins.tcl                  global_place
+=========================================================  ======================
 
 The stages before global placement also source the two tables but time
 nothing, so they do not hash them. ``make rc-fit`` and ``make margins``
 rewrite the two committed tables from a finished run (section 5.4 and 5.5),
 and the next build therefore starts again at global placement.
+``make rc-check`` and ``make margins-check`` rewrite only the records
+(``runs/rc_fit.rst``, ``runs/stage_margins.rst``) and leave the tables, so
+they start no rerun.
 
 The power grid's feed points are copied to ``signoff/derby_dmap.power.toml``
 whenever ``power_grid.odb`` changes, because sign-off reads them from there.
@@ -363,28 +375,60 @@ gets a buffer.
 
 Each SRAM's clock pins are then hung on one buffer beside them, fed from the
 trunk level whose arrival leads the SRAM's neighbouring flops by 0.75 ns. The
-search tries feeds of ``sg13g2_buf_8`` or ``sg13g2_buf_16``, with a repeater
-on feeds over 800 um, settles a macro within 0.72 to 0.78 ns, and tries
-again those that drift out of 0.70 to 0.80 ns in later rounds. The lead
-itself comes from the SRAM read path (Derby-DMAP block specification,
-section 4). The stage then repairs design rules, setup with the clock-tree
-margin, and hold with a margin of 0.10 ns using the hold cells alone, and
-repairs design rules once more. In run signoff_third the leads after the tree
-were 0.697 to 0.831 ns and hold repair added 1,422 cells.
+search tries feeds of ``sg13g2_buf_8`` or ``sg13g2_buf_16``, settles a macro
+within 0.72 to 0.78 ns, and tries again those that drift out of 0.70 to
+0.80 ns in later rounds. A feed over 400 um is driven by ``sg13g2_buf_16``
+alone, because in run signoff_fifth a repeater fed by ``sg13g2_buf_8`` over
+about 700 um saw 0.519 ns of slew at its input. A feed over 800 um also gets a
+``sg13g2_buf_16`` repeater halfway. The lead itself comes from the SRAM read
+path (Derby-DMAP block specification, section 4).
+
+The stage then repairs design rules, setup with the clock-tree margin, and
+hold with a margin of 0.10 ns using the hold cells alone. Buffer removal is
+skipped in the setup repair, because with the stage margin its slew estimate
+ran for over 20 minutes on the first endpoint. Legalization and repair move
+the branch buffers and the flops, so every SRAM clock lead is measured again
+afterwards. A macro outside 0.70 to 0.80 ns is searched again over all its
+branches, and setup and hold are repaired once more. A last design repair
+follows. In run signoff_third, before the leads were measured again after
+repair, the leads after the tree were 0.697 to 0.831 ns and hold repair added
+1,422 cells.
+
+Clock nets stay on the default routing rule. A non-default rule with double
+spacing on Metal2 to Metal5 for the 714 clock nets above the leaves was tried
+in run release_1_0, to even out their coupling (12 to 135 fF per net in run
+signoff_third). The incremental global route of the hold repair then dropped
+the rule on some nets to relieve congestion and stopped in its maze router
+(GRT-0183), so the rule was taken out again.
 
 4.10 Global route
 -----------------
 
 Signals and clocks are routed on Metal2 to Metal5 with the layer adjustments
 of section 5.3 and 30 congestion iterations. Any overflow stops the stage and
-keeps ``groute_failed.odb`` for the congestion map. On global-route
-parasitics the stage repairs slew and load with 25% in hand, setup with the
-global-route margin, hold with 0.10 ns, and slew and load again, rerouting
-incrementally after each group. Antennas are repaired with layer jumpers
-only, because a diode in the octave channel found no legal site and stopped
-the stage. The global-route length of every net on every layer is written
-for the RC fit. In run signoff_third setup went from -2.27 ns before repair to
--0.22 ns (TNS -0.34 ns), hold to +0.08 ns, with no overflow.
+keeps ``groute_failed.odb`` for the congestion map. The repairs then run in
+three groups:
+
+- Slew and load with 25% in hand, judged on the placement estimate inside an
+  incremental global route. The flow's legalization places the new cells
+  before the incremental route ends.
+- Setup with the global-route margin and without buffer removal, then hold
+  with 0.10 ns, both on global-route parasitics.
+- Slew and load once more, as in the first group.
+
+Design repair on global-route parasitics legalizes its own cells. It put 23
+long-wire buffers over the SRAM rows and at the core's top edge, where no free
+site was within reach, and the stage stopped (DPL-0036). The incremental
+global route is started ahead of the design repair so that it follows the new
+nets, because a repair ahead of it crashed the legalization in the router's
+callback (signal 11). Buffer removal is left out of the setup repair for the
+same reason as in the clock tree stage.
+
+Antennas are repaired with layer jumpers only, because a diode in the octave
+channel found no legal site and stopped the stage. The global-route length of
+every net on every layer and the route guides are written for the RC fit. In
+run signoff_third setup went from -2.27 ns before repair to -0.22 ns (TNS
+-0.34 ns), hold to +0.08 ns, with no overflow.
 
 The 25% slew and load margin was set after the first routed run, whose
 extraction found 39 pins up to 1.51 ns against 1.2 ns and SRAM read-data pins
@@ -411,9 +455,13 @@ rules, the cut resistances of the technology LEF, and capacitance scaled by
 1.12 at the slow and 0.88 at the fast corner. The stage repairs slew and load
 with 10% in hand, setup with 0.05 ns of margin, puts a named ``sg13g2_buf_8``
 beside every gate of a failing path whose output slew exceeds 0.5 ns, sizes
-again, and repairs hold with 0.05 ns. Unchanged cells are locked while the new
-and resized ones are legalized, only the nets whose pins or cells changed lose
-their wires, and those are routed again with up to two diode rounds.
+again, and repairs hold with 0.05 ns. Every other driver whose extracted slew
+is within 10% of the 1.2 ns transition limit gets the same buffer, because the
+design repair judges a routed net by its estimate and in run signoff_fifth
+left a single-strength gate at 1.22 ns on a clock gate enable. Unchanged cells
+are locked while the new and resized ones are legalized, only the nets whose
+pins or cells changed lose their wires, and those are routed again with up to
+two diode rounds.
 
 The buffers are named in the script because ``insert_buffer`` without names
 crashed OpenROAD (signal 11), and the explicit buffers replace
@@ -428,20 +476,63 @@ signoff_fifth      -1.372 ns        -0.778 ns      113               -0.80 ns
 =================  ===============  =============  ================  ==========
 
 Run signoff_third used sizing alone, and signoff_fifth added the three
-buffers. The extracted figure is that of the finish stage.
+buffers. The extracted figure is that of the finish stage as it then stood,
+timed with the kit's Liberty files and the flow's SDC. The final report of
+section 4.13 reads -0.618 ns on signoff_fifth, as sign-off does.
 
 4.13 Finish
 -----------
 
 The finish stage fills the rows, saves ``final.odb`` and writes the DEF, the
 netlist without fill and an abstract LEF, all ahead of extraction. It then
-extracts the layout as the ECO does, writes one SPEF per corner, times the
-layout (``reports/final.txt``, ``reports/endpoints_extracted.txt``), writes a
-Liberty model per corner and the SDC of both modes, each in an OpenROAD
-process of its own, and streams the GDS with KLayout from the DEF, the kit's
-LEF files and GDS views. The stage stops on an empty or orphaned cell in the
-GDS, the SRAMs' empty bit-cell placeholders excepted. It also draws
-``runs/layout.png``.
+extracts the layout as the ECO does and writes one SPEF per corner.
+
+The final report (``reports/final.txt``, ``reports/endpoints_extracted.txt``)
+is made in an OpenROAD process of its own and times the layout as sign-off
+does. It reads the platform's standard-cell Liberty files, which sign-off
+reads, instead of the kit's. The kit's release differs in pin capacitance
+ranges and delay tables, and read 0.18 ns worse than sign-off on the worst
+endpoint of run signoff_fifth. The parasitics are read ahead of the
+constraints, so that port delays resolve against the extracted clock
+arrival, and ``constraints/func.sdc`` is read alone, because
+``constraints/flow.sdc`` releases the test inputs for repair only.
+
+The stage then streams the GDS with KLayout from the DEF, the kit's LEF files
+and GDS views. It stops on an empty or orphaned cell in the GDS, the SRAMs'
+empty bit-cell placeholders excepted. It also draws ``runs/layout.png``.
+
+4.14 Hand-off views
+-------------------
+
+``make views`` writes the remaining hand-off views from ``final.odb`` with
+flow/views.tcl and checks every view against the block. Each Liberty model is
+written in an OpenROAD process of its own, because with several corners loaded
+the fast model took the slow clock-to-output. The models are timed from the
+functional SDC with its driving cells removed, because ``set_drive`` does not
+replace a driving cell and the model would otherwise count the driver into
+every arc, the clock ports included.
+
+The views, the step that writes them and their checks are listed below.
+
+====================  ==============================  =======  ============================================
+View                  File under views/               Written  Check
+====================  ==============================  =======  ============================================
+Abstract LEF          ``derby_dmap.lef``              finish   pins and die edges against the layout,
+                                                               obstructions over every layout shape
+SPEF per corner       ``derby_dmap_CORNER.spef``      finish   read back, every routed net annotated
+Netlist               ``derby_dmap.v``                views    connections bit by bit against final.odb
+Netlist with          ``derby_dmap_supplies.v``       views    as above, and every supply pin on its
+supplies                                                       grid net
+SDC per mode          ``derby_dmap_MODE.sdc``         views    read back without warning, both clocks and
+                                                               a delay on every constrained port
+Liberty per corner    ``derby_dmap_CORNER.lib``       views    every arc within 20 ps of the block's own
+                                                               timing at that corner
+====================  ==============================  =======  ============================================
+
+CORNER is slow, typ or fast, and MODE is func or shift. The SDC of each mode
+is written as the timer read it at the slow corner, with port delays resolved
+against this layout's clock arrival. The GDS (``final.gds``) is checked by the
+finish stage as described above.
 
 5 Derived settings
 ==================
@@ -480,7 +571,11 @@ belong to no group, so the placer would keep them out of the fence. Before
 every legalization a cell whose neighbours all lie in one fence's group, or
 that stands inside the hull of a fence and the SRAMs facing it, joins that
 group (``adopt_fenced_cells`` in flow/settings.tcl). Antenna repair opens the
-fences while it runs, and the diodes join the fence they stand in.
+fences while it runs, and the diodes join the fence they stand in. Every other
+repair leaves the fences closed. With the fences open during the repairs after
+the global route, the adopted cells were left unlegalized at their
+neighbours' centre, and the next incremental global route found no pin access
+on one of them (DRT-0073).
 
 A 140 um channel without a fence let the placer spread the engine over both
 sides of the lower SRAM row, and global routing overflowed by 18,491 there
@@ -514,32 +609,42 @@ micron, the via resistances, and the slow and fast corners' capacitance
 estimated parasitics follow the block's own extraction rather than the
 platform's values, which were fitted on other designs. ``make rc-fit`` runs
 flow/rc_fit.py on a finished run. It takes every net over 50 um that the
-global route also holds, fits per layer the values per micron of global-route
-length that reproduce the extracted totals, and rewrites flow/layer_rc.tcl
-and its record runs/rc_fit.rst. ``make rc-seed`` writes the platform's values
-instead, for a block that has not been extracted yet. The target is agreement
-within 10% of extraction.
+global route also holds and fits per layer the values per micron that
+reproduce the extracted totals. The lengths are those that
+``estimate_parasitics -global_routing`` charges, which are the guide segments
+from gcell centre to gcell centre and a wire from every pin to the centre of
+its gcell on the pin's layer (Metal2 at least). The script rewrites
+flow/layer_rc.tcl and its record runs/rc_fit.rst. ``make rc-seed`` writes the
+platform's values instead, for a block that has not been extracted yet.
 
-The table in use was fitted on run rc_fit_first (commit 96c3990, 16,792
-nets). Its capacitance against the platform's is given below. Every figure of
-this table is replaced when the table is fitted again, and must be read again
-from flow/layer_rc.tcl after the next ``make rc-fit``.
+The estimate with the table in use must lie within 10% of extraction on every
+routed layer. This is judged by the total error, which is the estimate summed
+over the nets against the extraction summed likewise, so each net weighs by
+its extracted capacitance. ``make rc-check`` applies the limit to a finished
+run and writes the record without changing the table.
 
-========  =================  ================  ==========
-Layer     Platform fF/um     In use fF/um      In use
-                                               ohm/um
-========  =================  ================  ==========
-Metal2    0.1691             0.1142            1.581
-Metal3    0.1828             0.1480            0.895
-Metal4    0.1665             0.1404            0.927
-Metal5    0.0857             0.1630            0.578
-========  =================  ================  ==========
+The table in use was fitted on run signoff_third (commit ba1a330, 16,920
+nets). Its values, the platform's capacitance, and the total error that the
+previous table (fitted on run rc_fit_first) gave on the same nets are listed
+below.
 
-Against the extraction of run signoff_third the totals of this table agree
-within 3.2% on Metal2 to Metal5, while the mean of the per-net ratios lies
-18 to 47% high, because a short net's capacitance depends on its neighbours.
-The run record of signoff_third gives this comparison in its section 6. That
-fit was measured in a scratch checkout and not committed.
+========  ==============  ============  =============  ==================
+Layer     Platform fF/um  In use fF/um  In use ohm/um  Previous table
+                                                       on signoff_third
+========  ==============  ============  =============  ==================
+Metal2    0.1691          0.1146        1.600          -0.3%
+Metal3    0.1828          0.1840        1.130          -19.5%
+Metal4    0.1665          0.1614        1.077          -13.0%
+Metal5    0.0857          0.1757        0.620          -7.2%
+========  ==============  ============  =============  ==================
+
+The previous table had been fitted on the global-route guide lengths, which
+are not the lengths that the estimate uses, and it missed the 10% limit on
+Metal3 and Metal4. The fit matches the totals of its own run by construction.
+Per net the error remains wide, with a median of -3.6 to +8.2% and 10th and
+90th percentiles of -29.4 and +107.7% at the extremes, because a short net's
+capacitance depends on its neighbours. On Metal2 the estimate length is 31.8%
+longer than the routed length. The per-layer figures are in runs/rc_fit.rst.
 
 5.5 Stage margins
 -----------------
@@ -555,21 +660,24 @@ up to 10 ps. The script rewrites flow/stage_margins.tcl and its record
 runs/stage_margins.rst, or the record alone with ``MARGINS_RECORD_ONLY=1``.
 ``make margins-seed`` writes zeros for a new block.
 
-The margins in use and those recorded from run signoff_third are given
-below. The figures of both columns must be read again from
-flow/stage_margins.tcl and runs/stage_margins.rst after the next
-``make margins``.
+No endpoint that meets a stage's margin in use at that stage may fail after
+extraction. ``make margins-check`` applies this rule to a finished run and
+writes the record without changing the table.
 
-==============  ===========  ===================
-Stage           In use       signoff_third
-==============  ===========  ===================
-Placement       0.00 ns      2.03 ns (recorded)
-Clock tree      0.00 ns      1.70 ns (recorded)
-Global route    0.00 ns      0.94 ns (recorded)
-==============  ===========  ===================
+The margins in use come from run signoff_third (commit ba1a330), which itself
+ran with no margin. The margins and their counts on that run are given below.
+Of 23,768 endpoints, 404 ended within 0.5 ns of failing.
 
-No run has used the recorded margins yet, so their effect on area, hold and
-run time is not measured.
+==============  =======  =========  ================================
+Stage           In use   Met        Met and failed after extraction
+==============  =======  =========  ================================
+Placement       2.03 ns  21,998     0
+Clock tree      1.70 ns  21,449     0
+Global route    0.94 ns  22,924     0
+==============  =======  =========  ================================
+
+The effect of the margins on area, hold and run time is not in the figures of
+signoff_third, which ran without them.
 
 5.6 Repair margins
 ------------------
@@ -587,14 +695,15 @@ groute              slew and load 25%      section 4.10
 eco                 slew and load 10%,     none recorded
                     setup 0.05 ns,
                     hold 0.05 ns
+eco                 slew 90% of limit      section 4.12
 ==================  =====================  ==============================================
 
 6 Checks and sign-off
 =====================
 
 The project's own checks and the targets that run them are given below.
-Every check but the placed timing report is also shown failing on a bad input
-kept under ``tests/cases``.
+Every check but the placed timing report is also shown failing on a bad
+input, kept under ``tests/cases`` or made by the check's own script.
 
 ==========================  ==================================  =================================================
 Check                       Target                              Reads and judges
@@ -611,18 +720,33 @@ Insertion delay             make clock-checks                   final.odb, clk_c
                                                                 the SRAM clock lead against 0.7 to 0.8 ns
 Bad layouts                 make backend-check-cases            both clock checks and the floorplan check must
                                                                 fail their bad inputs
+Hand-off views              make views                          every view against the block (section 4.14)
+Damaged views               make views-check-cases              each view check must fail its damaged copy
+Layer RC                    make rc-check                       the table in use against extraction within 10%
+                                                                by total error (section 5.4), and must fail the
+                                                                table read a quarter high
+Stage margins               make margins-check                  the margins in use against extraction
+                                                                (section 5.5), and must fail when one endpoint is
+                                                                made to fail by 0.1 ns after extraction
 X-check                     make xcheck                         four-state simulation of the RTL
 Scan shift                  make scan-shift                     shift through every chain of the netlist
 ==========================  ==================================  =================================================
 
+The damaged views are a LEF pin moved to another edge, a model's setup arc
+made 200 ps late, a supply pin on the other supply, and a SPEF cut in half
+beside a missing shift SDC. The damaged endpoint of the margin check is the
+one with the most slack at global route.
+
 ``make ci`` runs the sign-off function group, the X-check, the flow through
 global placement with the floorplan check and its damaged case, and early
 sign-off of the placed database. ``make signoff`` runs every stage to the
-GDS, the own checks on the final layout with their bad inputs, and then the
-machine's ``signoff run`` on both modes and every corner with 8 jobs.
-``make signoff RECORD=1`` also records the run's figures in
-``runs/signoff.csv``. Sign-off's own checks are its own and are not
-described here.
+GDS, the own checks on the final layout with their bad inputs, the hand-off
+views with their damaged copies, the layer RC and margin checks, and then the
+machine's ``signoff run`` on both modes and every corner with 8 jobs. The two
+records of the layer RC and margin checks name the run after ``RUN_NAME``
+(``make signoff RUN_NAME=NAME``) and the commit. ``make signoff RECORD=1``
+also records the run's figures in ``runs/signoff.csv``. Sign-off's own checks
+are its own and are not described here.
 
 7 Block-specific scripts
 ========================
@@ -647,6 +771,9 @@ flow/scan.tcl                 scan twins of four flops                  the twin
 flow/global_place.tcl         7 clk_core chains, 1 clk_reg chain        its own chain count for each clock
 flow/cts.tcl                  SRAM clock lead of 0.75 ns, root          its own lead from its macros' timing, or
                               buffers on clk_core and clk_reg           none, and its own clock ports
+flow/backend.mk, VIEW_FILES   the view file names                       its own design name
+checks/views_netlist.py,      design name                               its own design name
+tests/cases/views/damage.py
 checks/insertion.tcl          2.7 ns insertion, 0.7 to 0.8 ns lead      its own limits
 flow/eco.tcl                  sign-off parasitics under                 its own sign-off folder
                               build/signoff/derby_dmap
@@ -660,9 +787,9 @@ checks/floorplan.tcl          this block's floorplan targets            its own 
 
 The fence procedure (``adopt_fenced_cells``) and the antenna repair inside
 fences do nothing on a block without regions. The tech set-up, flow/procs.tcl,
-the global route, the detailed route, the finish stage and the two fitting
-scripts hold nothing of Derby-DMAP beyond the design name and macro masters
-read from flow/settings.tcl.
+the global route, the detailed route, the finish stage, flow/views.tcl and the
+two fitting scripts hold nothing of Derby-DMAP beyond the design name and
+macro masters read from flow/settings.tcl.
 
 8 Run time, threads and memory
 ==============================
@@ -720,8 +847,13 @@ signoff run, 8 jobs                signoff_third   44 min 22 s
 
 The ECO of signoff_fifth took nearly twice as long as that of
 signoff_third. It rerouted 113 nets against 84, and the cause of the
-difference in time has not been traced. ``make ci``, ``make rc-fit`` and
-``make margins`` were not part of either run and their cost is not measured.
+difference in time has not been traced. The finish times include the
+Liberty models and mode SDC that ``make views`` now writes. ``make ci``,
+``make rc-fit``, ``make margins``, ``make views`` with its damaged copies,
+``make rc-check`` and ``make margins-check`` were not part of either run and
+their cost is not measured. Both runs predate the stage margins, the clock
+spacing rule and the present repair order at global route, so their times
+from detailed placement on need not hold for later runs.
 
 9 Figures that follow the tables
 ================================
@@ -730,11 +862,11 @@ flow/layer_rc.tcl and flow/stage_margins.tcl are rewritten whenever a run is
 fitted, and the following figures of this document must then be read again:
 
 - The in-use capacitance and resistance of section 5.4, the run that the
-  table was fitted on, its net count, and the agreement with extraction
-  (3.2% on the totals, 18 to 47% on the per-net mean).
-- The margins in use and the recorded margins of section 5.5, and the run
-  that they come from.
+  table was fitted on, its net count, the previous table's error and the
+  per-net spread.
+- The margins in use of section 5.5, the run that they come from, and its
+  endpoint counts.
 - The results of global route, detailed route, ECO and finish quoted in
   sections 4.9 to 4.12, which a new table changes.
-- The run times of section 8 from global placement on, which a nonzero
-  margin changes.
+- The run times of section 8 from global placement on, which a new margin
+  changes.
