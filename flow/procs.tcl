@@ -28,10 +28,8 @@ proc legalize {} {
 }
 
 # Runs a repair command with the exclusive fences opened, and then lets the
-# new cells join the fence that they stand in. Once a global route exists,
-# the repair legalizes its own cells, and a buffer that it puts in the octave
-# channel has no free site outside the fence within reach (23 long-wire
-# buffers stopped the global-route stage this way).
+# new cells join the fence that they stand in. The adopted cells stand at
+# their neighbours' centre, so a legalization must follow.
 proc with_open_fences {args} {
     set block [ord::get_db_block]
     set exclusive {}
@@ -206,8 +204,13 @@ proc antenna_rounds {route_arguments limit} {
         set before {}
         foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
         global_route -start_incremental
-        if {[catch {repair_antennas_in_fences -iterations 1 -ratio_margin 10} message]
-            && [catch legalize]} {
+        # Diodes that join a fence stand at their neighbours' centre until
+        # legalized. Without the legalization after a successful repair, the
+        # ECO of run release_1_0 found no pin access on one (DRT-0073).
+        if {[catch {repair_antennas_in_fences -iterations 1 -ratio_margin 10} message]} {
+            puts "antenna repair: $message"
+        }
+        if {[catch legalize message]} {
             # Diodes without a legal site are taken out again, and the rounds
             # end with the violations reported.
             foreach inst [$block getInsts] {
