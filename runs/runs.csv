@@ -31,3 +31,13 @@ signoff_third,2026-12-25,ba1a330,signoff,-0.818,-1.199,0.069,0,0,1140425,whole s
 signoff_fourth,2026-12-25,13fb743,finish,-1.05,-2.23,0.06,,0,,ECO with buffering and pin swaps on the routed database of signoff_third; estimated -0.596 before reroute; rebuffering failed (RSZ-0075); stopped before its own checks
 signoff_fifth,2026-12-25,042f511,finish,-0.80,-1.55,0.06,,0,,ECO on the routed database of signoff_third: sizing then a buf_8 after 3 weak gates of failing paths; 113 nets rerouted; 0 router markers; 0 antenna nets
 signoff_fifth,2026-12-25,042f511,signoff,-0.618,-0.886,0.069,0,0,1140517,whole signoff run with --record under the pending list of c0d68e5: SIGNOFF OPEN; 27 passed; open slack electrical; power 85.5 mW; IR 0.055%; area is cell area
+closure_trial,2026-12-25,a9a0612,detail_place,0.64,0.00,,,,,scratch clone; split term-counter add; stage margins 2.03/1.70/0.94 ns; refitted layer RC; worst slack at placement +0.64 ns against +0.02 ns in signoff_third
+closure_trial,2026-12-25,a9a0612,cts,0.00,0.00,0.10,,,2342618,tree repair stuck over 20 minutes in buffer removal until skipped; capture SRAM 0 lead 0.857 ns
+closure_trial,2026-12-25,a9a0612+,groute,,,,,,,stopped: 23 long-wire buffers of the design repair without a legal site (DPL-0036); with the repair on the placement estimate ahead of the incremental route the legalization crashed (signal 11)
+release_1_0,2026-12-25,4679a86,detail_place,0.64,0.00,,,,,make signoff RECORD=1 from an empty build; synthesis 46544 cells; stages to detailed placement as in closure_trial
+release_1_0,2026-12-25,a606af0,groute,,,,,,,stopped in hold repair: a cell adopted by an opened fence left unlegalized had no pin access (DRT-0073)
+release_1_0,2026-12-25,8646ea9,groute,,,,,,,stopped in hold repair: incremental global route dropped the clock spacing rule on some nets and failed in the maze router (GRT-0183)
+release_1_0,2026-12-25,316d787,cts,0.00,0.00,0.10,,,2342618,clock nets on the default rule again; 13 of 14 SRAM clock pins 0.717 to 0.772 ns lead; capture SRAM 0 0.857 ns
+release_1_0,2026-12-25,316d787,groute,-0.09,-0.10,-0.16,0,,2376694,setup -1.96 ns before repair; hold repair left -0.13 ns on scan data pins of term counters
+release_1_0,2026-12-25,316d787,route,,,,0,0,2377407,0 router markers and 0 antenna nets after two diode rounds
+release_1_0,2026-12-25,316d787,eco,0.064,,0.081,,,,stopped in the ECO's diode rounds (DRT-0073 on a diode adopted by the fence and not legalized); own extraction before repair -0.398 ns setup and 178 slew pins; estimate after repair +0.064 ns (kit cells); no final layout and no sign-off
