@@ -290,7 +290,7 @@ proc beside_pins {inst terms} {
 # gets a repeater halfway: unrepeated feeds of 1250 and 1360 um reached 0.52
 # and 0.55 ns of slew at the slow corner in the first routed run, and a
 # repeater fed by sg13g2_buf_8 still saw 0.519 ns in run signoff_fifth.
-proc hang_macro {inst terms tap feed_master feed_location repeat_location master location name} {
+proc hang_macro {inst terms tap feed_master feed_location repeat_location master location name {trim_master ""}} {
     set block [ord::get_db_block]
     set source $tap
     if {$feed_master ne ""} {
@@ -309,6 +309,15 @@ proc hang_macro {inst terms tap feed_master feed_location repeat_location master
         $source setSigType CLOCK
         [$repeater findITerm X] connect $source
     }
+    if {$trim_master ne ""} {
+        lassign $location x y
+        place_inst -name ${name}_trim -cell $trim_master -location [list [expr {$x - 6.0}] $y] -status PLACED
+        set trim [$block findInst ${name}_trim]
+        [$trim findITerm A] connect $source
+        set source [odb::dbNet_create $block ${name}_trim_net]
+        $source setSigType CLOCK
+        [$trim findITerm X] connect $source
+    }
     place_inst -name $name -cell $master -location $location -status PLACED
     set buffer [$block findInst $name]
     set net [odb::dbNet_create $block ${name}_net]
@@ -322,7 +331,7 @@ proc hang_macro {inst terms tap feed_master feed_location repeat_location master
 
 proc unhang_macro {name} {
     set block [ord::get_db_block]
-    foreach inst_name [list $name ${name}_feed ${name}_repeat] {
+    foreach inst_name [list $name ${name}_trim ${name}_feed ${name}_repeat] {
         set inst [$block findInst $inst_name]
         if {$inst eq "NULL"} continue
         set net [[$inst findITerm X] getNet]
@@ -342,6 +351,14 @@ proc pin_arrival {inst terms} {
 # wire delay, corrected by what the macro's last trial missed.
 set buffer_delay {sg13g2_buf_4 0.20 sg13g2_buf_8 0.17 sg13g2_buf_16 0.16}
 set wire_delay 0.0004
+# A trim buffer beside the macro's buffer adds one light stage to a branch. The
+# tree's levels near a macro can leave a gap: after the tree of run
+# release_1_0, the taps within 550 um of capture SRAM 0 were an early delay
+# net, whose branch gave a lead of 0.857 ns, and levels arriving at 1.35 ns or
+# later, which with a feed, a buffer and the wire leave under 0.4 ns; the
+# search found nothing in 0.7 to 0.8 ns.
+set trim_masters {sg13g2_buf_4 sg13g2_buf_8}
+set trim_delay {sg13g2_buf_4 0.12 sg13g2_buf_8 0.10}
 set stub_limit 100.0
 set repeat_limit 800.0
 set strong_feed_limit 400.0
@@ -377,12 +394,16 @@ dict for {inst terms} $sram_clock_pins {
         }
         dict for {master delay} $buffer_delay {
             if {$distance <= $stub_limit} {
-                lappend branches [list $net_name "" {} {} $master [expr {$at + $delay + $wire_delay * $distance}]]
+                lappend branches [list $net_name "" {} {} $master [expr {$at + $delay + $wire_delay * $distance}] ""]
             }
             set feed_masters [expr {$distance > $strong_feed_limit ? {sg13g2_buf_16} : {sg13g2_buf_8 sg13g2_buf_16}}]
             foreach feed_master $feed_masters {
-                lappend branches [list $net_name $feed_master $beside $repeat $master \
-                    [expr {$at + [dict get $buffer_delay $feed_master] + $repeat_delay + $delay + $wire_delay * $distance}]]
+                set guess [expr {$at + [dict get $buffer_delay $feed_master] + $repeat_delay + $delay + $wire_delay * $distance}]
+                lappend branches [list $net_name $feed_master $beside $repeat $master $guess ""]
+                foreach trim_master $trim_masters {
+                    lappend branches [list $net_name $feed_master $beside $repeat $master \
+                        [expr {$guess + [dict get $trim_delay $trim_master]}] $trim_master]
+                }
             }
         }
     }
@@ -420,9 +441,9 @@ proc settle_leads {} {
                 if {![llength $choice]} continue
                 set position [lindex $choice 1]
                 dict lappend macros $inst tried $position
-                lassign [lindex [dict get $macro branches] $position] net_name feed_master feed_location repeat_location master guess
+                lassign [lindex [dict get $macro branches] $position] net_name feed_master feed_location repeat_location master guess trim_master
                 hang_macro $inst [dict get $macro terms] [$block findNet $net_name] $feed_master $feed_location \
-                    $repeat_location $master [dict get $macro location] [dict get $macro name]
+                    $repeat_location $master [dict get $macro location] [dict get $macro name] $trim_master
                 lappend used_taps $net_name
                 lappend trials [list $inst $position $guess]
             }
@@ -476,9 +497,9 @@ proc hang_best {} {
     dict for {inst macro} $macros {
         if {[dict get $macro settled]} continue
         lassign [dict get $macro best] miss lead position
-        lassign [lindex [dict get $macro branches] $position] net_name feed_master feed_location repeat_location master guess
+        lassign [lindex [dict get $macro branches] $position] net_name feed_master feed_location repeat_location master guess trim_master
         hang_macro $inst [dict get $macro terms] [$block findNet $net_name] $feed_master $feed_location \
-            $repeat_location $master [dict get $macro location] [dict get $macro name]
+            $repeat_location $master [dict get $macro location] [dict get $macro name] $trim_master
     }
 }
 
@@ -535,8 +556,8 @@ if {$restarted} {
 set lead_rows {}
 dict for {inst macro} $macros {
     lassign [dict get $macro best] miss lead position
-    lassign [lindex [dict get $macro branches] $position] net_name feed_master feed_location repeat_location master guess
-    set cells [string trim "$feed_master [expr {[llength $repeat_location] ? {sg13g2_buf_16} : {}}] $master"]
+    lassign [lindex [dict get $macro branches] $position] net_name feed_master feed_location repeat_location master guess trim_master
+    set cells [string trim "$feed_master [expr {[llength $repeat_location] ? {sg13g2_buf_16} : {}}] $trim_master $master"]
     lappend lead_rows [list [$inst getName] [dict get $macro name] [join $cells +] $net_name \
         [llength [dict get $macro neighbours]]]
 }
