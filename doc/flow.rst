@@ -380,8 +380,13 @@ within 0.72 to 0.78 ns, and tries again those that drift out of 0.70 to
 0.80 ns in later rounds. A feed over 400 um is driven by ``sg13g2_buf_16``
 alone, because in run signoff_fifth a repeater fed by ``sg13g2_buf_8`` over
 about 700 um saw 0.519 ns of slew at its input. A feed over 800 um also gets a
-``sg13g2_buf_16`` repeater halfway. The lead itself comes from the SRAM read
-path (Derby-DMAP block specification, section 4).
+``sg13g2_buf_16`` repeater halfway. A branch may also carry a trim buffer
+(``sg13g2_buf_4`` or ``sg13g2_buf_8``) beside the macro's buffer, one light
+stage more: in the first attempt of run release_1_0 the taps near capture
+SRAM 0 gave either 0.857 ns or under 0.4 ns, and the macro never settled;
+with the trim stage, the tree of run release_1_0 set all 14 pins within 0.704
+to 0.793 ns. The lead itself comes from the SRAM read path (Derby-DMAP block
+specification, section 4).
 
 The stage then repairs design rules, setup with the clock-tree margin, and
 hold with a margin of 0.10 ns using the hold cells alone. Buffer removal is

@@ -12,9 +12,10 @@ set_thread_count 8
 # The layout is extracted in a session of its own, because extraction drops
 # the router's patches from the database. Nominal rules, the cut resistances
 # of the technology LEF, and the capacitance spread of the kit's other rule
-# sets at the slow and fast corners.
+# sets at the slow and fast corners. ECO_DB names the database of a later
+# round.
 if {[info exists ::env(ECO_EXTRACT)]} {
-    read_db $flow_dir/route.odb
+    read_db [expr {[info exists ::env(ECO_DB)] ? $::env(ECO_DB) : "$flow_dir/route.odb"}]
     extract_corners $flow_dir/eco_ [dict filter $capacitance_scale key slow fast]
     exit
 }
@@ -61,46 +62,61 @@ dict for {corner file} $parasitics {
         set source "own extraction"
     }
 }
-if {$source eq "own extraction"} {
+
+# Extracts the database in a session of its own and reads the result.
+proc own_extraction {database} {
+    global flow_dir
     file mkdir $flow_dir/logs
-    exec env ECO_EXTRACT=1 openroad -no_init -exit flow/eco.tcl >& $flow_dir/logs/eco_extract.log
-    set parasitics [list slow $flow_dir/eco_slow.spef fast $flow_dir/eco_fast.spef]
+    exec env ECO_EXTRACT=1 ECO_DB=$database openroad -no_init -exit flow/eco.tcl >& $flow_dir/logs/eco_extract.log
+    return [list slow $flow_dir/eco_slow.spef fast $flow_dir/eco_fast.spef]
 }
 
 # A flat layout may carry slashes in its names, so the divider is the file's own.
-dict for {corner file} $parasitics {
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
-    read_spef -corner $corner $file
-    sta::set_path_divider /
+proc read_parasitics {parasitics} {
+    dict for {corner file} $parasitics {
+        sta::set_path_divider [lindex [exec grep -m1 DIVIDER $file] 1]
+        read_spef -corner $corner $file
+        sta::set_path_divider /
+    }
+}
+
+# Sign-off holds fanout to 8 with antenna diodes aside, so diodes are not
+# counted here either.
+proc fanout_violations {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { incr loads }
+        }
+        if {$loads > 8} { incr count }
+    }
+    return $count
 }
 
 proc violations {} {
-    utl::teeStringBegin
-    report_check_types -max_fanout -violators
-    set fanout [llength [regexp -all -inline -line {VIOLATED} [utl::teeStringEnd]]]
     return [list \
         setup       [format %.3f [sta::worst_slack -max -scene slow]] \
         hold_slow   [format %.3f [sta::worst_slack -min -scene slow]] \
         hold_fast   [format %.3f [sta::worst_slack -min -scene fast]] \
         slew        [sta::max_slew_violation_count] \
         capacitance [sta::max_capacitance_violation_count] \
-        fanout      $fanout]
+        fanout      [fanout_violations]]
 }
 
-set before [violations]
-set handle [open $report a]
-puts $handle "parasitics: $source"
-puts $handle "before: $before"
-close $handle
-puts "parasitics: $source"
-puts "before: $before"
-
-dict with before {
-    set clean [expr {$setup >= 0 && $hold_slow >= 0 && $hold_fast >= 0 && $slew == 0 && $capacitance == 0 && $fanout == 0}]
+proc clean {figures} {
+    dict with figures {
+        return [expr {$setup >= 0 && $hold_slow >= 0 && $hold_fast >= 0 && $slew == 0 && $capacitance == 0 && $fanout == 0}]
+    }
 }
-if {$clean} {
-    save_stage eco
-    exit
+
+proc note {line} {
+    global report
+    set handle [open $report a]
+    puts $handle $line
+    close $handle
+    puts $line
 }
 
 # -----------------------------------------------------------------------------
@@ -122,34 +138,11 @@ proc net_prints {} {
     return $prints
 }
 
-set prints_before [net_prints]
-remove_fillers
-
-# Detailed routing leaves every cell FIRM, which legalization never moves, so
-# a resized cell overlapped its neighbours. Standard cells become PLACED, and
-# the unchanged ones are locked around legalization below.
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# Setup repair may buffer: in the first run with the fitted RC, the worst
-# endpoints after extraction were driven by single-strength gates through
-# 0.12 pF of routed wire (0.8 ns of slew), which sizing alone left 0.99 ns
-# short.
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
-
 # A gate on a failing path that drives long routed wire gets a buffer beside
-# it. The rebuffering of repair_timing failed on such nets (RSZ-0075), and
-# single-strength gates were left driving 0.12 pF at 0.8 ns of slew.
+# its output pin. The rebuffering of repair_timing failed on such nets
+# (RSZ-0075), and single-strength gates were left driving 0.12 pF at 0.8 ns
+# of slew. The buffer stands at the pin, not at the cell's origin, which for
+# a macro is hundreds of microns away.
 set buffered {}
 proc buffer_driver {pin} {
     global buffered dbu
@@ -157,105 +150,185 @@ proc buffer_driver {pin} {
     if {$net eq ""} return
     set net_name [get_full_name $net]
     if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL" || $net_name in $buffered} return
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    }
     # Without explicit names, insert_buffer crashed in the name uniquifier.
     set name eco_buffer_[llength $buffered]
+    while {[[ord::get_db_block] findInst $name] ne "NULL"} { append name _b }
     insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name $name -net_name ${name}_net \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     lappend buffered $net_name
 }
 
-foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0 -corner slow] {
-    foreach pin [[$path_end path] pins] {
-        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.5} continue
+# Driver pins of the nets with a pin over its transition or capacitance limit
+# on the extraction. Macro inputs have limits of their own (0.6 ns on the
+# octave SRAMs' data pins), which a driver's own slew does not show.
+proc limit_violators {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [utl::teeStringEnd]
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        if {[get_property $pin direction] eq "output"} {
+            lappend drivers $pin
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            lappend drivers $driver
+        }
+    }
+    return [lsort -unique $drivers]
+}
+
+proc repair_round {round} {
+    global block tech buffered
+    # Setup repair may buffer: in the first run with the fitted RC, the worst
+    # endpoints after extraction were driven by single-strength gates through
+    # 0.12 pF of routed wire (0.8 ns of slew), which sizing alone left 0.99 ns
+    # short.
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
+
+    set count [llength $buffered]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0 -corner slow] {
+        foreach pin [[$path_end path] pins] {
+            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.5} continue
+            buffer_driver $pin
+        }
+    }
+
+    # Drivers within a tenth of the transition limit after extraction get the
+    # same buffer. repair_design judges a routed net by its estimate, and in
+    # run signoff_fifth left a single-strength gate at 1.22 ns on a clock gate
+    # enable.
+    set slew_limit [expr {0.9 * $tech(max_transition)}]
+    foreach pin [get_pins -of_objects [get_cells *] -filter "direction==output"] {
+        if {[get_property $pin slew_max] <= $slew_limit} continue
         buffer_driver $pin
     }
-}
-
-# Drivers within a tenth of the transition limit after extraction get the same
-# buffer. repair_design judges a routed net by its estimate, and in run
-# signoff_fifth left a single-strength gate at 1.22 ns on a clock gate enable.
-set slew_limit [expr {0.9 * $tech(max_transition)}]
-foreach pin [get_pins -of_objects [get_cells *] -filter "direction==output"] {
-    if {[get_property $pin slew_max] <= $slew_limit} continue
-    buffer_driver $pin
-}
-puts "weak drivers buffered: [llength $buffered]"
-if {[llength $buffered]} {
-    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -skip_buffering
-}
-
-repair_hold 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-
-set after [violations]
-append_report $report report_check_types -max_slew -max_capacitance -max_fanout -violators
-set handle [open $report a]
-puts $handle "weak drivers buffered: [llength $buffered]"
-puts $handle "after repair, changed nets estimated: $after"
-close $handle
-puts "after repair: $after"
-
-# Cells that the repair left alone are locked, so that legalizing moves only
-# new and resized cells.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    foreach pin [limit_violators] {
+        buffer_driver $pin
     }
-}
-legalize
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-# Where a new cell found no free site beside locked neighbours (three
-# overlaps in the first routed run), the neighbours may move too; their nets
-# are rerouted like the others below.
-if {[catch check_placement]} {
-    legalize
-    if {[catch {check_placement -verbose} message]} {
-        error "legalization left overlaps: $message"
+    set count [expr {[llength $buffered] - $count}]
+    note "round $round: drivers buffered: $count"
+    if {$count} {
+        repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -skip_buffering
     }
-}
 
-set touched 0
-set prints_after [net_prints]
-dict for {name pins} $prints_after {
-    if {[dict exists $prints_before $name] && [dict get $prints_before $name] eq $pins} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr touched
-}
-global_route -end_incremental
-puts "nets rerouted: $touched"
-if {!$touched} {
-    filler_placement $tech(fill_cells)
-    save_stage eco
-    exit
+    repair_hold 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 }
 
 # -----------------------------------------------------------------------------
-# Detailed route and fill
+# Rounds
 # -----------------------------------------------------------------------------
+# A round repairs on the extracted layout, legalizes the new and resized
+# cells, reroutes the nets that changed and mends the antennas. The next round
+# reads a new extraction of the result: after one round of run release_1_0,
+# the final extraction still held 17 pins over their transition limit, among
+# them octave SRAM data pins (0.69 ns against 0.6) and a net whose diode came
+# in the round's own antenna repair (1.55 ns).
 set route_arguments [list \
     -output_drc  $flow_dir/reports/eco_drc.rpt \
     -output_maze $flow_dir/reports/eco_maze.log \
     -droute_end_iter 64 \
     -verbose 1]
-detailed_route {*}$route_arguments
-filler_placement $tech(fill_cells)
+set rounds 3
 
-# Rerouted nets can break the antenna rules again.
-antenna_rounds $route_arguments 2
-global_connect
-check_placement
+if {$source eq "own extraction"} {
+    set parasitics [own_extraction $flow_dir/route.odb]
+}
+read_parasitics $parasitics
+note "parasitics: $source"
 
-set handle [open $report a]
-puts $handle "nets rerouted: $touched"
-puts $handle "router violations: [drt::detailed_route_num_drvs]"
-puts $handle "antenna violations: [check_antennas]"
-close $handle
+for {set round 1} {$round <= $rounds} {incr round} {
+    set before [violations]
+    note "round $round before: $before"
+    if {[clean $before]} break
+
+    set prints_before [net_prints]
+    remove_fillers
+
+    # Detailed routing leaves every cell FIRM, which legalization never moves,
+    # so a resized cell overlapped its neighbours. Standard cells become
+    # PLACED, and the unchanged ones are locked around legalization below.
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+
+    global_route -start_incremental
+    repair_round $round
+
+    set after [violations]
+    append_report $report report_check_types -max_slew -max_capacitance -max_fanout -violators
+    note "round $round after repair, changed nets estimated: $after"
+
+    # Cells that the repair left alone are locked, so that legalizing moves
+    # only new and resized cells.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    legalize
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    # Where a new cell found no free site beside locked neighbours (three
+    # overlaps in the first routed run), the neighbours may move too; their
+    # nets are rerouted like the others below.
+    if {[catch check_placement]} {
+        legalize
+        if {[catch {check_placement -verbose} message]} {
+            error "legalization left overlaps: $message"
+        }
+    }
+
+    set touched 0
+    set prints_after [net_prints]
+    dict for {name pins} $prints_after {
+        if {[dict exists $prints_before $name] && [dict get $prints_before $name] eq $pins} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr touched
+    }
+    global_route -end_incremental
+    note "round $round nets rerouted: $touched"
+    if {!$touched} {
+        filler_placement $tech(fill_cells)
+        break
+    }
+
+    detailed_route {*}$route_arguments
+    filler_placement $tech(fill_cells)
+    # Rerouted nets can break the antenna rules again.
+    antenna_rounds $route_arguments 2
+    global_connect
+    check_placement
+    note "round $round router violations: [drt::detailed_route_num_drvs]"
+    note "round $round antenna violations: [check_antennas]"
+
+    # The next round, and the last figures, read a new extraction.
+    write_db $flow_dir/eco_round.odb
+    read_parasitics [own_extraction $flow_dir/eco_round.odb]
+    file delete $flow_dir/eco_round.odb
+}
+note "after the rounds, on the last extraction: [violations]"
 
 save_stage eco
