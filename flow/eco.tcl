@@ -143,13 +143,26 @@ proc net_prints {} {
 # (RSZ-0075), and single-strength gates were left driving 0.12 pF at 0.8 ns
 # of slew. The buffer stands at the pin, not at the cell's origin, which for
 # a macro is hundreds of microns away.
+# A net that a round buffered and that the next extraction still finds over a
+# limit gets the buffer's strongest size instead: in run release_1_0, 27 pins
+# were over after the second round, on nets that the first rounds had
+# buffered, and a third round with one buffer per net left them all.
 set buffered {}
+set strengthened {}
 proc buffer_driver {pin} {
-    global buffered dbu
+    global buffered strengthened dbu
     set net [get_nets -of_objects $pin]
     if {$net eq ""} return
     set net_name [get_full_name $net]
-    if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL" || $net_name in $buffered} return
+    if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} return
+    if {$net_name in $buffered} {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}} {
+            replace_cell $cell sg13g2_buf_16
+            lappend strengthened [get_full_name $cell]
+        }
+        return
+    }
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     if {!$found} {
         lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
@@ -187,8 +200,51 @@ proc limit_violators {} {
     return [lsort -unique $drivers]
 }
 
+# A register clocked straight from a net of the tree's upper levels, beside
+# the leaf buffers that the net feeds, gets a leaf buffer of its own where its
+# clock slew at the slow corner is over the leaves' 0.2 ns. The tree builder
+# leaves about 40 registers on such nets; on the layout of run release_1_0
+# one of them, u_octave.op_host[0], stood 325 um from its buffer and saw 372
+# ps of clock slew at the typical corner against sign-off's 150 ps.
+proc buffer_lone_sinks {} {
+    global tech dbu
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set trunk 0
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master getName] in $tech(clock_buffers)} { set trunk 1; continue }
+            if {[$master isBlock] || [$master getName] in $tech(clock_gates)} continue
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin ne "" && [get_property $pin is_register_clock] && [get_property $pin slew_max] > 0.2} {
+                lappend sinks [list $iterm $pin]
+            }
+        }
+        if {!$trunk} continue
+        foreach sink $sinks {
+            lassign $sink iterm pin
+            lassign [$iterm getAvgXY] found x y
+            set name eco_leaf_$count
+            insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_4 -buffer_name $name -net_name ${name}_net \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 4.0}]]
+            incr count
+        }
+    }
+    # The new nets are clock nets.
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match eco_leaf_*_net* [$net getName]]} { $net setSigType CLOCK }
+    }
+    return $count
+}
+
 proc repair_round {round} {
-    global block tech buffered
+    global block tech buffered strengthened
+    if {$round == 1} {
+        note "round 1: registers on upper clock nets given a leaf buffer: [buffer_lone_sinks]"
+    }
     # Setup repair may buffer: in the first run with the fitted RC, the worst
     # endpoints after extraction were driven by single-strength gates through
     # 0.12 pF of routed wire (0.8 ns of slew), which sizing alone left 0.99 ns
@@ -213,12 +269,14 @@ proc repair_round {round} {
         if {[get_property $pin slew_max] <= $slew_limit} continue
         buffer_driver $pin
     }
+    set strong [llength $strengthened]
     foreach pin [limit_violators] {
         buffer_driver $pin
     }
     set count [expr {[llength $buffered] - $count}]
-    note "round $round: drivers buffered: $count"
-    if {$count} {
+    set strong [expr {[llength $strengthened] - $strong}]
+    note "round $round: drivers buffered: $count, buffers strengthened: $strong"
+    if {$count || $strong} {
         repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal -skip_buffering
     }
 
