@@ -240,10 +240,113 @@ proc buffer_lone_sinks {} {
     return $count
 }
 
+# The clock tree as extracted. In run release_1_0 the tree's upper nets on the
+# octave side, each a sg13g2_buf_8 driving 0.26 to 0.30 pF, put the octave
+# registers' clock at up to 2.90 ns at the slow corner (2.7 ns allowed) and
+# the SRAM clock leads at 0.81 to 1.19 ns, against 0.70 to 0.80 ns after the
+# tree. A clock buffer whose net reaches a load with over 0.2 ns of slew at
+# the slow corner gets the next size.
+set clock_net_slew 0.2
+proc strengthen_clock_nets {} {
+    global clock_net_slew
+    set next {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $next $master]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin eq ""} continue
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $clock_net_slew} continue
+        set cell [get_cells -quiet [$inst getName]]
+        if {$cell eq ""} continue
+        replace_cell $cell [dict get $next $master]
+        incr count
+    }
+    return $count
+}
+
+# Registers around a macro, as flow/cts.tcl and checks/insertion.tcl find
+# them: those that feed its inputs or take its outputs.
+proc macro_neighbours {inst} {
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin is_register_clock]} continue
+        if {[$iterm isInputSignal]} { lappend inputs $pin } else { lappend outputs $pin }
+    }
+    set cells {}
+    if {[llength $inputs]} { lappend cells {*}[get_fanin -to $inputs -startpoints_only -flat -only_cells] }
+    if {[llength $outputs]} { lappend cells {*}[get_fanout -from $outputs -endpoints_only -flat -only_cells] }
+    set clocks {}
+    foreach cell $cells {
+        if {[get_property $cell is_memory] || [get_property $cell is_macro]} continue
+        lappend clocks {*}[get_pins -of_objects $cell -filter is_register_clock]
+    }
+    return [lsort -unique $clocks]
+}
+
+# A macro whose clock leads its registers by more than 0.80 ns at the slow
+# corner gets sg13g2_buf_4 stages ahead of its clock buffer, about 0.12 ns
+# each, for a lead of 0.75 ns. One that leads by less than 0.70 ns is
+# reported: its branch has no stage that the ECO could take out.
+set lead_stage_delay 0.12
+proc set_sram_leads {round} {
+    global dbu lead_stage_delay
+    set stages 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set neighbours [macro_neighbours $inst]
+        if {![llength $neighbours]} continue
+        set pins {}
+        foreach term {A_CLK B_CLK} {
+            set iterm [$inst findITerm $term]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend pins [get_pins [$inst getName]/$term] }
+        }
+        if {![llength $pins]} continue
+        set flops [expr {[tcl::mathop::+ 0.0 {*}[lmap pin $neighbours {get_property $pin arrival_max_rise}]] / [llength $neighbours]}]
+        set at [expr {[tcl::mathop::+ 0.0 {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
+        set lead [expr {$flops - $at}]
+        if {$lead < 0.70} {
+            note [format "round %d: %s leads by %.3f ns, under 0.70 ns" $round [$inst getName] $lead]
+            continue
+        }
+        if {$lead <= 0.80} continue
+        set count [expr {max(1, round(($lead - 0.75) / $lead_stage_delay))}]
+        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]]
+        lassign [[sta::sta_to_db_inst $buffer] getLocation] x y
+        for {set stage 0} {$stage < $count} {incr stage} {
+            set name eco_lead_${round}_${stages}
+            insert_buffer -load_pins [get_pins [get_full_name $buffer]/A] -buffer_cell sg13g2_buf_4 -buffer_name $name \
+                -net_name ${name}_net -location [list [expr {double($x) / $dbu - 6.0 * ($stage + 1)}] [expr {double($y) / $dbu}]]
+            incr stages
+        }
+        note [format "round %d: %s leads by %.3f ns, %d stages added" $round [$inst getName] $lead $count]
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match eco_lead_*_net* [$net getName]]} { $net setSigType CLOCK }
+    }
+    return $stages
+}
+
 proc repair_round {round} {
     global block tech buffered strengthened
     if {$round == 1} {
         note "round 1: registers on upper clock nets given a leaf buffer: [buffer_lone_sinks]"
+    }
+    note "round $round: clock buffers given the next size: [strengthen_clock_nets]"
+    # Leads are set on an extraction that follows the clock buffers' sizes.
+    if {$round > 1} {
+        set_sram_leads $round
     }
     # Setup repair may buffer: in the first run with the fitted RC, the worst
     # endpoints after extraction were driven by single-strength gates through
