@@ -452,21 +452,44 @@ then 0 nets broke the antenna rules.
 4.12 ECO
 --------
 
-The ECO repairs the routed layout on extracted parasitics. It reads sign-off's
-SPEF where that is newer than the routed database and covers every routed net.
-Otherwise it extracts the layout in an OpenROAD process of its own, since
-extraction drops the router's patches. Extraction uses the platform's nominal
-rules, the cut resistances of the technology LEF, and capacitance scaled by
-1.12 at the slow and 0.88 at the fast corner. The stage repairs slew and load
-with 10% in hand, setup with 0.05 ns of margin, puts a named ``sg13g2_buf_8``
-beside every gate of a failing path whose output slew exceeds 0.5 ns, sizes
-again, and repairs hold with 0.05 ns. Every other driver whose extracted slew
-is within 10% of the 1.2 ns transition limit gets the same buffer, because the
-design repair judges a routed net by its estimate and in run signoff_fifth
-left a single-strength gate at 1.22 ns on a clock gate enable. Unchanged cells
-are locked while the new and resized ones are legalized, only the nets whose
-pins or cells changed lose their wires, and those are routed again with up to
-two diode rounds.
+The ECO repairs the routed layout on extracted parasitics, in up to three
+rounds. The first round reads sign-off's SPEF where that is newer than the
+routed database and covers every routed net; otherwise, and in every later
+round, the layout is extracted in an OpenROAD process of its own, since
+extraction drops the router's patches. Extraction uses the platform's
+nominal rules, the cut resistances of the technology LEF, and capacitance
+scaled by 1.12 at the slow and 0.88 at the fast corner. A round stops the
+rounds when its extraction shows no setup, hold, transition, capacitance or
+fanout miss (fanout counted with antenna diodes aside, as sign-off counts
+it).
+
+A round first sets the clock on the extraction. In the first round a
+register clocked straight from an upper net of the tree, with over 0.2 ns of
+clock slew at slow, gets a ``sg13g2_buf_4`` leaf buffer of its own (on the
+one-round trial layout, run eco_trial, ``u_octave.op_host[0]`` stood 325 um
+from its buffer at 372 ps of clock slew at typical, against sign-off's
+150 ps). In every round a clock buffer whose net reaches a load with over
+0.2 ns of slew at slow gets the next size, because in run release_1_0 the
+octave side's upper clock nets, each a ``sg13g2_buf_8`` on 0.26 to 0.30 pF
+of routed wire, put registers at up to 2.90 ns at slow (2.7 ns allowed). From
+the second round, a macro whose clock leads its registers by over 0.80 ns
+gets ``sg13g2_buf_4`` stages, about 0.12 ns each, ahead of its clock buffer,
+for a lead of 0.75 ns; the leads of release_1_0 had grown from 0.70 to 0.79 ns
+after the tree to 0.81 to 1.19 ns on the final extraction. A macro leading by
+less than 0.70 ns is reported, since its branch has no stage that the ECO
+could take out.
+
+The round then repairs slew and load with 10% in hand, setup with 0.05 ns
+of margin, puts a named ``sg13g2_buf_8`` beside the output pin of every gate
+of a failing path whose output slew exceeds 0.5 ns, and of every driver whose
+extracted slew is within 10% of the 1.2 ns transition limit or whose net has
+any pin over its own transition or capacitance limit (the octave SRAMs' data
+pins allow 0.6 ns, and their outputs 64 fF), sizes again, and repairs hold
+with 0.05 ns. A net that an earlier round buffered and that is still over a
+limit gets a ``sg13g2_buf_16`` in place of its buffer. Unchanged cells are
+locked while the new and resized ones are legalized, only the nets whose pins
+or cells changed lose their wires, and those are routed again with up to two
+diode rounds.
 
 The buffers are named in the script because ``insert_buffer`` without names
 crashed OpenROAD (signal 11), and the explicit buffers replace
@@ -701,6 +724,10 @@ eco                 slew and load 10%,     none recorded
                     setup 0.05 ns,
                     hold 0.05 ns
 eco                 slew 90% of limit      section 4.12
+eco                 clock slew 0.2 ns      section 4.12
+eco                 SRAM lead over         section 4.12
+                    0.80 ns, 0.12 ns
+                    a stage
 ==================  =====================  ==============================================
 
 6 Checks and sign-off

@@ -1,20 +1,150 @@
 Run release_1_0: make signoff towards release 1.0
 =================================================
 
-The run was meant as the release run of the closure commits: ``make signoff
-RECORD=1`` from a fresh clone and an empty build, 8 threads a stage. It did
-not reach the final layout, so there is no sign-off verdict and release 1.0
-was not made.
+``RUN_NAME=release_1_0 make signoff RECORD=1`` in a fresh clone with an empty
+build, 8 threads a stage. Sign-off's verdict was ``SIGNOFF FAIL``, so release
+1.0 was not made and ``signoff run --release`` was not run. The run was made
+twice: a first attempt, on 25 December, stopped in the ECO
+(section 6); the run recorded here is the second.
 
 1 How the run went
 ------------------
 
-The clone started from an empty build at commit 4679a86 and built every stage
-to the clock tree. Three faults then stopped the global-route and ECO stages.
-Each was fixed in a commit that changed only the stopped stage's script or
-the clock-tree script, the fix was pulled into the same clone, and make
-signoff was started again there, so make rebuilt only the stages whose
-inputs had changed.
+The clone started from an empty build at commit b19575c (the SRAM clock
+lead's trim stage) at 00:14 and built every stage to the routed database.
+The ECO's single round, tried meanwhile on the first attempt's routed
+database (run eco_trial), had left 17 pins over their transition limit, so
+the ECO was rewritten to work in rounds (commit 63f0c73). That commit was
+pulled into the clone two minutes into the ECO, the ECO was stopped and
+``make signoff RECORD=1`` was started again there; make rebuilt only the ECO
+and the stages after it, since no other stage's inputs had changed. The
+sign-off and the own checks therefore judge the flow of commit 63f0c73. A
+commit that only removed two pending rows followed later and was not part of
+this run.
+
+Stage times come from the file times of the saved databases; the clone ran
+beside another full run and a trial, about 16 to 24 threads on 15 cores, so
+they are longer than the stages alone would take.
+
+=================  ============  ===================================================
+Stage              Time          Result
+=================  ============  ===================================================
+synth to power     35 s          46,544 cells after synthesis
+grid
+global_place       7 min 16 s
+detail_place       2 min 57 s    worst setup slack +0.64 ns with the 2.03 ns margin
+cts                19 min 19 s   14 SRAM clock pins led by 0.704 to 0.793 ns
+groute             16 min 48 s   WNS -0.90 ns, TNS -1.20 ns, hold 0.00 ns, no
+                                 overflow
+route              54 min 35 s   0 router markers, 0 antenna nets
+eco                1 h 7 min     three rounds, see section 2
+finish             2 min         GDS, DEF, netlist, SPEF, picture
+own checks and     56 min        section 3 and 4
+sign-off
+=================  ============  ===================================================
+
+The whole run took 3 hours 58 minutes of wall time.
+
+2 ECO rounds
+------------
+
+Each round's figures are those of its extraction before the repair, timed
+with the kit's cell Liberty:
+
+=====  =========  =========  =========  =====  ===========  ==========  ============
+Round  Setup ns   Hold slow  Hold fast  Slew   Capacitance  Buffered    Nets rerouted
+=====  =========  =========  =========  =====  ===========  ==========  ============
+1      -0.617     +0.092     -0.007     185    2            89          309
+2      -0.061     +0.241     +0.044     30     1            7           47
+3      -0.071     +0.242     +0.067     27     1            0           12
+after  -0.053     +0.242     +0.067     0      0
+=====  =========  =========  =========  =====  ===========  ==========  ============
+
+Round 3 buffered nothing: its 27 pins lay on nets that earlier rounds had
+buffered, and the round's script skipped those. The reroute of 12 nets
+cleared them all on the last extraction. The flow's final report, with
+sign-off's cell Liberty, read the same worst setup slack as sign-off.
+
+3 Sign-off
+----------
+
+``SIGNOFF FAIL derby_dmap (not signed off): 26 passed; failed: slack, clocks,
+electrical; not applicable: frozen, rebuilt, levels, faults, record``, after
+2,855 s with 8 jobs. DRC (2,613 s), LVS, antenna, IR drop, routing, macros,
+equivalence, gate-level simulation, coverage, mutants and the goals
+(die area included) passed. The failed lines:
+
+- ``fail pending/slew/*: nothing fails under the pending row
+  derby_dmap:electrical:slew/*: remove the row``: transition, capacitance and
+  fanout were met everywhere.
+- ``fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending
+  row``: setup was met, +0.193 ns at slow in func. Both rows were removed
+  after the run.
+- ``fail port_skew/func/slow_1p08V_125C/clk_core: 0.56074 ns (at most 0.5),
+  u_octave.op_clear[5]$_DFF_PN0_/CLK at 2.609, mean 2.049; 1 of 125 port
+  registers over``.
+- ``fail slew/func/typ_1p20V_25C: 361.58 ps (at most 150),
+  u_tie.relative_base[41]$_DFF_P_/CLK; 2 of 9263 pins over``, and the same in
+  shift. That register hangs on the upper net ``clknet_7_54_0_clk_core_regs``
+  beside its leaf buffers.
+
+Figures: setup +0.193 ns at slow, +2.893 ns at typical, +3.249 ns at fast
+(shift +7.444 ns); hold +0.079 ns at fast, +0.157 ns at typical, +0.278 ns at
+slow; clk_core mean arrival 2.049 ns at slow, skew 1.011 ns; power 86.85 mW;
+IR drop 0.052%; cell area 1,177,707 um2 (58.8%); wire 4.43 m; 0 DRC
+markers. runs/signoff.csv holds them.
+
+4 Own checks
+------------
+
+==================  ======  ====================================================
+Step                Result  Figures
+==================  ======  ====================================================
+clock-checks        FAIL    clock slew 0.685 ns at clkbuf_leaf_21_clk_core/A at
+                            slow (0.5 allowed), fed by a sg13g2_buf_16 over about
+                            520 um; 2 register clock pins over 0.150 ns at
+                            typical. Insertion up to 2.900 ns at slow (2.7
+                            allowed) on 203 octave registers. SRAM clock leads
+                            0.798 to 1.188 ns, 12 of 14 pins outside 0.70 to
+                            0.80 ns
+clock-check-cases   PASS    the bad layouts fail both checks (1,915 s)
+floorplan-final     PASS
+scan-shift          PASS    every chain, with its bad chains failing
+xcheck              PASS    with its broken cases failing
+views               PASS    GDS, LEF, Liberty per corner, netlists, SPEF, SDC
+views-cases         PASS    each damaged view fails its check
+rc-check            PASS    total error +0.3, +0.5, +2.5, +4.0% on Metal2 to
+                            Metal5 for the table in use (runs/rc_fit.rst)
+margins-check       PASS    no endpoint meeting a margin in use failed after
+                            extraction (runs/stage_margins.rst)
+==================  ======  ====================================================
+
+The layer RC table and the stage margins were thus measured on a run that
+used them. The clock misses have one cause: on the octave side the tree's
+upper nets are single ``sg13g2_buf_8`` stages on 0.26 to 0.30 pF of routed
+wire (``clkbuf_3_3_0``, ``5_15_0`` and ``7_61_0`` on the path to
+``u_octave.u_terms.read_select[25]``), so the octave registers' clock
+arrived up to 0.45 ns later than after the tree, and the SRAM leads, set
+against those registers at the tree, grew with it. The leads after the tree
+had all been within 0.704 to 0.793 ns.
+
+5 What followed
+---------------
+
+Commit aefa1e9 makes the ECO set the clock on the extraction (next size for
+a clock buffer whose net reaches a load over 0.2 ns of slew, buf_4 stages
+ahead of a macro's clock buffer where its lead is over 0.80 ns), and
+commit feb3685 gives a leaf buffer to a register on an upper clock net, and
+a stronger buffer to a net that an earlier round buffered. No sign-off has
+judged them at the time of this record.
+
+6 First attempt
+---------------
+
+The first attempt started from an empty build at commit 4679a86 on
+25 December. Three faults stopped the global-route and ECO
+stages; each was fixed in the stopped stage's script, pulled into the same
+clone, and make signoff was started again there.
 
 =========  ==============  =================================================================
 Commit     Stopped in      Tool lines and cause
@@ -31,62 +161,19 @@ a606af0    global route    ``[ERROR DRT-0073] No access point for rebuffer79843/
 316d787    ECO             ``[ERROR DRT-0073] No access point for ANTENNA_10/A
                            (sg13g2_antennanp)``. The diode rounds legalized only after a
                            failed repair, so a diode adopted by the octave fence stood at
-                           its neighbours' centre. Fixed after the run: the rounds always
+                           its neighbours' centre. Fixed in e782206: the rounds always
                            legalize.
 =========  ==============  =================================================================
 
-Before the clone, a trial in a scratch clone (run closure_trial, commit
-a9a0612) found two more faults. The clock-tree repair ran for over 20 minutes
-in the buffer removal's slew estimate on one scan enable (buffer removal is
-now skipped at the tree and at global route), and the global-route design
-repair on global-route parasitics legalized 23 of its long-wire buffers
-itself and stopped (``[ERROR DPL-0036] Detailed placement failed``), over the
-SRAM rows and at the core's top edge. That repair now works on the placement
-estimate, after the incremental global route has started, and the flow's own
-legalization places its buffers.
+That attempt's tree left capture SRAM 0 at a lead of 0.857 ns after 32
+trials: the taps within 550 um gave either that or under 0.4 ns. Commit
+b19575c lets a branch carry a trim buffer; the tree of the second attempt set
+all 14 pins within 0.704 to 0.793 ns. Its global route read WNS -0.09 ns and
+hold -0.16 ns, against -0.90 ns and 0.00 ns in the second attempt, whose
+tree differs only in the SRAM branches.
 
-2 Figures
----------
-
-The stages that finished gave the figures below, against the same stages of
-run signoff_third (its ECO figures are those of signoff_fifth, whose ECO ran
-on the routed database of signoff_third). The flow's stages time the kit's cells, so their slack is
-not sign-off's (runs/closure_signoff_fifth.rst, section 2).
-
-=======================================  ===================  ====================
-Figure                                   signoff_third        release_1_0
-=======================================  ===================  ====================
-Cells after synthesis                    46,492               46,544
-Worst setup slack, detailed placement    +0.02 ns             +0.64 ns
-Setup margin carried, placement          0                    2.03 ns
-Worst setup slack, global route start    -2.27 ns             -1.96 ns
-Setup WNS / TNS after global route       -0.22 / -0.34 ns     -0.09 / -0.10 ns
-Hold after global route                  +0.08 ns             -0.16 ns
-Global-route overflow                    0                    0
-Router markers after detailed routing    0                    0
-Antenna nets after detailed routing      0                    0
-Design area after routing                2,344,530 um2        2,377,407 um2
-ECO, own extraction before repair        -1.372 ns            -0.398 ns
-ECO, estimate after repair               -0.778 ns            +0.064 ns
-=======================================  ===================  ====================
-
-The ECO's extraction before repair found 178 pins over the 1.2 ns transition
-(18 in signoff_fifth), because the global-route design repair now judges the
-placement estimate. The ECO buffered 58 drivers, and its estimate after
-repair still listed 71 pins, most of them on driver nets whose extracted
-parasitics stayed attached after a buffer was inserted. Hold after the global
-route stayed at -0.16 ns on scan data pins of the term counters, where the
-repair stopped short of its margin (``RSZ-0064``). The SRAM clock leads after
-the tree were 0.717 to 0.772 ns at 13 of the 14 pins, and capture SRAM 0
-stayed at 0.857 ns after 32 trials and a second search after repair.
-
-3 What was not run
+7 What was not run
 ------------------
 
-The finish stage, the final extraction, the own checks (clock slew,
-insertion and leads, floorplan, scan shift, X-check, views and their damaged
-cases, rc-check, margins-check) and the whole ``signoff run`` were not run on
-this flow, and ``signoff run --release`` was not run. The layer RC table and
-the stage margins adopted in a9a0612 have therefore not been measured on a run
-that used them. The run took 3 hours 57 minutes of wall time from the empty
-build to the ECO's stop, the three stops included, of which the ECO took 1 hour 18 minutes.
+``signoff run --release`` was not run, since the verdict was not PASS. Flat
+timing across a hierarchy does not apply to this flat block.

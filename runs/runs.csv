@@ -37,7 +37,14 @@ closure_trial,2026-12-25,a9a0612+,groute,,,,,,,stopped: 23 long-wire buffers of 
 release_1_0,2026-12-25,4679a86,detail_place,0.64,0.00,,,,,make signoff RECORD=1 from an empty build; synthesis 46544 cells; stages to detailed placement as in closure_trial
 release_1_0,2026-12-25,a606af0,groute,,,,,,,stopped in hold repair: a cell adopted by an opened fence left unlegalized had no pin access (DRT-0073)
 release_1_0,2026-12-25,8646ea9,groute,,,,,,,stopped in hold repair: incremental global route dropped the clock spacing rule on some nets and failed in the maze router (GRT-0183)
-release_1_0,2026-12-25,316d787,cts,0.00,0.00,0.10,,,2342618,clock nets on the default rule again; 13 of 14 SRAM clock pins 0.717 to 0.772 ns lead; capture SRAM 0 0.857 ns
-release_1_0,2026-12-25,316d787,groute,-0.09,-0.10,-0.16,0,,2376694,setup -1.96 ns before repair; hold repair left -0.13 ns on scan data pins of term counters
-release_1_0,2026-12-25,316d787,route,,,,0,0,2377407,0 router markers and 0 antenna nets after two diode rounds
-release_1_0,2026-12-25,316d787,eco,0.064,,0.081,,,,stopped in the ECO's diode rounds (DRT-0073 on a diode adopted by the fence and not legalized); own extraction before repair -0.398 ns setup and 178 slew pins; estimate after repair +0.064 ns (kit cells); no final layout and no sign-off
+release_1_0,2026-12-25,316d787,cts,0.00,0.00,0.10,,,2342618,first attempt: clock nets on the default rule again; 13 of 14 SRAM clock pins 0.717 to 0.772 ns lead; capture SRAM 0 0.857 ns
+release_1_0,2026-12-25,316d787,groute,-0.09,-0.10,-0.16,0,,2376694,first attempt: setup -1.96 ns before repair; hold repair left -0.13 ns on scan data pins of term counters
+release_1_0,2026-12-25,316d787,route,,,,0,0,2377407,first attempt: 0 router markers and 0 antenna nets after two diode rounds
+release_1_0,2026-12-25,316d787,eco,0.064,,0.081,,,,first attempt: stopped in the ECO's diode rounds (DRT-0073 on a diode adopted by the fence and not legalized); own extraction before repair -0.398 ns setup and 178 slew pins; estimate after repair +0.064 ns (kit cells); no final layout and no sign-off
+release_1_0,2026-12-26,b19575c,cts,,,,,,2342451,SRAM clock leads 0.704 to 0.793 ns at all 14 pins with the trim stage
+release_1_0,2026-12-26,b19575c,groute,-0.90,-1.20,0.00,0,,2377818,worst endpoint u_reg_file.access_rdata[16] on the register read mux
+release_1_0,2026-12-26,b19575c,route,,,,0,0,2378433,0 router markers and 0 antenna nets
+release_1_0,2026-12-26,63f0c73,eco,-0.053,,0.067,,0,,three rounds on own extraction (kit cells): round 1 -0.617 ns and 185 slew pins; after the rounds no slew capacitance or fanout miss
+release_1_0,2026-12-26,63f0c73,signoff,0.193,,0.079,0,0,1177707,SIGNOFF FAIL: two stale pending rows (setup and slew met); clocks: port skew 0.561 ns at u_octave.op_clear[5] and clock slew 362 ps at typical on u_tie.relative_base[41]; own clock checks failed (insertion 2.900 ns; 12 SRAM leads 0.806 to 1.188 ns; clock slew 0.685 ns)
+eco_trial,2026-12-26,e782206,eco,0.064,,0.081,,0,,one ECO round on the first attempt routed database of release_1_0; estimate after repair
+eco_trial,2026-12-26,e782206,signoff,0.231,,-0.011,0,0,1175700,SIGNOFF FAIL: 17 slew pins (1.549 ns worst) and 1 capacitance pin; hold -0.011 ns at fast; port skew 0.555 ns; clock slew 372 ps at typical
