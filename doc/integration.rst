@@ -16,11 +16,13 @@ Liberty timing views at the slow, typical and fast corners. The die is
 gives what the chip must provide around it. Ports, formats and registers are
 given in the Derby-DMAP interface specification.
 
-The block is not signed off yet. Sign-off of run signoff_fifth is open on two
-items inside the block: setup misses by 0.618 ns at the slow corner on three
-octave term-count endpoints, and 4 pins reach 1.215 ns of transition against
-1.2 ns. Neither item lies on a port path, but the fix will change the layout, so
-every figure in this note will be measured again. Each figure
+The block is not signed off yet. Sections 2 to 9 give the figures of run
+signoff_fifth, whose sign-off was open on setup and transition inside the
+block. The later run release_1_0 met setup, hold and transition, and missed
+on the clock tree: port skew 0.561 ns against 0.5 ns, a register clock pin at
+362 ps of slew at typical, and octave registers at up to 2.900 ns of
+insertion at slow against the 2.7 ns cap. Its port and clock figures are given
+in section 10; they will change again with the fix of the tree. Each figure
 names the run that made it. Figures marked (est.) rest on the typical corner
 alone or on the SRAMs' abstract views and are estimates.
 
@@ -398,3 +400,53 @@ Hold, mode ``shift``                  +0.196 ns     +0.122 ns     +0.069 ns
 
 A shift simulation of the final netlist of run signoff_fifth passed through
 all 8 chains.
+
+10 Figures of run release_1_0
+=============================
+
+The figures below were measured on the final layout of run release_1_0
+(commit 63f0c73) in the same way as those of sections 4, 5 and 9: OpenSTA on
+the hand-off SPEF of each corner, with the kit's cell and SRAM Liberty, the
+mode ``func`` constraints and, where stated, their 5% OCV derate. The mean
+arrivals and power are sign-off's own.
+
+Insertion delay from the rising edge at the clock pin, without derate, and
+the latest sink with the 5% OCV derate:
+
+===========  ============================  =================  =============  ============
+Corner       ``clk_core`` registers,       ``clk_core`` SRAM  Latest sink,   ``clk_reg``
+             min / mean / max (ns)         pins (ns)          5% OCV (ns)    (ns)
+===========  ============================  =================  =============  ============
+slow         1.748 / 2.074 / 2.762         1.093 to 1.540     2.900          0.648 to 0.676
+typical      1.090 / 1.314 / 1.771         0.702 to 1.028     1.860          0.416 to 0.437
+fast         0.718 / 0.879 / 1.227         0.477 to 0.723     1.288          0.280 to 0.297
+===========  ============================  =================  =============  ============
+
+The latest sink at slow misses the 2.7 ns cap, on the octave side of the
+tree. Sign-off's mean register arrival, from which the port budgets count, was
+2.049 ns on ``clk_core`` and 0.650 ns on ``clk_reg`` at slow, 1.294 and
+0.417 ns at typical, and 0.864 and 0.281 ns at fast; the spread over the
+port registers on ``clk_core`` was 0.561 ns at slow, over the 0.5 ns limit,
+at ``u_octave.op_clear[5]``.
+
+Worst slack of each interface against its budget, with the 5% OCV derate:
+
+================  ===============  ===============  ===============
+Interface         Setup / hold     Setup / hold     Setup / hold
+                  slow (ns)        typical (ns)     fast (ns)
+================  ===============  ===============  ===============
+``dfr_*`` in      2.899 / 0.655    3.486 / 0.407    3.829 / 0.276
+``dfr_ready``     3.123 / 0.858    3.536 / 0.489    3.759 / 0.293
+``ref_phase``     3.371 / 0.663    3.928 / 0.411    4.257 / 0.278
+``ref_slot``      2.980 / 0.568    3.450 / 0.296    3.701 / 0.153
+``fw_*``          2.850 / 0.628    3.395 / 0.338    3.688 / 0.181
+``reg_*`` in      10.473 / 0.735   10.949 / 0.433   11.222 / 0.277
+``reg_*`` out     11.079 / 0.449   11.333 / 0.259   11.476 / 0.157
+================  ===============  ===============  ===============
+
+Every port met its budget at every corner. The scan chains held 1,303 flops
+each on chains 0 to 5, 1,300 on chain 6 and 145 on chain 7 (``clk_reg``), and
+the shift simulation of the final netlist passed through all 8. Sign-off
+measured 86.85 mW at typical on its workload and a static drop of 0.052%
+(0.62 mV) below the 341 VDD and 352 VSS feed points.
+
