@@ -135,8 +135,9 @@ Commit aefa1e9 makes the ECO set the clock on the extraction (next size for
 a clock buffer whose net reaches a load over 0.2 ns of slew, buf_4 stages
 ahead of a macro's clock buffer where its lead is over 0.80 ns), and
 commit feb3685 gives a leaf buffer to a register on an upper clock net, and
-a stronger buffer to a net that an earlier round buffered. No sign-off has
-judged them at the time of this record.
+a stronger buffer to a net that an earlier round buffered. Run
+closure_eco_clock judged them on this run's routed database, with SIGNOFF
+PASS (runs/closure_eco_clock.rst).
 
 6 First attempt
 ---------------

@@ -48,3 +48,5 @@ release_1_0,2026-12-26,63f0c73,eco,-0.053,,0.067,,0,,three rounds on own extract
 release_1_0,2026-12-26,63f0c73,signoff,0.193,,0.079,0,0,1177707,SIGNOFF FAIL: two stale pending rows (setup and slew met); clocks: port skew 0.561 ns at u_octave.op_clear[5] and clock slew 362 ps at typical on u_tie.relative_base[41]; own clock checks failed (insertion 2.900 ns; 12 SRAM leads 0.806 to 1.188 ns; clock slew 0.685 ns)
 eco_trial,2026-12-26,e782206,eco,0.064,,0.081,,0,,one ECO round on the first attempt routed database of release_1_0; estimate after repair
 eco_trial,2026-12-26,e782206,signoff,0.231,,-0.011,0,0,1175700,SIGNOFF FAIL: 17 slew pins (1.549 ns worst) and 1 capacitance pin; hold -0.011 ns at fast; port skew 0.555 ns; clock slew 372 ps at typical
+closure_eco_clock,2026-12-26,aefa1e9,eco,-0.097,,0.053,,0,,three rounds on release_1_0 routed database: 2 leaf buffers and 25 clock buffers sized; 7 SRAM lead stages overshot four octave leads to 0.661 to 0.693 ns; own extraction with kit cells
+closure_eco_clock,2026-12-26,943b3e9,signoff,0.149,,0.066,0,0,1178805,SIGNOFF PASS: 29 groups; port skew 0.278 ns; clock slew 112 ps at typical; own clock checks failed (insertion 2.732 ns; four SRAM leads under 0.70 ns; clock slew 0.676 ns at one leaf input)

@@ -15,79 +15,87 @@ single-port SRAMs. A 50 MHz register port configures the block and reads its
 results. The block is built with the team's own Yosys and OpenROAD Tcl flow,
 one script per stage, driven by make.
 
-![Floorplan and placement of run release_1_0](runs/layout.png)
+![Floorplan and placement of run closure_eco_clock](runs/layout.png)
 
 The picture is drawn by flow/layout_image.py from the final layout of run
-release_1_0 (commit 63f0c73): the six octave SRAMs in two rows along the
+closure_eco_clock (commit 943b3e9): the six octave SRAMs in two rows along the
 north edge with the fenced octave engine (orange) in the channel between
 them, the main logic (blue) in the middle band, the two capture SRAMs on the
 south edge, and the clock tree's cells as dots.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made. Run
-release_1_0, `make signoff RECORD=1` from a fresh clone and an empty build
-(flow of commit 63f0c73), ended with **SIGNOFF FAIL**: 26 groups passed,
-among them DRC, LVS, antenna, IR drop, equivalence, gate-level simulation,
-coverage and mutants, and setup, hold, transition, capacitance and fanout
-were met. What failed:
+Sign-off (`signoff`) gave **SIGNOFF PASS** on run closure_eco_clock (commit
+943b3e9, flow of aefa1e9): every group passed, DRC, LVS, antenna, IR drop,
+equivalence, gate-level simulation, coverage, mutants, setup and hold at
+every corner and mode, transition, capacitance, fanout, clocks (port skew
+and clock slew included) and the die-area goal. That layout was continued
+from the routed database of run release_1_0 by the ECO of this commit; it
+was not built by a `make signoff` from an empty build.
 
-- Two pending rows had nothing left under them (setup and transition, open
-  since signoff_fifth), and were removed after the run.
-- clocks: port skew 0.561 ns at `u_octave.op_clear[5]` (0.5 allowed), and
-  clock slew at typical 362 ps at `u_tie.relative_base[41]` (150 allowed).
-- The own clock checks: insertion up to 2.900 ns at slow (2.7 allowed) on
-  203 octave registers, 12 of 14 SRAM clock leads at 0.806 to 1.188 ns
-  (0.70 to 0.80 required), and 0.685 ns of slew at one leaf buffer's input
-  (0.5 allowed). All other own checks passed, the layer RC and stage-margin
-  checks among them.
+The block is **not released**: release 1.0 has not been made. The release
+run, `make signoff RECORD=1` from a fresh clone and an empty build (run
+release_1_0, flow of 63f0c73), ended with SIGNOFF FAIL on the clock tree
+(port skew 0.561 ns, one register clock pin at 362 ps at typical) and two
+pending rows with nothing left under them, and the ECO that closed those
+misses came after it. No run from an empty build has been made at this
+commit.
 
-The clock misses share one cause: on the octave side the tree's upper nets
-are single `sg13g2_buf_8` stages on 0.26 to 0.30 pF of routed wire, so the
-octave registers' clock arrives up to 0.45 ns later than after the tree,
-where all 14 SRAM leads were within 0.704 to 0.793 ns. runs/release_1_0.rst
-records the run, and runs/eco_trial.rst the ECO trial that led to the ECO's
-rounds. The ECO of this commit sets the clock on the extraction (next size
-for slow clock buffers, stages ahead of an SRAM's clock buffer where its lead
-is too long, a leaf buffer for registers on upper nets); no sign-off has
-judged it yet.
+The project's own clock checks still fail on the signed-off layout, and
+stand as the own rows in `signoff/pending`:
+
+- checks/insertion.tcl: the latest clk_core sink at 2.732 ns at slow with
+  5% OCV (2.7 allowed, 66 octave registers over), and octave SRAMs 2 to 5
+  led by 0.661 to 0.693 ns (0.70 to 0.80 required); 10 of 14 SRAM clock pins
+  are within.
+- checks/clock_slew.tcl: 0.676 ns at slow at one leaf buffer's input
+  (0.5 allowed), fed over about 520 um by a buffer that is already the
+  strongest.
+
+Both come from the tree's octave side, whose upper nets are single
+`sg13g2_buf_8` stages on 0.26 to 0.30 pF of routed wire; the ECO sizes them
+up and adds SRAM lead stages on the extraction, but its lead stages took
+about 0.16 ns each against the 0.12 ns assumed. runs/closure_eco_clock.rst,
+runs/release_1_0.rst and runs/eco_trial.rst record the three runs.
 
 The targets against the measured results, by run:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.695 ns (115 MHz) | +0.193 ns at slow, func; +2.893 ns at typical, +3.249 ns at fast; shift +7.444 ns | release_1_0 |
-| Core clock, global route | nearly met before detailed routing | WNS -0.90 ns, TNS -1.20 ns, hold 0.00 ns, no overflow; the ECO's three rounds closed it | release_1_0 |
-| Hold | 0 ns at slow and fast | +0.079 ns at fast, +0.278 ns at slow | release_1_0 |
-| Update interval per client | at most 16 cycles | 12 cycles | sign-off bench, release_1_0 |
-| Slot to frequency word | at most 8 cycles | 5 cycles | sign-off bench, release_1_0 |
-| Core insertion delay | at most 2.7 ns at slow | up to 2.900 ns on 203 octave registers (miss); mean 2.049 ns | release_1_0 |
-| Clock slew | 0.5 ns at every clock pin; 150 ps at register pins at typical | 0.685 ns at clkbuf_leaf_21_clk_core/A at slow (miss); 362 ps at u_tie.relative_base[41]/CLK at typical (miss) | release_1_0 |
-| Port skew | 0.5 ns | 0.561 ns at u_octave.op_clear[5] (miss) | release_1_0 |
-| SRAM clock lead | 0.7 to 0.8 ns | 0.704 to 0.793 ns at all 14 pins after the tree; 0.798 to 1.188 ns on the final extraction, 12 pins outside (miss) | release_1_0 |
+| Core clock, setup | 8.695 ns (115 MHz) | +0.149 ns at slow, func; +2.979 ns at typical, +3.309 ns at fast; shift +7.444 ns | closure_eco_clock |
+| Core clock, global route | nearly met before detailed routing | WNS -0.90 ns, TNS -1.20 ns, hold 0.00 ns, no overflow; the ECO's rounds closed it | release_1_0 |
+| Hold | 0 ns at slow and fast | +0.066 ns at fast, +0.114 ns at slow | closure_eco_clock |
+| Update interval per client | at most 16 cycles | 12 cycles | sign-off bench, closure_eco_clock |
+| Slot to frequency word | at most 8 cycles | 5 cycles | sign-off bench, closure_eco_clock |
+| Core insertion delay | at most 2.7 ns at slow | latest sink 2.732 ns with 5% OCV, 66 octave registers over (miss, own check); sign-off mean 2.029 ns | closure_eco_clock |
+| Clock slew | 0.5 ns at every clock pin; 150 ps at register pins at typical | 0.676 ns at clkbuf_leaf_21_clk_core/A at slow (miss, own check); 112 ps at register pins at typical | closure_eco_clock |
+| Port skew | 0.5 ns | 0.278 ns | closure_eco_clock |
+| SRAM clock lead | 0.7 to 0.8 ns | 10 of 14 pins within; octave SRAMs 2 to 5 at 0.661 to 0.693 ns (miss, own check) | closure_eco_clock |
 | Starting utilization | 54% | 54.06% at floorplan | signoff_third |
 | Aspect ratio | 1.4:1 | 1.400 | signoff_third |
-| Outline | die area at most 4,139,320 um2 | die 2401.44 x 1723.68 um (4,139,314 um2), core 2381.28 x 1701.00 um | release_1_0 |
+| Outline | die area at most 4,139,320 um2 | die 2401.44 x 1723.68 um (4,139,314 um2), core 2381.28 x 1701.00 um | closure_eco_clock |
 | Cells after synthesis | 1.5 times the plan (sign-off size) | 46,544 (sign-off counts 46,536) | release_1_0 |
-| Line and branch coverage | 90% | 99.5% and 99.5% | sign-off coverage, release_1_0 |
-| Mutants caught | 85% of 30, 70% of 20 control | 100% and 100% | sign-off mutants, release_1_0 |
-| Static IR drop | 3% per rail | 0.052% (0.62 mV), fed at 341 VDD and 352 VSS TopMetal2 crossings (every 150 um) | release_1_0 |
-| Power | | 86.85 mW at typical on the workload run (clock 14.9, sequential 35.3, combinational 21.3, SRAMs 15.4 mW) | release_1_0 |
-| Transition, capacitance, fanout | Liberty and SDC limits | met | release_1_0 |
-| Routing | signals on Metal1 to Metal5, no overflow | 0 overflow, 0 router markers, nothing on TopMetal1 or TopMetal2 | release_1_0 |
-| DRC, LVS, antenna | no violation | DRC 0 markers, LVS clean, no antenna net | release_1_0 |
-| Layer RC fit | within 10% of extraction on average | total error +0.3, +0.5, +2.5, +4.0% on Metal2 to Metal5 for the table in use, fitted on signoff_third (runs/rc_fit.rst) | release_1_0 |
-| Stage margins | from the run records | 2.03, 1.70 and 0.94 ns in use; no endpoint meeting them missed after extraction (runs/stage_margins.rst) | release_1_0 |
+| Line and branch coverage | 90% | 99.5% and 99.5% | sign-off coverage, closure_eco_clock |
+| Mutants caught | 85% of 30, 70% of 20 control | 100% and 100% | sign-off mutants, closure_eco_clock |
+| Static IR drop | 3% per rail | 0.047% (0.56 mV), fed at 341 VDD and 352 VSS TopMetal2 crossings (every 150 um) | closure_eco_clock |
+| Power | | 87.07 mW at typical on the workload run (clock 15.1, sequential 35.2, combinational 21.4, SRAMs 15.4 mW) | closure_eco_clock |
+| Transition, capacitance, fanout | Liberty and SDC limits | met | closure_eco_clock |
+| Routing | signals on Metal1 to Metal5, no overflow | 0 overflow, 0 router markers, nothing on TopMetal1 or TopMetal2 | closure_eco_clock |
+| DRC, LVS, antenna | no violation | DRC 0 markers, LVS clean, no antenna net | closure_eco_clock |
+| Layer RC fit | within 10% of extraction on average | total error -0.2, +0.3, +3.2, +5.3% on Metal2 to Metal5 for the table in use, fitted on signoff_third (runs/rc_fit.rst) | closure_eco_clock |
+| Stage margins | from the run records | 2.03, 1.70 and 0.94 ns in use; no endpoint meeting them missed after extraction (runs/stage_margins.rst) | closure_eco_clock |
 
 Known weaknesses and open items:
 
 - The clock tree on the octave side (above): single buf_8 stages on long
   upper nets, a leaf buffer fed over about 520 um by a buf_16 that has no
-  repeater, and registers hung on upper nets beside leaf buffers. Fixed only
-  in the ECO so far; the tree stage itself is unchanged.
-- The ECO's round skipped nets that an earlier round had buffered (round 3
-  of release_1_0 buffered nothing); a later commit gives such a net a
-  stronger buffer.
+  repeater, and registers hung on upper nets beside leaf buffers. Mended in
+  the ECO only; the tree stage itself is unchanged, and the ECO's SRAM lead
+  stages overshoot (about 0.16 ns each against 0.12 assumed) with no way to
+  take one out.
+- The ECO's third round in release_1_0 buffered nothing, because it skipped
+  nets that earlier rounds had buffered; such a net now gets a stronger
+  buffer, but no closure_eco_clock net needed one.
 - Global route read -0.90 ns on the register read mux
   (`u_reg_file.access_rdata[16]`), against +0.81 ns in the first attempt,
   whose tree differed only in the SRAM branches; extraction read -0.617 ns
@@ -102,7 +110,9 @@ Known weaknesses and open items:
 - The ECO finds the registers around a macro with a copy of the procedure in
   flow/cts.tcl and checks/insertion.tcl; the three copies are to be merged
   when the clock-tree stage next changes.
-- doc/integration.rst still gives the figures of signoff_fifth.
+- doc/integration.rst gives the figures of signoff_fifth in its sections 2
+  to 9 and those of release_1_0 in section 10; the signed-off layout of
+  closure_eco_clock has not been measured for it.
 - The 48-bit integrator and TDEV saturation branches are not reached by the
   testbench (TDEV saturation is checked in the model only), and the testbench
   cannot show a same-cycle SRAM port collision, which the X-check script's
@@ -163,21 +173,22 @@ folder.
 measure. `make signoff` runs them on the final layout and fails where one
 fails:
 
-| Script | Checks | Run release_1_0 |
+| Script | Checks | Run closure_eco_clock |
 |---|---|---|
 | scripts/xcheck.sh | Four-state Icarus simulation: no control output unknown after reset, no SRAM port collision | passed, with its broken cases failing |
 | scripts/scan_shift.sh | Scan shift simulation through every chain of the netlist | passed on the final netlist, every chain, with its bad chains failing |
 | checks/floorplan.tcl | Utilization, aspect, keep-outs, pin sides, macro orientation, chains, routing layers, no TopMetal2 shape | passed on the final layout |
-| checks/clock_slew.tcl | Slew at every clock tree pin, at every corner and mode, against 0.5 ns; it also reports, without judging, the register clock pins over 0.150 ns at typical, which sign-off judges | failed: 0.685 ns at clkbuf_leaf_21_clk_core/A at slow (2 register pins reported over 0.150 ns at typical) |
-| checks/insertion.tcl | Core insertion delay against 2.7 ns and the SRAM clock lead | failed: up to 2.900 ns on 203 octave registers; 12 of 14 SRAM leads outside 0.70 to 0.80 ns |
+| checks/clock_slew.tcl | Slew at every clock tree pin, at every corner and mode, against 0.5 ns; it also reports, without judging, the register clock pins over 0.150 ns at typical, which sign-off judges | failed: 0.676 ns at clkbuf_leaf_21_clk_core/A at slow (none reported over 0.150 ns at typical; 2 in release_1_0) |
+| checks/insertion.tcl | Core insertion delay against 2.7 ns and the SRAM clock lead | failed: up to 2.732 ns on 66 octave registers; 4 of 14 SRAM leads outside 0.70 to 0.80 ns (0.661 to 0.693 ns) |
 | checks/views_*.tcl, checks/views_netlist.py | Hand-off views against the block: LEF pins, sides and obstructions, Liberty arcs within 20 ps of the block's own timing per corner, netlists pin by pin, SPEF and SDC read back | passed, each failing on its damaged copy |
-| flow/rc_fit.py (make rc-check) | Layer RC in use within 10% of extraction by total error on Metal2 to Metal5 | passed (+0.3 to +4.0%) |
+| flow/rc_fit.py (make rc-check) | Layer RC in use within 10% of extraction by total error on Metal2 to Metal5 | passed (-0.2 to +5.3%) |
 | flow/margins.tcl (make margins-check) | No endpoint that meets a stage's margin in use fails after extraction | passed |
 
-All eight ran on the final layout of release_1_0. The two misses stand in
+All eight ran on the final layouts of release_1_0 and closure_eco_clock, with
+the same results but for the figures given. The two misses stand in
 `signoff/pending` as the project's own rows (own:clock_slew, own:insertion).
 Each script is shown to fail on a bad input kept under `tests/cases/` or made
-by the script itself: in release_1_0 the clock slew and insertion checks
+by the script itself: in both runs the clock slew and insertion checks
 failed their bad layouts (a layout without a clk_reg tree, and one whose
 SRAM clock pins hang on leaf nets), and the floorplan check failed the final
 layout with one signal wire added on TopMetal2; CI shows the floorplan check
