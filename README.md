@@ -33,8 +33,9 @@ and clock slew included) and the die-area goal. That layout was continued
 from the routed database of run release_1_0 by the ECO of this commit; it
 was not built by a `make signoff` from an empty build.
 
-The block is **not released**: release 1.0 has not been made. The release
-run, `make signoff RECORD=1` from a fresh clone and an empty build (run
+`signoff run --release` on that layout also passed (SIGNOFF PASS, 30
+groups, at commit 24451e6). The block is still **not released**: release
+1.0 has not been made. The release run, `make signoff RECORD=1` from a fresh clone and an empty build (run
 release_1_0, flow of 63f0c73), ended with SIGNOFF FAIL on the clock tree
 (port skew 0.561 ns, one register clock pin at 362 ps at typical) and two
 pending rows with nothing left under them, and the ECO that closed those
