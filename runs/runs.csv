@@ -50,3 +50,5 @@ eco_trial,2026-12-26,e782206,eco,0.064,,0.081,,0,,one ECO round on the first att
 eco_trial,2026-12-26,e782206,signoff,0.231,,-0.011,0,0,1175700,SIGNOFF FAIL: 17 slew pins (1.549 ns worst) and 1 capacitance pin; hold -0.011 ns at fast; port skew 0.555 ns; clock slew 372 ps at typical
 closure_eco_clock,2026-12-26,aefa1e9,eco,-0.097,,0.053,,0,,three rounds on release_1_0 routed database: 2 leaf buffers and 25 clock buffers sized; 7 SRAM lead stages overshot four octave leads to 0.661 to 0.693 ns; own extraction with kit cells
 closure_eco_clock,2026-12-26,943b3e9,signoff,0.149,,0.066,0,0,1178805,SIGNOFF PASS: 29 groups; port skew 0.278 ns; clock slew 112 ps at typical; own clock checks failed (insertion 2.732 ns; four SRAM leads under 0.70 ns; clock slew 0.676 ns at one leaf input)
+cts_row_crossing,2026-12-26,1ece698+,groute,-1.97,,0.01,0,,,trial: clock buffers put on their loads side of the south octave SRAM row (56 moved 35 cloned); clock nets with a load over 0.3 ns slew at global route 28 to 1; root net took a 1.5 mm crossing and the tree came out 0.2 ns later; not in the flow
+cts_row_crossing,2026-12-26,1ece698,groute,-2.64,,-1.71,0,,,release_1_0 clock tree at global route with clock nets on Metal4 and Metal5: 18 clock nets with a load over 0.3 ns slew against 28 on Metal2 to Metal5; worst clock wire delay 1.656 ns; setup and hold before repair against -1.59 and -0.73 ns on Metal2 to Metal5; not kept
