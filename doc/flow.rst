@@ -877,33 +877,36 @@ X-check with its broken cases      signoff_third   1 min 18 s
 signoff run, 8 jobs                signoff_third   44 min 22 s
 =================================  ==============  ============
 
-Run release_1_0, ``make signoff`` from an empty build at the flow of this
-document's ECO rounds, took 3 hours 58 minutes of wall time. It ran beside
-another full run and a trial, 16 to 24 threads on 15 cores, so its stage
-times below, taken the same way from its file times, are longer than the
-stages alone would take. The detailed router's peak in the route stage was
-6,307 MB, and in the ECO 7,064 MB.
+Run release_1_0_b, the release 1.0 run, took 3 hours 43 minutes of wall
+time for ``make signoff`` from an empty build at commit 1ece698. Until its
+clock tree stage ended, clock tree and global route trials ran beside it
+with 3 to 8 threads, and afterwards only a few minutes of measurement runs.
+Its stage times below are taken the same way from its file times. The
+detailed router's peak was 6,218 MB in the route stage and 7,124 MB in the
+ECO, and global route's pin access peaked at 773 MB.
 
 =================  ==============  ============  =======
 Stage              Run             Time          Threads
 =================  ==============  ============  =======
-synth to power     release_1_0     35 s          1 to 8
+synth to power     release_1_0_b   38 s          1 to 8
 grid
-global_place       release_1_0     7 min 16 s    8
-detail_place       release_1_0     2 min 57 s    8
-cts                release_1_0     19 min 19 s   8
-groute             release_1_0     16 min 48 s   8
-route              release_1_0     54 min 35 s   8
-eco, three rounds  release_1_0     1 h 7 min     8
-finish             release_1_0     2 min         8
-own checks and     release_1_0     56 min        8 jobs
+global_place       release_1_0_b   7 min 48 s    8
+detail_place       release_1_0_b   3 min 6 s     8
+cts                release_1_0_b   20 min 58 s   8
+groute             release_1_0_b   11 min 28 s   8
+route              release_1_0_b   51 min 14 s   8
+eco, three rounds  release_1_0_b   1 h 24 min    8
+finish             release_1_0_b   1 min 42 s    8
+own checks and     release_1_0_b   42 min        8 jobs
 sign-off
 =================  ==============  ============  =======
 
 Of the steps after the flow, the bad layouts of the own clock checks took
-1,915 s, the views 279 s and their damaged copies 173 s, the layer RC check
-56 s, the margin check 4 s, and the sign-off run 2,855 s with 8 jobs, 2,613 s
-of it in DRC.
+1,544 s, the views 291 s and their damaged copies 191 s, the layer RC check
+64 s, the margin check 6 s, and the sign-off run 2,519 s with 8 jobs, 2,352 s
+of it in DRC. Run release_1_0, at the flow of 63f0c73 and beside another
+full run, had taken 3 hours 58 minutes, with the route stage at 54 min 35 s
+and the ECO at 1 h 7 min.
 
 The ECO of signoff_fifth took nearly twice as long as that of
 signoff_third. It rerouted 113 nets against 84, and the cause of the

@@ -16,15 +16,11 @@ Liberty timing views at the slow, typical and fast corners. The die is
 gives what the chip must provide around it. Ports, formats and registers are
 given in the Derby-DMAP interface specification.
 
-The block is not signed off yet. Sections 2 to 9 give the figures of run
-signoff_fifth, whose sign-off was open on setup and transition inside the
-block. The later run release_1_0 met setup, hold and transition, and missed
-on the clock tree: port skew 0.561 ns against 0.5 ns, a register clock pin at
-362 ps of slew at typical, and octave registers at up to 2.900 ns of
-insertion at slow against the 2.7 ns cap. Its port and clock figures are given
-in section 10; they will change again with the fix of the tree. Each figure
-names the run that made it. Figures marked (est.) rest on the typical corner
-alone or on the SRAMs' abstract views and are estimates.
+The figures in this note come from run release_1_0_b, the release 1.0 run
+(commit 1ece698), whose sign-off passed. Three of the block's own clock
+checks are still open on that layout, and section 4.2 gives them. Figures
+marked (est.) rest on the typical corner alone or on the SRAMs' abstract
+views and are estimates.
 
 The corners are listed below.
 
@@ -68,7 +64,7 @@ Tester                 south       Scan ports and test controls (section 9).
 
 Signal pins sit on the die edge, on Metal3 on the west and east edges and on
 Metal2 on the south edge. The north edge has no pin. The order along each edge
-in the final layout of run signoff_fifth is given below, with positions in um
+in the final layout of run release_1_0_b is given below, with positions in um
 from the die's lower-left corner (y on the west and east edges, x on the south
 edge). Buses run from bit 0 at the lower position.
 
@@ -76,13 +72,13 @@ edge). Buses run from bit 0 at the lower position.
 Edge   Ports, in order             Count  From (um)   To (um)     Pitch (um)
 =====  ==========================  =====  ==========  ==========  ===========
 west   ``dfr_valid``               1      227.64
-west   ``dfr_data[0..63]``         64     233.52      610.26      5.88, 6.30
-west   ``dfr_ready``               1      616.14
-west   ``ref_phase[0..47]``        48     626.22      984.48      7.56, 7.98
-west   ``ref_slot[0..3]``          4      992.04      1,014.72    7.56
-east   ``fw_valid``                1      441.42
-east   ``fw_client[0..3]``         4      451.08      481.32      10.08
-east   ``fw_word[0..31]``          32     491.40      801.36      9.66, 10.08
+west   ``dfr_data[0..63]``         64     233.52      609.84      5.88, 6.30
+west   ``dfr_ready``               1      615.72
+west   ``ref_phase[0..47]``        48     625.80      983.22      7.56, 7.98
+west   ``ref_slot[0..3]``          4      990.78      1,013.88    7.56, 7.98
+east   ``fw_valid``                1      440.58
+east   ``fw_client[0..3]``         4      450.66      480.90      10.08
+east   ``fw_word[0..31]``          32     490.56      800.94      9.66, 10.08
 south  ``clk_reg``                 1      20.16
 south  ``rst_reg_n``               1      24.00
 south  ``reg_req``, ``reg_we``     2      28.32       32.64       4.32
@@ -134,35 +130,42 @@ the ``clk_core`` pin's arrival plus that mean, at each corner. The same holds
 for the host bridge and ``clk_reg``.
 
 The insertion delay from the rising edge at the clock pin is given below, on
-the final layout of run signoff_fifth without OCV derate. The 2.7 ns cap
-applies at the slow corner with the constraints' 5% OCV derate, to every
-sink, SRAM clock pins included.
+the final layout of run release_1_0_b without OCV derate, timed with OpenSTA
+on the hand-off SPEF of each corner and the kit's cell and SRAM Liberty. The
+2.7 ns cap applies at the slow corner with the constraints' 5% OCV derate,
+to every sink, SRAM clock pins included.
 
 ===========  ============================  =================  =============  ============
 Corner       ``clk_core`` registers,       ``clk_core`` SRAM  Latest sink,   ``clk_reg``
              min / mean / max (ns)         pins (ns)          5% OCV (ns)    (ns)
 ===========  ============================  =================  =============  ============
-slow         1.730 / 2.025 / 2.370         1.200 to 1.597     2.489          0.654 to 0.677
-typical      1.086 / 1.289 / 1.547         0.765 to 1.041     1.624          0.422 to 0.436
-fast         0.725 / 0.866 / 1.058         0.504 to 0.722     1.111          0.284 to 0.296
+slow         1.755 / 2.056 / 2.604         1.223 to 1.568     2.734          0.648 to 0.676
+typical      1.096 / 1.314 / 1.759         0.787 to 0.996     1.847          0.416 to 0.437
+fast         0.719 / 0.887 / 1.247         0.537 to 0.701     1.309          0.280 to 0.297
 ===========  ============================  =================  =============  ============
 
-The latest sink at slow (2.489 ns) meets the 2.7 ns cap. The SRAM clock pins
-are tapped early on purpose, so that they lead the flops around them. The
-Liberty views carry the same tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on each clock pin (``clk_core`` 1.178 to 2.370 ns at
-slow).
+The latest sink at slow (2.734 ns) misses the 2.7 ns cap by 34 ps, on 72
+registers of the octave term counters. The SRAM clock pins are tapped early
+on purpose, so that they lead the flops around them by 0.70 to 0.80 ns; 12
+of the 14 do, and octave SRAMs 4 and 5 lead by 0.663 and 0.665 ns. One leaf
+buffer of the octave side sees 0.681 ns of slew at its input at slow, over
+the tree's 0.5 ns limit. All three misses stand open against the block's own
+checks, which sign-off does not make, and come from clock nets that cross
+the south octave SRAM row. Sign-off's own clock figures (port skew, slew at
+register clock pins) pass. The Liberty views carry the same tree as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin
+(``clk_core`` 1.042 to 2.438 ns at slow).
 
 The mean register arrival that the port budgets count from is given below, as
-sign-off of run signoff_fifth measured it (midway between early and late
+sign-off of run release_1_0_b measured it (midway between early and late
 arrival, SRAMs left out).
 
 ===========  ==============  ==============  =======================================
 Corner       ``clk_core``    ``clk_reg``     Spread over the port registers
 ===========  ==============  ==============  =======================================
-slow         2.000 ns        0.649 ns        0.288 ns on ``clk_core`` (limit 0.5 ns)
-typical      1.270 ns        0.417 ns        0.198 ns
-fast         0.850 ns        0.281 ns        0.136 ns
+slow         2.030 ns        0.650 ns        0.280 ns on ``clk_core`` (limit 0.5 ns)
+typical      1.295 ns        0.417 ns        0.238 ns
+fast         0.872 ns        0.281 ns        0.209 ns
 ===========  ==============  ==============  =======================================
 
 5 Port timing
@@ -209,19 +212,19 @@ core is in reset.
 -----------------------
 
 The worst slack of each interface against its budget is given below, on the
-final layout of run signoff_fifth with the constraints' 5% OCV derate.
+final layout of run release_1_0_b with the constraints' 5% OCV derate.
 
 ================  ===============  ===============  ===============
 Interface         Setup / hold     Setup / hold     Setup / hold
                   slow (ns)        typical (ns)     fast (ns)
 ================  ===============  ===============  ===============
-``dfr_*`` in      2.975 / 0.621    3.531 / 0.377    3.857 / 0.249
-``dfr_ready``     3.747 / 0.318    3.919 / 0.160    4.008 / 0.075
-``ref_phase``     3.268 / 0.622    3.871 / 0.377    4.228 / 0.249
-``ref_slot``      3.277 / 0.356    3.656 / 0.182    3.849 / 0.098
-``fw_*``          2.883 / 0.726    3.410 / 0.399    3.693 / 0.226
-``reg_*`` in      10.460 / 0.720   10.945 / 0.425   11.222 / 0.272
-``reg_*`` out     11.081 / 0.439   11.333 / 0.252   11.475 / 0.153
+``dfr_*`` in      2.918 / 0.637    3.493 / 0.415    3.821 / 0.283
+``dfr_ready``     3.104 / 0.876    3.529 / 0.481    3.768 / 0.286
+``ref_phase``     3.399 / 0.645    3.940 / 0.419    4.253 / 0.285
+``ref_slot``      2.950 / 0.593    3.436 / 0.292    3.705 / 0.148
+``fw_*``          2.829 / 0.646    3.386 / 0.331    3.693 / 0.175
+``reg_*`` in      10.473 / 0.735   10.949 / 0.433   11.222 / 0.277
+``reg_*`` out     11.079 / 0.449   11.333 / 0.259   11.476 / 0.157
 ================  ===============  ===============  ===============
 
 Every port meets its budget at every corner. For a chip that times the
@@ -233,13 +236,13 @@ for an output the latest and earliest change at the pin.
 ================  ==============================  ==============================
 Interface         Slow, latest / earliest (ns)    Fast, latest / earliest (ns)
 ================  ==============================  ==============================
-``dfr_*`` in      9.006 / 1.246                   8.668 / 0.538
-``ref_phase``     8.899 / 1.245                   8.639 / 0.538
-``dfr_ready``     2.519 / 2.235                   1.038 / 0.913
-``ref_slot``      2.989 / 2.273                   1.197 / 0.935
-``fw_*``          3.383 / 2.643                   1.353 / 1.063
-``reg_*`` in      19.156 / -0.120                 19.525 / -0.014
-``reg_*`` out     1.355 / 1.089                   0.568 / 0.460
+``dfr_*`` in      8.981 / 1.258                   8.654 / 0.525
+``ref_phase``     9.062 / 1.250                   8.686 / 0.523
+``dfr_ready``     3.195 / 2.821                   1.301 / 1.144
+``ref_slot``      3.349 / 2.538                   1.364 / 1.006
+``fw_*``          3.469 / 2.591                   1.375 / 1.033
+``reg_*`` in      19.171 / -0.134                 19.525 / -0.019
+``reg_*`` out     1.359 / 1.100                   0.567 / 0.464
 ================  ==============================  ==============================
 
 A negative earliest arrival means the input may change that long before the
@@ -284,7 +287,7 @@ state unchanged. In scan shift both resets must be held high (section 9).
 The block's supply pins are its TopMetal1 straps, which run north to south
 over the whole core. The block draws nothing on TopMetal2, which belongs to
 the chip. The straps are given below, from the final layout of run
-signoff_fifth.
+release_1_0_b.
 
 =====  =======  =========  =========  ================================  ==================
 Net    Straps   Width      Pitch      Centres (x)                       Length
@@ -305,37 +308,39 @@ A chip grid that feeds the straps less often is outside the analysis.
 The static drop limit is 3% of 1.2 V (36 mV) per rail, from the chip's supply
 to the cells. The block's grid is designed for 2% (24 mV) below the feed
 points, and the chip's mesh must keep its own drop up to the feed points
-within the remaining 1% (12 mV). The drop that sign-off of run signoff_fifth
+within the remaining 1% (12 mV). The drop that sign-off of run release_1_0_b
 measured below the feed points is given below.
 
 =====  ============  ====================  ==================================
 Rail   Worst drop    Share of 1.2 V        Worst place (um)
 =====  ============  ====================  ==================================
-VDD    0.66 mV       0.055% (est.)         549.84, 1,021.11 (clock buffer)
-VSS    0.57 mV       0.047% (est.)         1,248.72, 911.37 (clock buffer)
+VDD    0.56 mV       0.047% (est.)         543.60, 1,020.09 (clock buffer)
+VSS    0.55 mV       0.045% (est.)         531.60, 1,017.21 (clock buffer)
 =====  ============  ====================  ==================================
 
-The block thus takes 0.055% of the 3% budget, well inside its 2%. The figure is
+The block thus takes 0.047% of the 3% budget, well inside its 2%. The figure is
 an estimate for two reasons. The power behind it is the typical corner's
 alone, from a zero-delay workload simulation without glitches. The SRAMs are
 abstract views, so their current enters at their supply pins and their
-internal grid is not part of the analysis. The 1% for the chip stays as
-stated until the block is signed off.
+internal grid is not part of the analysis.
 
 7.3 Power
 ---------
 
-The power of run signoff_fifth on the sign-off workload is given below, at
+The power of run release_1_0_b on the sign-off workload is given below, at
 the typical corner with ``clk_core`` at 115 MHz and ``clk_reg`` at 50 MHz.
+The total and the clock network are sign-off's figures. The other parts sum
+sign-off's power per instance by cell type (flops, SRAMs), and the
+combinational part is the rest less the clock network.
 
 =================  ==============
 Part               Power
 =================  ==============
-Clock network      15.3 mW (est.)
+Clock network      15.1 mW (est.)
 Sequential         35.2 mW (est.)
-Combinational      19.6 mW (est.)
+Combinational      21.4 mW (est.)
 SRAMs              15.4 mW (est.)
-Total              85.5 mW (est.)
+Total              87.1 mW (est.)
 =================  ==============
 
 8 TopMetal2 above the block
@@ -356,23 +361,23 @@ laid next to each other over the block need that gap as well.
 Every flop of the block is scanned, and the SRAMs are not on the chains. Their
 BIST ports are tied inactive inside the block. No chain crosses a clock, so no
 lockup latch is needed. ``scan_in[n]`` and ``scan_out[n]`` are the ends of
-chain n. The chains of the final layout of run signoff_fifth are given below.
+chain n. The chains of the final layout of run release_1_0_b are given below.
 
 =====  ============  ======  ==========================
 Chain  Clock         Flops   Pins
 =====  ============  ======  ==========================
-0      ``clk_core``  1,298   ``scan_in[0]``, ``scan_out[0]``
-1      ``clk_core``  1,298   ``scan_in[1]``, ``scan_out[1]``
-2      ``clk_core``  1,298   ``scan_in[2]``, ``scan_out[2]``
-3      ``clk_core``  1,298   ``scan_in[3]``, ``scan_out[3]``
-4      ``clk_core``  1,298   ``scan_in[4]``, ``scan_out[4]``
-5      ``clk_core``  1,298   ``scan_in[5]``, ``scan_out[5]``
-6      ``clk_core``  1,295   ``scan_in[6]``, ``scan_out[6]``
+0      ``clk_core``  1,303   ``scan_in[0]``, ``scan_out[0]``
+1      ``clk_core``  1,303   ``scan_in[1]``, ``scan_out[1]``
+2      ``clk_core``  1,303   ``scan_in[2]``, ``scan_out[2]``
+3      ``clk_core``  1,303   ``scan_in[3]``, ``scan_out[3]``
+4      ``clk_core``  1,303   ``scan_in[4]``, ``scan_out[4]``
+5      ``clk_core``  1,303   ``scan_in[5]``, ``scan_out[5]``
+6      ``clk_core``  1,300   ``scan_in[6]``, ``scan_out[6]``
 7      ``clk_reg``   145     ``scan_in[7]``, ``scan_out[7]``
 =====  ============  ======  ==========================
 
-The chains hold 9,228 flops. A full load or unload takes 1,298 shift cycles,
-that is 51.9 us at 25 MHz.
+The chains hold 9,263 flops. A full load or unload takes 1,303 shift cycles,
+that is 52.1 us at 25 MHz.
 
 9.2 Shift and capture
 ---------------------
@@ -388,65 +393,15 @@ chain 7). ``scan_en`` and ``test_mode`` change only between tester cycles and
 must be settled one ``clk_core`` period (8.695 ns) before the next shift or
 capture edge. Both are 0 in functional operation.
 
-The scan timing that sign-off of run signoff_fifth measured is given below.
+The scan timing that sign-off of run release_1_0_b measured is given below.
 
 ====================================  ============  ============  ============
 Check                                 Slow          Typical       Fast
 ====================================  ============  ============  ============
-Setup, mode ``shift``                 +7.423 ns     +7.915 ns     +8.200 ns
-Hold, mode ``shift``                  +0.196 ns     +0.122 ns     +0.069 ns
-``scan_out`` setup, mode ``shift``    +18.18 ns     +18.69 ns     +18.99 ns
+Setup, mode ``shift``                 +7.444 ns     +7.925 ns     +8.206 ns
+Hold, mode ``shift``                  +0.114 ns     +0.100 ns     +0.066 ns
+``scan_out`` setup, mode ``shift``    +18.08 ns     +18.63 ns     +18.96 ns
 ====================================  ============  ============  ============
 
-A shift simulation of the final netlist of run signoff_fifth passed through
+A shift simulation of the final netlist of run release_1_0_b passed through
 all 8 chains.
-
-10 Figures of run release_1_0
-=============================
-
-The figures below were measured on the final layout of run release_1_0
-(commit 63f0c73) in the same way as those of sections 4, 5 and 9: OpenSTA on
-the hand-off SPEF of each corner, with the kit's cell and SRAM Liberty, the
-mode ``func`` constraints and, where stated, their 5% OCV derate. The mean
-arrivals and power are sign-off's own.
-
-Insertion delay from the rising edge at the clock pin, without derate, and
-the latest sink with the 5% OCV derate:
-
-===========  ============================  =================  =============  ============
-Corner       ``clk_core`` registers,       ``clk_core`` SRAM  Latest sink,   ``clk_reg``
-             min / mean / max (ns)         pins (ns)          5% OCV (ns)    (ns)
-===========  ============================  =================  =============  ============
-slow         1.748 / 2.074 / 2.762         1.093 to 1.540     2.900          0.648 to 0.676
-typical      1.090 / 1.314 / 1.771         0.702 to 1.028     1.860          0.416 to 0.437
-fast         0.718 / 0.879 / 1.227         0.477 to 0.723     1.288          0.280 to 0.297
-===========  ============================  =================  =============  ============
-
-The latest sink at slow misses the 2.7 ns cap, on the octave side of the
-tree. Sign-off's mean register arrival, from which the port budgets count, was
-2.049 ns on ``clk_core`` and 0.650 ns on ``clk_reg`` at slow, 1.294 and
-0.417 ns at typical, and 0.864 and 0.281 ns at fast; the spread over the
-port registers on ``clk_core`` was 0.561 ns at slow, over the 0.5 ns limit,
-at ``u_octave.op_clear[5]``.
-
-Worst slack of each interface against its budget, with the 5% OCV derate:
-
-================  ===============  ===============  ===============
-Interface         Setup / hold     Setup / hold     Setup / hold
-                  slow (ns)        typical (ns)     fast (ns)
-================  ===============  ===============  ===============
-``dfr_*`` in      2.899 / 0.655    3.486 / 0.407    3.829 / 0.276
-``dfr_ready``     3.123 / 0.858    3.536 / 0.489    3.759 / 0.293
-``ref_phase``     3.371 / 0.663    3.928 / 0.411    4.257 / 0.278
-``ref_slot``      2.980 / 0.568    3.450 / 0.296    3.701 / 0.153
-``fw_*``          2.850 / 0.628    3.395 / 0.338    3.688 / 0.181
-``reg_*`` in      10.473 / 0.735   10.949 / 0.433   11.222 / 0.277
-``reg_*`` out     11.079 / 0.449   11.333 / 0.259   11.476 / 0.157
-================  ===============  ===============  ===============
-
-Every port met its budget at every corner. The scan chains held 1,303 flops
-each on chains 0 to 5, 1,300 on chain 6 and 145 on chain 7 (``clk_reg``), and
-the shift simulation of the final netlist passed through all 8. Sign-off
-measured 86.85 mW at typical on its workload and a static drop of 0.052%
-(0.62 mV) below the 341 VDD and 352 VSS feed points.
-

@@ -52,3 +52,6 @@ closure_eco_clock,2026-12-26,aefa1e9,eco,-0.097,,0.053,,0,,three rounds on relea
 closure_eco_clock,2026-12-26,943b3e9,signoff,0.149,,0.066,0,0,1178805,SIGNOFF PASS: 29 groups; port skew 0.278 ns; clock slew 112 ps at typical; own clock checks failed (insertion 2.732 ns; four SRAM leads under 0.70 ns; clock slew 0.676 ns at one leaf input)
 cts_row_crossing,2026-12-26,1ece698+,groute,-1.97,,0.01,0,,,trial: clock buffers put on their loads side of the south octave SRAM row (56 moved 35 cloned); clock nets with a load over 0.3 ns slew at global route 28 to 1; root net took a 1.5 mm crossing and the tree came out 0.2 ns later; not in the flow
 cts_row_crossing,2026-12-26,1ece698,groute,-2.64,,-1.71,0,,,release_1_0 clock tree at global route with clock nets on Metal4 and Metal5: 18 clock nets with a load over 0.3 ns slew against 28 on Metal2 to Metal5; worst clock wire delay 1.656 ns; setup and hold before repair against -1.59 and -0.73 ns on Metal2 to Metal5; not kept
+release_1_0_b,2026-12-26,1ece698,groute,-0.90,-1.20,0.00,0,,,release 1.0 run from an empty build; same as release_1_0 up to the routed database
+release_1_0_b,2026-12-26,1ece698,eco,-0.094,,0.052,,0,,three rounds; 89 then 7 drivers buffered; 25 clock buffers sized; SRAM lead stages left octave SRAMs 4 and 5 at 0.663 and 0.665 ns; own extraction with kit cells
+release_1_0_b,2026-12-26,1ece698,signoff,0.152,,0.066,0,0,1178780,SIGNOFF PASS: 29 groups; release 1.0; port skew 0.280 ns; clock slew 127 ps at typical; own clock checks failed (insertion 2.734 ns; SRAM leads 0.663 and 0.665 ns; clock slew 0.681 ns at one leaf input)
