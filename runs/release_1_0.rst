@@ -5,9 +5,10 @@ Release 1.0 was made by run release_1_0_b. ``RUN_NAME=release_1_0_b make
 signoff RECORD=1`` ran in a fresh clone of commit 1ece698 with an empty
 build, 8 threads a stage, and sign-off's verdict was ``SIGNOFF PASS``.
 ``signoff run signoff/derby_dmap.toml --release`` then ran at commit
-@RELCOMMIT@, which adds this run's records, and gave @RELVERDICT@. The two
-earlier runs towards the release, release_1_0 and its first attempt, failed
-and are recorded in sections 6 and 7.
+bf81907, which adds this run's records, and gave ``SIGNOFF PASS`` (30
+groups, the record included). The two earlier runs towards the release,
+release_1_0 and its first attempt, failed and are recorded in sections 6
+and 7.
 
 1 How the run went
 ------------------
@@ -91,6 +92,13 @@ at slow; clk_core mean arrival 2.030 ns at slow and port skew 0.280 ns;
 register clock slew 127 ps at typical; power 87.06 mW; IR drop 0.047%
 (0.56 mV); cell area 1,178,780 um2; wire 4.43 m; 0 DRC markers.
 runs/signoff.csv holds them.
+
+``signoff run signoff/derby_dmap.toml --release -j 8`` ran at commit
+bf81907 in a fresh clone, on a copy of this run's flow folder, and printed
+``SIGNOFF PASS derby_dmap: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`` after 11 minutes (DRC 689 s, LVS 601 s). Its record group
+(``PASS record 18 of 18 items passed``) held the 18 figures recorded in
+runs/signoff.csv to the run's own. The figures were those above.
 
 4 Own checks
 ------------

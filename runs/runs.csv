@@ -55,3 +55,4 @@ cts_row_crossing,2026-12-26,1ece698,groute,-2.64,,-1.71,0,,,release_1_0 clock tr
 release_1_0_b,2026-12-26,1ece698,groute,-0.90,-1.20,0.00,0,,,release 1.0 run from an empty build; same as release_1_0 up to the routed database
 release_1_0_b,2026-12-26,1ece698,eco,-0.094,,0.052,,0,,three rounds; 89 then 7 drivers buffered; 25 clock buffers sized; SRAM lead stages left octave SRAMs 4 and 5 at 0.663 and 0.665 ns; own extraction with kit cells
 release_1_0_b,2026-12-26,1ece698,signoff,0.152,,0.066,0,0,1178780,SIGNOFF PASS: 29 groups; release 1.0; port skew 0.280 ns; clock slew 127 ps at typical; own clock checks failed (insertion 2.734 ns; SRAM leads 0.663 and 0.665 ns; clock slew 0.681 ns at one leaf input)
+release_1_0_b,2026-12-26,bf81907,signoff,0.152,,0.066,0,0,1178780,signoff run --release on the layout of release_1_0_b with its records: SIGNOFF PASS 30 groups (record included); DRC 689 s

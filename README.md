@@ -27,8 +27,9 @@ south edge, and the clock tree's cells as dots.
 
 **Release 1.0** was made by run release_1_0_b: `make signoff RECORD=1` from
 a fresh clone and an empty build at commit 1ece698 gave **SIGNOFF PASS**
-(29 groups), and `signoff run --release` at commit @RELCOMMIT@, which adds
-that run's records, gave @RELVERDICT@. runs/release_1_0.rst records the run.
+(29 groups), and `signoff run --release` at commit bf81907, which adds
+that run's records, gave **SIGNOFF PASS** (30 groups, the record
+included). runs/release_1_0.rst records the run.
 
 Signed off by `signoff`: DRC, LVS, antenna, IR drop, equivalence,
 gate-level simulation, coverage, mutants, setup and hold at every corner and
