@@ -17,8 +17,8 @@ gives what the chip must provide around it. Ports, formats and registers are
 given in the Derby-DMAP interface specification.
 
 The figures in this note come from run release_1_0_b, the release 1.0 run
-(commit 1ece698), whose sign-off passed. Three of the block's own clock
-checks are still open on that layout, and section 4.2 gives them. Figures
+(commit 1ece698), whose sign-off passed. The block's own clock checks
+still miss on three counts on that layout, which section 4.2 gives. Figures
 marked (est.) rest on the typical corner alone or on the SRAMs' abstract
 views and are estimates.
 

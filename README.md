@@ -18,10 +18,10 @@ one script per stage, driven by make.
 ![Floorplan and placement of run release_1_0_b](runs/layout.png)
 
 The picture is drawn by flow/layout_image.py from the final layout of run
-release_1_0_b (commit 1ece698), the release 1.0 run: the six octave SRAMs in two rows along the
-north edge with the fenced octave engine (orange) in the channel between
-them, the main logic (blue) in the middle band, the two capture SRAMs on the
-south edge, and the clock tree's cells as dots.
+release_1_0_b (commit 1ece698), the release 1.0 run: the six octave SRAMs
+in two rows along the north edge with the fenced octave engine (orange) in
+the channel between them, the main logic (blue) in the middle band, the two
+capture SRAMs on the south edge, and the clock tree's cells as dots.
 
 ## Status
 
@@ -36,9 +36,9 @@ gate-level simulation, coverage, mutants, setup and hold at every corner and
 mode, transition, capacitance, fanout, sign-off's clock checks (port skew and
 register clock slew) and the die-area goal.
 
-Open: three of the project's own clock checks fail on the released layout
-and stand as the own rows in `signoff/pending`, with their causes and
-attempts:
+Open: the project's own clock checks, which sign-off does not make, miss
+on three counts on the released layout. The misses stand as the two own
+rows in `signoff/pending`, with their best figures, causes and attempts:
 
 - checks/insertion.tcl: the latest clk_core sink at 2.734 ns at slow with
   5% OCV (2.7 allowed, 72 octave registers over), and octave SRAMs 4 and 5
@@ -52,8 +52,9 @@ All three come from clock nets that cross the south octave SRAM row: their
 routes run two to four times their span around the rows, which the tree
 stage's estimate does not see (runs/cts_row_crossing.rst). The ECO sizes
 such nets' buffers and adds SRAM lead stages on the extraction, but cannot
-shorten the routes. A tree stage that plans one crossing into the octave
-channel has been tried to global route only and is not in the flow.
+shorten the routes. A tree step that puts clock buffers on their loads'
+side of the row was tried to global route only: it removed the detours
+but made the tree 0.2 ns later, and is not in the flow.
 
 The targets against the measured results, by run:
 
@@ -84,8 +85,9 @@ The targets against the measured results, by run:
 
 Known weaknesses and open items:
 
-- The clock tree stage places buffers as if the SRAM rows were open, so 44
-  clock nets cross the south octave row and are routed around it (above).
+- The clock tree stage places buffers as if the SRAM rows were open, so
+  clock nets cross the south octave row and are routed around it (above;
+  44 such nets in closure_eco_clock).
   The ECO mends the slew and the SRAM leads on the extraction only, and its
   SRAM lead stages overshoot (about 0.16 ns each against 0.12 assumed) with
   no way to take one out.
