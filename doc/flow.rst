@@ -406,6 +406,19 @@ signoff_third). The incremental global route of the hold repair then dropped
 the rule on some nets to relieve congestion and stopped in its maze router
 (GRT-0183), so the rule was taken out again.
 
+The tree builder places its buffers as if the SRAM rows were open, and
+legalization then puts those that fell on a row just beside it. On this
+block the south octave row is thus crossed by 44 clock nets (run
+closure_eco_clock), which the router can take only through the 40 um gaps
+between the SRAMs or around the rows. Their routed wire delay had a median
+of 85 ps against 37 ps estimated at this stage, and the worst 354 ps
+against 33 ps, so the insertion delay, the SRAM leads and one leaf input's
+slew move after routing (runs/cts_row_crossing.rst). Clock nets on Metal4
+and Metal5 did not help, because Metal4 is blocked over the SRAMs as well.
+A block with rows of macros between groups of flops should plan its
+crossings at this stage, through a gap and with a strong buffer on each
+side, rather than leave them to the tree builder.
+
 4.10 Global route
 -----------------
 
