@@ -91,28 +91,8 @@ dict for {clock entries} $sinks {
 # SRAM clock lead
 # -----------------------------------------------------------------------------
 # The lead is the mean clock arrival of the registers that feed the macro's
-# inputs or take its outputs, less the arrival at the macro's clock pin.
-proc neighbour_clock_pins {inst} {
-    set inputs {}
-    set outputs {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        if {[get_property $pin is_register_clock]} continue
-        if {[$iterm isInputSignal]} { lappend inputs $pin } else { lappend outputs $pin }
-    }
-    set cells {}
-    if {[llength $inputs]} { lappend cells {*}[get_fanin -to $inputs -startpoints_only -flat -only_cells] }
-    if {[llength $outputs]} { lappend cells {*}[get_fanout -from $outputs -endpoints_only -flat -only_cells] }
-    set clocks {}
-    foreach cell $cells {
-        if {[get_property $cell is_memory] || [get_property $cell is_macro]} continue
-        lappend clocks {*}[get_pins -of_objects $cell -filter is_register_clock]
-    }
-    return [lsort -unique $clocks]
-}
-
+# inputs or take its outputs (neighbour_clock_pins, flow/procs.tcl), less the
+# arrival at the macro's clock pin.
 set lead_rows {}
 set macro_pins 0
 foreach inst [$block getInsts] {

@@ -40,11 +40,25 @@ $(FLOW_DIR)/reports/clock_slew.txt: $(call hashes,checks/clock_slew.tcl flow/pro
 $(FLOW_DIR)/reports/insertion.txt: $(call hashes,checks/insertion.tcl flow/procs.tcl $(FLOW_DIR)/final.odb) $(STAGE_COMMON) $(CONSTRAINTS)
 	$(call backend_check,insertion)
 
+$(FLOW_DIR)/reports/cell_lists.txt: $(call hashes,checks/cell_lists.tcl flow/settings.tcl $(FLOW_DIR)/final.odb) $(STAGE_COMMON)
+	@mkdir -p $(FLOW_DIR)/logs
+	@echo "cell_lists: $(OPENROAD) checks/cell_lists.tcl"
+	@$(OPENROAD) -no_init -no_splash -exit checks/cell_lists.tcl > $(FLOW_DIR)/logs/check_cell_lists.log 2>&1; status=$$?; \
+	    sed -n '/^Barred/,$$p' $(FLOW_DIR)/logs/check_cell_lists.log | grep -v '^outside' | head -20; exit $$status
+
 # Each check must fail on its bad input: a layout whose clk_reg sinks hang on
 # the port's net without a tree, one whose SRAM clock pins hang on leaf nets,
-# and one with a signal wire on TopMetal2.
+# one with a signal wire on TopMetal2, and one with a barred buffer.
 backend-check-cases: $(FLOW_DIR)/final.odb
 	@mkdir -p $(FLOW_DIR)/cases $(FLOW_DIR)/logs
+	$(OPENROAD) -no_init -no_splash -exit tests/cases/cell_lists/barred_buffer.tcl > $(FLOW_DIR)/logs/case_barred_buffer.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/case_barred_buffer.log; exit 1; }
+	@if CHECK_ODB=$(FLOW_DIR)/cases/barred_buffer.odb $(OPENROAD) -no_init -no_splash -exit checks/cell_lists.tcl \
+	    > $(FLOW_DIR)/logs/check_barred_buffer.log 2>&1; then \
+	    echo "cell_lists passed a barred buffer"; exit 1; \
+	elif grep '^outside .*sg13g2_buf_1' $(FLOW_DIR)/logs/check_barred_buffer.log; then \
+	    echo "cell_lists failed the barred buffer, as it must"; \
+	else grep FAIL $(FLOW_DIR)/logs/check_barred_buffer.log; echo "cell_lists failed, but not on the barred buffer"; exit 1; fi
 	$(OPENROAD) -no_init -no_splash -exit tests/cases/clock_slew/flat_tree.tcl > $(FLOW_DIR)/logs/case_flat_tree.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/case_flat_tree.log; exit 1; }
 	@if CHECK_ODB=$(FLOW_DIR)/cases/flat_tree.odb $(OPENROAD) -no_init -no_splash -exit checks/clock_slew.tcl \
@@ -170,5 +184,6 @@ eco:    $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.odb
 views:  $(addprefix views-check-,$(VIEW_CHECKS))
 clock-checks: $(FLOW_DIR)/reports/clock_slew.txt $(FLOW_DIR)/reports/insertion.txt
+cell-lists:   $(FLOW_DIR)/reports/cell_lists.txt
 
-.PHONY: cts groute route eco finish views clock-checks backend-check-cases views-check-cases $(addprefix views-check-,$(VIEW_CHECKS)) rc-fit rc-check margins margins-check rc-seed margins-seed
+.PHONY: cts groute route eco finish views clock-checks cell-lists backend-check-cases views-check-cases $(addprefix views-check-,$(VIEW_CHECKS)) rc-fit rc-check margins margins-check rc-seed margins-seed

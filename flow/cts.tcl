@@ -220,27 +220,6 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
 }
 
-# Clock pins of the registers that feed the macro's inputs or take its outputs
-proc neighbour_clock_pins {inst} {
-    set inputs {}
-    set outputs {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        if {[$iterm isInputSignal]} { lappend inputs $pin } else { lappend outputs $pin }
-    }
-    set cells {}
-    if {[llength $inputs]} { lappend cells {*}[get_fanin -to $inputs -startpoints_only -flat -only_cells] }
-    if {[llength $outputs]} { lappend cells {*}[get_fanout -from $outputs -endpoints_only -flat -only_cells] }
-    set clocks {}
-    foreach cell $cells {
-        if {[get_property $cell is_memory] || [get_property $cell is_macro]} continue
-        lappend clocks {*}[get_pins -of_objects $cell -filter is_register_clock]
-    }
-    return [lsort -unique $clocks]
-}
-
 # Buffers reached from the clock port through buffers alone, so no gated branch
 proc trunk_buffers {port} {
     global tech

@@ -272,29 +272,6 @@ proc strengthen_clock_nets {} {
     return $count
 }
 
-# Registers around a macro, as flow/cts.tcl and checks/insertion.tcl find
-# them: those that feed its inputs or take its outputs.
-proc macro_neighbours {inst} {
-    set inputs {}
-    set outputs {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        if {[get_property $pin is_register_clock]} continue
-        if {[$iterm isInputSignal]} { lappend inputs $pin } else { lappend outputs $pin }
-    }
-    set cells {}
-    if {[llength $inputs]} { lappend cells {*}[get_fanin -to $inputs -startpoints_only -flat -only_cells] }
-    if {[llength $outputs]} { lappend cells {*}[get_fanout -from $outputs -endpoints_only -flat -only_cells] }
-    set clocks {}
-    foreach cell $cells {
-        if {[get_property $cell is_memory] || [get_property $cell is_macro]} continue
-        lappend clocks {*}[get_pins -of_objects $cell -filter is_register_clock]
-    }
-    return [lsort -unique $clocks]
-}
-
 # A macro whose clock leads its registers by more than 0.80 ns at the slow
 # corner gets sg13g2_buf_4 stages ahead of its clock buffer, about 0.12 ns
 # each, for a lead of 0.75 ns. One that leads by less than 0.70 ns is
@@ -305,7 +282,7 @@ proc set_sram_leads {round} {
     set stages 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
-        set neighbours [macro_neighbours $inst]
+        set neighbours [neighbour_clock_pins $inst]
         if {![llength $neighbours]} continue
         set pins {}
         foreach term {A_CLK B_CLK} {
@@ -490,6 +467,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     read_parasitics [own_extraction $flow_dir/eco_round.odb]
     file delete $flow_dir/eco_round.odb
 }
-note "after the rounds, on the last extraction: [violations]"
+# A violation left after the rounds stops the flow here, so that sign-off is
+# never handed a layout that is known to fail.
+set remaining [violations]
+note "after the rounds, on the last extraction: $remaining"
+if {![clean $remaining]} {
+    error "eco: violations remain on the last extraction ($remaining), so no database is written"
+}
 
 save_stage eco

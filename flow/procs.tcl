@@ -75,10 +75,36 @@ proc repair_hold {margin args} {
     set_dont_use $hold_only
     unset_dont_use $tech(hold_cells)
     set failed [catch {repair_timing -hold -hold_margin $margin {*}$args} message]
-    set_dont_use $tech(dont_use)
+
+    # The bars are restored in this order because hold_only holds the weakest
+    # buffer, which the technology set-up bars from signal use as well.
     unset_dont_use $hold_only
+    set_dont_use $tech(dont_use)
     if {$failed} { error $message }
 }
+
+# Clock pins of the registers that feed a macro's inputs or take its outputs
+proc neighbour_clock_pins {inst} {
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin is_register_clock]} continue
+        if {[$iterm isInputSignal]} { lappend inputs $pin } else { lappend outputs $pin }
+    }
+    set cells {}
+    if {[llength $inputs]} { lappend cells {*}[get_fanin -to $inputs -startpoints_only -flat -only_cells] }
+    if {[llength $outputs]} { lappend cells {*}[get_fanout -from $outputs -endpoints_only -flat -only_cells] }
+    set clocks {}
+    foreach cell $cells {
+        if {[get_property $cell is_memory] || [get_property $cell is_macro]} continue
+        lappend clocks {*}[get_pins -of_objects $cell -filter is_register_clock]
+    }
+    return [lsort -unique $clocks]
+}
+
 
 # Extracts the routed database in this session and writes one SPEF a corner.
 # The kit's extraction rules are nominal; cut resistances come from the

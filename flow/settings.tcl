@@ -69,8 +69,45 @@ proc load_stage {odb} {
     }
 }
 
+# -----------------------------------------------------------------------------
+# Barred cells
+# -----------------------------------------------------------------------------
+# A cell of tech(dont_use) may stand only in its one allowed use: a delay
+# cell placed by hold repair (named hold*), or a clock gate inside its
+# wrapper (named *.u_gate). Returns the misplaced instances as a list of
+# name and master, sorted by name.
+proc barred_cells {} {
+    global tech
+    set delay_cells [lsearch -all -inline -glob $tech(hold_cells) sg13g2_dlygate*]
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master ni $tech(dont_use)} continue
+        set name [$inst getName]
+        if {$master in $delay_cells && [regexp {^hold\d+$} $name]} continue
+        if {$master in $tech(clock_gates) && [string match *.u_gate $name]} continue
+        lappend found [list $name $master]
+    }
+    return [lsort -index 0 $found]
+}
+
+# Stops the stage where a barred cell stands outside its allowed use.
+proc check_barred_cells {stage} {
+    set found [barred_cells]
+    if {![llength $found]} {
+        puts "barred cells after $stage: none outside their allowed use"
+        return
+    }
+    set counts {}
+    foreach item $found { dict incr counts [lindex $item 1] }
+    puts "barred cells after $stage: [llength $found] outside their allowed use ($counts)"
+    foreach item [lrange $found 0 19] { puts "  [join $item {  }]" }
+    error "$stage: [llength $found] barred cells outside their allowed use"
+}
+
 proc save_stage {name} {
     global flow_dir
+    check_barred_cells $name
     write_db $flow_dir/$name.odb.tmp
     file rename -force $flow_dir/$name.odb.tmp $flow_dir/$name.odb
 }

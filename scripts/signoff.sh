@@ -45,6 +45,7 @@ signoff_pid=$!
 # Own checks on the final layout, each with the bad input it must fail
 # -----------------------------------------------------------------------------
 step clock-checks make -k clock-checks
+step cell-lists make cell-lists
 step clock-check-cases make backend-check-cases
 step floorplan-final env CHECK_ODB=build/flow/final.odb openroad -no_init -no_splash -exit checks/floorplan.tcl
 step scan-shift scripts/scan_shift.sh final --selftest
