@@ -56,9 +56,8 @@ extracted parasitics without the two tables and runs on 2 threads. From global
 placement on, the stages read ``constraints/func.sdc`` with
 ``constraints/flow.sdc``, and from detailed placement on they also source
 flow/procs.tcl. Setup is timed at the slow corner (1.08 V, 125 C) and hold at
-the slow and fast corners. The stages time the kit's standard-cell Liberty
-files, and the final report times the platform's copy that sign-off reads
-(section 4.13). The flow's SDC releases ``scan_en`` and ``test_mode``, so that
+the slow and fast corners. The stages, the final report and sign-off all
+time the kit's standard-cell Liberty files (section 3.1). The flow's SDC releases ``scan_en`` and ``test_mode``, so that
 shift paths are repaired for hold with the functional ones.
 
 Each stage writes its database under a temporary name and renames it once
@@ -107,7 +106,7 @@ The first stage to run again after a change is given below.
 =========================================================  ======================
 Change                                                     Rerun starts at
 =========================================================  ======================
-Kit views, platform config.mk, setRC.tcl or cell Liberty   tech, then every stage
+Kit views, platform config.mk or setRC.tcl                 tech, then every stage
 flow/tech_setup.tcl with a new tech/cells.tcl              tech, then synth
 RTL, design.json or flow/synth.tcl                         synth
 flow/settings.tcl                                          scan
@@ -255,6 +254,148 @@ The two limits are those of the Derby-DMAP block specification, section 7.
 reads ``tech(clock_transition)``. The SDC's fanout limit of 8 equals the kit's
 ``default_max_fanout`` and tightens nothing, and the kit's
 ``default_max_capacitance`` of 0.3 pF is left as it is.
+
+3.1 Library revisions
+---------------------
+
+The block is implemented and signed off on the standard-cell library that the
+kit installs under ``$PDK_ROOT/ihp-sg13g2/libs.ref``, revision 0.1.4 (Liberty
+dated 4 November 2025). The flow platform under
+``$FLOW_HOME/platforms/ihp-sg13g2`` carries an older copy of the same library,
+revision 0.1.3 (13 June 2025), and copies of some single-port SRAMs. Sign-off
+takes the platform's cell Liberty and the platform's views of
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` unless told otherwise, so
+``signoff/derby_dmap.toml`` names the kit's cell Liberty under each corner and
+the kit's Liberty of that SRAM under its macro entry. Every stage, the final
+report (section 4.13), the hand-off views and the own checks read the kit's
+files.
+
+The views of the two copies are compared below. Kit files are given under
+``libs.ref`` and platform files under the platform folder. CORNER stands for
+slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C, and for the SRAMs
+fast_1p32V_m55C replaces the last. Identical means equal md5 sums.
+
+=====================  =====================================================  ===================================  ==========================================
+View                   Kit file                                               Platform file                        Comparison
+=====================  =====================================================  ===================================  ==========================================
+Cell Liberty           ``sg13g2_stdcell/lib/sg13g2_stdcell_CORNER.lib``       ``lib/sg13g2_stdcell_CORNER.lib``    differs, see below
+Cell LEF               ``sg13g2_stdcell/lef/sg13g2_stdcell.lef``              ``lef/sg13g2_stdcell.lef``           BUSBITCHARS only (``[]`` against ``<>``)
+Technology LEF         ``sg13g2_stdcell/lef/sg13g2_tech.lef``                 ``lef/sg13g2_tech.lef``              differs, see below
+Cell GDS               ``sg13g2_stdcell/gds/sg13g2_stdcell.gds``              ``gds/sg13g2_stdcell.gds``           identical
+Cell CDL               ``sg13g2_stdcell/cdl/sg13g2_stdcell.cdl``              ``cdl/sg13g2_stdcell.cdl``           device names in 74 of 84 cells; devices,
+                                                                                                                   sizes and connections equal in all 84
+Cell SPICE             ``sg13g2_stdcell/spice/sg13g2_stdcell.spice``          none                                 kit only
+Cell Verilog           ``sg13g2_stdcell/verilog/sg13g2_stdcell.v``,           ``verilog/sg13g2_stdcell.v``         differs, see below
+                       ``sg13g2_udp.v``
+Extraction rules       ``../libs.tech/librelane/openrcx/``                    ``IHP_rcx_patterns.rules``           identical
+                       ``IHP_rcx_patterns.rules``
+1P SRAM LEF, CDL,      ``sg13g2_sram/lef``, ``cdl``, ``verilog``              ``lef``, ``cdl``, ``verilog``        identical
+Verilog
+1P SRAM Liberty        ``sg13g2_sram/lib/..._CORNER.lib``                     ``lib/..._CORNER.lib``               one ``max_capacitance`` written as the
+                                                                                                                   string "6.4e-14" in the platform's copy,
+                                                                                                                   0.064 pF in the kit's
+1P SRAM GDS            ``sg13g2_sram/gds/...gds``                             ``gds/...gds``                       the kit's adds a prBoundary (189/4)
+                                                                                                                   rectangle over the whole macro,
+                                                                                                                   784.48 x 191.34 um; all else equal
+2P SRAM, every view    ``sg13g2_sram/*/RM_IHPSG13_2P_512x32_c2_bm_bist*``     none                                 kit only
+=====================  =====================================================  ===================================  ==========================================
+
+The copy that each part of the project reads is given below. The stages
+include synthesis, the tech stage and the final report, and the own checks
+include the X-check and scan-shift scripts.
+
+=====================  ==============================  ==============================  ==============================================
+View                   Flow stages                     Hand-off views, own checks      Sign-off
+=====================  ==============================  ==============================  ==============================================
+Cell Liberty           kit                             kit                             kit, named per corner (platform by default)
+1P SRAM Liberty        kit                             kit                             kit, named under the macro (platform by
+                                                                                       default, read as 0.064 pF)
+2P SRAM views          kit                             kit                             kit
+Cell and technology    kit, held in the database       kit, from the database          the database for the routing checks; the
+LEF                                                                                    platform's files for layer and cut resistance
+1P SRAM LEF            kit                             kit                             platform (identical)
+Cell and SRAM GDS      kit, streamed into final.gds    none                            final.gds; the 1P SRAM compared with the
+                                                                                       platform's GDS
+Cell CDL               none                            none                            platform, for LVS
+Cell Verilog           none                            kit                             none; cells simulated from their Liberty
+1P SRAM Verilog        none                            kit                             platform (identical)
+Extraction rules       platform                        none                            kit (identical)
+=====================  ==============================  ==============================  ==============================================
+
+The two Liberty releases hold the same 84 cells with equal areas, pins,
+functions, timing arcs and table indices. Their delay, transition and
+constraint tables agree closely, but the pin capacitance differs in kind. The kit gives each pin a range from its lowest to its highest
+capacitance, where the platform's copy repeats the nominal value at both
+ends. The timer loads a net with the high ends on late paths and with the
+low ends on early paths. The differences at each corner are given below.
+The ranges are the library's 412 rise and fall capacitance ranges.
+
+===================================================  ================  ================  ================
+Figure, kit against platform                         slow_1p08V_125C   typ_1p20V_25C     fast_1p32V_m40C
+===================================================  ================  ================  ================
+Cells with a changed timing table                    10                10                10
+Largest change of a delay value                      0.2% (4.2 ps)     0.3% (3.8 ps)     0.2% (1.4 ps)
+Largest change of a transition value                 0.7% (14.7 ps)    0.5% (3.1 ps)     0.7% (6.6 ps)
+Largest change of a constraint value                 2.7 ps            3.0 ps            2.8 ps
+Ranges with low end below high end, kit (platform)   392 (0)           392 (0)           392 (0)
+High end against the platform's value, mean (max)    +11.6% (+64.6%)   +12.4% (+64.5%)   +13.4% (+72.4%)
+Low end against the platform's value, mean (min)     -10.0% (-80.8%)   -10.8% (-77.4%)   -11.8% (-75.3%)
+Nominal pin capacitance, mean change                 -0.02%            0.00%             +0.03%
+===================================================  ================  ================  ================
+
+The mean change of the cell_rise tables of ``sg13g2_buf_2``, ``buf_4``,
+``buf_8``, ``buf_16``, ``dfrbp_2``, ``sdfrbp_2`` and ``nand2_2`` is below
+0.01% at every corner. The kit's release also renames the footprints of 48
+cells, writes ``&&`` in its SDF conditions and adds ``sdf_edges`` to the flops,
+none of which changes a timing figure.
+
+Sign-off timed the layout of run release_1_0_b with each copy in both modes
+at every corner. The worst slacks are given below in ns.
+
+=================  =====  ================  ================  ================  ================
+Corner             Mode   Setup, platform   Setup, kit        Hold, platform    Hold, kit
+=================  =====  ================  ================  ================  ================
+slow_1p08V_125C    func   +0.152            -0.094            +0.114            +0.095
+typ_1p20V_25C      func   +2.977            +2.965            +0.100            +0.084
+fast_1p32V_m40C    func   +3.307            +3.301            +0.066            +0.052
+slow_1p08V_125C    shift  +7.444            +7.425            +0.114            +0.095
+typ_1p20V_25C      shift  +7.925            +7.912            +0.100            +0.084
+fast_1p32V_m40C    shift  +8.206            +8.196            +0.066            +0.052
+=================  =====  ================  ================  ================  ================
+
+The worst setup path (``u_tie.relative_base[0]`` to
+``u_tie.g_origin[3].client_origin[31]``, 37 cells between the two registers)
+loses 0.246 ns at slow, because the launch clock and the data path take the
+high ends and the capture clock the low ends. It is the only failing
+endpoint of 19,263, and the next has +0.035 ns. Recovery slack falls by 50 to
+83 ps and removal slack by 16 to 31 ps, with at least 0.27 ns left. Clock
+arrival, clock skew, port skew and the worst clock slew move by 1.1 ps or less,
+the worst pin load by less than 1 fF, and the worst slew at slow by 6 ps
+(1.188 ns against the limit of 1.2 ns). The extracted wire capacitance does
+not change. The final report of section 4.13
+reads -0.0941 ns on the same layout with the kit's files, as sign-off does.
+
+The kit's copy is the right one for this block wherever the two differ in a
+way that bears on a result. Its Liberty is the library that synthesis mapped
+to and every stage timed. Its technology LEF holds the TopMetal1 pitch of
+3.28 um (2.28 um in the platform's copy), the wide-spacing table of TopMetal2
+and via rules whose Metal5, TopMetal1 and TopMetal2 enclosures follow the DRC
+rules, and it drops the platform's 0.10 um wire extension on Metal2. The
+routed database holds this LEF and sign-off's routing checks read the
+database, while the platform's file serves sign-off only for layer and cut
+resistance, which is equal in both. The kit's SRAM GDS, with its boundary
+rectangle, is the one streamed into ``final.gds``.
+
+The CDL and Verilog differences change no result. The circuits are equal, and
+sign-off simulates the cells from their Liberty. The kit's Verilog moves its
+primitives to ``sg13g2_udp.v``, lists the ports of 15 flops, latches and clock
+gates in the order of the CDL, and has other specify blocks in 74 cells. In
+the 9 flops with an asynchronous reset (``dfrbp``, ``dfrbpq``, ``sdfrbp``,
+``sdfrbpq``, ``sdfbbp``) it ties to 0 the input of the flop primitive that
+decides the output after a clock edge from an unknown level, where the
+platform's copy drives it from a second primitive that follows the clock. The RTL's clock
+gate wrapper connects ``sg13g2_slgcp_1`` by name, so the new port order does
+not affect it.
 
 4 Stages
 ========
@@ -518,8 +659,9 @@ signoff_fifth      -1.372 ns        -0.778 ns      113               -0.80 ns
 
 Run signoff_third used sizing alone, and signoff_fifth added the three
 buffers. The extracted figure is that of the finish stage as it then stood,
-timed with the kit's Liberty files and the flow's SDC. The final report of
-section 4.13 reads -0.618 ns on signoff_fifth, as sign-off does.
+timed with the kit's Liberty files and the flow's SDC. The final report,
+which then read the platform's copy of the library as sign-off did, read
+-0.618 ns on signoff_fifth.
 
 4.13 Finish
 -----------
@@ -530,10 +672,7 @@ extracts the layout as the ECO does and writes one SPEF per corner.
 
 The final report (``reports/final.txt``, ``reports/endpoints_extracted.txt``)
 is made in an OpenROAD process of its own and times the layout as sign-off
-does. It reads the platform's standard-cell Liberty files, which sign-off
-reads, instead of the kit's. The kit's release differs in pin capacitance
-ranges and delay tables, and read 0.18 ns worse than sign-off on the worst
-endpoint of run signoff_fifth. The parasitics are read ahead of the
+does, on the kit's Liberty files (section 3.1). The parasitics are read ahead of the
 constraints, so that port delays resolve against the extracted clock
 arrival, and ``constraints/func.sdc`` is read alone, because
 ``constraints/flow.sdc`` releases the test inputs for repair only.

@@ -302,6 +302,35 @@ buffer rather than its flops. One clock gate serves each register group (each
 client's context, W, TIE origin and I and Q bank, and the configuration
 registers), and its test enable is driven by ``scan_en`` or ``test_mode``.
 
+The octave SRAMs block Metal1 to Metal4, so a clock wire can pass the south
+octave row only through the 40 um gaps between its macros or round the row's
+ends. The tree is therefore built as two trees joined by one planned
+crossing:
+
+=========================  ===================================================
+Part                       Contents
+=========================  ===================================================
+Main tree                  Every ``clk_core`` sink below the south octave row:
+                           registers, clock gates and the two capture SRAMs
+Crossing                   ``octave_clock_entry``, a ``sg13g2_buf_16`` below
+                           the south row's gap nearest the channel sinks'
+                           centre, driving ``octave_clock_cross`` through that
+                           gap to ``octave_clock_repeat``, a second
+                           ``sg13g2_buf_16`` in the channel, both outside the
+                           15 um halos
+Channel tree               Every ``clk_core`` sink in the octave fence, fed by
+                           the repeater's net ``octave_clock``, and the six
+                           octave SRAMs, tapped from channel nets only
+=========================  ===================================================
+
+The crossing is fed from the main tree level whose arrival brings the median
+channel register to the median main register. No other clock net may have
+pins on both sides of the south octave row, and the clock tree stage stops
+where one does. The latest ``clk_core`` sink, the clock slew and the 14 SRAM
+leads are judged at the clock tree stage and at global route on targets
+tightened by the shift to extraction that the run records show, and again
+on the extracted layout against the limits above.
+
 11 Scan
 =======
 

@@ -7,11 +7,11 @@ BACKEND_COMMON := $(TIMED_COMMON)
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
-$(FLOW_DIR)/cts.odb: $(call hashes,flow/cts.tcl $(FLOW_DIR)/detail_place.odb) $(BACKEND_COMMON)
+$(FLOW_DIR)/cts.odb: $(call hashes,flow/cts.tcl flow/clock_targets.tcl $(FLOW_DIR)/detail_place.odb) $(BACKEND_COMMON)
 	$(call openroad_stage,cts)
 
 # Global route and its repairs: judged before detailed routing starts
-$(FLOW_DIR)/groute.odb: $(call hashes,flow/groute.tcl $(FLOW_DIR)/cts.odb) $(BACKEND_COMMON)
+$(FLOW_DIR)/groute.odb: $(call hashes,flow/groute.tcl flow/clock_targets.tcl $(FLOW_DIR)/cts.odb) $(BACKEND_COMMON)
 	$(call openroad_stage,groute)
 
 $(FLOW_DIR)/route.odb: $(call hashes,flow/route.tcl $(FLOW_DIR)/groute.odb) $(BACKEND_COMMON)

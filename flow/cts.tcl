@@ -29,6 +29,59 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins off the tree: [llength [concat {*}[dict values $sram_clock_pins]]]"
 
 # -----------------------------------------------------------------------------
+# Octave channel crossing
+# -----------------------------------------------------------------------------
+# The SRAMs block Metal1 to Metal4, so a clock net that the tree builder draws
+# across the south octave row is routed through a 40 um gap or round the row,
+# two to four times its span. The channel's sinks therefore get a tree of
+# their own, fed by one planned crossing: a strong buffer below the gap
+# nearest their centre and a repeater above it, both outside the halos.
+set rows  [octave_rows]
+set halo  15.0
+set clock_net [[$block findBTerm clk_core] getNet]
+set channel_sinks {}
+set sum_x 0.0
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [$inst getGroup] eq "NULL"} continue
+    lappend channel_sinks $iterm
+    set sum_x [expr {$sum_x + [lindex [$iterm getAvgXY] 1] / double($dbu)}]
+}
+if {![llength $channel_sinks]} { error "no clk_core sink in the octave fence" }
+set centre_x [expr {$sum_x / [llength $channel_sinks]}]
+set gap [lindex [lsort -real -index 0 [lmap gap [dict get $rows gaps] {
+    list [expr {abs(([lindex $gap 0] + [lindex $gap 1]) / 2.0 - $centre_x)}] $gap
+}]] 0 1]
+set gap_x [expr {([lindex $gap 0] + [lindex $gap 1]) / 2.0}]
+
+set entry_y  [expr {[dict get $rows south_bottom] - $halo - 6.0}]
+set repeat_y [expr {[dict get $rows south_top] + $halo + 6.0}]
+place_inst -name octave_clock_entry  -cell sg13g2_buf_16 -location [list $gap_x $entry_y]  -status PLACED
+place_inst -name octave_clock_repeat -cell sg13g2_buf_16 -location [list $gap_x $repeat_y] -status PLACED
+set entry  [$block findInst octave_clock_entry]
+set repeat [$block findInst octave_clock_repeat]
+legalize
+foreach inst [list $entry $repeat] { $inst setPlacementStatus FIRM }
+set crossing [odb::dbNet_create $block octave_clock_cross]
+set channel_net [odb::dbNet_create $block octave_clock]
+foreach net [list $crossing $channel_net] { $net setSigType CLOCK }
+[$entry findITerm X] connect $crossing
+[$repeat findITerm A] connect $crossing
+[$repeat findITerm X] connect $channel_net
+foreach iterm $channel_sinks {
+    $iterm disconnect
+    $iterm connect $channel_net
+}
+puts [format "octave crossing: gap %.1f to %.1f um, %d channel sinks centred at x = %.1f um" \
+    {*}$gap [llength $channel_sinks] $centre_x]
+
+# While the trees are built, the entry buffer is left open and the channel
+# tree has a clock of its own at the repeater. Hung on clk_core, the entry
+# was taken for a sink of the main tree, and the tree builder delayed every
+# main branch to the channel tree's latency (a median of 3.9 ns).
+create_clock -name octave_channel -period [get_property [get_clocks clk_core] period] [get_pins octave_clock_repeat/X]
+
+# -----------------------------------------------------------------------------
 # Trees
 # -----------------------------------------------------------------------------
 # The kit's Liberty limits every fanout to 8, clock nets included, so leaf
@@ -47,7 +100,23 @@ clock_tree_synthesis \
     -macro_clustering_size         4 \
     -macro_clustering_max_diameter 200 \
     -distance_between_buffers      300 \
+    -delay_buffer_derate           0 \
     -dont_use_dummy_load
+
+delete_clock [get_clocks octave_channel]
+[$entry findITerm A] connect $clock_net
+
+# The tree builder delays every branch of a tree to its latest. In the
+# channel that latest was the host gate's 192 registers, and 29 delay buffers
+# put the channel's median 0.78 ns behind the main tree's. They are taken out,
+# and the late gated branches are fed from an earlier level further down.
+set delay_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match delaybuf_*_octave_channel [$inst getName]]} { lappend delay_buffers [$inst getName] }
+}
+# An empty argument list would strip every buffer, the clock tree too.
+if {[llength $delay_buffers]} { remove_buffers {*}$delay_buffers }
+puts "delay buffers taken out of the channel tree: [llength $delay_buffers]"
 
 # New clock and repair buffers join the octave fence where they stand in it,
 # before every legalization.
@@ -341,6 +410,207 @@ set trim_delay {sg13g2_buf_4 0.12 sg13g2_buf_8 0.10}
 set stub_limit 100.0
 set repeat_limit 800.0
 set strong_feed_limit 400.0
+
+# -----------------------------------------------------------------------------
+# Gated branches in the channel
+# -----------------------------------------------------------------------------
+# Register clock pins below a net, through clock buffers and inverters
+proc sinks_below {net} {
+    global tech
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$master in [concat $tech(clock_buffers) $tech(clock_inverters)]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            } elseif {$master ni $tech(clock_gates) && ![[$inst getMaster] isBlock]} {
+                lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $pins
+}
+
+proc latest {pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins {arrival $pin}]]
+}
+
+# Channel clock nets that a gate may be fed from: driven by a clock buffer in
+# the channel, with a free load, as {net arrival x y}
+proc channel_feeds {} {
+    global tech rows dbu
+    set feeds {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $tech(clock_buffers)} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        lassign [$inst getLocation] x y
+        if {[octave_side $rows [expr {$y / double($dbu)}]] ne "channel"} continue
+        set loads 0
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+        if {$loads >= 8} continue
+        lappend feeds [list [$net getName] [arrival [get_pins [$inst getName]/X]] $x $y]
+    }
+    return $feeds
+}
+
+# A gated branch that ends later than the channel's ungated registers is fed
+# from the channel level that brings its latest register to theirs, within
+# 600 um of the gate.
+set gate_reach 600.0
+set ungated_latest [latest [sinks_below $channel_net]]
+set channel_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $tech(clock_gates) && [$inst getGroup] ne "NULL"} { lappend channel_gates $inst }
+}
+for {set pass 0} {$pass < 2} {incr pass} {
+    set moved 0
+    set feeds [channel_feeds]
+    foreach gate $channel_gates {
+        set gated [sinks_below [[$gate findITerm GCLK] getNet]]
+        set excess [expr {[latest $gated] - $ungated_latest}]
+        if {$excess < 0.05} continue
+        set clock_pin [$gate findITerm CLK]
+        set target [expr {[arrival [get_pins [$gate getName]/CLK]] - $excess}]
+        lassign [$gate getLocation] gate_x gate_y
+        set choice {}
+        foreach feed $feeds {
+            lassign $feed net_name at x y
+            set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+            if {$distance > $gate_reach || $net_name eq [[$clock_pin getNet] getName]} continue
+            set miss [expr {abs($at + $wire_delay * $distance - $target)}]
+            if {![llength $choice] || $miss < [lindex $choice 0]} { set choice [list $miss $net_name] }
+        }
+        if {![llength $choice]} continue
+        $clock_pin disconnect
+        $clock_pin connect [$block findNet [lindex $choice 1]]
+        incr moved
+    }
+    estimate_parasitics -placement
+    puts [format "channel gates fed earlier, pass %d: %d (ungated registers end at %.3f ns)" $pass $moved $ungated_latest]
+    if {!$moved} break
+}
+foreach gate $channel_gates {
+    puts [format "  %-44s latest register %.3f ns" [$gate getName] [latest [sinks_below [[$gate findITerm GCLK] getNet]]]]
+}
+
+# -----------------------------------------------------------------------------
+# Channel tree against the main tree
+# -----------------------------------------------------------------------------
+# The two trees are brought to one median register arrival. Where the channel
+# is the earlier, the crossing is fed from a later main level below the row
+# within reach of the entry buffer. Where it is the later, sg13g2_buf_16
+# stages beside the root buffer delay the main tree, while its latest
+# register stays ahead of the channel's.
+proc register_arrivals {} {
+    global tech
+    set arrivals {main {} channel {}}
+    foreach pin [get_pins -hierarchical * -filter is_register_clock] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in $tech(clock_gates) || [get_property $cell is_memory]} continue
+        if {[get_name [get_property $pin clocks]] ne "clk_core"} continue
+        set inst [sta::sta_to_db_inst $cell]
+        dict lappend arrivals [expr {[$inst getGroup] eq "NULL" ? "main" : "channel"}] [arrival $pin]
+    }
+    return [dict map {side times} $arrivals {
+        set times [lsort -real $times]
+        list [lindex $times [expr {[llength $times] / 2}]] [lindex $times end]
+    }]
+}
+
+proc report_trees {label} {
+    set figures [register_arrivals]
+    puts [format "%s: main median %.3f, latest %.3f; channel median %.3f, latest %.3f ns" $label \
+        {*}[dict get $figures main] {*}[dict get $figures channel]]
+    return $figures
+}
+
+set entry_reach 600.0
+set entry_pin [$entry findITerm A]
+set figures [report_trees "trees with the crossing fed from [[$entry_pin getNet] getName]"]
+set skew [expr {[lindex [dict get $figures channel] 0] - [lindex [dict get $figures main] 0]}]
+
+if {$skew < -0.03} {
+    lassign [$entry getLocation] entry_x entry_y
+    set candidates {}
+    foreach buffer [trunk_buffers clk_core] {
+        set net [[$buffer findITerm X] getNet]
+        if {$buffer eq $entry || $net eq [$entry_pin getNet]} continue
+        lassign [$buffer getLocation] x y
+        if {[octave_side $rows [expr {$y / double($dbu)}]] ne "main"} continue
+        set loads 0
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+        set distance [expr {(abs($x - $entry_x) + abs($y - $entry_y)) / double($dbu)}]
+        if {$loads >= 8 || $distance > $entry_reach} continue
+        lappend candidates [list [$net getName] [expr {[arrival [get_pins [$buffer getName]/X]] + $wire_delay * $distance}]]
+    }
+    set best [list [expr {abs($skew)}] [[$entry_pin getNet] getName]]
+    set tried {}
+    for {set trial 0} {$trial < 4 && [lindex $best 0] > 0.03} {incr trial} {
+        set target [expr {[arrival [get_pins octave_clock_entry/A]] - $skew}]
+        set choice {}
+        foreach candidate $candidates {
+            lassign $candidate net_name at
+            if {$net_name in $tried} continue
+            if {![llength $choice] || abs($at - $target) < abs([lindex $choice 1] - $target)} { set choice $candidate }
+        }
+        if {![llength $choice]} break
+        lappend tried [lindex $choice 0]
+        $entry_pin disconnect
+        $entry_pin connect [$block findNet [lindex $choice 0]]
+        estimate_parasitics -placement
+        set figures [report_trees "trees with the crossing fed from [lindex $choice 0]"]
+        set skew [expr {[lindex [dict get $figures channel] 0] - [lindex [dict get $figures main] 0]}]
+        if {abs($skew) < [lindex $best 0]} { set best [list [expr {abs($skew)}] [lindex $choice 0]] }
+    }
+    $entry_pin disconnect
+    $entry_pin connect [$block findNet [lindex $best 1]]
+    estimate_parasitics -placement
+} elseif {$skew > 0.03} {
+    set root_inst [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst]
+    lassign [$root_inst getLocation] root_x root_y
+    set stage 0
+    while {$stage < 3} {
+        set main_loads {}
+        foreach iterm [[[$root_inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getInst] ne $entry} {
+                lappend main_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        set name clk_core_main_delay_$stage
+        insert_buffer -load_pins $main_loads -buffer_cell sg13g2_buf_16 -buffer_name $name -net_name ${name}_net \
+            -location [list [expr {$root_x / double($dbu) + 6.0 * ($stage + 1)}] [expr {$root_y / double($dbu)}]]
+        estimate_parasitics -placement
+        set before $figures
+        set figures [report_trees "trees with [expr {$stage + 1}] delay stages ahead of the main tree"]
+        set new_skew [expr {[lindex [dict get $figures channel] 0] - [lindex [dict get $figures main] 0]}]
+        if {abs($new_skew) >= abs($skew) || [lindex [dict get $figures main] 1] > [lindex [dict get $figures channel] 1]} {
+            # insert_buffer appends a number to the name that it is given.
+            set inserted {}
+            foreach inst [$block getInsts] {
+                if {[string match ${name}* [$inst getName]]} { lappend inserted [$inst getName] }
+            }
+            if {[llength $inserted] != 1} { error "delay stage $name not found once: $inserted" }
+            remove_buffers {*}$inserted
+            estimate_parasitics -placement
+            set figures $before
+            break
+        }
+        set skew $new_skew
+        incr stage
+    }
+    legalize
+    estimate_parasitics -placement
+}
+set figures [report_trees "trees balanced"]
+
 # Taps are the trunk nets and, for a shallow tree, the port's own net beside
 # the pin.
 set taps {}
@@ -350,6 +620,10 @@ lassign [$root getLocation] x y
 lappend taps [list [$port_net getName] [arrival [get_pins [$root getName]/A]] $x $y]
 foreach buffer [trunk_buffers clk_core] {
     lassign [$buffer getLocation] x y
+    # The crossing is tapped above the row, beside its repeater: the octave
+    # SRAMs stand up to 1.1 mm from the gap, and from the repeater's net the
+    # farthest led by 0.34 ns at best.
+    if {$buffer eq $entry} { lassign [$repeat getLocation] x y }
     lappend taps [list [[[$buffer findITerm X] getNet] getName] [arrival [get_pins [$buffer getName]/X]] $x $y]
 }
 set macros {}
@@ -360,8 +634,11 @@ dict for {inst terms} $sram_clock_pins {
     lassign [clock_pin_location $inst $terms] pin_x pin_y
     set location [beside_pins $inst $terms]
     set branches {}
+    set pin_side [octave_side $rows [expr {$pin_y / double($dbu)}]]
     foreach tap $taps {
         lassign $tap net_name at x y
+        # A branch stays on its macro's side of the south octave row.
+        if {[octave_side $rows [expr {$y / double($dbu)}]] ne $pin_side} continue
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
         set beside [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 5.0}]]
         set repeat {}
@@ -393,9 +670,11 @@ dict for {inst terms} $sram_clock_pins {
 }
 
 # Each tap feeds one macro at most, so that a trial does not load another
-# macro's settled branch. Trials still load the trunk above the flops, so the
-# settled leads are measured again after the rounds, and those that drifted
-# out of the specified 0.7 to 0.8 ns are tried again.
+# macro's settled branch. The crossing and the repeater's net may feed every
+# octave SRAM, as they are the channel's only early nets. Trials still load
+# the trunk above the flops, so the settled leads are measured again after
+# the rounds, and those that drifted out of the specified 0.7 to 0.8 ns are
+# tried again.
 set used_taps {}
 set lead_limits {0.70 0.80}
 proc settle_leads {} {
@@ -409,7 +688,8 @@ proc settle_leads {} {
                 set choice {}
                 set position 0
                 foreach branch [dict get $macro branches] {
-                    if {$position ni [dict get $macro tried] && [lindex $branch 0] ni $used_taps} {
+                    if {$position ni [dict get $macro tried] && ([lindex $branch 0] ni $used_taps
+                        || [lindex $branch 0] in {octave_clock_cross octave_clock})} {
                         set miss [expr {abs([lindex $branch 5] + [dict get $macro correction] - $target)}]
                         if {![llength $choice] || $miss < [lindex $choice 0]} {
                             set choice [list $miss $position]
@@ -549,6 +829,12 @@ repair_design
 legalize
 check_placement
 estimate_parasitics -placement
+
+# The tree is judged on its targets, and only the planned crossing may pass
+# the south octave row.
+source flow/clock_targets.tcl
+set misses [judge_clock cts $flow_dir/reports/cts_clock.txt]
+if {[llength $misses]} { error "clock tree: [join $misses {; }]" }
 
 # -----------------------------------------------------------------------------
 # Reports

@@ -16,12 +16,10 @@ file mkdir $views_dir $flow_dir/logs
 # layout. Parasitics are read ahead of the constraints, so that port delays
 # resolve against the extracted clock arrival, and func.sdc stands alone,
 # since flow.sdc releases the test inputs for repair only. The standard cells
-# are the platform's copy that sign-off reads: the kit's newer release has
-# other pin capacitance ranges and delay tables, and read 0.18 ns worse than
-# sign-off on the worst endpoint of run signoff_fifth.
+# are timed on the kit's Liberty, the same files as the stages and sign-off.
 if {[info exists ::env(FINAL_REPORT)]} {
     read_db $flow_dir/final.odb
-    read_timing_views $platform/lib
+    read_timing_views
     foreach corner {slow fast} {
         read_spef -corner $corner $views_dir/${design}_$corner.spef
     }

@@ -17,8 +17,7 @@ KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_FILES := $(wildcard $(KIT)/sg13g2_stdcell/lib/*.lib $(KIT)/sg13g2_stdcell/lef/*.lef \
              $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
              $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_*.lib $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_*.lib \
-             $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
-             $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_*.lib))
+             $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl)
 
 # -----------------------------------------------------------------------------
 # Content hashes

@@ -124,6 +124,16 @@ foreach net [$block getNets] {
 }
 unsuppress_message GRT 241
 
+# Detailed routing starts only on a clock that meets its targets on the
+# global-route parasitics.
+estimate_parasitics -global_routing
+source flow/clock_targets.tcl
+set misses [judge_clock groute $flow_dir/reports/groute_clock.txt]
+if {[llength $misses]} {
+    write_db $flow_dir/groute_failed.odb
+    error "clock at global route: [join $misses {; }]"
+}
+
 write_guides $flow_dir/route.guide
 save_stage groute
 

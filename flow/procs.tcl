@@ -264,3 +264,136 @@ proc antenna_rounds {route_arguments limit} {
         incr rounds
     }
 }
+
+# -----------------------------------------------------------------------------
+# Octave rows and clock nets across them
+# -----------------------------------------------------------------------------
+# The octave SRAMs stand in two rows with the octave channel between them.
+# Returns a dict of the south row's bottom and top, the north row's bottom,
+# and the gaps between the south row's macros as {left right} in um.
+proc octave_rows {} {
+    global octave_master
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $octave_master} continue
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+    if {[llength $boxes] != 6} { error "octave_rows: [llength $boxes] octave SRAMs, 6 expected" }
+    set boxes [lsort -real -index 1 $boxes]
+    set south [lsort -real -index 0 [lrange $boxes 0 2]]
+    set north [lrange $boxes 3 5]
+    set gaps {}
+    foreach left [lrange $south 0 end-1] right [lrange $south 1 end] {
+        lappend gaps [list [lindex $left 2] [lindex $right 0]]
+    }
+    return [dict create \
+        south_bottom [tcl::mathfunc::min {*}[lmap box $south {lindex $box 1}]] \
+        south_top    [tcl::mathfunc::max {*}[lmap box $south {lindex $box 3}]] \
+        north_bottom [tcl::mathfunc::min {*}[lmap box $north {lindex $box 1}]] \
+        gaps $gaps]
+}
+
+# The side of the south octave row that a point in um lies on: main below
+# its middle, channel above. Only SRAM pins lie inside the row, and the south
+# row's pins face the channel.
+proc octave_side {rows y} {
+    if {$y < ([dict get $rows south_bottom] + [dict get $rows south_top]) / 2.0} { return main }
+    return channel
+}
+
+# Clock nets with pins on both sides of the south octave row, by name
+proc crossing_clock_nets {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set rows [octave_rows]
+    set crossing {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set sides {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] ok x y
+            if {!$ok} { lassign [[$iterm getInst] getLocation] x y }
+            dict set sides [octave_side $rows [expr {$y / double($dbu)}]] 1
+        }
+        foreach bterm [$net getBTerms] {
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            dict set sides [octave_side $rows [expr {[$box yMin] / double($dbu)}]] 1
+        }
+        if {[dict exists $sides main] && [dict exists $sides channel]} { lappend crossing [$net getName] }
+    }
+    return [lsort $crossing]
+}
+
+# -----------------------------------------------------------------------------
+# Clock figures at a stage
+# -----------------------------------------------------------------------------
+# The figures of the own clock checks on the parasitics that the session
+# holds, at the slow corner: the latest clk_core sink, the worst slew at a
+# clock net pin, and the lead of every SRAM clock pin over its registers.
+proc clock_figures {} {
+    global tech
+    set block [ord::get_db_block]
+    set latest {0.0 ""}
+    foreach pin [get_pins -hierarchical * -filter is_register_clock] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $tech(clock_gates)} continue
+        if {[get_name [get_property $pin clocks]] ne "clk_core"} continue
+        set at [get_property $pin arrival_max_rise]
+        if {$at > [lindex $latest 0]} { set latest [list $at [get_full_name $pin]] }
+    }
+    set slew {0.0 ""}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set value [get_property $pin slew_max]
+            if {$value > [lindex $slew 0]} { set slew [list $value [get_full_name $pin]] }
+        }
+    }
+    set leads {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set neighbours [neighbour_clock_pins $inst]
+        set mean [expr {[tcl::mathop::+ 0.0 {*}[lmap pin $neighbours {get_property $pin arrival_max_rise}]] / max(1, [llength $neighbours])}]
+        foreach term {A_CLK B_CLK} {
+            set iterm [$inst findITerm $term]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            dict set leads [$inst getName]/$term [expr {$mean - [get_property [get_pins [$inst getName]/$term] arrival_max_rise]}]
+        }
+    }
+    return [dict create latest $latest slew $slew leads $leads]
+}
+
+# Prints the clock figures against a stage's targets (flow/clock_targets.tcl)
+# and returns the misses.
+proc judge_clock {stage file} {
+    global clock_target
+    lassign $clock_target($stage) latest_limit slew_limit lead_low lead_high
+    set figures [clock_figures]
+    set misses {}
+    set lines {}
+    lassign [dict get $figures latest] at pin
+    lappend lines [format "latest clk_core sink   %7.3f ns  target %.2f  %s" $at $latest_limit $pin]
+    if {$at > $latest_limit} { lappend misses "latest sink $at ns" }
+    lassign [dict get $figures slew] value pin
+    lappend lines [format "worst clock slew       %7.3f ns  target %.2f  %s" $value $slew_limit $pin]
+    if {$value > $slew_limit} { lappend misses "clock slew $value ns at $pin" }
+    dict for {pin lead} [dict get $figures leads] {
+        set mark [expr {$lead < $lead_low || $lead > $lead_high ? "miss" : ""}]
+        lappend lines [format "SRAM lead              %7.3f ns  target %.2f to %.2f  %s %s" $lead $lead_low $lead_high $pin $mark]
+        if {$mark ne ""} { lappend misses "lead $lead ns at $pin" }
+    }
+    if {[dict size [dict get $figures leads]] != 14} { lappend misses "[dict size [dict get $figures leads]] SRAM clock pins, 14 expected" }
+    set crossing [crossing_clock_nets]
+    lappend lines "clock nets across the south octave row: [llength $crossing] ([join $crossing {, }])"
+    if {$crossing ne {octave_clock_cross}} { lappend misses "[llength $crossing] clock nets cross the south octave row" }
+    set handle [open $file w]
+    puts $handle "Clock figures after $stage at the slow corner"
+    foreach line $lines { puts $handle $line; puts $line }
+    puts $handle "misses: [llength $misses]"
+    close $handle
+    return $misses
+}

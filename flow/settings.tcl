@@ -25,12 +25,11 @@ proc read_physical_views {} {
     read_lef $kit/sg13g2_sram/lef/$capture_master.lef
 }
 
-# Setup is judged at slow and hold at both corners. The stages time the
-# kit's standard cells, and the final report the platform's copy that
-# sign-off reads (see finish.tcl).
-proc read_timing_views {{stdcell_dir ""}} {
+# Setup is judged at slow and hold at both corners, on the kit's Liberty
+# that sign-off reads too.
+proc read_timing_views {} {
     global kit octave_master capture_master
-    if {$stdcell_dir eq ""} { set stdcell_dir $kit/sg13g2_stdcell/lib }
+    set stdcell_dir $kit/sg13g2_stdcell/lib
     define_corners slow fast
     foreach {corner stdcell sram} {
         slow slow_1p08V_125C slow_1p08V_125C

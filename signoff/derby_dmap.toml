@@ -23,6 +23,26 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Corners
+# -----------------------------------------------------------------------------
+# The kit's cell Liberty, as the flow times it. Left to itself sign-off takes
+# the platform's older copy, whose pin capacitance ranges are single values.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib  = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib  = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib  = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
+# -----------------------------------------------------------------------------
 # Ports beyond the locked budgets
 # -----------------------------------------------------------------------------
 # The block's own output budgets, as for the frequency words
@@ -103,8 +123,15 @@ load_ff   = 20
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The platform carries a copy of this macro too, and sign-off would take its
+# Liberty. The kit's files are named so that both SRAMs come from the kit.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[macro.lib]
+slow    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
+typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib"
+fast    = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib"
 
 # -----------------------------------------------------------------------------
 # Scan
