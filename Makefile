@@ -21,6 +21,17 @@ xcheck:
 
 .PHONY: ci xcheck
 
+# Saturation proofs of the octave units. formal-mutants runs them and the
+# bench's integrator run on copies with a mutated bound, each of which must
+# fail.
+formal:
+	formal/saturation.sh
+
+formal-mutants:
+	formal/saturation.sh --mutants
+
+.PHONY: formal formal-mutants
+
 # Every stage to the GDS, the own layout checks and the whole signoff run.
 # Hours long, outside CI. RECORD=1 records the run's figures in
 # runs/signoff.csv.

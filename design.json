@@ -45,6 +45,7 @@
       "+test=reset_sweep",
       "+test=clear_read",
       "+test=recovery",
+      "+test=integrator",
       "+test=tone",
       "+test=regmap",
       "+test=capture",

@@ -176,3 +176,109 @@ The findings are listed below in the order they were raised.
      - ``MEAS_START`` clears I and Q and accumulation begins at the next
        tone-phase wrap.
      - ``tone``: start at 90 degrees and stop 10.75 periods later.
+
+2 Clock tree across the octave rows
+===================================
+
+The change of the specification's clock tree section to two trees joined by
+one planned crossing (section 10) was reviewed on the same terms, from the
+requirements, the plan and the specification alone, before the new tree had
+been routed. Every case below was worked out from the specification's
+geometry, the kit's views and the figures of the previous tree, not measured
+on a layout. The cover column says what the flow now does about each case
+and which ones stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 19
+     - Aligning the two trees' median registers can leave the channel's
+       latest sink over the insertion limit: a spread of 0.35 to 0.45 ns
+       above a 2.213 ns median and the 0.196 ns shift to extraction seen
+       on the previous tree give about 2.81 ns against 2.7.
+     - high
+     - The main tree is delayed to the channel's median only while its
+       latest register stays ahead of the channel's, and the latest sink is
+       a stage target of its own.
+     - Clock tree and global route stages report the latest sink against
+       ``flow/clock_targets.tcl``; the insertion check on the extracted
+       layout.
+   * - 20
+     - With taps only in the channel, the farthest octave SRAM pair, about
+       1.1 mm from the gap, leads its registers by about 0.4 ns.
+     - high
+     - The crossing itself may be tapped above the row, and it and the
+       repeater's net may feed every octave SRAM.
+     - The clock tree stage's lead table and the insertion check. Open
+       until an extracted layout shows all 14 leads in 0.70 to 0.80 ns.
+   * - 21
+     - The crossing's feed is not defined: it could sit below a clock gate,
+       behind an inverter, or load a finished main net.
+     - medium
+     - The feed is the root buffer's net or a trunk net reached from the
+       port through buffers alone (no gate, no inverter), with a free load.
+     - The clock tree stage's log names the feed.
+   * - 22
+     - The strips beside the rows and any channel area outside the fence
+       belong to neither tree, and "both sides" is undefined at the row
+       ends.
+     - medium
+     - The side of a pin is set by the south row's centre line across the
+       whole core, and tree membership by the octave fence group.
+     - The crossing count of both stages. The strips themselves are not
+       blocked: open.
+   * - 23
+     - The crossing net shares the 40 um gap with every signal between the
+       middle band and the octave engine, and nothing checks its route.
+     - medium
+     - The entry and repeater are fixed in place before the tree is built.
+     - Not covered: the routed length of the crossing net is not checked
+       yet.
+   * - 24
+     - The one-crossing rule is checked only at the tree stage and only on
+       pins, so later repairs or a route over the north row could bring a
+       crossing back.
+     - medium
+     - The global route stage applies the same count before detailed
+       routing.
+     - Both stages. Routes and the ECO are not checked: open.
+   * - 25
+     - The median is not the right criterion for the paths between the
+       trees, and no corner, derate or tolerance is given.
+     - medium
+     - Balance is judged on the medians at the slow corner with the
+       constraints' derates, and the stage's log gives what is left.
+     - Setup and hold of every path at sign-off. No window on the
+       interface registers: open.
+   * - 26
+     - "Targets tightened by the shift to extraction" has no value for a
+       tree that has never been extracted.
+     - medium
+     - ``flow/clock_targets.tcl`` holds starting values, derived in the
+       flow document, to be refitted from the first extracted build.
+     - The targets file and its derivation.
+   * - 27
+     - "The gap nearest the channel sinks' centre" is nearly a tie for
+       centred rows.
+     - low
+     - None: on this floorplan the sinks' centre (x = 1,251 um) lies 100 um
+       nearer the east gap.
+     - The clock tree stage's log names the gap and the centre.
+   * - 28
+     - On-chip variation on the unshared clock paths between the trees is
+       not budgeted (about 0.14 ns at slow).
+     - low
+     - None beyond the derates of the constraints.
+     - Setup and hold at sign-off. Open.
+   * - 29
+     - Scan chains can hop between the trees many times, each hop a
+       hold-critical shift path through the gap.
+     - low
+     - None.
+     - Shift-mode hold at sign-off and the scan shift simulation. Open.

@@ -548,17 +548,45 @@ the rule on some nets to relieve congestion and stopped in its maze router
 (GRT-0183), so the rule was taken out again.
 
 The tree builder places its buffers as if the SRAM rows were open, and
-legalization then puts those that fell on a row just beside it. On this
-block the south octave row is thus crossed by 44 clock nets (run
+legalization then puts those that fell on a row just beside it. On release
+1.0 the south octave row was thus crossed by 44 clock nets (run
 closure_eco_clock), which the router can take only through the 40 um gaps
 between the SRAMs or around the rows. Their routed wire delay had a median
 of 85 ps against 37 ps estimated at this stage, and the worst 354 ps
-against 33 ps, so the insertion delay, the SRAM leads and one leaf input's
-slew move after routing (runs/cts_row_crossing.rst). Clock nets on Metal4
-and Metal5 did not help, because Metal4 is blocked over the SRAMs as well.
-A block with rows of macros between groups of flops should plan its
-crossings at this stage, through a gap and with a strong buffer on each
-side, rather than leave them to the tree builder.
+against 33 ps (runs/cts_row_crossing.rst). Clock nets on Metal4 and Metal5
+did not help, because Metal4 is blocked over the SRAMs as well.
+
+The stage therefore plans the one crossing that the channel needs. Before
+the tree is built, every ``clk_core`` sink of the octave fence is moved to
+the net ``octave_clock`` of ``octave_clock_repeat``, a ``sg13g2_buf_16``
+21 um above the south row's gap nearest those sinks' centre. It is fed over
+``octave_clock_cross`` by ``octave_clock_entry``, a second ``sg13g2_buf_16``
+21 um below the gap, and both are fixed in place. While the tree builder
+runs, the entry is left open and the repeater's output carries a clock of
+its own, so the two trees are built apart. Hung on ``clk_core`` in a first
+attempt, the entry was taken for a sink of the main tree, and every main
+branch was delayed to the channel's latency (a median of 3.9 ns).
+
+The tree builder then delays every branch of a tree to its latest. In the
+channel that latest was the host gate's 192 registers, and its 29 delay
+buffers put the channel's median 0.78 ns behind the main tree's, so they
+are taken out. A channel clock gate whose registers then end more than
+0.05 ns after the channel's ungated registers is fed from the channel net,
+within 600 um, whose arrival brings them level, in two passes. Last, the
+two trees are brought to one median register arrival: by feeding the
+crossing from a later main trunk net where the channel is the earlier, or
+by ``sg13g2_buf_16`` stages ahead of the main tree where it is the later,
+as long as the main tree's latest register stays ahead of the channel's.
+The SRAM branches are searched only among nets on their own side of the
+row, and the crossing may be tapped above the row, beside the repeater.
+
+The stage ends by timing its clock on the placement estimate against the
+targets of ``flow/clock_targets.tcl`` (section 5.7): the latest ``clk_core``
+sink, the worst slew at a clock pin, the 14 SRAM leads, and the count of
+clock nets with pins on both sides of the south row, which must be
+``octave_clock_cross`` alone. The figures go to ``reports/cts_clock.txt``,
+and the stage stops where a clock net other than the crossing passes the
+row.
 
 4.10 Global route
 -----------------
@@ -881,6 +909,34 @@ eco                 SRAM lead over         section 4.12
                     0.80 ns, 0.12 ns
                     a stage
 ==================  =====================  ==============================================
+
+5.7 Clock targets
+-----------------
+
+The own clock checks hold the extracted layout to a latest ``clk_core`` sink
+of 2.7 ns, a clock slew of 0.5 ns and SRAM leads of 0.70 to 0.80 ns, at the
+slow corner with the constraints' derates. The clock tree and global route
+stages hold their own estimates to the tighter targets below, which
+``flow/clock_targets.tcl`` sets. The clock tree stage reports its figures,
+and global route stops before detailed routing where one is missed.
+
+==========  ==============  ===========  ==============
+Stage       Latest sink     Clock slew   SRAM lead
+==========  ==============  ===========  ==============
+cts         2.50 ns         0.40 ns      0.72 to 0.78 ns
+groute      2.50 ns         0.40 ns      0.70 to 0.80 ns
+==========  ==============  ===========  ==============
+
+The latest sink moved from 2.536 ns at the clock tree stage to 2.734 ns at
+extraction in run release_1_0_b, so both stages keep 0.20 ns in hand. That
+shift came mostly from the nets that crossed the south octave row, so it is
+a starting value for the planned tree, to be refitted from the first
+extracted run of it. No clock slew was recorded at either stage of that run,
+and the other clock nets moved by a median of 4 ps of wire delay
+(runs/cts_row_crossing.rst), so the slew target keeps 0.1 ns for the routed
+wire and the ECO. The clock tree stage settles leads within 0.72 to
+0.78 ns, and global route holds them to the specified window, since the
+ECO can add a lead stage but cannot take one out.
 
 6 Checks and sign-off
 =====================

@@ -333,9 +333,9 @@ module derby_dmap_tb;
   // ---------------------------------------------------------------------------
   // Inputs are driven and outputs sampled at the falling edge of clk_core, so
   // a value sampled after edge e is the one the block drove at edge e.
-  typedef enum int {TRAFFIC_NONE, TRAFFIC_WORKLOAD, TRAFFIC_LOCK, TRAFFIC_RANDOM} traffic_t;
+  typedef enum int {TRAFFIC_NONE, TRAFFIC_WORKLOAD, TRAFFIC_LOCK, TRAFFIC_RANDOM, TRAFFIC_INTEGRATOR} traffic_t;
   typedef enum int {TIMEBASE_ZERO, TIMEBASE_HASH, TIMEBASE_LOCK} timebase_t;
-  typedef enum int {WORDS_ANY, WORDS_WORKLOAD, WORDS_LOCK} words_t;
+  typedef enum int {WORDS_ANY, WORDS_WORKLOAD, WORDS_LOCK, WORDS_INTEGRATOR} words_t;
 
   traffic_t  traffic = TRAFFIC_NONE;
   timebase_t timebase = TIMEBASE_ZERO;
@@ -378,6 +378,20 @@ module derby_dmap_tb;
   int        loss_end = 0;
   int        loss_checked = 0;
 
+  // integrator saturation on one client, with KI = 0 and FREQ_INIT at the top
+  localparam int     SAT_CLIENT  = 5;
+  localparam int     SAT_KP      = 16;
+  localparam longint SAT_INIT    = MASK32;
+  localparam int     SAT_UPDATES = 3;
+  bit        sat_running = 1'b0;
+  longint    sat_phase = 0;
+  longint    sat_integ = 0;
+  longint    sat_word = 0;
+  int        sat_word_edge = -1;
+  int        sat_hits = 0;
+  int        sat_updates = 0;
+  int        sat_checked = 0;
+
   // record accepted at edge e+1, for the lock regime
   function automatic int lock_bytes(int client, int frame);
     if (client == loss_client) begin
@@ -387,6 +401,45 @@ module derby_dmap_tb;
         return loss_burst_bytes;
     end
     return BYTES;
+  endfunction
+
+  // Update of the enabled saturation client by the interface specification.
+  // Returns 1 when I + s leaves the signed 48-bit range.
+  function automatic bit integrator_update(longint w);
+    longint error;
+    longint proportional;
+    longint sum;
+    longint integ_next;
+    longint total;
+    longint word;
+    error = signed48(((w & 64'hFF_FFFF) << 24) - sat_phase);
+    proportional = error >>> SAT_KP;
+    sum = sat_integ + error;
+    integ_next = saturate(sum, 48);
+    total = integ_next + proportional;
+    word = total < 0 ? 0 : total > MASK32 ? MASK32 : total;
+    if ((total > MASK32 && error > 0) || (total < 0 && error < 0))
+      integ_next = sat_integ;
+    $display("integrator update %0d: w %012h phase %012h integ %012h word %08h integ_next %012h", sat_updates,
+             w & MASK48, sat_phase, sat_integ & MASK48, word, integ_next & MASK48);
+    sat_updates++;
+    sat_integ = integ_next;
+    sat_phase = (sat_phase + word) & MASK48;
+    sat_word = word;
+    return sum != saturate(sum, 48);
+  endfunction
+
+  // Bytes still to come before the next update so that its error lies in the
+  // top 2^24 of the signed 48-bit range. With I at FREQ_INIT, I + e then
+  // overflows.
+  function automatic int integrator_bytes(longint w);
+    longint target_error;
+    longint target_w;
+    longint missing;
+    target_error = (64'sd1 <<< 47) - (64'sd1 <<< 24) + ((-sat_phase) & 64'hFF_FFFF);
+    target_w = ((sat_phase + target_error) & MASK48) >> 24;
+    missing = (target_w - w) & 64'hFF_FFFF;
+    return int'(missing > 65535 ? 65535 : missing);
   endfunction
 
   function automatic void core_reset_model();
@@ -482,6 +535,22 @@ module derby_dmap_tb;
               else if (frame < workload_start)
                 check(fw_word === 32'd0, $sformatf("frame %0d client %0d quiescent word %08h", frame, client, fw_word));
             end
+            WORDS_INTEGRATOR: begin
+              if (client != SAT_CLIENT) begin
+                check(1'b0, $sformatf("word from client %0d, which is not enabled", client));
+              end else if (!sat_running) begin
+                check(fw_word === 32'(SAT_INIT), $sformatf("first word %08h, FREQ_INIT %08h", fw_word,
+                                                           32'(SAT_INIT)));
+                sat_phase = SAT_INIT;
+                sat_integ = SAT_INIT;
+                sat_running = 1'b1;
+              end else begin
+                check(e == sat_word_edge && fw_word === 32'(sat_word),
+                      $sformatf("integrator word %08h at edge %0d, model %08h at edge %0d", fw_word, e, sat_word,
+                                sat_word_edge));
+                sat_checked++;
+              end
+            end
             WORDS_LOCK: begin
               if (client == loss_client && frame >= loss_first && frame < loss_end) begin
                 check(fw_word === loss_fw[frame - loss_first],
@@ -541,6 +610,17 @@ module derby_dmap_tb;
         TRAFFIC_RANDOM: begin
           if ($urandom_range(99) < random_rate)
             drive_record(int'($urandom_range(15)), int'($urandom_range(400)));
+        end
+        TRAFFIC_INTEGRATOR: begin
+          if (sat_running && slot == SAT_CLIENT) begin
+            sat_hits += int'(integrator_update(w_model[SAT_CLIENT]));
+            sat_word_edge = e + 5;
+          end
+          if (sat_running && sat_hits < SAT_UPDATES) begin
+            bytes = integrator_bytes(w_model[SAT_CLIENT]);
+            if (bytes > 0)
+              drive_record(SAT_CLIENT, bytes);
+          end
         end
         default: ;
       endcase
@@ -1052,6 +1132,40 @@ module derby_dmap_tb;
           $sformatf("%0d of %0d recovery words seen", loss_checked, loss_end - loss_first));
     check_freq_read(loss_client);
     check_words_flowing("recovery");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: integrator
+  // ---------------------------------------------------------------------------
+  // One client with KI = 0 is driven far ahead of its phase, so that the
+  // error of SAT_UPDATES updates lands near the top of its range and I + e
+  // overflows. The integrator must hold FREQ_INIT and the word stay at the
+  // top. I never leaves 0 to 2^32 - 1, so with KI above 0 it cannot
+  // overflow, and it never overflows downwards. KP = 16 keeps the proportional term of that error near 2^31, so a
+  // negative clamp value or one below 2^31 shows in the word. A clamp value
+  // above 2^32 cannot be seen at the ports, because the word then clamps and
+  // the integrator holds as with the right one.
+  task automatic run_integrator();
+    longint value;
+    traffic = TRAFFIC_INTEGRATOR;
+    words_mode = WORDS_INTEGRATOR;
+    power_on();
+    reg_write(A_LOOP_GAIN, 32'(SAT_KP));
+    reg_write(A_FREQ_INIT, 32'(SAT_INIT));
+    wait_frame((core_e - 1) / CLIENTS + 2);
+    reg_write(A_CLIENT_EN, 32'(1 << SAT_CLIENT));
+
+    wait (sat_hits == SAT_UPDATES);
+    wait_core_edge(sat_word_edge + 2 * CLIENTS);
+    for (int i = 0; i < 2; i++) begin
+      reg_read48(client_reg(SAT_CLIENT, R_INTEG), value);
+      check(value == sat_integ, $sformatf("integrator %012h after saturation, model %012h", value, sat_integ));
+      reg_expect(client_reg(SAT_CLIENT, R_FREQ), 32'hFFFF_FFFF, 32'hFFFF_FFFF, "FREQ after saturation");
+    end
+    check(sat_integ == SAT_INIT, $sformatf("model integrator %012h, FREQ_INIT expected", sat_integ));
+    // the word of the latest update may still be on its way
+    check(sat_updates - sat_checked <= 1 && sat_checked > SAT_UPDATES,
+          $sformatf("%0d integrator words checked of %0d updates", sat_checked, sat_updates));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2492,6 +2606,7 @@ module derby_dmap_tb;
       "reset_sweep":   watchdog_us = 1350.0;
       "clear_read":    watchdog_us = 250.0;
       "recovery":      watchdog_us = 200.0;
+      "integrator":    watchdog_us = 60.0;
       "tone":          watchdog_us = 1050.0;
       "regmap":        watchdog_us = 330.0;
       "capture":       watchdog_us = 820.0;
@@ -2506,6 +2621,7 @@ module derby_dmap_tb;
       "reset_sweep":   run_reset_sweep();
       "clear_read":    run_clear_read();
       "recovery":      run_recovery();
+      "integrator":    run_integrator();
       "tone":          run_tone();
       "regmap":        run_regmap();
       "capture":       run_capture();
