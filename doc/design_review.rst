@@ -166,8 +166,10 @@ The findings are listed below in the order they were raised.
      - medium
      - The accumulator saturates, all ones meaning overflow, and the
        worst-case time to overflow per level is specified.
-     - Model only. A testbench run long enough to saturate level 0 takes
-       about a million cycles, beyond the testbench's time budget.
+     - A proof on the unit (``make formal``) that the accumulator clamps at
+       all ones, with the clamp covered, which fails on a mutated bound. A
+       testbench run long enough to saturate level 0 takes 786,432 cycles,
+       beyond the testbench's time budget.
    * - 18
      - Only the stop was aligned to a tone wrap. A start at tone phase 90
        degrees left the origin's offset in I and Q, 0.25 dB and 0.8 degrees

@@ -396,9 +396,13 @@ proc pin_arrival {inst terms} {
 # Each round hangs every macro not yet settled on the untried branch whose
 # predicted arrival comes nearest its target, and one timing update then
 # measures them all. The prediction is the tap's arrival, buffer delays and a
-# wire delay, corrected by what the macro's last trial missed.
+# wire delay, corrected by what the macro's last trial missed. The wire
+# delay is that of a buffered branch: with 0.4 ps/um, octave SRAM 3's branch
+# from the crossing over 1,088 um was predicted at 1.775 ns and measured at
+# 1.441 ns, so the search never tried that tap for octave SRAM 0, which
+# then led by 0.567 ns from a later tap.
 set buffer_delay {sg13g2_buf_4 0.20 sg13g2_buf_8 0.17 sg13g2_buf_16 0.16}
-set wire_delay 0.0004
+set wire_delay 0.00015
 # A trim buffer beside the macro's buffer adds one light stage to a branch. The
 # tree's levels near a macro can leave a gap: after the tree of run
 # release_1_0, the taps within 550 um of capture SRAM 0 were an early delay

@@ -50,6 +50,8 @@ step clock-check-cases make backend-check-cases
 step floorplan-final env CHECK_ODB=build/flow/final.odb openroad -no_init -no_splash -exit checks/floorplan.tcl
 step scan-shift scripts/scan_shift.sh final --selftest
 step xcheck scripts/xcheck.sh --selftest
+step formal make formal
+step formal-mutants make formal-mutants
 step views make views
 step views-cases make views-check-cases
 run_name="${RUN_NAME:-make signoff} (commit $(git rev-parse --short HEAD))"
