@@ -59,7 +59,9 @@ foreach pin [get_pins -hierarchical * -filter is_register_clock] {
         lappend failures "[get_full_name $pin]: clocked by [llength $clocks] clocks"
         continue
     }
-    dict lappend sinks [get_name $clocks] [list [arrival $pin] [get_full_name $pin] [expr {[get_property $cell is_memory] || [get_property $cell is_macro]}]]
+    set tree [expr {[[sta::sta_to_db_inst $cell] getGroup] eq "NULL" ? "main" : "channel"}]
+    dict lappend sinks [get_name $clocks] [list [arrival $pin] [get_full_name $pin] \
+        [expr {[get_property $cell is_memory] || [get_property $cell is_macro]}] $tree]
 }
 
 set rows {}
@@ -85,6 +87,20 @@ dict for {clock entries} $sinks {
             }
         }
     }
+}
+
+# Latest clk_core register of each tree: the octave fence's and the rest
+set subtree_rows {}
+set subtrees {}
+foreach entry [dict get $sinks clk_core] {
+    lassign $entry at name macro tree
+    if {$macro} continue
+    if {![dict exists $subtrees $tree] || $at > [lindex [dict get $subtrees $tree] 0]} {
+        dict set subtrees $tree [list $at $name]
+    }
+}
+dict for {tree latest} $subtrees {
+    lappend subtree_rows [format "%-9s %8.3f  %s" $tree {*}$latest]
 }
 
 # -----------------------------------------------------------------------------
@@ -135,6 +151,9 @@ foreach channel [list stdout $handle] {
     puts $channel "Clock insertion of $database at the slow corner, clk_core limit $insertion_limit ns"
     puts $channel [format "%-9s %6s %8s %8s %8s %8s  %s" clock sinks min_ns mean_ns max_ns skew_ns latest]
     puts $channel [join $rows \n]
+    puts $channel "\nLatest clk_core register by tree"
+    puts $channel [format "%-9s %8s  %s" tree max_ns register]
+    puts $channel [join $subtree_rows \n]
     puts $channel "\nSRAM clock lead, window [lindex $lead_window 0] to [lindex $lead_window 1] ns"
     puts $channel [format "%-40s %8s %8s %8s %6s" pin pin_ns flops_ns lead_ns flops]
     puts $channel [join $lead_rows \n]
