@@ -125,13 +125,19 @@ foreach net [$block getNets] {
 unsuppress_message GRT 241
 
 # Detailed routing starts only on a clock that meets its targets on the
-# global-route parasitics.
+# global-route parasitics. CLOCK_TARGETS=report lets a run go on to measure
+# the shift to extraction of a new tree, whose targets are starting values;
+# the run's record must say so.
 estimate_parasitics -global_routing
 source flow/clock_targets.tcl
 set misses [judge_clock groute $flow_dir/reports/groute_clock.txt]
 if {[llength $misses]} {
-    write_db $flow_dir/groute_failed.odb
-    error "clock at global route: [join $misses {; }]"
+    if {[info exists ::env(CLOCK_TARGETS)] && $::env(CLOCK_TARGETS) eq "report"} {
+        puts "clock at global route, reported only (CLOCK_TARGETS=report): [join $misses {; }]"
+    } else {
+        write_db $flow_dir/groute_failed.odb
+        error "clock at global route: [join $misses {; }]"
+    }
 }
 
 write_guides $flow_dir/route.guide
