@@ -272,15 +272,18 @@ proc strengthen_clock_nets {} {
     return $count
 }
 
-# A macro whose clock leads its registers by more than 0.80 ns at the slow
-# corner gets sg13g2_buf_4 stages ahead of its clock buffer, about 0.12 ns
-# each, for a lead of 0.75 ns. One that leads by less than 0.70 ns is
-# reported: its branch has no stage that the ECO could take out.
-set lead_stage_delay 0.12
+# A macro whose clock leads its registers by more or less than 0.70 to
+# 0.80 ns at the slow corner gets the one change of its branch that brings
+# the lead nearest 0.75 ns: a sg13g2_buf_4 stage added ahead of its clock
+# buffer, a stage or trim buffer taken out, or its clock buffer sized one
+# step. The delays are those measured on the extraction of run release_1_0_b,
+# where a stage added 0.16 ns against the 0.12 ns first assumed.
+set lead_step {stage 0.16 trim 0.12 sg13g2_buf_16 0.00 sg13g2_buf_8 0.04 sg13g2_buf_4 0.10}
 proc set_sram_leads {round} {
-    global dbu lead_stage_delay
-    set stages 0
-    foreach inst [[ord::get_db_block] getInsts] {
+    global dbu lead_step
+    set block [ord::get_db_block]
+    set changes 0
+    foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set neighbours [neighbour_clock_pins $inst]
         if {![llength $neighbours]} continue
@@ -293,26 +296,74 @@ proc set_sram_leads {round} {
         set flops [expr {[tcl::mathop::+ 0.0 {*}[lmap pin $neighbours {get_property $pin arrival_max_rise}]] / [llength $neighbours]}]
         set at [expr {[tcl::mathop::+ 0.0 {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
         set lead [expr {$flops - $at}]
-        if {$lead < 0.70} {
-            note [format "round %d: %s leads by %.3f ns, under 0.70 ns" $round [$inst getName] $lead]
-            continue
+        if {$lead >= 0.70 && $lead <= 0.80} continue
+
+        # The branch from the macro's clock buffer up through its stages
+        set buffer [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]]]
+        set master [[$buffer getMaster] getName]
+        set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+        set upstream [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+        set removable ""
+        if {[string match eco_lead_* $upstream]} {
+            set removable [list $upstream [dict get $lead_step stage]]
+        } elseif {[string match *_trim $upstream]} {
+            set removable [list $upstream [dict get $lead_step trim]]
         }
-        if {$lead <= 0.80} continue
-        set count [expr {max(1, round(($lead - 0.75) / $lead_stage_delay))}]
-        set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]]
-        lassign [[sta::sta_to_db_inst $buffer] getLocation] x y
-        for {set stage 0} {$stage < $count} {incr stage} {
-            set name eco_lead_${round}_${stages}
-            insert_buffer -load_pins [get_pins [get_full_name $buffer]/A] -buffer_cell sg13g2_buf_4 -buffer_name $name \
-                -net_name ${name}_net -location [list [expr {double($x) / $dbu - 6.0 * ($stage + 1)}] [expr {double($y) / $dbu}]]
-            incr stages
+
+        # Candidate changes with the delay that each adds to the clock pin
+        set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+        set candidates [list [list add [dict get $lead_step stage]]]
+        if {[llength $removable]} { lappend candidates [list remove [expr {-[lindex $removable 1]}]] }
+        set position [lsearch $sizes $master]
+        foreach step {-1 1} {
+            set other [lindex $sizes [expr {$position + $step}]]
+            if {$position < 0 || $other eq ""} continue
+            lappend candidates [list $other [expr {[dict get $lead_step $other] - [dict get $lead_step $master]}]]
         }
-        note [format "round %d: %s leads by %.3f ns, %d stages added" $round [$inst getName] $lead $count]
+        set best [list none 0.0]
+        foreach candidate $candidates {
+            if {abs($lead - [lindex $candidate 1] - 0.75) < abs($lead - [lindex $best 1] - 0.75)} { set best $candidate }
+        }
+        lassign $best change delta
+        switch -- $change {
+            none {
+                note [format "round %d: %s leads by %.3f ns, no change of its branch comes nearer 0.75 ns" $round [$inst getName] $lead]
+                continue
+            }
+            add {
+                lassign [$buffer getLocation] x y
+                set name eco_lead_${round}_$changes
+                insert_buffer -load_pins [get_pins [$buffer getName]/A] -buffer_cell sg13g2_buf_4 -buffer_name $name \
+                    -net_name ${name}_net -location [list [expr {double($x) / $dbu - 6.0}] [expr {double($y) / $dbu}]]
+            }
+            remove { remove_buffers [lindex $removable 0] }
+            default { replace_cell [get_cells [$buffer getName]] $change }
+        }
+        incr changes
+        set what [expr {$change eq "add" ? "stage added" : $change eq "remove" ? "stage taken out" : "buffer sized to $change"}]
+        note [format "round %d: %s leads by %.3f ns, %s (%+.2f ns expected)" $round [$inst getName] $lead $what $delta]
     }
-    foreach net [[ord::get_db_block] getNets] {
+    foreach net [$block getNets] {
         if {[string match eco_lead_*_net* [$net getName]]} { $net setSigType CLOCK }
     }
-    return $stages
+    return $changes
+}
+
+# The 14 SRAM leads on the extraction in hand, for the report
+proc note_leads {label} {
+    set leads {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set neighbours [neighbour_clock_pins $inst]
+        if {![llength $neighbours]} continue
+        set flops [expr {[tcl::mathop::+ 0.0 {*}[lmap pin $neighbours {get_property $pin arrival_max_rise}]] / [llength $neighbours]}]
+        foreach term {A_CLK B_CLK} {
+            set iterm [$inst findITerm $term]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            lappend leads [format "%.3f" [expr {$flops - [get_property [get_pins [$inst getName]/$term] arrival_max_rise]}]]
+        }
+    }
+    note "$label, SRAM leads: [join $leads { }]"
 }
 
 proc repair_round {round} {
@@ -388,6 +439,7 @@ note "parasitics: $source"
 for {set round 1} {$round <= $rounds} {incr round} {
     set before [violations]
     note "round $round before: $before"
+    note_leads "round $round before"
     if {[clean $before]} break
 
     set prints_before [net_prints]
@@ -471,6 +523,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # never handed a layout that is known to fail.
 set remaining [violations]
 note "after the rounds, on the last extraction: $remaining"
+note_leads "after the rounds"
 if {![clean $remaining]} {
     error "eco: violations remain on the last extraction ($remaining), so no database is written"
 }
