@@ -654,12 +654,21 @@ from its buffer at 372 ps of clock slew at typical, against sign-off's
 0.2 ns of slew at slow gets the next size, because in run release_1_0 the
 octave side's upper clock nets, each a ``sg13g2_buf_8`` on 0.26 to 0.30 pF
 of routed wire, put registers at up to 2.90 ns at slow (2.7 ns allowed). From
-the second round, a macro whose clock leads its registers by over 0.80 ns
-gets ``sg13g2_buf_4`` stages, about 0.12 ns each, ahead of its clock buffer,
-for a lead of 0.75 ns; the leads of release_1_0 had grown from 0.70 to 0.79 ns
-after the tree to 0.81 to 1.19 ns on the final extraction. A macro leading by
-less than 0.70 ns is reported, since its branch has no stage that the ECO
-could take out.
+the second round, a macro whose clock leads its registers by more or less
+than 0.70 to 0.80 ns gets the one change of its branch that brings the lead
+nearest 0.75 ns: a ``sg13g2_buf_4`` stage ahead of its clock buffer
+(0.16 ns, as measured on release_1_0_b, where 0.12 ns had been assumed), an
+ECO stage or trim buffer taken out again (0.16 or 0.12 ns), or its clock
+buffer sized one step among ``sg13g2_buf_4``, ``_8`` and ``_16`` (0.04 to
+0.10 ns). The leads of release_1_0 had grown from 0.70 to 0.79 ns after the
+tree to 0.81 to 1.19 ns on the final extraction. The report lists the 14
+leads before each round and after the last.
+
+The ECO stops without writing its database where its last extraction still
+shows a setup, hold, slew, capacitance or fanout violation, so that sign-off
+is never handed a layout that is known to fail. In release 1.0 the ECO's
+report read setup -0.079 ns and 26 slew pins after its rounds, and the run
+went on to a GDS that sign-off failed when it was made again.
 
 The round then repairs slew and load with 10% in hand, setup with 0.05 ns
 of margin, puts a named ``sg13g2_buf_8`` beside the output pin of every gate
