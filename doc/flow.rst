@@ -666,9 +666,10 @@ leads before each round and after the last.
 
 The ECO stops without writing its database where its last extraction still
 shows a setup, hold, slew, capacitance or fanout violation, so that sign-off
-is never handed a layout that is known to fail. In release 1.0 the ECO's
-report read setup -0.079 ns and 26 slew pins after its rounds, and the run
-went on to a GDS that sign-off failed when it was made again.
+is never handed a layout that is known to fail. When release 1.0 was made
+again from a clean checkout, the ECO's report read setup -0.079 ns and 26
+slew pins after its rounds, and the run went on to a GDS that sign-off
+failed on those slews.
 
 The round then repairs slew and load with 10% in hand, setup with 0.05 ns
 of margin, puts a named ``sg13g2_buf_8`` beside the output pin of every gate
