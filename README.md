@@ -29,32 +29,37 @@ capture SRAMs on the south edge, and the clock tree's cells as dots.
 a fresh clone and an empty build at commit 1ece698 gave **SIGNOFF PASS**
 (29 groups), and `signoff run --release` at commit bf81907, which adds
 that run's records, gave **SIGNOFF PASS** (30 groups, the record
-included). runs/release_1_0.rst records the run.
+included). runs/release_1_0.rst records the run, and the release stays
+buildable from its commit.
 
-Signed off by `signoff`: DRC, LVS, antenna, IR drop, equivalence,
-gate-level simulation, coverage, mutants, setup and hold at every corner and
-mode, transition, capacitance, fanout, sign-off's clock checks (port skew and
-register clock slew) and the die-area goal.
+Release 1.0 has two kinds of open items.
 
-Open: the project's own clock checks, which sign-off does not make, miss
-on three counts on the released layout. The misses stand as the two own
-rows in `signoff/pending`, with their best figures, causes and attempts:
+- **It did not repeat.** `make signoff` from a clean checkout and an empty
+  build at bc4ff91, whose flow is that of 1ece698, ended in SIGNOFF FAIL
+  (electrical: 26 pins over the 1.2 ns slew limit at slow, worst
+  `ANTENNA_148/A` at 1.605 ns). Its ECO had reported those violations and
+  gone on to the GDS, and from the ECO's first repair on the run differed
+  from release_1_0_b. The layout also held 120 `sg13g2_buf_1`, a cell that
+  the technology set-up bars from signal use, because `repair_hold` lifted
+  the bar after its first run. Sign-off then read the flow platform's older
+  copy of the cell library, on which the released layout reads +0.152 ns of
+  setup at slow; on the kit's library, which the flow uses, it reads
+  -0.094 ns.
+- **The own clock checks miss on three counts** on the released layout
+  (checks/insertion.tcl and checks/clock_slew.tcl, which sign-off does not
+  make): the latest clk_core sink at 2.734 ns at slow with 5% OCV (2.7
+  allowed), octave SRAMs 4 and 5 led by 0.663 and 0.665 ns (0.70 to 0.80),
+  and 0.681 ns of slew at one leaf buffer's input (0.5 allowed). All three
+  come from the 44 clock nets that crossed the south octave SRAM row
+  (runs/cts_row_crossing.rst).
 
-- checks/insertion.tcl: the latest clk_core sink at 2.734 ns at slow with
-  5% OCV (2.7 allowed, 72 octave registers over), and octave SRAMs 4 and 5
-  led by 0.663 and 0.665 ns (0.70 to 0.80 required); 12 of 14 SRAM clock
-  pins are within.
-- checks/clock_slew.tcl: 0.681 ns at slow at one leaf buffer's input
-  (0.5 allowed), fed over about 520 um by a buffer that is already the
-  strongest.
-
-All three come from clock nets that cross the south octave SRAM row: their
-routes run two to four times their span around the rows, which the tree
-stage's estimate does not see (runs/cts_row_crossing.rst). The ECO sizes
-such nets' buffers and adds SRAM lead stages on the extraction, but cannot
-shorten the routes. A tree step that puts clock buffers on their loads'
-side of the row was tried to global route only: it removed the detours
-but made the tree 0.2 ns later, and is not in the flow.
+**Release 1.1** (same RTL, outline, pins and macro orientations) is not
+made yet. The flow now keeps the barred cells barred and stops a stage that
+saves one outside its allowed use, the ECO stops rather than hand over a
+known violation and sets SRAM leads both ways, the clock tree is planned
+across the octave rows with one crossing, and sign-off, the final report
+and the views time the kit's Liberty. The development run planned_tree
+(runs/planned_tree.rst) is the first of this flow; its figures are below.
 
 The targets against the measured results, by run:
 
@@ -85,39 +90,42 @@ The targets against the measured results, by run:
 
 Known weaknesses and open items:
 
-- The clock tree stage places buffers as if the SRAM rows were open, so
-  clock nets cross the south octave row and are routed around it (above;
-  44 such nets in closure_eco_clock).
-  The ECO mends the slew and the SRAM leads on the extraction only, and its
-  SRAM lead stages overshoot (about 0.16 ns each against 0.12 assumed) with
-  no way to take one out.
+- Release 1.0's clock tree placed buffers as if the SRAM rows were open, so
+  44 clock nets crossed the south octave row and were routed around it. The
+  planned tree of release 1.1 crosses once; its first run is described in
+  runs/planned_tree.rst, and no layout of it has been signed off yet.
 - The ECO does not repeat exactly on the same routed database: in
   release_1_0_b its first round inserted its buffers in another order than
   in closure_eco_clock, and its figures then differed by a few picoseconds
   (insertion 2.734 against 2.732 ns, 12 against 10 SRAM leads within). The
-  cause has not been traced.
+  cause has not been traced yet.
 - The ECO's third round buffered nothing in release_1_0 and release_1_0_b,
   because its pins lay on nets that earlier rounds had buffered, whose
   drivers were already the strongest; the reroute cleared them.
-- Global route read -0.90 ns on the register read mux
-  (`u_reg_file.access_rdata[16]`), against +0.81 ns in the first attempt,
-  whose tree differed only in the SRAM branches; extraction read -0.617 ns
-  before the ECO. On run release_1_0_b the loss from global route to
-  extraction averaged +0.076 ns and reached +0.996 ns, against the 0.94 ns
-  margin in use (runs/stage_margins.rst).
-- The flow's stages time the kit's standard-cell Liberty, which reads about
-  0.18 ns later than the platform's copy that sign-off uses; only the final
-  report follows sign-off.
+- Global route of release_1_0_b read -0.90 ns on the register read mux
+  (`u_reg_file.access_rdata[16]`): 2.70 ns of it on one net routed across
+  octave SRAM 5, and 0.76 ns of clock skew through two clock nets that
+  crossed the row (runs/release_1_0_timing.rst). The stage margins were
+  computed on the 16 endpoints within 0.5 ns of failing, and their loss
+  after the clock tree is hold repair at global route rather than a bias of
+  the estimate; the margins have not been resized on that finding.
 - The ECO names the buffers that it inserts, because insert_buffer without
   names crashes OpenROAD (signal 11 in the name uniquifier), and rebuffering
   fails on the weak drivers of failing paths (RSZ-0075).
-- The ECO finds the registers around a macro with a copy of the procedure in
-  flow/cts.tcl and checks/insertion.tcl; the three copies are to be merged
-  when the clock-tree stage next changes.
-- The 48-bit integrator and TDEV saturation branches are not reached by the
-  testbench (TDEV saturation is checked in the model only), and the testbench
-  cannot show a same-cycle SRAM port collision, which the X-check script's
-  monitor covers instead.
+- The TDEV accumulator and term counter saturation branches are not reached
+  by the testbench: at full scale the accumulator overflows only after
+  786,432 cycles, and a term counter needs 2^34 frames, so both are proven on
+  their units instead (`make formal`). The TDEV proof takes the unit's own
+  square as given, so the squarer is checked by the testbench alone. The
+  integrator saturation is reached by the integrator run; it can occur only
+  with KI = 0, because the integrator stays within 0 to 2^32 - 1. The
+  testbench cannot show a same-cycle SRAM port collision, which the X-check
+  script's monitor covers instead.
+- Of the design review's findings on the two-tree clock
+  (doc/design_review.rst, section 2), the route of the crossing net is not
+  checked after global route, the strips beside the rows are not blocked,
+  the ECO does not count crossing clock nets, and no skew window holds the
+  registers on paths between the trees.
 
 RTL freeze: the RTL was frozen at commit 5f7252e. One change followed, the
 split add of the term counters (commit a9a0612), called for by the path
@@ -138,7 +146,8 @@ need a reason from a report, a review or a failing test.
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, and
-Yosys, OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog, Python 3 and the
+Yosys, OpenROAD, OpenSTA, KLayout, Verilator, Icarus Verilog, SymbiYosys with
+Z3 (for `make formal`), Python 3 and the
 IHP SG13G2 PDK under `$PDK_ROOT` with the flow's platform files under
 `$FLOW_HOME`. `.ci/run` installs the Debian packages it uses and checks that
 the others are present.
@@ -156,7 +165,9 @@ early sign-off of the placed database. It ends with a line `ci: N passed, N
 failed`.
 
 Other targets: `make place` (synthesis to detailed placement), `make cts`,
-`make route`, `make eco`, `make finish` (final database, GDS, DEF, netlist,
+`make route`, `make eco`, `make cell-lists` (the barred-cell check on the
+final layout), `make formal` and `make formal-mutants` (the saturation
+proofs, and their mutated bounds, which must fail), `make finish` (final database, GDS, DEF, netlist,
 LEF, SPEF and picture), `make views` (the hand-off views built from the final
 database, GDS, LEF, Liberty at slow, typical and fast, netlists with and
 without supplies, SPEF per corner and SDC per mode, each checked against the
@@ -184,9 +195,12 @@ fails:
 | checks/views_*.tcl, checks/views_netlist.py | Hand-off views against the block: LEF pins, sides and obstructions, Liberty arcs within 20 ps of the block's own timing per corner, netlists pin by pin, SPEF and SDC read back | passed, each failing on its damaged copy |
 | flow/rc_fit.py (make rc-check) | Layer RC in use within 10% of extraction by total error on Metal2 to Metal5 | passed (-0.1 to +5.1%) |
 | flow/margins.tcl (make margins-check) | No endpoint that meets a stage's margin in use fails after extraction | passed |
+| checks/cell_lists.tcl (make cell-lists) | No cell of tech(dont_use) outside its one allowed use (delay cells placed by hold repair, clock gates in their wrapper); every stage makes the same check before it saves | not in that run; fails on its layout (116 sg13g2_buf_1, from the clock tree stage on) |
+| formal/saturation.sh (make formal, make formal-mutants) | SBY proofs with Z3 that the TDEV accumulator clamps at 2^48 - 1 and each term counter at 2^32 - 1, with the clamps covered; with --mutants, the proofs and the testbench's integrator run on copies with a mutated bound, each of which must fail | not in that run (RTL only); passed at 5b6367b (TDEV 9 s, terms 55 s), every mutant failing |
 
-All eight ran on the final layouts of release_1_0, closure_eco_clock and
-release_1_0_b, with the same results but for the figures given. The two misses stand in
+The first eight ran on the final layouts of release_1_0, closure_eco_clock
+and release_1_0_b, with the same results but for the figures given; the
+last two were added afterwards. The two misses stand in
 `signoff/pending` as the project's own rows (own:clock_slew, own:insertion).
 Each script is shown to fail on a bad input kept under `tests/cases/` or made
 by the script itself: in each run the clock slew and insertion checks
