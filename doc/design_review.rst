@@ -225,7 +225,12 @@ and which ones stay open.
      - medium
      - The feed is the root buffer's net or a trunk net reached from the
        port through buffers alone (no gate, no inverter), with a free load.
-     - The clock tree stage's log names the feed.
+       Gated branches in the channel are fed only from nets reached from
+       ``octave_clock`` through buffers alone.
+     - The clock tree stage's log names the feed, and the stage stops where
+       the clock gates behind other gates differ from those before the tree
+       (12 term counter gates behind the host gate in run planned_tree,
+       before that check existed).
    * - 22
      - The strips beside the rows and any channel area outside the fence
        belong to neither tree, and "both sides" is undefined at the row

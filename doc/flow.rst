@@ -572,7 +572,12 @@ channel that latest was the host gate's 192 registers, and its 29 delay
 buffers put the channel's median 0.78 ns behind the main tree's, so they
 are taken out. A channel clock gate whose registers then end more than
 0.05 ns after the channel's ungated registers is fed from the channel net,
-within 600 um, whose arrival brings them level, in two passes. Last, the
+within 600 um, whose arrival brings them level, in two passes. Only nets
+reached from ``octave_clock`` through clock buffers may feed a gate, each
+up to 8 loads: in run planned_tree, fed from any channel clock buffer, 12
+gates were hung behind the host gate and three nets took 10 to 13 loads.
+The stage stops where the list of clock gates behind other gates differs
+from the one before the tree. Last, the
 two trees are brought to one median register arrival: by feeding the
 crossing from a later main trunk net where the channel is the earlier, or
 by ``sg13g2_buf_16`` stages ahead of the main tree where it is the later,

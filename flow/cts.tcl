@@ -27,6 +27,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "SRAM clock pins off the tree: [llength [concat {*}[dict values $sram_clock_pins]]]"
+set gating_before [gates_behind_gates]
 
 # -----------------------------------------------------------------------------
 # Octave channel crossing
@@ -446,21 +447,28 @@ proc latest {pins} {
     return [tcl::mathfunc::max {*}[lmap pin $pins {arrival $pin}]]
 }
 
-# Channel clock nets that a gate may be fed from: driven by a clock buffer in
-# the channel, with a free load, as {net arrival x y}
-proc channel_feeds {} {
-    global tech rows dbu
+# Channel clock nets that a gate may be fed from: reached from the repeater's
+# net through clock buffers alone, so that no gate ends up behind another,
+# as {net arrival x y loads}. In the first run of this step the feeds were
+# taken from every clock buffer in the channel, and 12 term counter gates
+# were hung behind the host gate.
+proc channel_feeds {channel_net} {
+    global tech
     set feeds {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ni $tech(clock_buffers)} continue
-        set net [[$inst findITerm X] getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-        lassign [$inst getLocation] x y
-        if {[octave_side $rows [expr {$y / double($dbu)}]] ne "channel"} continue
+    set nets [list $channel_net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
         set loads 0
-        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
-        if {$loads >= 8} continue
-        lappend feeds [list [$net getName] [arrival [get_pins [$inst getName]/X]] $x $y]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] in $tech(clock_buffers)} { lappend nets [[$inst findITerm X] getNet] }
+        }
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
+        lappend feeds [list [$net getName] [arrival [get_pins [$driver getName]/X]] $x $y $loads]
     }
     return $feeds
 }
@@ -476,7 +484,8 @@ foreach inst [$block getInsts] {
 }
 for {set pass 0} {$pass < 2} {incr pass} {
     set moved 0
-    set feeds [channel_feeds]
+    set feeds [channel_feeds $channel_net]
+    set added {}
     foreach gate $channel_gates {
         set gated [sinks_below [[$gate findITerm GCLK] getNet]]
         set excess [expr {[latest $gated] - $ungated_latest}]
@@ -486,15 +495,17 @@ for {set pass 0} {$pass < 2} {incr pass} {
         lassign [$gate getLocation] gate_x gate_y
         set choice {}
         foreach feed $feeds {
-            lassign $feed net_name at x y
+            lassign $feed net_name at x y loads
             set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
             if {$distance > $gate_reach || $net_name eq [[$clock_pin getNet] getName]} continue
+            if {$loads + ([dict exists $added $net_name] ? [dict get $added $net_name] : 0) >= 8} continue
             set miss [expr {abs($at + $wire_delay * $distance - $target)}]
             if {![llength $choice] || $miss < [lindex $choice 0]} { set choice [list $miss $net_name] }
         }
         if {![llength $choice]} continue
         $clock_pin disconnect
         $clock_pin connect [$block findNet [lindex $choice 1]]
+        dict incr added [lindex $choice 1]
         incr moved
     }
     estimate_parasitics -placement
@@ -681,6 +692,11 @@ dict for {inst terms} $sram_clock_pins {
 # tried again.
 set used_taps {}
 set lead_limits {0.70 0.80}
+proc input_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    return $loads
+}
 proc settle_leads {} {
     global macros used_taps block lead_target lead_window lead_limits
     for {set pass 0} {$pass < 3} {incr pass} {
@@ -693,7 +709,8 @@ proc settle_leads {} {
                 set position 0
                 foreach branch [dict get $macro branches] {
                     if {$position ni [dict get $macro tried] && ([lindex $branch 0] ni $used_taps
-                        || [lindex $branch 0] in {octave_clock_cross octave_clock})} {
+                        || ([lindex $branch 0] in {octave_clock_cross octave_clock}
+                            && [input_loads [$block findNet [lindex $branch 0]]] < 8))} {
                         set miss [expr {abs([lindex $branch 5] + [dict get $macro correction] - $target)}]
                         if {![llength $choice] || $miss < [lindex $choice 0]} {
                             set choice [list $miss $position]
@@ -840,6 +857,12 @@ source flow/clock_targets.tcl
 set misses [judge_clock cts $flow_dir/reports/cts_clock.txt]
 set crossings [lsearch -all -inline -glob $misses "*cross the south octave row"]
 if {[llength $crossings]} { error "clock tree: [join $crossings {; }]" }
+
+# The tree must leave the clock gating as synthesis made it.
+set gating_after [gates_behind_gates]
+if {$gating_after ne $gating_before} {
+    error "clock tree: clock gates behind other gates changed from [llength $gating_before] to [llength $gating_after]: [lrange $gating_after 0 4]"
+}
 
 # -----------------------------------------------------------------------------
 # Reports

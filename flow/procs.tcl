@@ -397,3 +397,27 @@ proc judge_clock {stage file} {
     close $handle
     return $misses
 }
+
+# Clock gates whose clock comes through another clock gate, as "gate behind
+# other", sorted. The clock tree may add buffers but never change this list.
+proc gates_behind_gates {} {
+    global tech
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $tech(clock_gates)} continue
+        set net [[$inst findITerm CLK] getNet]
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set source [$driver getInst]
+            if {[[$source getMaster] getName] in $tech(clock_gates)} {
+                lappend found "[$inst getName] behind [$source getName]"
+                break
+            }
+            set input [$source findITerm A]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+        }
+    }
+    return [lsort $found]
+}

@@ -56,3 +56,7 @@ release_1_0_b,2026-12-26,1ece698,groute,-0.90,-1.20,0.00,0,,,release 1.0 run fro
 release_1_0_b,2026-12-26,1ece698,eco,-0.094,,0.052,,0,,three rounds; 89 then 7 drivers buffered; 25 clock buffers sized; SRAM lead stages left octave SRAMs 4 and 5 at 0.663 and 0.665 ns; own extraction with kit cells
 release_1_0_b,2026-12-26,1ece698,signoff,0.152,,0.066,0,0,1178780,SIGNOFF PASS: 29 groups; release 1.0; port skew 0.280 ns; clock slew 127 ps at typical; own clock checks failed (insertion 2.734 ns; SRAM leads 0.663 and 0.665 ns; clock slew 0.681 ns at one leaf input)
 release_1_0_b,2026-12-26,bf81907,signoff,0.152,,0.066,0,0,1178780,signoff run --release on the layout of release_1_0_b with its records: SIGNOFF PASS 30 groups (record included); DRC 689 s
+planned_tree,2026-12-26,99c0964,cts,0.00,0.00,0.10,,,2334978,two trees and one crossing clock net; latest register 2.428 ns; SRAM leads 0.743 to 0.926 ns; 1109 hold cells; 12 gates wrongly hung behind the host gate
+planned_tree,2026-12-26,f3d3842,groute,0.00,0.00,0.09,0,,2347345,7 hold cells; crossing net 295 um; clock latest 2.596 ns and leads 0.797 to 1.047 ns (targets reported only)
+planned_tree,2026-12-26,f3d3842,route,,,,0,0,2347873,0 router markers and 0 antenna nets after two antenna rounds
+planned_tree,2026-12-26,5c38f83,eco,0.313,,0.042,,,,extraction before round 3; 3 clock nets over fanout 8 that no round repairs; octave SRAM leads 0.653 0.677 0.698 ns before round 3; third round still routing when recorded; own extraction with kit cells

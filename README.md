@@ -59,7 +59,19 @@ saves one outside its allowed use, the ECO stops rather than hand over a
 known violation and sets SRAM leads both ways, the clock tree is planned
 across the octave rows with one crossing, and sign-off, the final report
 and the views time the kit's Liberty. The development run planned_tree
-(runs/planned_tree.rst) is the first of this flow; its figures are below.
+(runs/planned_tree.rst) is the first of this flow. Its tree crossed the
+south octave row with one clock net, routed straight through its gap, and
+its routed layout read +0.318 ns of setup on extraction before the ECO
+(release 1.0: -0.617 ns), with 7 hold cells added at global route (release
+1.0: 1,605). But its step that feeds late gated branches earlier hung 12
+term counter gates behind the host gate, which changes the function, and
+left three clock nets over the fanout limit, which the ECO does not
+repair, so the ECO cannot write a database; before its third round three
+octave SRAM leads stood at 0.653 to 0.698 ns. The step
+is fixed and the stage now stops where the clock gating changes; a clock
+tree stage with the fix put the latest register at 2.631 ns on the
+placement estimate, over its 2.50 ns target, and was not routed. No layout
+of release 1.1 has been signed off.
 
 The targets against the measured results, by run:
 
