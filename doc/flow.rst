@@ -664,8 +664,10 @@ than 0.70 to 0.80 ns gets the one change of its branch that brings the lead
 nearest 0.75 ns: a ``sg13g2_buf_4`` stage ahead of its clock buffer
 (0.16 ns, as measured on release_1_0_b, where 0.12 ns had been assumed), an
 ECO stage or trim buffer taken out again (0.16 or 0.12 ns), or its clock
-buffer sized one step among ``sg13g2_buf_4``, ``_8`` and ``_16`` (0.04 to
-0.10 ns). The leads of release_1_0 had grown from 0.70 to 0.79 ns after the
+buffer sized one step down among ``sg13g2_buf_16``, ``_8`` and ``_4`` (0.04
+to 0.06 ns). Sizing up is not offered: in run planned_tree it moved two
+leads by -0.011 and -0.032 ns against +0.04 ns expected, because the
+stronger buffer's input load slowed the stage ahead of it. The leads of release_1_0 had grown from 0.70 to 0.79 ns after the
 tree to 0.81 to 1.19 ns on the final extraction. The report lists the 14
 leads before each round and after the last.
 

@@ -276,8 +276,11 @@ proc strengthen_clock_nets {} {
 # 0.80 ns at the slow corner gets the one change of its branch that brings
 # the lead nearest 0.75 ns: a sg13g2_buf_4 stage added ahead of its clock
 # buffer, a stage or trim buffer taken out, or its clock buffer sized one
-# step. The delays are those measured on the extraction of run release_1_0_b,
-# where a stage added 0.16 ns against the 0.12 ns first assumed.
+# step down. The delays are those measured on the extraction of run
+# release_1_0_b, where a stage added 0.16 ns against the 0.12 ns first
+# assumed. A clock buffer is never sized up: in run planned_tree that moved
+# two leads by -0.011 and -0.032 ns against +0.04 ns expected, as its input
+# load slowed the stage ahead of it.
 set lead_step {stage 0.16 trim 0.12 sg13g2_buf_16 0.00 sg13g2_buf_8 0.04 sg13g2_buf_4 0.10}
 proc set_sram_leads {round} {
     global dbu lead_step
@@ -315,7 +318,7 @@ proc set_sram_leads {round} {
         set candidates [list [list add [dict get $lead_step stage]]]
         if {[llength $removable]} { lappend candidates [list remove [expr {-[lindex $removable 1]}]] }
         set position [lsearch $sizes $master]
-        foreach step {-1 1} {
+        foreach step {-1} {
             set other [lindex $sizes [expr {$position + $step}]]
             if {$position < 0 || $other eq ""} continue
             lappend candidates [list $other [expr {[dict get $lead_step $other] - [dict get $lead_step $master]}]]
