@@ -640,10 +640,9 @@ then 0 nets broke the antenna rules.
 --------
 
 The ECO repairs the routed layout on extracted parasitics, in up to three
-rounds. The first round reads sign-off's SPEF where that is newer than the
-routed database and covers every routed net; otherwise, and in every later
-round, the layout is extracted in an OpenROAD process of its own, since
-extraction drops the router's patches. Extraction uses the platform's
+rounds. Every round reads the ECO's own extraction of the database in hand,
+made in an OpenROAD process of its own, since extraction drops the router's
+patches. Extraction uses the platform's
 nominal rules, the cut resistances of the technology LEF, and capacitance
 scaled by 1.12 at the slow and 0.88 at the fast corner. A round stops the
 rounds when its extraction shows no setup, hold, transition, capacitance or
@@ -670,6 +669,20 @@ leads by -0.011 and -0.032 ns against +0.04 ns expected, because the
 stronger buffer's input load slowed the stage ahead of it. The leads of release_1_0 had grown from 0.70 to 0.79 ns after the
 tree to 0.81 to 1.19 ns on the final extraction. The report lists the 14
 leads before each round and after the last.
+
+Two ECO runs on one routed database at the pinned thread count (8, as in
+every stage) are meant to give the same layout. Until release 1.1 they did
+not: release_1_0_b and closure_eco_clock, on the same routed database,
+inserted their first round's buffers in different orders. Two causes lie in
+the script, and which of them acted there was not traced. The first round
+read sign-off's SPEF where one newer than the routed database lay in the
+build folder, so that the ECO's input hung on the folder's dates and
+leftovers; and the drivers that a round buffers were taken in the order of
+their STA handles, which read as memory addresses and differ from run to
+run, so that the buffers' names and places came in another order. The ECO
+now always reads its own extraction, and every list of pins that it acts on
+one by one, like the registers around a macro whose arrivals it sums, is put
+in the order of the pins' full names (``sort_pins``, flow/procs.tcl).
 
 The ECO stops without writing its database where its last extraction still
 shows a setup, hold, slew, capacitance or fanout violation, so that sign-off
@@ -952,8 +965,9 @@ extracted run of it. No clock slew was recorded at either stage of that run,
 and the other clock nets moved by a median of 4 ps of wire delay
 (runs/cts_row_crossing.rst), so the slew target keeps 0.1 ns for the routed
 wire and the ECO. The clock tree stage settles leads within 0.72 to
-0.78 ns, and global route holds them to the specified window, since the
-ECO can add a lead stage but cannot take one out.
+0.78 ns, and global route holds them to the specified window, so that the
+ECO's lead changes (a stage added or taken out, a buffer sized down) are
+left for what routing shifts.
 
 6 Checks and sign-off
 =====================
@@ -1032,8 +1046,6 @@ flow/backend.mk, VIEW_FILES   the view file names                       its own 
 checks/views_netlist.py,      design name                               its own design name
 tests/cases/views/damage.py
 checks/insertion.tcl          2.7 ns insertion, 0.7 to 0.8 ns lead      its own limits
-flow/eco.tcl                  sign-off parasitics under                 its own sign-off folder
-                              build/signoff/derby_dmap
 flow/layer_rc.tcl             fitted on this block                      ``make rc-seed``, then ``make rc-fit``
                                                                         after its first extraction
 flow/stage_margins.tcl        this block's table                        ``make margins-seed``, then

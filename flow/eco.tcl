@@ -34,34 +34,11 @@ close $handle
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
-# Sign-off's own extraction is read where it covers every routed net of this
-# database, and the layout is extracted here otherwise.
-set parasitics {
-    slow build/signoff/derby_dmap/parasitics/slow_1p08V_125C.spef
-    fast build/signoff/derby_dmap/parasitics/fast_1p32V_m40C.spef
-}
-
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} { incr routed }
-}
-
-proc spef_net_count {file} {
-    set count 0
-    set handle [open $file]
-    while {[gets $handle line] >= 0} {
-        if {[string match {\*D_NET *} $line]} { incr count }
-    }
-    close $handle
-    return $count
-}
-
-set source "sign-off parasitics"
-dict for {corner file} $parasitics {
-    if {![file exists $file] || [file mtime $file] < [file mtime $flow_dir/route.odb] || [spef_net_count $file] != $routed} {
-        set source "own extraction"
-    }
-}
+# Every round reads the ECO's own extraction of the database in hand. An
+# earlier form read sign-off's parasitics where a file newer than the routed
+# database covered every routed net, so that the ECO's input hung on the dates
+# and leftovers of the build folder, and two runs on one routed database began
+# from different parasitics.
 
 # Extracts the database in a session of its own and reads the result.
 proc own_extraction {database} {
@@ -197,7 +174,7 @@ proc limit_violators {} {
             lappend drivers $driver
         }
     }
-    return [lsort -unique $drivers]
+    return [sort_pins $drivers]
 }
 
 # A register clocked straight from a net of the tree's upper levels, beside
@@ -386,12 +363,18 @@ proc repair_round {round} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
 
+    # Pins are buffered in the order of their names, which name the buffers:
+    # paths of equal slack come in any order.
     set count [llength $buffered]
+    set slow_drivers {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0 -corner slow] {
         foreach pin [[$path_end path] pins] {
             if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.5} continue
-            buffer_driver $pin
+            lappend slow_drivers $pin
         }
+    }
+    foreach pin [sort_pins $slow_drivers] {
+        buffer_driver $pin
     }
 
     # Drivers within a tenth of the transition limit after extraction get the
@@ -399,8 +382,11 @@ proc repair_round {round} {
     # run signoff_fifth left a single-strength gate at 1.22 ns on a clock gate
     # enable.
     set slew_limit [expr {0.9 * $tech(max_transition)}]
+    set slow_drivers {}
     foreach pin [get_pins -of_objects [get_cells *] -filter "direction==output"] {
-        if {[get_property $pin slew_max] <= $slew_limit} continue
+        if {[get_property $pin slew_max] > $slew_limit} { lappend slow_drivers $pin }
+    }
+    foreach pin [sort_pins $slow_drivers] {
         buffer_driver $pin
     }
     set strong [llength $strengthened]
@@ -433,11 +419,8 @@ set route_arguments [list \
     -verbose 1]
 set rounds 3
 
-if {$source eq "own extraction"} {
-    set parasitics [own_extraction $flow_dir/route.odb]
-}
-read_parasitics $parasitics
-note "parasitics: $source"
+read_parasitics [own_extraction $flow_dir/route.odb]
+note "parasitics: own extraction of the routed database"
 
 for {set round 1} {$round <= $rounds} {incr round} {
     set before [violations]

@@ -102,7 +102,17 @@ proc neighbour_clock_pins {inst} {
         if {[get_property $cell is_memory] || [get_property $cell is_macro]} continue
         lappend clocks {*}[get_pins -of_objects $cell -filter is_register_clock]
     }
-    return [lsort -unique $clocks]
+    return [sort_pins $clocks]
+}
+
+# Pins without repeats, in the order of their full names. An STA handle reads
+# as the object's address, which differs from run to run, so handles sorted
+# as strings come in another order each time, and every step that acts on
+# them one by one (buffers named by count, sums of arrivals) with them.
+proc sort_pins {pins} {
+    set named {}
+    foreach pin $pins { dict set named [get_full_name $pin] $pin }
+    return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
 }
 
 
