@@ -639,8 +639,9 @@ then 0 nets broke the antenna rules.
 4.12 ECO
 --------
 
-The ECO repairs the routed layout on extracted parasitics, in up to three
-rounds. Every round reads the ECO's own extraction of the database in hand,
+The ECO repairs the routed layout on extracted parasitics, in up to four
+rounds (three until run planned_tree, whose extraction ahead of its third
+round still held 2 pins over their transition limit). Every round reads the ECO's own extraction of the database in hand,
 made in an OpenROAD process of its own, since extraction drops the router's
 patches. Extraction uses the platform's
 nominal rules, the cut resistances of the technology LEF, and capacitance

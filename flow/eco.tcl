@@ -417,7 +417,9 @@ set route_arguments [list \
     -output_maze $flow_dir/reports/eco_maze.log \
     -droute_end_iter 64 \
     -verbose 1]
-set rounds 3
+# A fourth round is allowed, since in run planned_tree the extraction ahead
+# of the third round still held 2 pins over their transition limit.
+set rounds 4
 
 read_parasitics [own_extraction $flow_dir/route.odb]
 note "parasitics: own extraction of the routed database"
