@@ -40,6 +40,14 @@ signoff:
 
 .PHONY: signoff
 
+# Two ECO runs on one routed database must give the same layout. ECO_FIRST
+# may name an earlier ECO result on the same database, so that one run is
+# enough. Hours long, outside CI.
+eco-repeat: $(FLOW_DIR)/route.odb
+	scripts/eco_repeat.sh --selftest $(FLOW_DIR)/route.odb $(ECO_FIRST)
+
+.PHONY: eco-repeat
+
 scan-shift: $(FLOW_DIR)/detail_place.odb
 	scripts/scan_shift.sh --selftest
 

@@ -28,6 +28,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 set report $flow_dir/reports/eco.txt
+file delete -force $flow_dir/eco_failed.odb
 set handle [open $report w]
 close $handle
 
@@ -513,6 +514,9 @@ set remaining [violations]
 note "after the rounds, on the last extraction: $remaining"
 note_leads "after the rounds"
 if {![clean $remaining]} {
+    # Kept for diagnosis and for the repeat check, under a name that no
+    # later stage reads.
+    write_db $flow_dir/eco_failed.odb
     error "eco: violations remain on the last extraction ($remaining), so no database is written"
 }
 
