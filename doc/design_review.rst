@@ -289,3 +289,115 @@ and which ones stay open.
      - low
      - None.
      - Shift-mode hold at sign-off and the scan shift simulation. Open.
+
+3 Gate trunk in the octave channel
+==================================
+
+The change of the specification's clock tree section (section 10) that feeds
+late gated branches of the channel from earlier channel nets, or from a gate
+trunk on ``octave_clock_cross``, was reviewed on the same terms, from the
+requirements, the plan, the specification and the part of the clock tree
+stage that builds the trunk. Every case below was worked out from that code,
+the kit's views and the flow's fitted wire RC, not measured on a layout. The
+cover column says what the flow does now and which cases stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 30
+     - A late gate is moved to the net whose predicted arrival misses its
+       target least, among nets at least 0.02 ns earlier than its own, but
+       that miss is never compared with the gate's present excess and has no
+       lower bound. A gate 0.06 ns late whose only such net is two
+       ``sg13g2_buf_8`` stages up (0.34 ns by the stage's own delay model) is
+       moved, and its registers then end about 0.28 ns before the ungated
+       ones, a skew that hold repair between them must absorb. The ungated
+       registers' latest arrival is taken once, before the moved gates and
+       the trunk load their nets, and the gates are not measured again after
+       the balancing, the SRAM lead search and repair.
+     - medium
+     - A move is kept only where its predicted miss is at least 0.02 ns
+       smaller than the gate's present excess. No window holds each gate's
+       excess at the end of the stage: open.
+     - The stage's log gives each gate's latest register after the trunk;
+       the latest sink target bounds the late side. Hold in both modes at
+       sign-off.
+   * - 31
+     - The SRAM lead search takes as a tap every buffer reached from the port
+       through buffers alone, which now includes ``octave_gate_trunk`` and
+       every ``octave_gate_feed`` buffer, and only ``octave_clock_cross`` and
+       ``octave_clock`` are held to a free load. A feed net that already
+       drives 8 gates can be given an SRAM branch as its ninth load, over the
+       fanout limit of 8, and the branch delays those gates after their feed
+       was chosen.
+     - medium
+     - Every tap of the SRAM lead search must have a free load.
+     - The stage stops where a clock net has more than 8 loads; the fanout
+       check at sign-off.
+   * - 32
+     - The trunk net runs unbuffered from beside the repeater to every group,
+       with no length or slew rule, while the SRAM branches of the same stage
+       get a repeater beyond 800 um. The gates left for the trunk are those
+       that no earlier net with a free load reaches within 600 um, so they
+       tend to lie far from the repeater, and the channel reaches at least as
+       far as the farthest octave SRAM pair, about 1.1 mm from the gap
+       (finding 20). With the flow's slow-corner clock wire RC (1.52 ohm and
+       0.149 fF per um) such a branch has 1.7 kohm and 0.16 pF, whose own
+       transition at the far end is about 0.25 ns (0.9 RC), over half the
+       stage's 0.40 ns slew target before the driver and the other branches
+       add theirs. A gate may also be hung on any channel net up to 600 um
+       from its driver, leaf nets driven by ``sg13g2_buf_4`` included, and the
+       400 um span held on leaf nets no longer applies once a gate is on the
+       net.
+     - medium
+     - A gate is no longer hung on a net that drives registers. The trunk is
+       not repeated beyond 800 um: open.
+     - The worst clock slew against the 0.40 ns target at the tree stage,
+       enforced at global route, and the project's slew script on the final
+       layout.
+   * - 33
+     - A channel buffer whose every load was moved to another net is left
+       driving nothing, unless the SRAM lead search later takes its net as a
+       tap. The tree builder clusters the gates in fours, so a cluster whose
+       gates are all late loses every load, and its buffer stays in the
+       layout, loading its parent net and serving no function. Only unused
+       trunk feeds are taken out.
+     - medium
+     - Clock buffers left without loads after the feed passes are taken
+       out, from the leaves up, and the stage's log counts them.
+     - The count in the stage's log. No check on the final layout counts
+       clock buffers without loads: open.
+   * - 34
+     - Where the channel is the later, the delay stages stand between the
+       root buffer and the main tree, so the trees share only the port and
+       the root buffer, and about 2 ns of each tree is unshared. The 5%
+       derates then cost about 0.2 ns on every setup and hold path between
+       the trees, not the 0.14 ns of finding 28. The trunk also moves the
+       common point of a gated branch and the ungated channel registers back
+       to the crossing, so the repeater and the levels above the gate's old
+       feed are derated on both sides.
+     - low
+     - None beyond the derates of the constraints, which hold repair works
+       with.
+     - Setup and hold of every path at sign-off. Open.
+   * - 35
+     - Section 10 now disagrees with the code in three places. The channel
+       tree row says that every sink in the octave fence is fed by
+       ``octave_clock``, but gates on the trunk are fed from
+       ``octave_clock_cross``. The text says that a late gate is fed from an
+       earlier net, but the code moves it only where a net within 600 um with
+       a free load is predicted at least 0.02 ns earlier, and otherwise leaves
+       it late. The table gives the trunk one ``sg13g2_buf_8`` per group, but
+       gates may also be hung straight on ``octave_gate_trunk_net``, and a
+       feed that no gate takes, or the whole trunk, is removed.
+     - low
+     - Section 10 now gives the reach, the free load, the 0.02 ns gain and
+       the removal of buffers left without loads, and its channel tree row
+       names the trunk.
+     - None needed beyond the text.

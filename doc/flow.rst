@@ -626,6 +626,15 @@ The 25% slew and load margin was set after the first routed run, whose
 extraction found 39 pins up to 1.51 ns against 1.2 ns and SRAM read-data pins
 up to 100 fF against 64 fF.
 
+The stage then times the clock on the global-route parasitics against the
+targets of ``flow/clock_targets.tcl`` and writes ``reports/groute_clock.txt``.
+A clock net other than ``octave_clock_cross`` with pins on both sides of the
+south octave row, or a crossing whose global route is longer than 1.5 times
+the span of its pins, stops the stage, since either means a clock wire round
+the row. A miss of the latest sink, slew or lead targets also stops it,
+unless ``CLOCK_TARGETS=report`` is set, which a run may use only to measure
+a new tree's shift to extraction and whose record must say so.
+
 4.11 Detailed route
 -------------------
 
@@ -686,8 +695,10 @@ one by one, like the registers around a macro whose arrivals it sums, is put
 in the order of the pins' full names (``sort_pins``, flow/procs.tcl).
 
 The ECO stops without writing its database where its last extraction still
-shows a setup, hold, slew, capacitance or fanout violation, so that sign-off
-is never handed a layout that is known to fail. When release 1.0 was made
+shows a setup, hold, slew, capacitance or fanout violation, or where a clock
+net other than the planned crossing has pins on both sides of the south
+octave row, so that sign-off is never handed a layout that is known to fail.
+It then keeps the layout as ``eco_failed.odb`` for diagnosis. When release 1.0 was made
 again from a clean checkout, the ECO's report read setup -0.079 ns and 26
 slew pins after its rounds, and the run went on to a GDS that sign-off
 failed on those slews.

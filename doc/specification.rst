@@ -319,12 +319,27 @@ Crossing                   ``octave_clock_entry``, a ``sg13g2_buf_16`` below
                            ``sg13g2_buf_16`` in the channel, both outside the
                            15 um halos
 Channel tree               Every ``clk_core`` sink in the octave fence, fed by
-                           the repeater's net ``octave_clock``, and the six
-                           octave SRAMs, tapped from channel nets only
+                           the repeater's net ``octave_clock`` or, for a late
+                           clock gate, by the gate trunk, and the six octave
+                           SRAMs, tapped from channel nets only
+Gate trunk                 ``octave_gate_trunk``, a ``sg13g2_buf_16`` beside
+                           the repeater on ``octave_clock_cross``, and a
+                           ``sg13g2_buf_8`` at the centre of each group of up
+                           to 8 channel clock gates that no channel net can
+                           bring early enough
 =========================  ===================================================
 
-The crossing is fed from the main tree level whose arrival brings the median
-channel register to the median main register. No other clock net may have
+A channel clock gate whose registers end 0.05 ns or more after the channel's
+ungated registers may be fed from another channel net or the gate trunk,
+within 600 um and with a free load, where that brings its registers at least
+0.02 ns nearer the ungated ones without making them early by more than they
+were late. Only nets reached through clock buffers may feed a gate, so that
+no gate comes to stand behind another, and a channel buffer left without
+loads is taken out. The two trees are then brought to one median register
+arrival. Where the channel is the later, ``sg13g2_buf_16`` stages beside the
+root buffer delay the main tree, as long as its latest register stays ahead
+of the channel's; where it is the earlier, the crossing is fed from a later
+main level. No other clock net may have
 pins on both sides of the south octave row, and the clock tree stage stops
 where one does. The latest ``clk_core`` sink, the clock slew and the 14 SRAM
 leads are judged at the clock tree stage and at global route on targets

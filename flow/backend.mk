@@ -48,8 +48,9 @@ $(FLOW_DIR)/reports/cell_lists.txt: $(call hashes,checks/cell_lists.tcl flow/set
 
 # Each check must fail on its bad input: a layout whose clk_reg sinks hang on
 # the port's net without a tree, one whose SRAM clock pins hang on leaf nets,
-# one with a signal wire on TopMetal2, and one with a barred buffer.
-backend-check-cases: $(FLOW_DIR)/final.odb
+# one with a signal wire on TopMetal2, one with a barred buffer, and a global
+# route whose crossing clock net runs three times its span.
+backend-check-cases: $(FLOW_DIR)/final.odb $(FLOW_DIR)/groute.odb
 	@mkdir -p $(FLOW_DIR)/cases $(FLOW_DIR)/logs
 	$(OPENROAD) -no_init -no_splash -exit tests/cases/cell_lists/barred_buffer.tcl > $(FLOW_DIR)/logs/case_barred_buffer.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/case_barred_buffer.log; exit 1; }
@@ -59,6 +60,9 @@ backend-check-cases: $(FLOW_DIR)/final.odb
 	elif grep '^outside .*sg13g2_buf_1' $(FLOW_DIR)/logs/check_barred_buffer.log; then \
 	    echo "cell_lists failed the barred buffer, as it must"; \
 	else grep FAIL $(FLOW_DIR)/logs/check_barred_buffer.log; echo "cell_lists failed, but not on the barred buffer"; exit 1; fi
+	$(OPENROAD) -no_init -no_splash -exit tests/cases/clock_route/long_crossing.tcl > $(FLOW_DIR)/logs/case_long_crossing.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/case_long_crossing.log; exit 1; }
+	@grep '^as routed\|^judge_crossing_route' $(FLOW_DIR)/logs/case_long_crossing.log
 	$(OPENROAD) -no_init -no_splash -exit tests/cases/clock_slew/flat_tree.tcl > $(FLOW_DIR)/logs/case_flat_tree.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/case_flat_tree.log; exit 1; }
 	@if CHECK_ODB=$(FLOW_DIR)/cases/flat_tree.odb $(OPENROAD) -no_init -no_splash -exit checks/clock_slew.tcl \

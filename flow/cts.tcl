@@ -168,6 +168,29 @@ proc halve {iterms limit} {
     return [concat [halve [lrange $sorted 0 [expr {$half - 1}]] $limit] [halve [lrange $sorted $half end] $limit]]
 }
 
+# A clock buffer at the centre of a group of pins, fed from a net, driving
+# a new clock net of its own name; the pins move to it where asked.
+proc centre_buffer {iterms name master source {move 1}} {
+    global dbu
+    set block [ord::get_db_block]
+    set points [lmap iterm $iterms {lrange [$iterm getAvgXY] 1 2}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]) / $dbu}]
+    place_inst -name $name -cell $master -location [list $x $y] -status PLACED
+    set buffer [$block findInst $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    if {$move} {
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    return $buffer
+}
+
 set split 0
 set pending {}
 foreach net [$block getNets] {
@@ -204,20 +227,7 @@ while {[llength $pending]} {
         }
         if {$feed_loads + [llength $groups] - 1 <= 8} {
             foreach group [lrange $groups 1 end] {
-                set points [lmap iterm $group {lrange [$iterm getAvgXY] 1 2}]
-                set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]) / $dbu}]
-                set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]) / $dbu}]
-                set name clock_clone_$split
-                place_inst -name $name -cell [[$driver getMaster] getName] -location [list $x $y] -status PLACED
-                set buffer [$block findInst $name]
-                set part [odb::dbNet_create $block ${name}_net]
-                $part setSigType CLOCK
-                [$buffer findITerm A] connect $feed
-                [$buffer findITerm X] connect $part
-                foreach iterm $group {
-                    $iterm disconnect
-                    $iterm connect $part
-                }
+                centre_buffer $group clock_clone_$split [[$driver getMaster] getName] $feed
                 incr split
             }
             continue
@@ -225,20 +235,7 @@ while {[llength $pending]} {
     }
 
     foreach group $groups {
-        set points [lmap iterm $group {lrange [$iterm getAvgXY] 1 2}]
-        set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]) / $dbu}]
-        set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]) / $dbu}]
-        set name clock_split_$split
-        place_inst -name $name -cell sg13g2_buf_8 -location [list $x $y] -status PLACED
-        set buffer [$block findInst $name]
-        set part [odb::dbNet_create $block ${name}_net]
-        $part setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $part
-        foreach iterm $group {
-            $iterm disconnect
-            $iterm connect $part
-        }
+        centre_buffer $group clock_split_$split sg13g2_buf_8 $net
         incr split
     }
     lappend pending $net
@@ -443,29 +440,42 @@ proc sinks_below {net} {
     return $pins
 }
 
+proc input_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    return $loads
+}
+
 proc latest {pins} {
     return [tcl::mathfunc::max {*}[lmap pin $pins {arrival $pin}]]
 }
 
-# Channel clock nets that a gate may be fed from: reached from the repeater's
-# net through clock buffers alone, so that no gate ends up behind another,
+# Channel clock nets that a gate may be fed from: reached from the given
+# nets through clock buffers alone, so that no gate ends up behind another,
 # as {net arrival x y loads}. In the first run of this step the feeds were
 # taken from every clock buffer in the channel, and 12 term counter gates
 # were hung behind the host gate.
-proc channel_feeds {channel_net} {
+proc channel_feeds {roots} {
     global tech
     set feeds {}
-    set nets [list $channel_net]
+    set nets $roots
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
         set loads 0
+        set leaf 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             incr loads
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] in $tech(clock_buffers)} { lappend nets [[$inst findITerm X] getNet] }
+            set master [[$iterm getInst] getMaster]
+            if {[$master getName] in $tech(clock_buffers)} {
+                lappend nets [[[$iterm getInst] findITerm X] getNet]
+            } elseif {[$master getName] ni $tech(clock_gates) && ![$master isBlock]} {
+                set leaf 1
+            }
         }
+        # Leaf nets are held to a short span, so no gate is hung on them.
+        if {$leaf} continue
         set driver [[$net getFirstOutput] getInst]
         lassign [$driver getLocation] x y
         lappend feeds [list [$net getName] [arrival [get_pins [$driver getName]/X]] $x $y $loads]
@@ -473,45 +483,126 @@ proc channel_feeds {channel_net} {
     return $feeds
 }
 
+# Excess of a gate's latest register over the channel's ungated registers
+proc gate_excess {gate} {
+    global ungated_latest
+    return [expr {[latest [sinks_below [[$gate findITerm GCLK] getNet]]] - $ungated_latest}]
+}
+
 # A gated branch that ends later than the channel's ungated registers is fed
-# from the channel level that brings its latest register to theirs, within
-# 600 um of the gate.
+# from the net that brings its latest register nearest to theirs, within
+# 600 um of the gate, and only where that net comes earlier than its own.
+proc feed_gates_earlier {roots label} {
+    global channel_gates gate_reach wire_delay dbu block ungated_latest
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set moved 0
+        set feeds [channel_feeds $roots]
+        set added {}
+        foreach gate $channel_gates {
+            set excess [gate_excess $gate]
+            if {$excess < 0.05} continue
+            set clock_pin [$gate findITerm CLK]
+            set now [arrival [get_pins [$gate getName]/CLK]]
+            set target [expr {$now - $excess}]
+            lassign [$gate getLocation] gate_x gate_y
+            set choice {}
+            foreach feed $feeds {
+                lassign $feed net_name at x y loads
+                set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+                if {$distance > $gate_reach || $net_name eq [[$clock_pin getNet] getName]} continue
+                if {$loads + ([dict exists $added $net_name] ? [dict get $added $net_name] : 0) >= 8} continue
+                set guess [expr {$at + $wire_delay * $distance}]
+                if {$guess > $now - 0.02} continue
+                # A feed that would leave the gate further from its target,
+                # now too early, is no better than its own net.
+                set miss [expr {abs($guess - $target)}]
+                if {$miss > $excess - 0.02} continue
+                if {![llength $choice] || $miss < [lindex $choice 0]} { set choice [list $miss $net_name] }
+            }
+            if {![llength $choice]} continue
+            $clock_pin disconnect
+            $clock_pin connect [$block findNet [lindex $choice 1]]
+            dict incr added [lindex $choice 1]
+            incr moved
+        }
+        estimate_parasitics -placement
+        puts [format "channel gates fed earlier from %s, pass %d: %d (ungated registers end at %.3f ns)" \
+            $label $pass $moved $ungated_latest]
+        if {!$moved} break
+    }
+}
+
 set gate_reach 600.0
 set ungated_latest [latest [sinks_below $channel_net]]
 set channel_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $tech(clock_gates) && [$inst getGroup] ne "NULL"} { lappend channel_gates $inst }
 }
-for {set pass 0} {$pass < 2} {incr pass} {
-    set moved 0
-    set feeds [channel_feeds $channel_net]
-    set added {}
-    foreach gate $channel_gates {
-        set gated [sinks_below [[$gate findITerm GCLK] getNet]]
-        set excess [expr {[latest $gated] - $ungated_latest}]
-        if {$excess < 0.05} continue
-        set clock_pin [$gate findITerm CLK]
-        set target [expr {[arrival [get_pins [$gate getName]/CLK]] - $excess}]
-        lassign [$gate getLocation] gate_x gate_y
-        set choice {}
-        foreach feed $feeds {
-            lassign $feed net_name at x y loads
-            set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
-            if {$distance > $gate_reach || $net_name eq [[$clock_pin getNet] getName]} continue
-            if {$loads + ([dict exists $added $net_name] ? [dict get $added $net_name] : 0) >= 8} continue
-            set miss [expr {abs($at + $wire_delay * $distance - $target)}]
-            if {![llength $choice] || $miss < [lindex $choice 0]} { set choice [list $miss $net_name] }
-        }
-        if {![llength $choice]} continue
-        $clock_pin disconnect
-        $clock_pin connect [$block findNet [lindex $choice 1]]
-        dict incr added [lindex $choice 1]
-        incr moved
+feed_gates_earlier [list $channel_net] "the channel tree"
+
+# Gates that no channel net can bring early enough get a trunk of their own:
+# a sg13g2_buf_16 beside the repeater, fed from the crossing one stage ahead
+# of the channel tree, and a sg13g2_buf_8 at the centre of each group of up
+# to 8 such gates. With the channel tree alone, eight term counter gates and
+# the plan gate stayed 0.20 to 0.40 ns behind the ungated registers, and the
+# latest of them set the channel's latest register at 2.629 ns.
+set late_clock_pins {}
+foreach gate $channel_gates {
+    if {[gate_excess $gate] >= 0.05} { lappend late_clock_pins [$gate findITerm CLK] }
+}
+set trunk_feeds {}
+if {[llength $late_clock_pins]} {
+    lassign [$repeat getLocation] x y
+    place_inst -name octave_gate_trunk -cell sg13g2_buf_16 \
+        -location [list [expr {$x / double($dbu) + 12.0}] [expr {$y / double($dbu)}]] -status PLACED
+    set trunk [$block findInst octave_gate_trunk]
+    set trunk_net [odb::dbNet_create $block octave_gate_trunk_net]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm A] connect $crossing
+    [$trunk findITerm X] connect $trunk_net
+    set index 0
+    foreach group [halve $late_clock_pins [expr {$gate_reach * $dbu}]] {
+        lappend trunk_feeds [centre_buffer $group octave_gate_feed_$index sg13g2_buf_8 $trunk_net 0]
+        incr index
+    }
+    legalize
+    estimate_parasitics -placement
+    feed_gates_earlier [list $channel_net $trunk_net] "the gate trunk"
+
+    # Feeds that no gate took are taken out again.
+    foreach feed $trunk_feeds {
+        set net [[$feed findITerm X] getNet]
+        if {[input_loads $net]} continue
+        odb::dbInst_destroy $feed
+        odb::dbNet_destroy $net
+    }
+    if {![input_loads $trunk_net]} {
+        odb::dbInst_destroy $trunk
+        odb::dbNet_destroy $trunk_net
     }
     estimate_parasitics -placement
-    puts [format "channel gates fed earlier, pass %d: %d (ungated registers end at %.3f ns)" $pass $moved $ungated_latest]
-    if {!$moved} break
 }
+# Channel buffers that lost every load to the moves are taken out, from the
+# leaves up.
+set emptied 0
+while 1 {
+    set empty {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $tech(clock_buffers)} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [input_loads $net]} continue
+        lappend empty $inst
+    }
+    if {![llength $empty]} break
+    foreach inst $empty {
+        set net [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr emptied
+    }
+}
+estimate_parasitics -placement
+puts "clock buffers left without loads and taken out: $emptied"
 foreach gate $channel_gates {
     puts [format "  %-44s latest register %.3f ns" [$gate getName] [latest [sinks_below [[$gate findITerm GCLK] getNet]]]]
 }
@@ -686,17 +777,13 @@ dict for {inst terms} $sram_clock_pins {
 
 # Each tap feeds one macro at most, so that a trial does not load another
 # macro's settled branch. The crossing and the repeater's net may feed every
-# octave SRAM, as they are the channel's only early nets. Trials still load
+# octave SRAM, as they are the channel's only early nets. Every tap must
+# have a free load, since the gate trunk's nets can be full. Trials still load
 # the trunk above the flops, so the settled leads are measured again after
 # the rounds, and those that drifted out of the specified 0.7 to 0.8 ns are
 # tried again.
 set used_taps {}
 set lead_limits {0.70 0.80}
-proc input_loads {net} {
-    set loads 0
-    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
-    return $loads
-}
 proc settle_leads {} {
     global macros used_taps block lead_target lead_window lead_limits
     for {set pass 0} {$pass < 3} {incr pass} {
@@ -708,9 +795,9 @@ proc settle_leads {} {
                 set choice {}
                 set position 0
                 foreach branch [dict get $macro branches] {
-                    if {$position ni [dict get $macro tried] && ([lindex $branch 0] ni $used_taps
-                        || ([lindex $branch 0] in {octave_clock_cross octave_clock}
-                            && [input_loads [$block findNet [lindex $branch 0]]] < 8))} {
+                    set tap_net [$block findNet [lindex $branch 0]]
+                    if {$position ni [dict get $macro tried] && [input_loads $tap_net] < 8
+                        && ([lindex $branch 0] ni $used_taps || [lindex $branch 0] in {octave_clock_cross octave_clock})} {
                         set miss [expr {abs([lindex $branch 5] + [dict get $macro correction] - $target)}]
                         if {![llength $choice] || $miss < [lindex $choice 0]} {
                             set choice [list $miss $position]
@@ -857,6 +944,14 @@ source flow/clock_targets.tcl
 set misses [judge_clock cts $flow_dir/reports/cts_clock.txt]
 set crossings [lsearch -all -inline -glob $misses "*cross the south octave row"]
 if {[llength $crossings]} { error "clock tree: [join $crossings {; }]" }
+
+# The Liberty's fanout limit of 8 holds on clock nets too, and the ECO
+# repairs no clock net.
+set crowded {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [input_loads $net] > 8} { lappend crowded "[$net getName] ([input_loads $net])" }
+}
+if {[llength $crowded]} { error "clock tree: clock nets over 8 loads: [join $crowded {, }]" }
 
 # The tree must leave the clock gating as synthesis made it.
 set gating_after [gates_behind_gates]

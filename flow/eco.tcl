@@ -513,6 +513,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
 set remaining [violations]
 note "after the rounds, on the last extraction: $remaining"
 note_leads "after the rounds"
+
+# The ECO's clock buffers must not add a clock net across the south octave
+# row to the one planned crossing.
+set crossing [crossing_clock_nets]
+note "after the rounds, clock nets across the south octave row: [llength $crossing] ([join $crossing {, }])"
+if {$crossing ne {octave_clock_cross}} {
+    write_db $flow_dir/eco_failed.odb
+    error "eco: [llength $crossing] clock nets cross the south octave row, one planned"
+}
 if {![clean $remaining]} {
     # Kept for diagnosis and for the repeat check, under a name that no
     # later stage reads.

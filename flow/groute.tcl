@@ -131,6 +131,17 @@ unsuppress_message GRT 241
 estimate_parasitics -global_routing
 source flow/clock_targets.tcl
 set misses [judge_clock groute $flow_dir/reports/groute_clock.txt]
+
+# The planned crossing must take its gap, not a way round the row. The
+# crossing count and its route stop the stage even where the targets are
+# only reported.
+set structure [lsearch -all -inline -glob $misses "*cross the south octave row"]
+set miss [judge_crossing_route $lengths $flow_dir/reports/groute_clock.txt]
+if {$miss ne ""} { lappend structure $miss }
+if {[llength $structure]} {
+    write_db $flow_dir/groute_failed.odb
+    error "clock at global route: [join $structure {; }]"
+}
 if {[llength $misses]} {
     if {[info exists ::env(CLOCK_TARGETS)] && $::env(CLOCK_TARGETS) eq "report"} {
         puts "clock at global route, reported only (CLOCK_TARGETS=report): [join $misses {; }]"

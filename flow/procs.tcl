@@ -431,3 +431,41 @@ proc gates_behind_gates {} {
     }
     return [lsort $found]
 }
+
+# Global-route length of octave_clock_cross from a wire length report, held
+# to 1.5 times the span of its pins. Appends its line to a report and returns
+# the miss, or an empty string.
+proc judge_crossing_route {lengths report} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set header {}
+    set routed ""
+    set handle [open $lengths]
+    while {[gets $handle line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        if {![llength $header]} { set header $words; continue }
+        if {[lindex $words [lsearch -exact $header net]] ne "octave_clock_cross"} continue
+        set routed 0.0
+        foreach column $header word $words {
+            if {[regexp {^Metal\d_wl$} $column]} { set routed [expr {$routed + $word}] }
+        }
+    }
+    close $handle
+    if {$routed eq ""} { error "octave_clock_cross is not in $lengths" }
+    set xs {}
+    set ys {}
+    foreach iterm [[$block findNet octave_clock_cross] getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs [expr {$x / double($dbu)}]
+        lappend ys [expr {$y / double($dbu)}]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set line [format "crossing net routed      %7.1f um for a span of %.1f um (at most 1.5 times)" $routed $span]
+    set handle [open $report a]
+    puts $handle $line
+    close $handle
+    puts $line
+    if {$routed > 1.5 * $span} { return [format "octave_clock_cross routed %.1f um for a %.1f um span" $routed $span] }
+    return ""
+}
+
