@@ -46,6 +46,16 @@ $(FLOW_DIR)/reports/cell_lists.txt: $(call hashes,checks/cell_lists.tcl flow/set
 	@$(OPENROAD) -no_init -no_splash -exit checks/cell_lists.tcl > $(FLOW_DIR)/logs/check_cell_lists.log 2>&1; status=$$?; \
 	    sed -n '/^Barred/,$$p' $(FLOW_DIR)/logs/check_cell_lists.log | grep -v '^outside' | head -20; exit $$status
 
+# Which paths carry the hold repair cells of the final layout (a report, not
+# a check)
+hold-cells: $(FLOW_DIR)/final.odb
+	@mkdir -p $(FLOW_DIR)/logs
+	$(OPENROAD) -no_init -no_splash -exit flow/hold_cells.tcl > $(FLOW_DIR)/logs/hold_cells.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/hold_cells.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/hold_cells.txt
+
+.PHONY: hold-cells
+
 # Each check must fail on its bad input: a layout whose clk_reg sinks hang on
 # the port's net without a tree, one whose SRAM clock pins hang on leaf nets,
 # one with a signal wire on TopMetal2, one with a barred buffer, and a global

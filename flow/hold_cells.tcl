@@ -37,24 +37,39 @@ proc chain {inst} {
     return [list $cells $sinks]
 }
 
-# A chain's kind, from the sink that it ends on
-proc kind {iterm} {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set term [[$iterm getMTerm] getName]
-    if {[$master isBlock]} { return "SRAM input" }
+# Class of a timing endpoint pin
+proc endpoint_class {pin} {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} { return "output port" }
+    if {[get_property $cell is_memory]} { return "SRAM input" }
+    set term [get_property $pin lib_pin_name]
     if {$term eq "SCD"} { return "scan shift (SCD)" }
     if {$term eq "SCE"} { return "scan enable (SCE)" }
-    if {[$master getName] ni $::tech(clock_gates) && [$inst findITerm CLK] eq "NULL"} {
-        return "other cell ([$master getName]/$term)"
-    }
-    set pin [get_pins [$inst getName]/$term]
+    if {[get_property $cell ref_name] in $::tech(clock_gates)} { return "clock gate enable" }
     foreach start [get_fanin -to $pin -startpoints_only -flat] {
-        set cell [get_cells -quiet -of_objects $start]
-        if {$cell ne "" && [get_property $cell is_memory]} { return "SRAM output to register" }
+        set start_cell [get_cells -quiet -of_objects $start]
+        if {$start_cell ne "" && [get_property $start_cell is_memory]} { return "register from SRAM output" }
     }
-    if {[$master getName] in $::tech(clock_gates)} { return "clock gate enable" }
-    return "register data, other"
+    return "register data"
+}
+
+# Classes of the endpoints that a chain's sink reaches, through logic where
+# the sink is a gate
+proc sink_classes {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL" || [[$inst getMaster] getName] in $::tech(clock_gates)} {
+        return [list [endpoint_class $pin]]
+    }
+    set classes {}
+    foreach endpoint [get_fanout -from $pin -endpoints_only -flat] {
+        if {[get_property $endpoint direction] eq "output" && [get_cells -quiet -of_objects $endpoint] eq ""} {
+            lappend classes "output port"
+        } elseif {[get_property $endpoint direction] eq "input"} {
+            lappend classes "[endpoint_class $endpoint] via logic"
+        }
+    }
+    return $classes
 }
 
 set counts {}
@@ -69,7 +84,10 @@ foreach inst [$block getInsts] {
     set driver [[[$inst findITerm A] getNet] getFirstOutput]
     if {$driver ne "NULL" && [string match hold* [[$driver getInst] getName]]} continue
     lassign [chain $inst] cells sinks
-    set label [join [lsort -unique [lmap sink $sinks {kind $sink}]] " + "]
+    set classes {}
+    foreach sink $sinks { lappend classes {*}[sink_classes $sink] }
+    set label [join [lsort -unique $classes] " + "]
+    if {$label eq ""} { set label "no endpoint found" }
     dict incr chains $label
     dict incr counts $label $cells
 }

@@ -57,6 +57,7 @@ step views-cases make views-check-cases
 run_name="${RUN_NAME:-make signoff} (commit $(git rev-parse --short HEAD))"
 step rc-check make rc-check RUN_NAME="$run_name"
 step margins make margins-check RUN_NAME="$run_name"
+step hold-cells make hold-cells
 
 # -----------------------------------------------------------------------------
 # Sign-off verdict
