@@ -6,8 +6,8 @@
 #
 # Runs flow/eco.tcl on ROUTE_ODB (build/flow/route.odb by default) in
 # build/eco_repeat/a, and in build/eco_repeat/b as well unless FIRST_ECO_ODB
-# names the result of an earlier ECO run on the same routed database, at the
-# thread count that the script pins. Each result (eco.odb, or eco_failed.odb
+# names the result of another ECO run on the same routed database, which may
+# still be running, at the thread count that the ECO pins. Each result (eco.odb, or eco_failed.odb
 # where the ECO stopped on a violation left) is written as DEF, and the two
 # DEFs must match byte for byte. With --selftest the comparison must first
 # fail on a copy of the first DEF with one component moved by one site.
@@ -28,8 +28,8 @@ route_odb=$(realpath "${arguments[0]:-build/flow/route.odb}")
 first_odb=${arguments[1]:-}
 [ -n "$first_odb" ] && first_odb=$(realpath "$first_odb")
 out=build/eco_repeat
-tech=$(realpath build/flow/tech)
-for file in "$route_odb" "$tech/cells.tcl" ${first_odb:+"$first_odb"}; do
+tech=$(realpath "$(dirname "$route_odb")/tech")
+for file in "$route_odb" "$tech/cells.tcl"; do
     [ -e "$file" ] || { echo "FAIL  eco_repeat: $file is missing"; exit 1; }
 done
 
@@ -70,9 +70,26 @@ compare() {
 }
 
 mkdir -p "$out"
+# An earlier ECO may still be running beside this one: its result, eco.odb
+# or eco_failed.odb beside it, is awaited until no process holds it open,
+# for at most four hours.
+await_first() {
+    local waited=0
+    while [ "$waited" -lt 14400 ]; do
+        for candidate in "$first_odb" "$(dirname "$first_odb")/eco_failed.odb"; do
+            if [ -f "$candidate" ] && ! fuser -s "$candidate" 2>/dev/null; then
+                echo "$candidate"
+                return
+            fi
+        done
+        sleep 60
+        waited=$((waited + 60))
+    done
+}
+
 if [ -n "$first_odb" ]; then
     run_eco b
-    first=$first_odb
+    first=$(await_first)
 else
     run_eco a &
     run_eco b &
