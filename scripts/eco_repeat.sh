@@ -110,7 +110,7 @@ write_def "$first" "$out/first.def" && write_def "$second" "$out/second.def" \
 
 if [ "$selftest" -eq 1 ]; then
     # A component one site (0.48 um) to the east must be told apart.
-    awk 'done == 0 && /^ *- .* PLACED \( [0-9-]+ [0-9-]+ \)/ {
+    awk 'done == 0 && /^ *- .* (PLACED|FIXED) \( [0-9-]+ [0-9-]+ \)/ {
             match($0, /\( [0-9-]+ /); x = substr($0, RSTART + 2, RLENGTH - 3)
             sub(/\( [0-9-]+ /, "( " (x + 480) " "); done = 1 } { print }' \
         "$out/first.def" > "$out/moved.def"
