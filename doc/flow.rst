@@ -577,7 +577,23 @@ reached from ``octave_clock`` through clock buffers may feed a gate, each
 up to 8 loads: in run planned_tree, fed from any channel clock buffer, 12
 gates were hung behind the host gate and three nets took 10 to 13 loads.
 The stage stops where the list of clock gates behind other gates differs
-from the one before the tree. Last, the
+from the one before the tree.
+
+With the channel tree alone, eight term counter gates and the plan gate
+found no net early enough within reach, and the latest of them,
+``u_octave.u_terms.g_level[3]``, set the channel's latest register at
+2.629 ns on the placement estimate (release 1.1's placement, tree stage
+only). Those gates therefore get a trunk of their own:
+``octave_gate_trunk``, a ``sg13g2_buf_16`` 12 um east of the repeater, fed
+from ``octave_clock_cross`` one stage ahead of the channel tree, and a
+``sg13g2_buf_8`` at the centre of each group of up to 8 late gates within
+600 um. The passes then run again with the trunk's nets among the feeds. A
+gate moves only where the new net is predicted at least 0.02 ns earlier
+and leaves its registers at least 0.02 ns nearer the ungated ones, never
+onto a net that drives registers, and clock buffers left without loads are
+taken out from the leaves up. In run gate_trunk, on the same placement, every
+gate's latest register then came within 0.035 ns of the ungated registers'
+2.234 ns, and the channel's latest register came to 2.326 ns. Last, the
 two trees are brought to one median register arrival: by feeding the
 crossing from a later main trunk net where the channel is the earlier, or
 by ``sg13g2_buf_16`` stages ahead of the main tree where it is the later,

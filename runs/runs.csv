@@ -60,3 +60,5 @@ planned_tree,2026-12-26,99c0964,cts,0.00,0.00,0.10,,,2334978,two trees and one c
 planned_tree,2026-12-26,f3d3842,groute,0.00,0.00,0.09,0,,2347345,7 hold cells; crossing net 295 um; clock latest 2.596 ns and leads 0.797 to 1.047 ns (targets reported only)
 planned_tree,2026-12-26,f3d3842,route,,,,0,0,2347873,0 router markers and 0 antenna nets after two antenna rounds
 planned_tree,2026-12-26,5c38f83,eco,0.313,,0.042,,,,extraction before round 3; 3 clock nets over fanout 8 that no round repairs; octave SRAM leads 0.653 0.677 0.698 ns before round 3; third round still routing when recorded; own extraction with kit cells
+gate_trunk,2026-12-26,bc9ddff+,cts,0.00,0.00,0.10,,,2336503,release 1.1 placement; late channel gates on a gate trunk; latest register 2.375 ns (2.631 ns without the trunk); slew 0.303 ns; SRAM leads 0.743 to 0.793 ns; 1256 hold cells
+gate_trunk,2026-12-26,bc9ddff+,groute,0.00,0.00,0.10,0,,2349888,311 hold cells; crossing net 309.6 um for a 286.7 um span; clock latest 2.637 ns and octave SRAM leads 0.864 to 0.936 ns on global-route parasitics (targets reported only); not routed
