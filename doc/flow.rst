@@ -1173,6 +1173,32 @@ of it in DRC. Run release_1_0, at the flow of 63f0c73 and beside another
 full run, had taken 3 hours 58 minutes, with the route stage at 54 min 35 s
 and the ECO at 1 h 7 min.
 
+Run release_1_1, the first ``make signoff`` of the planned tree with its
+gate trunk, from an empty build at commit 53fe72f, took far longer, and it
+was stopped in the ECO's first round. A trial tree and global route ran
+beside its first stages, and a second ECO beside its ECO.
+
+=================  ==============  ============  =======
+Stage              Run             Time          Threads
+=================  ==============  ============  =======
+synth to power     release_1_1     1 min 42 s    1 to 8
+grid
+global_place       release_1_1     16 min 21 s   8
+detail_place       release_1_1     7 min 4 s     8
+cts                release_1_1     48 min 15 s   8
+groute             release_1_1     22 min 27 s   8
+route              release_1_1     2 h 1 min     8
+eco, first round   release_1_1     over 40 min   8
+reroute
+=================  ==============  ============  =======
+
+The clock tree stage searched three SRAM leads again after its repair and so
+repaired twice. The first detailed route needed 18 iterations, nine of them
+for its last 16 markers, and three antenna rounds. The ECO's first reroute
+of 266 nets still held 44 markers in its seventh iteration. The causes have
+not been traced. A whole ``make signoff`` of this flow is therefore likely
+to take over six hours.
+
 The ECO of signoff_fifth took nearly twice as long as that of
 signoff_third. It rerouted 113 nets against 84, and the cause of the
 difference in time has not been traced. The finish times include the

@@ -62,3 +62,7 @@ planned_tree,2026-12-26,f3d3842,route,,,,0,0,2347873,0 router markers and 0 ante
 planned_tree,2026-12-26,5c38f83,eco,0.313,,0.042,,,,extraction before round 3; 3 clock nets over fanout 8 that no round repairs; octave SRAM leads 0.653 0.677 0.698 ns before round 3; third round still routing when recorded; own extraction with kit cells
 gate_trunk,2026-12-26,bc9ddff+,cts,0.00,0.00,0.10,,,2336503,release 1.1 placement; late channel gates on a gate trunk; latest register 2.375 ns (2.631 ns without the trunk); slew 0.303 ns; SRAM leads 0.743 to 0.793 ns; 1256 hold cells
 gate_trunk,2026-12-26,bc9ddff+,groute,0.00,0.00,0.10,0,,2349888,311 hold cells; crossing net 309.6 um for a 286.7 um span; clock latest 2.637 ns and octave SRAM leads 0.864 to 0.936 ns on global-route parasitics (targets reported only); not routed
+release_1_1,2026-12-26,53fe72f,cts,0.00,0.00,0.10,,,2336732,make signoff RECORD=1 from an empty build; gate trunk; latest register 2.372 ns; slew 0.363 ns at octave_gate_feed_0/A; SRAM leads 0.743 to 0.909 ns; 1214 hold cells
+release_1_1,2026-12-26,53fe72f,groute,0.00,0.00,0.10,0,,2350195,worst setup +0.096 ns with 365 endpoints short of the 0.94 ns margin; 306 hold cells; crossing 309.6 um for a 286.7 um span; clock latest 2.601 ns and leads 0.797 to 1.022 ns (CLOCK_TARGETS=report)
+release_1_1,2026-12-26,53fe72f,route,,,,0,0,,0 router markers after 18 iterations and three antenna rounds; 2 h 1 min
+release_1_1,2026-12-26,53fe72f,eco,0.338,,0.011,,,,extraction before round 1 (slew 97 capacitance 4 fanout 0; SRAM leads 0.621 to 0.835 ns); run stopped in round 1's reroute; a second ECO on the same routed database gave the same report through round 1's repair

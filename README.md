@@ -25,14 +25,33 @@ capture SRAMs on the south edge, and the clock tree's cells as dots.
 
 ## Status
 
+**Release 1.1** is not made. Its flow is in place: every stage keeps the barred
+cells barred and stops on one outside its allowed use, the ECO reads its own
+extraction, acts on pins in the order of their names, sets SRAM leads both
+ways and stops rather than hand over a known violation, and the stages, the
+final report and sign-off time the kit's cell Liberty. The clock tree is
+built as two trees joined by one planned crossing of the south octave row,
+and late channel clock gates hang on a gate trunk of their own
+(specification, section 10). Run release_1_1 (runs/release_1_1.rst),
+`make signoff RECORD=1` from an empty build at commit 53fe72f, was the first
+of this flow. It crossed the row with one clock net, routed straight through
+its gap, put the latest register at 2.372 ns at the tree stage (release 1.0:
+2.536 ns), met setup at global route (+0.096 ns; release 1.0: -0.90 ns)
+with 306 hold cells added there (release 1.0: 1,605), and read +0.338 ns of
+setup on the extracted routed layout (release 1.0: -0.617 ns). But its
+stages ran far longer than release 1.0's (clock tree 48 minutes, detailed
+route two hours), and it was stopped in the ECO's first round, so it has no
+final layout and no verdict. A second ECO on the same routed database gave
+the same report line for line as far as both got. No layout of release 1.1
+has been signed off, and the own clock checks have not been run on one.
+
 **Release 1.0** was made by run release_1_0_b: `make signoff RECORD=1` from
 a fresh clone and an empty build at commit 1ece698 gave **SIGNOFF PASS**
 (29 groups), and `signoff run --release` at commit bf81907, which adds
 that run's records, gave **SIGNOFF PASS** (30 groups, the record
 included). runs/release_1_0.rst records the run, and the release stays
-buildable from its commit.
-
-Release 1.0 has two kinds of open items.
+buildable from its commit. It has two kinds of open items, which release
+1.1 was made to close.
 
 - **It did not repeat.** `make signoff` from a clean checkout and an empty
   build at bc4ff91, whose flow is that of 1ece698, ended in SIGNOFF FAIL
@@ -52,26 +71,6 @@ Release 1.0 has two kinds of open items.
   and 0.681 ns of slew at one leaf buffer's input (0.5 allowed). All three
   come from the 44 clock nets that crossed the south octave SRAM row
   (runs/cts_row_crossing.rst).
-
-**Release 1.1** (same RTL, outline, pins and macro orientations) is not
-made yet. The flow now keeps the barred cells barred and stops a stage that
-saves one outside its allowed use, the ECO stops rather than hand over a
-known violation and sets SRAM leads both ways, the clock tree is planned
-across the octave rows with one crossing, and sign-off, the final report
-and the views time the kit's Liberty. The development run planned_tree
-(runs/planned_tree.rst) is the first of this flow. Its tree crossed the
-south octave row with one clock net, routed straight through its gap, and
-its routed layout read +0.318 ns of setup on extraction before the ECO
-(release 1.0: -0.617 ns), with 7 hold cells added at global route (release
-1.0: 1,605). But its step that feeds late gated branches earlier hung 12
-term counter gates behind the host gate, which changes the function, and
-left three clock nets over the fanout limit, which the ECO does not
-repair, so the ECO cannot write a database; before its third round three
-octave SRAM leads stood at 0.653 to 0.698 ns. The step
-is fixed and the stage now stops where the clock gating changes; a clock
-tree stage with the fix put the latest register at 2.631 ns on the
-placement estimate, over its 2.50 ns target, and was not routed. No layout
-of release 1.1 has been signed off.
 
 The targets against the measured results, by run:
 
@@ -104,23 +103,47 @@ Known weaknesses and open items:
 
 - Release 1.0's clock tree placed buffers as if the SRAM rows were open, so
   44 clock nets crossed the south octave row and were routed around it. The
-  planned tree of release 1.1 crosses once; its first run is described in
-  runs/planned_tree.rst, and no layout of it has been signed off yet.
-- The ECO does not repeat exactly on the same routed database: in
-  release_1_0_b its first round inserted its buffers in another order than
-  in closure_eco_clock, and its figures then differed by a few picoseconds
-  (insertion 2.734 against 2.732 ns, 12 against 10 SRAM leads within). The
-  cause has not been traced yet.
+  planned tree of release 1.1 crosses once; its runs are described in
+  runs/planned_tree.rst and runs/release_1_1.rst, and no layout of it has
+  been signed off yet.
+- The ECO did not repeat exactly on one routed database: in release_1_0_b
+  its first round inserted its buffers in another order than in
+  closure_eco_clock. Two causes were found in the script and removed (it
+  read sign-off's parasitics where a newer SPEF lay in the build folder,
+  and it took pins in the order of their STA handles, which are
+  addresses). In run release_1_1 a second ECO on the same routed database
+  gave the same report through the first round's repair, but neither wrote
+  a final database, so the DEF comparison of `make eco-repeat` has not yet
+  passed on a whole ECO.
+- The flow of release 1.1 takes far longer than release 1.0's: in run
+  release_1_1 the clock tree stage took 48 minutes (21 in release 1.0),
+  detailed routing two hours (51 minutes), whose first route needed nine
+  iterations to clear its last 16 markers, and the ECO's first reroute over
+  40 minutes with 44 markers left in its seventh iteration. The cause has
+  not been traced, and a whole `make signoff` is now likely to need more
+  than six hours.
+- On global-route parasitics the planned tree's clock reads far later than
+  on extraction: in run release_1_1 the octave SRAM leads were 0.85 to
+  1.02 ns at global route and 0.62 to 0.84 ns extracted, and the latest
+  register 2.601 ns against 2.372 ns at the tree stage. The global-route
+  clock targets, which are starting values, were missed on 15 counts and
+  only reported (`CLOCK_TARGETS=report`). They still need refitting from an
+  extracted final layout of this tree.
 - The ECO's third round buffered nothing in release_1_0 and release_1_0_b,
   because its pins lay on nets that earlier rounds had buffered, whose
   drivers were already the strongest; the reroute cleared them.
 - Global route of release_1_0_b read -0.90 ns on the register read mux
   (`u_reg_file.access_rdata[16]`): 2.70 ns of it on one net routed across
   octave SRAM 5, and 0.76 ns of clock skew through two clock nets that
-  crossed the row (runs/release_1_0_timing.rst). The stage margins were
-  computed on the 16 endpoints within 0.5 ns of failing, and their loss
-  after the clock tree is hold repair at global route rather than a bias of
-  the estimate; the margins have not been resized on that finding.
+  crossed the row (runs/release_1_0_timing.rst). In run release_1_1 that
+  endpoint read +1.086 ns at global route, and the repair left 365
+  endpoints short of the 0.94 ns stage margin but none failing (worst
+  +0.096 ns, TIE origin registers at the end of 48-bit adder chains). The
+  stage margins were computed on the 16 endpoints within 0.5 ns of failing,
+  and their loss after the clock tree is hold repair at global route rather
+  than a bias of the estimate; the placement estimate's own bias (signal
+  capacitance about a quarter low, wire delay about half again too high)
+  was measured but not fitted out, and the margins have not been resized.
 - The ECO names the buffers that it inserts, because insert_buffer without
   names crashes OpenROAD (signal 11 in the name uniquifier), and rebuffering
   fails on the weak drivers of failing paths (RSZ-0075).
@@ -134,10 +157,15 @@ Known weaknesses and open items:
   testbench cannot show a same-cycle SRAM port collision, which the X-check
   script's monitor covers instead.
 - Of the design review's findings on the two-tree clock
-  (doc/design_review.rst, section 2), the route of the crossing net is not
-  checked after global route, the strips beside the rows are not blocked,
-  the ECO does not count crossing clock nets, and no skew window holds the
-  registers on paths between the trees.
+  (doc/design_review.rst, section 2), the strips beside the rows are not
+  blocked and no skew window holds the registers on paths between the
+  trees; global route and the ECO now stop on a second crossing clock net,
+  and global route on a crossing routed over 1.5 times its span. Of the
+  findings on the gate trunk (section 3), the trunk is not repeated beyond
+  800 um (its feed read 0.407 ns of slew at global route in run
+  release_1_1), no window holds each gate's lateness at the end of the
+  stage, and no check on the final layout counts clock buffers without
+  loads.
 
 RTL freeze: the RTL was frozen at commit 5f7252e. One change followed, the
 split add of the term counters (commit a9a0612), called for by the path
@@ -178,7 +206,10 @@ failed`.
 
 Other targets: `make place` (synthesis to detailed placement), `make cts`,
 `make route`, `make eco`, `make cell-lists` (the barred-cell check on the
-final layout), `make formal` and `make formal-mutants` (the saturation
+final layout), `make eco-repeat` (two ECO runs on one routed database must
+give the same DEF; `ECO_FIRST=FILE` names an earlier ECO result on it, so
+that one run is enough), `make hold-cells` (which paths carry the hold
+cells of the final layout), `make formal` and `make formal-mutants` (the saturation
 proofs, and their mutated bounds, which must fail), `make finish` (final database, GDS, DEF, netlist,
 LEF, SPEF and picture), `make views` (the hand-off views built from the final
 database, GDS, LEF, Liberty at slow, typical and fast, netlists with and
@@ -208,6 +239,7 @@ fails:
 | flow/rc_fit.py (make rc-check) | Layer RC in use within 10% of extraction by total error on Metal2 to Metal5 | passed (-0.1 to +5.1%) |
 | flow/margins.tcl (make margins-check) | No endpoint that meets a stage's margin in use fails after extraction | passed |
 | checks/cell_lists.tcl (make cell-lists) | No cell of tech(dont_use) outside its one allowed use (delay cells placed by hold repair, clock gates in their wrapper); every stage makes the same check before it saves | not in that run; fails on its layout (116 sg13g2_buf_1, from the clock tree stage on) |
+| scripts/eco_repeat.sh (make eco-repeat) | Two ECO runs on one routed database at the pinned thread count give the same DEF; a copy of the first DEF with one component moved by one site must fail the comparison | not in that run (added for release 1.1); in run release_1_1 the second ECO's report matched the first's through the first round's repair, and neither run reached a DEF |
 | formal/saturation.sh (make formal, make formal-mutants) | SBY proofs with Z3 that the TDEV accumulator clamps at 2^48 - 1 and each term counter at 2^32 - 1, with the clamps covered; with --mutants, the proofs and the testbench's integrator run on copies with a mutated bound, each of which must fail | not in that run (RTL only); passed at 5b6367b (TDEV 9 s, terms 55 s), every mutant failing |
 
 The first eight ran on the final layouts of release_1_0, closure_eco_clock
