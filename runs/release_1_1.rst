@@ -67,14 +67,17 @@ main tree brought the medians together (main 2.149 ns, channel 2.163 ns).
 The clock figures of the three timed views are given below, at the slow
 corner with the constraints' derates. The tree and global-route figures are
 the stages' own reports, on the placement estimate and on global-route
-parasitics; the extraction is the ECO's own, before its first round.
+parasitics. The extraction is the ECO's own of the routed database, before
+its first round; its latest register and slew were read by timing the routed
+database again on that extraction with the global-route stage's clock
+report, whose 14 leads matched the ECO's to the picosecond.
 
 ==================================  ============  ============  ============  ============
 Figure                              Tree stage    Global route  Extracted,    Final
                                                                 before ECO    layout
 ==================================  ============  ============  ============  ============
-Latest clk_core register            2.372 ns      2.601 ns      not read      not made
-Worst clock slew                    0.363 ns      0.407 ns      not read      not made
+Latest clk_core register            2.372 ns      2.601 ns      2.217 ns      not made
+Worst clock slew                    0.363 ns      0.407 ns      0.353 ns      not made
 Clock nets across the south row     1             1             1             not made
 ==================================  ============  ============  ============  ============
 
@@ -95,13 +98,22 @@ Extracted, before   0.761 0.806 0.659 0.659 0.747 0.747 0.752 0.752
 ECO                 0.621 0.621 0.725 0.725 0.835 0.835
 ==================  =====================================================
 
-Global route put the octave SRAM leads 0.05 to 0.12 ns above the tree
-stage, and extraction brought them 0.13 to 0.31 ns below global route, so
-the global-route figure is no forecast of the extracted one for the octave
-SRAMs: octave SRAM 4 read 0.933 ns at global route and 0.621 ns extracted.
+Global route put the octave SRAM leads 0.09 to 0.13 ns above the tree
+stage, and extraction brought them 0.10 to 0.26 ns below global route, while
+the capture SRAMs moved by 0.05 ns at most. The global-route figure is
+therefore no forecast of the extracted one for the octave SRAMs: octave
+SRAM 3 read 0.880 ns at global route and 0.621 ns extracted. The latest
+register moved the same way, from 2.372 ns at the tree stage to 2.601 ns at
+global route and 2.217 ns extracted, the slowest register being a
+``u_octave`` term counter or stage register in each view.
 The global-route targets of ``flow/clock_targets.tcl`` (latest sink 2.50 ns,
 slew 0.40 ns, leads 0.70 to 0.80 ns) were missed on 15 counts and only
-reported. The three SRAM leads left within the tree stage's window but outside
+reported. Measured against this extraction they are wrong in both
+directions: the latest sink read 0.384 ns lower extracted than at global
+route, and the octave SRAM leads 0.10 to 0.26 ns lower, so a global-route
+window of 0.70 to 0.80 ns would have asked, with the mean shift of 0.18 ns, for leads that
+extract at about 0.52 to 0.62 ns. They were not refitted, since one run gives no spread and
+the ECO's changes and the final layout are still to be measured. The three SRAM leads left within the tree stage's window but outside
 it after the search (octave SRAMs 2, 4 and 5) were those whose taps were
 full: every tap now needs a free load.
 
@@ -144,8 +156,8 @@ The round gave the next size to 4 clock buffers, buffered 69 drivers, left
 setup at +0.338 ns, hold at +0.159 and +0.052 ns, 30 slew pins and 1
 capacitance pin on the estimate of the changed nets, and took 266 nets to
 be routed again. Four SRAMs, 7 of the 14 clock pins, stood outside 0.70 to
-0.80 ns on the extraction (capture SRAM 1 at 0.806 ns, octave SRAM 0 at 0.659 ns, octave
-SRAM 4 at 0.621 ns and octave SRAM 5 at 0.835 ns). The ECO sets leads from
+0.80 ns on the extraction (capture SRAM 1 at 0.806 ns, octave SRAM 0 at
+0.659 ns, octave SRAM 3 at 0.621 ns and octave SRAM 5 at 0.835 ns). The ECO sets leads from
 its second round on, which the run did not reach: the reroute of the first
 round was still at 44 router markers in its seventh iteration, 40 minutes
 in, when this record was written.

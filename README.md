@@ -125,7 +125,8 @@ Known weaknesses and open items:
 - On global-route parasitics the planned tree's clock reads far later than
   on extraction: in run release_1_1 the octave SRAM leads were 0.85 to
   1.02 ns at global route and 0.62 to 0.84 ns extracted, and the latest
-  register 2.601 ns against 2.372 ns at the tree stage. The global-route
+  register 2.601 ns against 2.372 ns at the tree stage and 2.217 ns
+  extracted. The global-route
   clock targets, which are starting values, were missed on 15 counts and
   only reported (`CLOCK_TARGETS=report`). They still need refitting from an
   extracted final layout of this tree.
