@@ -100,22 +100,26 @@ ECO                 0.621 0.621 0.725 0.725 0.835 0.835
 
 Global route put the octave SRAM leads 0.09 to 0.13 ns above the tree
 stage, and extraction brought them 0.10 to 0.26 ns below global route, while
-the capture SRAMs moved by 0.05 ns at most. The global-route figure is
+the capture SRAMs moved by 0.06 ns at most. The global-route figure is
 therefore no forecast of the extracted one for the octave SRAMs: octave
 SRAM 3 read 0.880 ns at global route and 0.621 ns extracted. The latest
 register moved the same way, from 2.372 ns at the tree stage to 2.601 ns at
 global route and 2.217 ns extracted, the slowest register being a
 ``u_octave`` term counter or stage register in each view.
-The global-route targets of ``flow/clock_targets.tcl`` (latest sink 2.50 ns,
-slew 0.40 ns, leads 0.70 to 0.80 ns) were missed on 15 counts and only
-reported. Measured against this extraction they are wrong in both
-directions: the latest sink read 0.384 ns lower extracted than at global
-route, and the octave SRAM leads 0.10 to 0.26 ns lower, so a global-route
-window of 0.70 to 0.80 ns would have asked, with the mean shift of 0.18 ns, for leads that
-extract at about 0.52 to 0.62 ns. They were not refitted, since one run gives no spread and
-the ECO's changes and the final layout are still to be measured. The three SRAM leads left within the tree stage's window but outside
-it after the search (octave SRAMs 2, 4 and 5) were those whose taps were
-full: every tap now needs a free load.
+
+The global-route targets of ``flow/clock_targets.tcl`` (latest sink
+2.50 ns, slew 0.40 ns, leads 0.70 to 0.80 ns) were missed on 15 counts and
+only reported. Measured against this extraction they are too tight: the
+latest sink read 0.384 ns lower extracted than at global route, and the
+octave SRAM leads 0.10 to 0.26 ns lower, so that a global-route window of
+0.70 to 0.80 ns would have asked, with the mean shift of 0.18 ns, for leads
+that extract at about 0.52 to 0.62 ns. They were not refitted, since one
+run gives no spread and the ECO's changes and the final layout are still to
+be measured.
+
+Three octave SRAMs (2, 4 and 5) ended the tree stage above its window of
+0.72 to 0.78 ns, at 0.814, 0.831 and 0.909 ns, after the stage had
+searched the branches of three macros again following its repair.
 
 3 Global route
 --------------
