@@ -15,7 +15,7 @@ single-port SRAMs. A 50 MHz register port configures the block and reads its
 results. The block is built with the team's own Yosys and OpenROAD Tcl flow,
 one script per stage, driven by make.
 
-![Floorplan and placement of run release_1_0_b](runs/layout.png)
+![Floorplan and placement of run release_1_1](runs/layout.png)
 
 The picture is drawn by flow/layout_image.py from the final layout of run
 release_1_0_b (commit 1ece698), the release 1.0 run: the six octave SRAMs
@@ -25,25 +25,28 @@ capture SRAMs on the south edge, and the clock tree's cells as dots.
 
 ## Status
 
-**Release 1.1** is not made. Its flow is in place: every stage keeps the barred
-cells barred and stops on one outside its allowed use, the ECO reads its own
-extraction, acts on pins in the order of their names, sets SRAM leads both
-ways and stops rather than hand over a known violation, and the stages, the
-final report and sign-off time the kit's cell Liberty. The clock tree is
-built as two trees joined by one planned crossing of the south octave row,
-and late channel clock gates hang on a gate trunk of their own
-(specification, section 10). Run release_1_1 (runs/release_1_1.rst),
-`make signoff RECORD=1` from an empty build at commit 53fe72f, was the first
-of this flow. It crossed the row with one clock net, routed straight through
-its gap, put the latest register at 2.372 ns at the tree stage (release 1.0:
-2.536 ns), met setup at global route (+0.096 ns; release 1.0: -0.90 ns)
-with 306 hold cells added there (release 1.0: 1,605), and read +0.338 ns of
-setup on the extracted routed layout (release 1.0: -0.617 ns). But its
-stages ran far longer than release 1.0's (clock tree 48 minutes, detailed
-route two hours), and it was stopped in the ECO's first round, so it has no
-final layout and no verdict. A second ECO on the same routed database gave
-the same report line for line as far as both got. No layout of release 1.1
-has been signed off, and the own clock checks have not been run on one.
+**Release 1.1** is not made. Its flow is in place: every stage keeps the
+barred cells barred and stops on one outside its allowed use, the ECO reads
+its own extraction, acts on pins in the order of their names, sets SRAM
+leads both ways and stops rather than hand over a known violation, and the
+stages, the final report and sign-off time the kit's cell Liberty. The
+clock tree is built as two trees joined by one planned crossing of the south
+octave row, and late channel clock gates hang on a gate trunk of their own
+(specification, section 10). Run release_1_1 (runs/release_1_1.rst), `make
+signoff RECORD=1` from an empty build at commit 53fe72f, was the first of
+this flow, and sign-off gave **SIGNOFF FAIL** on one item: octave SRAM 1's
+read-data pin `A_DOUT[29]` drove 64.58 fF at slow against its 64 fF limit,
+which the ECO's own extraction had read under the limit. Every other group
+that had ended passed, setup and hold included, on the kit's library; DRC
+was still running when the run was recorded. The tree crossed the row with
+one clock net, routed straight through its gap, and the own clock checks passed on slew (0.377 ns, 0.5
+allowed) and on the latest clk_core register (2.209 ns with 5% OCV, 2.7
+allowed; release 1.0: 2.734 ns), but 7 of the 14 SRAM clock pins led their
+registers by 0.634 to 0.664 or 0.807 to 0.844 ns (0.70 to 0.80 required),
+because the ECO ended after one clean round, before its lead step. Two ECO
+runs on the run's routed database gave the same layout (`make eco-repeat`).
+Its flow took 4 hours 54 minutes to the GDS, against 3 hours 1 minute
+for release 1.0.
 
 **Release 1.0** was made by run release_1_0_b: `make signoff RECORD=1` from
 a fresh clone and an empty build at commit 1ece698 gave **SIGNOFF PASS**
@@ -111,25 +114,30 @@ Known weaknesses and open items:
   closure_eco_clock. Two causes were found in the script and removed (it
   read sign-off's parasitics where a newer SPEF lay in the build folder,
   and it took pins in the order of their STA handles, which are
-  addresses). In run release_1_1 a second ECO on the same routed database
-  gave the same report through the first round's repair, but neither wrote
-  a final database, so the DEF comparison of `make eco-repeat` has not yet
-  passed on a whole ECO.
+  addresses). In run release_1_1 two ECO runs on the same routed database
+  gave the same DEF (`make eco-repeat`, 186,674 components).
+- The ECO's rounds end at the first extraction without a timing or limit
+  violation, and it sets SRAM leads only from its second round, so in run
+  release_1_1, whose first round came out clean, no lead was set and 7 of
+  the 14 SRAM clock pins stayed outside 0.70 to 0.80 ns.
+- The ECO misses limit violations under about one femtofarad: in run
+  release_1_1 its last extraction put an octave SRAM read-data pin at
+  64.58 fF (64 fF allowed), as sign-off did, but OpenSTA's
+  `max_capacitance_violation_count` returned 0 and `report_check_types
+  -violators` listed nothing, so the ECO ended clean and sign-off failed on
+  that pin. The ECO should judge each limit's worst slack, with a margin.
 - The flow of release 1.1 takes far longer than release 1.0's: in run
-  release_1_1 the clock tree stage took 48 minutes (21 in release 1.0),
-  detailed routing two hours (51 minutes), whose first route needed nine
-  iterations to clear its last 16 markers, and the ECO's first reroute over
-  40 minutes with 44 markers left in its seventh iteration. The cause has
-  not been traced, and a whole `make signoff` is now likely to need more
-  than six hours.
+  release_1_1 the clock tree stage took 48 minutes (21 in release 1.0) and
+  detailed routing two hours (51 minutes), whose first four router
+  iterations alone took 42 minutes, so the flow alone took
+  4 hours 54 minutes to the GDS. The cause has not been traced.
 - On global-route parasitics the planned tree's clock reads far later than
   on extraction: in run release_1_1 the octave SRAM leads were 0.85 to
   1.02 ns at global route and 0.62 to 0.84 ns extracted, and the latest
-  register 2.601 ns against 2.372 ns at the tree stage and 2.217 ns
-  extracted. The global-route
-  clock targets, which are starting values, were missed on 15 counts and
-  only reported (`CLOCK_TARGETS=report`). They still need refitting from an
-  extracted final layout of this tree.
+  register 2.601 ns against 2.372 ns at the tree stage, 2.217 ns extracted
+  and 2.209 ns on the final layout. The global-route clock targets, which
+  are starting values, were missed on 15 counts and only reported
+  (`CLOCK_TARGETS=report`). They have not been refitted from that run.
 - The ECO's third round buffered nothing in release_1_0 and release_1_0_b,
   because its pins lay on nets that earlier rounds had buffered, whose
   drivers were already the strongest; the reroute cleared them.
@@ -239,8 +247,8 @@ fails:
 | checks/views_*.tcl, checks/views_netlist.py | Hand-off views against the block: LEF pins, sides and obstructions, Liberty arcs within 20 ps of the block's own timing per corner, netlists pin by pin, SPEF and SDC read back | passed, each failing on its damaged copy |
 | flow/rc_fit.py (make rc-check) | Layer RC in use within 10% of extraction by total error on Metal2 to Metal5 | passed (-0.1 to +5.1%) |
 | flow/margins.tcl (make margins-check) | No endpoint that meets a stage's margin in use fails after extraction | passed |
-| checks/cell_lists.tcl (make cell-lists) | No cell of tech(dont_use) outside its one allowed use (delay cells placed by hold repair, clock gates in their wrapper); every stage makes the same check before it saves | not in that run; fails on its layout (116 sg13g2_buf_1, from the clock tree stage on) |
-| scripts/eco_repeat.sh (make eco-repeat) | Two ECO runs on one routed database at the pinned thread count give the same DEF; a copy of the first DEF with one component moved by one site must fail the comparison | not in that run (added for release 1.1); in run release_1_1 the second ECO's report matched the first's through the first round's repair, and neither run reached a DEF |
+| checks/cell_lists.tcl (make cell-lists) | No cell of tech(dont_use) outside its one allowed use (delay cells placed by hold repair, clock gates in their wrapper); every stage makes the same check before it saves | not in that run; fails on its layout (116 sg13g2_buf_1, from the clock tree stage on); passed on run release_1_1's final layout, failing its barred buffer |
+| scripts/eco_repeat.sh (make eco-repeat) | Two ECO runs on one routed database at the pinned thread count give the same DEF; a copy of the first DEF with one component moved by one site must fail the comparison | not in that run (added for release 1.1); passed in run release_1_1 (186,674 components equal), failing its moved component |
 | formal/saturation.sh (make formal, make formal-mutants) | SBY proofs with Z3 that the TDEV accumulator clamps at 2^48 - 1 and each term counter at 2^32 - 1, with the clamps covered; with --mutants, the proofs and the testbench's integrator run on copies with a mutated bound, each of which must fail | not in that run (RTL only); passed at 5b6367b (TDEV 9 s, terms 55 s), every mutant failing |
 
 The first eight ran on the final layouts of release_1_0, closure_eco_clock
