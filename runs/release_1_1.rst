@@ -20,8 +20,8 @@ When this record was written, sign-off had failed its electrical group and
 was still running DRC, so its verdict can only be SIGNOFF FAIL. The failing
 group was electrical: octave SRAM 1's read-data pin ``A_DOUT[29]`` drove 64.58 fF at
 slow, against its Liberty limit of 64 fF, in both modes. The ECO's own
-extraction had found no capacitance violation, so the ECO ended clean and
-the flow went on to the GDS. Every other sign-off group that had ended
+extraction read the same load, but its violation count missed it (section
+5), so the ECO ended clean and the flow went on to the GDS. Every other sign-off group that had ended
 passed, setup and hold included, on the kit's cell Liberty. Of the own checks, the SRAM lead
 check failed on 7 of the 14 SRAM clock pins, because the ECO ended after one
 round, before its lead step (section 4). Release 1.1 is therefore not made,
