@@ -225,9 +225,9 @@ After round 1       0.759 0.807 0.664 0.664 0.751 0.751 0.758 0.758
 
 Capture SRAM 1 (0.807 ns), octave SRAM 0 (0.664 ns), octave SRAM 3
 (0.634 ns) and octave SRAM 5 (0.844 ns) were each within one of the ECO's
-lead changes of the window. The ECO's last extraction also read
-``u_octave.u_octave_sram_1.u_macro/A_DOUT[29]`` under its 64 fF limit, where
-sign-off's read 64.58 fF (section 5).
+lead changes of the window. The ECO's count of capacitance violations on its last extraction was 0,
+although that extraction put ``u_octave.u_octave_sram_1.u_macro/A_DOUT[29]``
+at 64.58 fF, as sign-off did (section 5).
 
 A second ECO ran beside the first on the same routed database, from the same
 scripts at the pinned 8 threads, with ``scripts/eco_repeat.sh``
