@@ -16,13 +16,13 @@ stages are starting values for the planned tree, which had never been
 extracted, and this run was to measure their shift to extraction; global
 route therefore reported its clock misses and went on (section 2).
 
-When this record was written, sign-off had failed its electrical group and
-was still running DRC, so its verdict can only be SIGNOFF FAIL. The failing
-group was electrical: octave SRAM 1's read-data pin ``A_DOUT[29]`` drove 64.58 fF at
+Sign-off's verdict was ``SIGNOFF FAIL derby_dmap (not signed off): 27
+passed; failed: electrical; not applicable: lock, frozen, rebuilt, levels,
+faults, record``. The failing group was electrical: octave SRAM 1's read-data pin ``A_DOUT[29]`` drove 64.58 fF at
 slow, against its Liberty limit of 64 fF, in both modes. The ECO's own
 extraction read the same load, but its violation count missed it (section
-5), so the ECO ended clean and the flow went on to the GDS. Every other sign-off group that had ended
-passed, setup and hold included, on the kit's cell Liberty. Of the own checks, the SRAM lead
+5), so the ECO ended clean and the flow went on to the GDS. Every other sign-off group
+passed, setup and hold, LVS and DRC included, on the kit's cell Liberty. Of the own checks, the SRAM lead
 check failed on 7 of the 14 SRAM clock pins, because the ECO ended after one
 round, before its lead step (section 4). Release 1.1 is therefore not made,
 and ``signoff run --release`` was not run.
@@ -54,8 +54,8 @@ route              2 h 1 min     0 router markers after 18 iterations and three
                                  antenna rounds
 eco                1 h 14 min    one round, see section 4
 finish             2 min 5 s     GDS, DEF, netlist, SPEF, picture
-own checks and     over 72 min  not finished when this record was written
-sign-off
+own checks and     over 87 min  sign-off 5,201 s; own checks not finished when
+sign-off                         this record was written
 =================  ============  ===================================================
 
 The flow took 4 hours 54 minutes (17,611 s) to the GDS. The first detailed route took 61 minutes, of which its first four
@@ -244,8 +244,8 @@ in different orders on one routed database.
 5 Sign-off
 ----------
 
-Sign-off ran with 8 jobs beside the own checks. Its groups that had ended
-when this record was written, in the order that they ended, were::
+Sign-off ran with 8 jobs beside the own checks and took 5,201 s, most of it
+in DRC. Its groups, in the order that they ended, were::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -278,6 +278,16 @@ when this record was written, in the order that they ended, were::
     PASS  ir           2 of 2 items passed, 1026 s
     PASS  mutants      2 of 2 items passed, 1036 s
     PASS  lvs          11 of 11 items passed, 1386 s
+    PASS  drc          3 of 3 items passed, 5201 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+
+Lock was not applicable because the clone stood outside the project's
+folder, where no lock is found. Its figures were setup +0.334 ns and hold
++0.033 ns at the worst corner, 43,186 timed endpoints, power 86.0 mW, cell
+area 1,149,400 um2 and 4.33 m of wire.
 
 The failing item is the capacitance at
 ``u_octave.u_octave_sram_1.u_macro/A_DOUT[29]``, 64.58 fF at slow against
@@ -313,9 +323,13 @@ clock-check-cases   PASS    each bad layout fails its check: barred buffer,
                             long (928.8 um for a 286.7 um span; as routed
                             309.6 um); 3,778 s
 floorplan-final     PASS
+scan-shift          PASS    every chain, with its bad chains failing
+xcheck              PASS    with its broken cases failing
+formal              PASS    TDEV and term counter saturation proofs
+formal-mutants      PASS    every mutated bound fails
 ==================  ======  ====================================================
 
-Scan shift, X-check, the saturation proofs and their mutants, the hand-off
+The hand-off
 views and their damaged copies, the layer RC check, the margin check and
 the hold-cell report had not run when this record was written. The hold
 cells of section 7 were counted with the same script by hand.
@@ -354,7 +368,7 @@ registers and its 0.10 ns repair margin, as in release 1.0
 8 Not run
 ---------
 
-``signoff run --release`` was not run, since sign-off failed. Sign-off's
-DRC and the own checks listed as not run in section 6 had not ended when
-this record was written, and their results are not recorded. The clock
+``signoff run --release`` was not run, since sign-off failed. The own
+checks listed as not run in section 6 had not ended when this record was
+written, and their results are not recorded. The clock
 targets were not refitted from this run (section 2).

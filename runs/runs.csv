@@ -66,4 +66,4 @@ release_1_1,2026-12-26,53fe72f,cts,0.00,0.00,0.10,,,2336732,make signoff RECORD=
 release_1_1,2026-12-26,53fe72f,groute,0.00,0.00,0.10,0,,2350195,worst setup +0.096 ns with 365 endpoints short of the 0.94 ns margin; 306 hold cells; crossing 309.6 um for a 286.7 um span; clock latest 2.601 ns and leads 0.797 to 1.022 ns (CLOCK_TARGETS=report)
 release_1_1,2026-12-26,53fe72f,route,,,,0,0,,0 router markers after 18 iterations and three antenna rounds; 2 h 1 min
 release_1_1,2026-12-26,53fe72f,eco,0.334,,0.033,,,,one round; 69 drivers buffered; 4 clock buffers sized; last extraction clean by the ECO's counts but SRAM leads left unset (7 of 14 pins outside 0.70 to 0.80 ns); a second ECO on the same routed database gave the same DEF; own extraction with kit cells
-release_1_1,2026-12-27,53fe72f,signoff,,,,0,,,SIGNOFF FAIL on electrical: u_octave.u_octave_sram_1.u_macro/A_DOUT[29] 64.58 fF at slow (64 allowed); every other group that had ended passed; DRC still running when recorded; own checks: clock slew 0.377 ns and latest register 2.209 ns passed; SRAM leads failed
+release_1_1,2026-12-27,53fe72f,signoff,0.334,,0.033,0,0,1149400,SIGNOFF FAIL (27 passed) on electrical: u_octave.u_octave_sram_1.u_macro/A_DOUT[29] 64.58 fF at slow (64 allowed); LVS and DRC passed; power 86.0 mW; own checks: clock slew 0.377 ns and latest register 2.209 ns passed; SRAM leads failed
