@@ -54,7 +54,7 @@ route              2 h 1 min     0 router markers after 18 iterations and three
                                  antenna rounds
 eco                1 h 14 min    one round, see section 4
 finish             2 min 5 s     GDS, DEF, netlist, SPEF, picture
-own checks and     over 87 min  sign-off 5,201 s; own checks not finished when
+own checks and     over 87 min   sign-off 5,201 s; own checks not finished when
 sign-off                         this record was written
 =================  ============  ===================================================
 
