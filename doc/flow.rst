@@ -673,7 +673,21 @@ nominal rules, the cut resistances of the technology LEF, and capacitance
 scaled by 1.12 at the slow and 0.88 at the fast corner. A round stops the
 rounds when its extraction shows no setup, hold, transition, capacitance or
 fanout miss (fanout counted with antenna diodes aside, as sign-off counts
-it).
+it), except that the first round also runs for SRAM clock leads outside
+0.70 to 0.80 ns alone: in run release_1_1 the first extraction came out
+clean after one round that set no lead, and 7 of the 14 leads stayed out.
+Later rounds run for violations only.
+
+Transition and capacitance are judged on a listing of the 2,000 pins
+nearest their limits (``report_check_types`` with ``-max_count`` and
+without ``-violators``), each pin's slack against its own limit.
+OpenSTA's violator list and count treat a slack within about 1 fF of zero
+as zero: in run release_1_1 both left out an octave SRAM read-data pin at
+64.58 fF against 64 fF, which sign-off failed. A violation is a negative
+slack; a round buffers the driver of every pin whose slack is under 2% of
+its limit, so that rerouting does not carry a near miss over. The listing
+must reach a pin outside the 2% margin, and a line of it that does not
+parse stops the ECO.
 
 A round first sets the clock on the extraction. In the first round a
 register clocked straight from an upper net of the tree, with over 0.2 ns of
@@ -683,14 +697,23 @@ from its buffer at 372 ps of clock slew at typical, against sign-off's
 150 ps). In every round a clock buffer whose net reaches a load with over
 0.2 ns of slew at slow gets the next size, because in run release_1_0 the
 octave side's upper clock nets, each a ``sg13g2_buf_8`` on 0.26 to 0.30 pF
-of routed wire, put registers at up to 2.90 ns at slow (2.7 ns allowed). From
-the second round, a macro whose clock leads its registers by more or less
-than 0.70 to 0.80 ns gets the one change of its branch that brings the lead
+of routed wire, put registers at up to 2.90 ns at slow (2.7 ns allowed).
+Then, in every round, on the timing that follows those sizes, a macro whose
+clock leads its registers by more or less than 0.70 to 0.80 ns gets the one
+change of its branch that brings the lead
 nearest 0.75 ns: a ``sg13g2_buf_4`` stage ahead of its clock buffer
-(0.16 ns, as measured on release_1_0_b, where 0.12 ns had been assumed), an
-ECO stage or trim buffer taken out again (0.16 or 0.12 ns), or its clock
-buffer sized one step down among ``sg13g2_buf_16``, ``_8`` and ``_4`` (0.04
-to 0.06 ns). Sizing up is not offered: in run planned_tree it moved two
+(0.16 ns, as measured on release_1_0_b, where 0.12 ns had been assumed),
+or its clock buffer sized one step down among ``sg13g2_buf_16``, ``_8`` and
+``_4`` (0.04 to 0.06 ns). A lead that is too short cannot be mended in the
+ECO: taking a stage or trim buffer out, offered until release 1.1, stopped
+with GRT-0703 (no routed segment at the pin position) in ``remove_buffers``
+on the routed database of run release_1_1 (trial eco_lead_trial), and the
+lead that the half-done removal left was 0.236 ns longer, not the 0.12 ns
+assumed, which would have missed the window anyway. Until release 1.1 leads were set from the second round on, on
+the extraction after the sizes; in run release_1_1 the first round sized 4
+clock buffers and the 14 leads moved by at most 0.013 ns from one
+extraction to the next, so the sizes are timed in the round itself. Sizing
+up is not offered: in run planned_tree it moved two
 leads by -0.011 and -0.032 ns against +0.04 ns expected, because the
 stronger buffer's input load slowed the stage ahead of it. The leads of release_1_0 had grown from 0.70 to 0.79 ns after the
 tree to 0.81 to 1.19 ns on the final extraction. The report lists the 14

@@ -73,13 +73,64 @@ proc fanout_violations {} {
     return $count
 }
 
+# Pins of the design in the order of their slack against a transition or
+# capacitance limit, from report_check_types with a count and without
+# -violators: as a dict of pin name to the pair of limit and slack. OpenSTA's
+# violator lists and counts treat a slack nearer zero than about 1 fF as
+# zero: in run release_1_1 both left out
+# u_octave.u_octave_sram_1.u_macro/A_DOUT[29] at 64.58 fF against 64, which
+# report_check_types -verbose and sign-off showed. The listing must reach a
+# pin with slack over the margin, so that no pin nearer its limit is left
+# unread; a line that does not parse stops the ECO.
+set limit_listing 2000
+proc limit_listing {check} {
+    global limit_listing
+    utl::redirectStringBegin
+    report_check_types $check -max_count $limit_listing
+    set text [utl::redirectStringEnd]
+    set pins {}
+    set last ""
+    set lines 0
+    foreach line [split $text \n] {
+        if {![regexp {\((VIOLATED|MET)\)\s*$} $line]} continue
+        if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((?:VIOLATED|MET)\)\s*$} $line -> name limit value slack]} {
+            error "eco: unparsed $check line: $line"
+        }
+        if {![dict exists $pins $name] || $slack < [lindex [dict get $pins $name] 1]} {
+            dict set pins $name [list $limit $slack]
+        }
+        set last [list $limit $slack]
+        incr lines
+    }
+    if {$last eq ""} { error "eco: report_check_types $check listed no pin" }
+    return [list $pins $last $lines]
+}
+
+# Pins whose slack against a transition or capacitance limit is under the
+# given share of that limit
+set limit_margin 0.02
+proc limit_pins {check share} {
+    global limit_margin limit_listing
+    lassign [limit_listing $check] pins last lines
+    lassign $last limit slack
+    if {$lines >= $limit_listing && $slack < $limit_margin * $limit} {
+        error "eco: $limit_listing pins listed for $check, the last still within [expr {100 * $limit_margin}]% of its limit"
+    }
+    set found {}
+    dict for {name figures} $pins {
+        lassign $figures limit slack
+        if {$slack < $share * $limit} { lappend found $name }
+    }
+    return $found
+}
+
 proc violations {} {
     return [list \
         setup       [format %.3f [sta::worst_slack -max -scene slow]] \
         hold_slow   [format %.3f [sta::worst_slack -min -scene slow]] \
         hold_fast   [format %.3f [sta::worst_slack -min -scene fast]] \
-        slew        [sta::max_slew_violation_count] \
-        capacitance [sta::max_capacitance_violation_count] \
+        slew        [expr {max([sta::max_slew_violation_count], [llength [limit_pins -max_slew 0.0]])}] \
+        capacitance [expr {max([sta::max_capacitance_violation_count], [llength [limit_pins -max_capacitance 0.0]])}] \
         fanout      [fanout_violations]]
 }
 
@@ -153,16 +204,15 @@ proc buffer_driver {pin} {
     lappend buffered $net_name
 }
 
-# Driver pins of the nets with a pin over its transition or capacitance limit
-# on the extraction. Macro inputs have limits of their own (0.6 ns on the
-# octave SRAMs' data pins), which a driver's own slew does not show.
+# Driver pins of the nets with a pin over, or within the margin of, its
+# transition or capacitance limit on the extraction. Macro inputs have limits
+# of their own (0.6 ns on the octave SRAMs' data pins), which a driver's own
+# slew does not show, and macro outputs small capacitance limits (64 fF on
+# the octave SRAMs' data outputs), which routed wire reaches.
 proc limit_violators {} {
-    utl::teeStringBegin
-    report_check_types -max_slew -max_capacitance -violators
-    set text [utl::teeStringEnd]
+    global limit_margin
     set drivers {}
-    foreach line [split $text \n] {
-        if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+    foreach name [concat [limit_pins -max_slew $limit_margin] [limit_pins -max_capacitance $limit_margin]] {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} continue
         if {[get_property $pin direction] eq "output"} {
@@ -253,13 +303,17 @@ proc strengthen_clock_nets {} {
 # A macro whose clock leads its registers by more or less than 0.70 to
 # 0.80 ns at the slow corner gets the one change of its branch that brings
 # the lead nearest 0.75 ns: a sg13g2_buf_4 stage added ahead of its clock
-# buffer, a stage or trim buffer taken out, or its clock buffer sized one
-# step down. The delays are those measured on the extraction of run
-# release_1_0_b, where a stage added 0.16 ns against the 0.12 ns first
-# assumed. A clock buffer is never sized up: in run planned_tree that moved
-# two leads by -0.011 and -0.032 ns against +0.04 ns expected, as its input
-# load slowed the stage ahead of it.
-set lead_step {stage 0.16 trim 0.12 sg13g2_buf_16 0.00 sg13g2_buf_8 0.04 sg13g2_buf_4 0.10}
+# buffer, or its clock buffer sized one step down. The delays are those
+# measured on the extraction of run release_1_0_b, where a stage added
+# 0.16 ns against the 0.12 ns first assumed. A clock buffer is never sized
+# up: in run planned_tree that moved two leads by -0.011 and -0.032 ns
+# against +0.04 ns expected, as its input load slowed the stage ahead of it.
+# A stage or trim buffer is no longer taken out: on the routed database of
+# run release_1_1, remove_buffers stopped with GRT-0703 (no routed segment
+# at the pin position) on octave SRAM 0's trim buffer, and the lead that the
+# half-done removal left (0.895 ns from 0.659) was 0.236 ns later, not the
+# 0.12 ns assumed, so the change would have missed the window anyway.
+set lead_step {stage 0.16 sg13g2_buf_16 0.00 sg13g2_buf_8 0.04 sg13g2_buf_4 0.10}
 proc set_sram_leads {round} {
     global dbu lead_step
     set block [ord::get_db_block]
@@ -282,19 +336,10 @@ proc set_sram_leads {round} {
         # The branch from the macro's clock buffer up through its stages
         set buffer [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]]]
         set master [[$buffer getMaster] getName]
-        set driver [[[$buffer findITerm A] getNet] getFirstOutput]
-        set upstream [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
-        set removable ""
-        if {[string match eco_lead_* $upstream]} {
-            set removable [list $upstream [dict get $lead_step stage]]
-        } elseif {[string match *_trim $upstream]} {
-            set removable [list $upstream [dict get $lead_step trim]]
-        }
 
         # Candidate changes with the delay that each adds to the clock pin
         set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
         set candidates [list [list add [dict get $lead_step stage]]]
-        if {[llength $removable]} { lappend candidates [list remove [expr {-[lindex $removable 1]}]] }
         set position [lsearch $sizes $master]
         foreach step {-1} {
             set other [lindex $sizes [expr {$position + $step}]]
@@ -317,11 +362,10 @@ proc set_sram_leads {round} {
                 insert_buffer -load_pins [get_pins [$buffer getName]/A] -buffer_cell sg13g2_buf_4 -buffer_name $name \
                     -net_name ${name}_net -location [list [expr {double($x) / $dbu - 6.0}] [expr {double($y) / $dbu}]]
             }
-            remove { remove_buffers [lindex $removable 0] }
             default { replace_cell [get_cells [$buffer getName]] $change }
         }
         incr changes
-        set what [expr {$change eq "add" ? "stage added" : $change eq "remove" ? "stage taken out" : "buffer sized to $change"}]
+        set what [expr {$change eq "add" ? "stage added" : "buffer sized to $change"}]
         note [format "round %d: %s leads by %.3f ns, %s (%+.2f ns expected)" $round [$inst getName] $lead $what $delta]
     }
     foreach net [$block getNets] {
@@ -330,8 +374,9 @@ proc set_sram_leads {round} {
     return $changes
 }
 
-# The 14 SRAM leads on the extraction in hand, for the report
-proc note_leads {label} {
+# The 14 SRAM leads on the timing in hand, in the order of the macros and
+# their clock pins
+proc sram_leads {} {
     set leads {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -341,10 +386,23 @@ proc note_leads {label} {
         foreach term {A_CLK B_CLK} {
             set iterm [$inst findITerm $term]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-            lappend leads [format "%.3f" [expr {$flops - [get_property [get_pins [$inst getName]/$term] arrival_max_rise]}]]
+            lappend leads [expr {$flops - [get_property [get_pins [$inst getName]/$term] arrival_max_rise]}]
         }
     }
-    note "$label, SRAM leads: [join $leads { }]"
+    return $leads
+}
+
+proc note_leads {label} {
+    note "$label, SRAM leads: [join [lmap lead [sram_leads] {format %.3f $lead}] { }]"
+}
+
+# The number of SRAM clock pins outside the 0.70 to 0.80 ns window
+proc leads_outside {} {
+    set count 0
+    foreach lead [sram_leads] {
+        if {$lead < 0.70 || $lead > 0.80} { incr count }
+    }
+    return $count
 }
 
 proc repair_round {round} {
@@ -353,10 +411,12 @@ proc repair_round {round} {
         note "round 1: registers on upper clock nets given a leaf buffer: [buffer_lone_sinks]"
     }
     note "round $round: clock buffers given the next size: [strengthen_clock_nets]"
-    # Leads are set on an extraction that follows the clock buffers' sizes.
-    if {$round > 1} {
-        set_sram_leads $round
-    }
+    # Leads are set in every round, on the timing that follows the clock
+    # buffers' new sizes. An earlier form waited for the next extraction and
+    # so set no lead in run release_1_1, whose first round came out clean;
+    # there the round sized 4 clock buffers and the 14 leads moved by at most
+    # 0.013 ns from one extraction to the next.
+    set_sram_leads $round
     # Setup repair may buffer: in the first run with the fitted RC, the worst
     # endpoints after extraction were driven by single-strength gates through
     # 0.12 pF of routed wire (0.8 ns of slew), which sizing alone left 0.99 ns
@@ -429,7 +489,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set before [violations]
     note "round $round before: $before"
     note_leads "round $round before"
-    if {[clean $before]} break
+    # A clean extraction ends the rounds, except that the first round runs
+    # for SRAM leads outside their window alone. Later rounds run for
+    # violations only, and set leads on the way, so that lead changes cannot
+    # keep the loop going.
+    set outside [leads_outside]
+    if {[clean $before] && ($round > 1 || !$outside)} break
+    if {[clean $before]} {
+        note "round $round: clean, but $outside SRAM clock pins outside 0.70 to 0.80 ns"
+    }
 
     set prints_before [net_prints]
     remove_fillers
