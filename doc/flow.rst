@@ -679,8 +679,10 @@ clean after one round that set no lead, and 7 of the 14 leads stayed out.
 Later rounds run for violations only.
 
 Transition and capacitance are judged on a listing of the 2,000 pins
-nearest their limits (``report_check_types`` with ``-max_count`` and
-without ``-violators``), each pin's slack against its own limit.
+nearest their limits (``report_check_types`` with ``-max_count``, five
+decimals and without ``-violators``), each pin's slack against its own
+limit; at the default two decimals, in pF, the pin below read -0.00 against
+0.06 and passed.
 OpenSTA's violator list and count treat a slack within about 1 fF of zero
 as zero: in run release_1_1 both left out an octave SRAM read-data pin at
 64.58 fF against 64 fF, which sign-off failed. A violation is a negative

@@ -79,14 +79,16 @@ proc fanout_violations {} {
 # violator lists and counts treat a slack nearer zero than about 1 fF as
 # zero: in run release_1_1 both left out
 # u_octave.u_octave_sram_1.u_macro/A_DOUT[29] at 64.58 fF against 64, which
-# report_check_types -verbose and sign-off showed. The listing must reach a
+# report_check_types -verbose and sign-off showed. The listing is printed to
+# five decimals: at the default two, in pF, that pin read -0.00 against a
+# limit of 0.06 and passed. The listing must reach a
 # pin with slack over the margin, so that no pin nearer its limit is left
 # unread; a line that does not parse stops the ECO.
 set limit_listing 2000
 proc limit_listing {check} {
     global limit_listing
     utl::redirectStringBegin
-    report_check_types $check -max_count $limit_listing
+    report_check_types $check -max_count $limit_listing -digits 5
     set text [utl::redirectStringEnd]
     set pins {}
     set last ""

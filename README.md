@@ -18,7 +18,7 @@ one script per stage, driven by make.
 ![Floorplan and placement of run release_1_1](runs/layout.png)
 
 The picture is drawn by flow/layout_image.py from the final layout of run
-release_1_0_b (commit 1ece698), the release 1.0 run: the six octave SRAMs
+release_1_1 (commit 53fe72f), which sign-off failed on one item: the six octave SRAMs
 in two rows along the north edge with the fenced octave engine (orange) in
 the channel between them, the main logic (blue) in the middle band, the two
 capture SRAMs on the south edge, and the clock tree's cells as dots.
