@@ -1199,30 +1199,37 @@ full run, had taken 3 hours 58 minutes, with the route stage at 54 min 35 s
 and the ECO at 1 h 7 min.
 
 Run release_1_1, the first ``make signoff`` of the planned tree with its
-gate trunk, from an empty build at commit 53fe72f, took far longer, and it
-was stopped in the ECO's first round. A trial tree and global route ran
-beside its first stages, and a second ECO beside its ECO.
+gate trunk, from an empty build at commit 53fe72f, took 4 hours 54 minutes
+to the GDS (runs/release_1_1.rst). Run release_1_1_b started from an empty
+build at commit b2aa77d and built the same stages to the routed database,
+report for report; a trial ECO ran beside its route stage, so that up to 16
+threads shared the 15 cores. Its ECO and later stages had not ended when
+this table was written.
 
-=================  ==============  ============  =======
-Stage              Run             Time          Threads
-=================  ==============  ============  =======
-synth to power     release_1_1     1 min 42 s    1 to 8
+=================  ===============  ===============  ===============  =======
+Stage              release_1_1      release_1_1_b    eco_lead_trial   Threads
+=================  ===============  ===============  ===============  =======
+synth to power     1 min 42 s       1 min 27 s                        1 to 8
 grid
-global_place       release_1_1     16 min 21 s   8
-detail_place       release_1_1     7 min 4 s     8
-cts                release_1_1     48 min 15 s   8
-groute             release_1_1     22 min 27 s   8
-route              release_1_1     2 h 1 min     8
-eco, first round   release_1_1     over 40 min   8
-reroute
-=================  ==============  ============  =======
+global_place       16 min 21 s      12 min 5 s                        8
+detail_place       7 min 4 s        6 min 3 s                         8
+cts                48 min 15 s      42 min 11 s                       8
+groute             22 min 27 s      17 min 15 s                       8
+route              2 h 1 min        2 h 15 min                        8
+eco                1 h 14 min,                       3 h 22 min,      8
+                   one round                         three rounds
+=================  ===============  ===============  ===============  =======
 
 The clock tree stage searched three SRAM leads again after its repair and so
 repaired twice. The first detailed route needed 18 iterations, nine of them
-for its last 16 markers, and three antenna rounds. The ECO's first reroute
-of 266 nets still held 44 markers in its seventh iteration. The causes have
-not been traced. A whole ``make signoff`` of this flow is therefore likely
-to take over six hours.
+for its last 16 markers, and three antenna rounds. Every ECO round's reroute
+costs a whole-block pin access (about 6 minutes at 8 threads) and a first
+router pass over the whole die, and a diode round costs both again: in
+trial eco_lead_trial the second round rerouted 30 nets and took 17 minutes
+of detailed route and about 20 of diode round. The causes of the longer
+tree and route stages against release 1.0 have not been traced. A whole
+``make signoff`` of this flow, with an ECO of three rounds and sign-off's
+87 minutes, takes about seven and a half hours.
 
 The ECO of signoff_fifth took nearly twice as long as that of
 signoff_third. It rerouted 113 nets against 84, and the cause of the

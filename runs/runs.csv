@@ -67,3 +67,7 @@ release_1_1,2026-12-26,53fe72f,groute,0.00,0.00,0.10,0,,2350195,worst setup +0.0
 release_1_1,2026-12-26,53fe72f,route,,,,0,0,,0 router markers after 18 iterations and three antenna rounds; 2 h 1 min
 release_1_1,2026-12-26,53fe72f,eco,0.334,,0.033,,,,one round; 69 drivers buffered; 4 clock buffers sized; last extraction clean by the ECO's counts but SRAM leads left unset (7 of 14 pins outside 0.70 to 0.80 ns); a second ECO on the same routed database gave the same DEF; own extraction with kit cells
 release_1_1,2026-12-27,53fe72f,signoff,0.334,,0.033,0,0,1149400,SIGNOFF FAIL (27 passed) on electrical: u_octave.u_octave_sram_1.u_macro/A_DOUT[29] 64.58 fF at slow (64 allowed); LVS and DRC passed; power 86.0 mW; own checks: clock slew 0.377 ns and latest register 2.209 ns passed; SRAM leads failed
+eco_lead_trial,2026-12-27,b2aa77d,eco,0.337,,0.054,,,,ECO of b2aa77d on release_1_1's routed database: three rounds (280; 30; 12 nets rerouted) and 3 h 22 min; last extraction clean at two decimals; SRAM leads 6 of 14 outside 0.70 to 0.80 ns (octave SRAMs 0 and 3 short; octave SRAM 5 0.823 ns)
+eco_lead_trial,2026-12-27,b2aa77d,signoff,0.337,,0.054,0,0,1149900,SIGNOFF FAIL (28 passed) on record alone: figures differ from release_1_0_b's recorded ones (setup +0.337 against +0.152 ns); electrical; slack; DRC and LVS passed; power 85.97 mW; own clock slew 0.375 ns and cell lists passed by hand; insertion failed on 6 SRAM leads (latest register 2.222 ns)
+release_1_1_b,2026-12-27,b2aa77d,groute,0.00,0.00,0.10,0,,2350195,make signoff RECORD=1 from an empty build; every report from synthesis to global route equal to release_1_1's
+release_1_1_b,2026-12-27,b2aa77d,route,,,,0,0,,route report equal to release_1_1's; 2 h 15 min beside the trial ECO; make stopped during the stage and started again at 47fee50 after it

@@ -48,6 +48,32 @@ runs on the run's routed database gave the same layout (`make eco-repeat`).
 Its flow took 4 hours 54 minutes to the GDS, against 3 hours 1 minute
 for release 1.0.
 
+The ECO has since been changed on both counts (commits b2aa77d and
+47fee50): it judges transition and capacitance on a listing of the pins
+nearest their limits, each against its own limit, buffers every driver
+within 2% of a limit, and sets SRAM leads in every round. Trial
+eco_lead_trial (runs/eco_lead_trial.rst) ran the ECO of b2aa77d on
+release_1_1's routed database: three rounds, a clean last extraction
+(setup +0.337 ns, hold +0.149 and +0.054 ns), and on its final layout
+`signoff run` (not `make signoff`) passed every technical group, 28 in
+all, electrical, slack, LVS and DRC included; it failed only the record
+group, which compares a run without `--record` with release 1.0's recorded
+figures (setup +0.337 against +0.152 ns, cell area and wire length lower).
+Of the own checks, run by hand on that layout, clock slew (0.375 ns) and
+the cell lists passed, and insertion failed on 6 of the 14 SRAM leads
+(latest register 2.222 ns, passed). That layout is a trial and is not
+signed off.
+
+Run release_1_1_b, `make signoff RECORD=1` in a fresh clone with an empty
+build, started at commit b2aa77d. When the listing's two-decimal fault was
+found, make was stopped during the route stage; that stage's OpenROAD
+process ran on and saved the routed database, the clone was moved to
+47fee50, which changes only flow/eco.tcl and documents, and `make signoff
+RECORD=1` was started again, which rebuilt nothing before the ECO. Every
+report from synthesis to the routed database equalled release_1_1's. Its
+ECO had not ended when this status was written, so release 1.1 has no
+verdict yet.
+
 **Release 1.0** was made by run release_1_0_b: `make signoff RECORD=1` from
 a fresh clone and an empty build at commit 1ece698 gave **SIGNOFF PASS**
 (29 groups), and `signoff run --release` at commit bf81907, which adds
@@ -116,21 +142,41 @@ Known weaknesses and open items:
   and it took pins in the order of their STA handles, which are
   addresses). In run release_1_1 two ECO runs on the same routed database
   gave the same DEF (`make eco-repeat`, 186,674 components).
-- The ECO's rounds end at the first extraction without a timing or limit
-  violation, and it sets SRAM leads only from its second round, so in run
-  release_1_1, whose first round came out clean, no lead was set and 7 of
-  the 14 SRAM clock pins stayed outside 0.70 to 0.80 ns.
-- The ECO misses limit violations under about one femtofarad: in run
-  release_1_1 its last extraction put an octave SRAM read-data pin at
-  64.58 fF (64 fF allowed), as sign-off did, but OpenSTA's
+- Until commit b2aa77d the ECO's rounds ended at the first extraction
+  without a timing or limit violation and set SRAM leads only from the
+  second round, so in run release_1_1, whose first round came out clean, no
+  lead was set. The ECO now sets leads in every round, on the timing after
+  its clock sizes, and its first round runs for leads alone. In trial
+  eco_lead_trial, on release_1_1's routed database, 6 of the 14 SRAM clock
+  pins stayed outside 0.70 to 0.80 ns: octave SRAMs 0 and 3 led by 0.675
+  and 0.646 ns, too short, and the ECO has no change that lengthens a lead
+  (`remove_buffers` stopped with GRT-0703 on the routed database, so taking
+  a stage out is no longer offered); octave SRAM 5 ended at 0.823 ns after
+  two size steps that moved its lead by +0.017 and -0.029 ns against -0.04
+  and -0.06 ns expected (runs/eco_lead_trial.rst).
+- Until commit 47fee50 the ECO missed limit violations under about one
+  femtofarad: in run release_1_1 its last extraction put an octave SRAM
+  read-data pin at 64.58 fF (64 fF allowed), as sign-off did, but OpenSTA's
   `max_capacitance_violation_count` returned 0 and `report_check_types
-  -violators` listed nothing, so the ECO ended clean and sign-off failed on
-  that pin. The ECO should judge each limit's worst slack, with a margin.
+  -violators` listed nothing. The ECO now judges a listing of the 2,000
+  pins nearest their transition and capacitance limits, printed to five
+  decimals, each against its own limit, and buffers every driver within 2%
+  of a limit. On release_1_1's final layout that test lists A_DOUT[29] and
+  octave SRAM 4's A_DOUT[17] over 64 fF and is not clean. Commit b2aa77d,
+  which trial eco_lead_trial ran, still read the listing at two decimals,
+  so its test could pass a slack that rounds to -0.00. The test's stop on a
+  listing too short or a line it cannot parse has not been seen to act.
 - The flow of release 1.1 takes far longer than release 1.0's: in run
   release_1_1 the clock tree stage took 48 minutes (21 in release 1.0) and
   detailed routing two hours (51 minutes), whose first four router
   iterations alone took 42 minutes, so the flow alone took
-  4 hours 54 minutes to the GDS. The cause has not been traced.
+  4 hours 54 minutes to the GDS. The ECO of trial eco_lead_trial took three
+  rounds and 3 hours 22 minutes, because every router call, diode rounds
+  included, redoes pin access on the whole block and a first pass over the
+  die, even for the 30 and 12 nets of its second and third rounds, which
+  mended 11 and 2 slew pins left by the reroute before. A whole `make
+  signoff` then takes about seven and a half hours. The causes of the
+  longer tree and route stages have not been traced.
 - On global-route parasitics the planned tree's clock reads far later than
   on extraction: in run release_1_1 the octave SRAM leads were 0.85 to
   1.02 ns at global route and 0.62 to 0.84 ns extracted, and the latest
