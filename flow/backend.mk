@@ -56,6 +56,17 @@ hold-cells: $(FLOW_DIR)/final.odb
 
 .PHONY: hold-cells
 
+# The placement estimate of the clock against the own extraction of the final
+# layout: SRAM leads, stage errors by length and other clock wire values. A
+# report, outside CI.
+clock-estimate: $(FLOW_DIR)/final.odb
+	@mkdir -p $(FLOW_DIR)/logs
+	$(OPENROAD) -no_init -no_splash -exit flow/clock_estimate.tcl > $(FLOW_DIR)/logs/clock_estimate.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/clock_estimate.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/clock_estimate.txt
+
+.PHONY: clock-estimate
+
 # Each check must fail on its bad input: a layout whose clk_reg sinks hang on
 # the port's net without a tree, one whose SRAM clock pins hang on leaf nets,
 # one with a signal wire on TopMetal2, one with a barred buffer, and a global

@@ -71,3 +71,4 @@ eco_lead_trial,2026-12-27,b2aa77d,eco,0.337,,0.054,,,,ECO of b2aa77d on release_
 eco_lead_trial,2026-12-27,b2aa77d,signoff,0.337,,0.054,0,0,1149900,SIGNOFF FAIL (28 passed) on record alone: figures differ from release_1_0_b's recorded ones (setup +0.337 against +0.152 ns); electrical; slack; DRC and LVS passed; power 85.97 mW; own clock slew 0.375 ns and cell lists passed by hand; insertion failed on 6 SRAM leads (latest register 2.222 ns)
 release_1_1_b,2026-12-27,b2aa77d,groute,0.00,0.00,0.10,0,,2350195,make signoff RECORD=1 from an empty build; every report from synthesis to global route equal to release_1_1's
 release_1_1_b,2026-12-27,b2aa77d,route,,,,0,0,,route report equal to release_1_1's; 2 h 15 min beside the trial ECO; make stopped during the stage and started again at 47fee50 after it
+clock_estimate,2026-12-27,53fe72f,clock-estimate,,,,,,,release_1_1 final layout timed on the placement estimate against the own extraction: latest register 2.371 against 2.209 ns; octave SRAM 0 and 3 leads 0.095 and 0.134 ns long on the estimate; long clock nets read twice their extracted wire delay and octave channel nets 1.4 to 1.8 times their capacitance; flow unchanged

@@ -264,7 +264,8 @@ Other targets: `make place` (synthesis to detailed placement), `make cts`,
 final layout), `make eco-repeat` (two ECO runs on one routed database must
 give the same DEF; `ECO_FIRST=FILE` names an earlier ECO result on it, so
 that one run is enough), `make hold-cells` (which paths carry the hold
-cells of the final layout), `make formal` and `make formal-mutants` (the saturation
+cells of the final layout), `make clock-estimate` (the placement estimate
+of the clock against the own extraction of the final layout), `make formal` and `make formal-mutants` (the saturation
 proofs, and their mutated bounds, which must fail), `make finish` (final database, GDS, DEF, netlist,
 LEF, SPEF and picture), `make views` (the hand-off views built from the final
 database, GDS, LEF, Liberty at slow, typical and fast, netlists with and
