@@ -17,7 +17,9 @@ extraction with the slow corner's capacitance spread, which the own checks
 use. Both views time the same netlist and placement, so every difference is
 the estimate's. The script then estimated again with three other clock wire
 values and compared each with the extraction. It ran in a scratch folder
-beside run release_1_1_b's ECO. Nothing in the flow was changed.
+beside run release_1_1_b's ECO. Two trials on the routed database then
+tried to lengthen the short leads (section 4). Nothing in the flow was
+changed.
 
 1 SRAM leads
 ------------
@@ -123,7 +125,50 @@ latest register within 17 ps, but leaves octave SRAMs 0 and 3 0.07 ns
 long, as their branch nets carry far more capacitance on extraction than
 any single value for all clock nets gives them.
 
-4 Conclusions
+4 Trials on the routed database
+-------------------------------
+
+Two trials tried, on run release_1_1's routed database (the ECO's input,
+equal to run release_1_1_b's), changes that make a lead longer, which the
+ECO lacks. Each ran in a scratch folder with 7 threads beside run
+release_1_1_b's ECO, and timed an extraction made the way the ECO makes
+its own; on the routed database unchanged that extraction gave the ECO's
+own leads before its first round to the picosecond.
+
+Trial branch_spacing (runs/trials/branch_spacing.tcl) gave the feed and
+repeat nets of octave SRAMs 0 and 3 the clock tree's non-default rule of
+the root nets (``CTS_NDR_0``, double spacing) and routed them again:
+0 router markers, 0 antenna nets.
+
+=================================  ==========  ==========
+Net                                Before, fF  After, fF
+=================================  ==========  ==========
+sram_clock_buffer_2_feed_net       175.1       111.5
+sram_clock_buffer_2_repeat_net     153.5       93.8
+sram_clock_buffer_5_feed_net       144.1       88.5
+sram_clock_buffer_5_repeat_net     149.4       92.8
+=================================  ==========  ==========
+
+The leads, in the order of section 1 (ns):
+
+==================  ===============================================
+Database            Leads
+==================  ===============================================
+routed              0.761 0.806 0.659 0.747 0.752 0.621 0.725 0.835
+branch_spacing      0.762 0.807 0.706 0.747 0.753 0.664 0.748 0.835
+branch_size         0.762 0.806 0.705 0.747 0.753 0.661 0.747 0.835
+==================  ===============================================
+
+Octave SRAM 0's lead grew by 0.047 ns into the window and octave SRAM 3's
+by 0.043 ns, to 0.664 ns, still short; octave SRAM 4's grew by 0.023 ns,
+though none of its nets changed (its registers' clock was not traced).
+Trial branch_size (runs/trials/branch_size.tcl) then gave octave SRAM 3's
+clock buffer, an ``sg13g2_buf_4`` driving both clock pins, the
+``sg13g2_buf_16``: its lead moved by -0.003 ns, and the reroute left one
+antenna net. A stronger last buffer does not lengthen this lead, as run
+planned_tree found for two others.
+
+5 Conclusions
 -------------
 
 - The short leads of octave SRAMs 0 and 3 come from the placement
@@ -133,15 +178,18 @@ any single value for all clock nets gives them.
   the latest register and later at the registers than at the SRAM pins;
   and the two SRAM branches routed on Metal5 along the channel's south edge
   carry about 1.7 to 1.8 times their estimated capacitance.
+- Double spacing on an SRAM branch's long nets lengthens its lead by about
+  0.045 ns on this layout, and is the one lengthening change found; a
+  stronger last buffer is not. Given at the tree stage to every SRAM branch
+  net, it would also bring those nets' extracted capacitance nearer the
+  estimate. No full run has tried it.
 - No single clock wire resistance and capacitance serves both the long and
-  the short nets. Candidates for the next attempt, none of them run:
-  estimate the long clock nets with a resistance of their own; give the
-  SRAM branch nets the trunk's non-default rule (double spacing, which the
-  root nets have) or keep
-  them off Metal5 along the row; or time the SRAM branches and upper nets
-  on a global route of the clock nets at the tree stage, which in run
-  release_1_1 read later still (2.601 ns at the latest register) and would
-  need its own fit.
+  the short nets. Other candidates for the next attempt, none of them run:
+  estimate the long clock nets with a resistance of their own, or time the
+  SRAM branches and upper nets on a global route of the clock nets at the
+  tree stage, which in run release_1_1 read later still (2.601 ns at the
+  latest register) and would need its own fit.
 - Each figure comes from one layout, and the model rows were chosen and
   judged on the same layout, so they show the direction and size of the
-  error, not a validated correction.
+  error, not a validated correction. The trials changed a routed database
+  outside the flow; neither is a layout that sign-off has judged.

@@ -72,3 +72,5 @@ eco_lead_trial,2026-12-27,b2aa77d,signoff,0.337,,0.054,0,0,1149900,SIGNOFF FAIL 
 release_1_1_b,2026-12-27,b2aa77d,groute,0.00,0.00,0.10,0,,2350195,make signoff RECORD=1 from an empty build; every report from synthesis to global route equal to release_1_1's
 release_1_1_b,2026-12-27,b2aa77d,route,,,,0,0,,route report equal to release_1_1's; 2 h 15 min beside the trial ECO; make stopped during the stage and started again at 47fee50 after it
 clock_estimate,2026-12-27,53fe72f,clock-estimate,,,,,,,release_1_1 final layout timed on the placement estimate against the own extraction: latest register 2.371 against 2.209 ns; octave SRAM 0 and 3 leads 0.095 and 0.134 ns long on the estimate; long clock nets read twice their extracted wire delay and octave channel nets 1.4 to 1.8 times their capacitance; flow unchanged
+branch_spacing,2026-12-27,b4f289a,trial,,,,,0,,release_1_1's routed database with octave SRAM 0 and 3 feed and repeat nets on the trunk's double-spacing rule and routed again: 0 markers; their capacitance 144 to 175 fF down to 89 to 112 fF; leads 0.659 to 0.706 and 0.621 to 0.664 ns
+branch_size,2026-12-27,b4f289a,trial,,,,,0,,on branch_spacing's database octave SRAM 3's clock buffer sg13g2_buf_4 to sg13g2_buf_16: lead 0.664 to 0.661 ns; one antenna net
