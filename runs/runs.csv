@@ -74,3 +74,5 @@ release_1_1_b,2026-12-27,b2aa77d,route,,,,0,0,,route report equal to release_1_1
 clock_estimate,2026-12-27,53fe72f,clock-estimate,,,,,,,release_1_1 final layout timed on the placement estimate against the own extraction: latest register 2.371 against 2.209 ns; octave SRAM 0 and 3 leads 0.095 and 0.134 ns long on the estimate; long clock nets read twice their extracted wire delay and octave channel nets 1.4 to 1.8 times their capacitance; flow unchanged
 branch_spacing,2026-12-27,b4f289a,trial,,,,,0,,release_1_1's routed database with octave SRAM 0 and 3 feed and repeat nets on the trunk's double-spacing rule and routed again: 0 markers; their capacitance 144 to 175 fF down to 89 to 112 fF; leads 0.659 to 0.706 and 0.621 to 0.664 ns
 branch_size,2026-12-27,b4f289a,trial,,,,,0,,on branch_spacing's database octave SRAM 3's clock buffer sg13g2_buf_4 to sg13g2_buf_16: lead 0.664 to 0.661 ns; one antenna net
+release_1_1_b,2026-12-27,47fee50,eco,0.336,,0.056,,,,ECO again from its start on the same routed database after a session's end stopped the first in round 3; report equal line for line as far as the first came; three rounds (278; 34; 2 nets rerouted) and 4 h 0 min; last extraction clean; SRAM leads 6 of 14 outside (octave SRAMs 0 and 3 at 0.669 and 0.639; octave SRAM 5 at 0.817 ns)
+release_1_1_b,2026-12-27,47fee50,signoff,0.336,,0.056,0,0,1149789,SIGNOFF PASS (28 groups) on the kit's cell Liberty; power 85.97 mW; DRC 5347 s; own checks all passed but insertion (6 SRAM leads); clock slew 0.386 ns; latest register 2.209 ns; make signoff: 14 passed 1 failed

@@ -15,64 +15,46 @@ single-port SRAMs. A 50 MHz register port configures the block and reads its
 results. The block is built with the team's own Yosys and OpenROAD Tcl flow,
 one script per stage, driven by make.
 
-![Floorplan and placement of run release_1_1](runs/layout.png)
+![Floorplan and placement of run release_1_1_b](runs/layout.png)
 
 The picture is drawn by flow/layout_image.py from the final layout of run
-release_1_1 (commit 53fe72f), which sign-off failed on one item: the six octave SRAMs
+release_1_1_b (release 1.1, commit 47fee50): the six octave SRAMs
 in two rows along the north edge with the fenced octave engine (orange) in
 the channel between them, the main logic (blue) in the middle band, the two
 capture SRAMs on the south edge, and the clock tree's cells as dots.
 
 ## Status
 
-**Release 1.1** is not made. Its flow is in place: every stage keeps the
-barred cells barred and stops on one outside its allowed use, the ECO reads
-its own extraction, acts on pins in the order of their names, sets SRAM
-leads both ways and stops rather than hand over a known violation, and the
-stages, the final report and sign-off time the kit's cell Liberty. The
-clock tree is built as two trees joined by one planned crossing of the south
-octave row, and late channel clock gates hang on a gate trunk of their own
-(specification, section 10). Run release_1_1 (runs/release_1_1.rst), `make
-signoff RECORD=1` from an empty build at commit 53fe72f, was the first of
-this flow, and sign-off gave **SIGNOFF FAIL** on one item: octave SRAM 1's
-read-data pin `A_DOUT[29]` drove 64.58 fF at slow against its 64 fF limit,
-which the ECO's violation count had missed on its own extraction. Every other group
-passed on the kit's library (27 in all), setup (+0.334 ns) and hold
-(+0.033 ns), LVS and DRC included. The tree crossed the row with
-one clock net, routed straight through its gap, and the own clock checks
-passed on slew (0.377 ns, 0.5 allowed) and on the latest clk_core register (2.209 ns with 5% OCV, 2.7
-allowed; release 1.0: 2.734 ns), but 7 of the 14 SRAM clock pins led their
-registers by 0.634 to 0.664 or 0.807 to 0.844 ns (0.70 to 0.80 required),
-because the ECO ended after one clean round, before its lead step. Two ECO
-runs on the run's routed database gave the same layout (`make eco-repeat`).
-Its flow took 4 hours 54 minutes to the GDS, against 3 hours 1 minute
-for release 1.0.
+**Release 1.1** is run release_1_1_b (runs/release_1_1_b.rst): `make
+signoff RECORD=1` in a fresh clone from an empty build folder, whose stages
+before the ECO ran at commit b2aa77d and whose ECO and later stages ran at
+commit 47fee50 (the two differ only in `flow/eco.tcl` and documents). The
+run was stopped once during routing and once, by the end of a session,
+during the ECO; the record says how it went on. Sign-off gave **SIGNOFF
+PASS** (28 groups) on the kit's cell Liberty: setup +0.336 ns and hold
++0.056 ns at the worst corner, no transition, capacitance or fanout
+violation, LVS and DRC clean, power 85.97 mW at typical. The records of
+the run were added in the commit that follows it, on which `signoff run
+signoff/derby_dmap.toml --release` was run (see below).
 
-The ECO has since been changed on both counts (commits b2aa77d and
-47fee50): it judges transition and capacitance on a listing of the pins
-nearest their limits, each against its own limit, buffers every driver
-within 2% of a limit, and sets SRAM leads in every round. Trial
-eco_lead_trial (runs/eco_lead_trial.rst) ran the ECO of b2aa77d on
-release_1_1's routed database: three rounds, a clean last extraction
-(setup +0.337 ns, hold +0.149 and +0.054 ns), and on its final layout
-`signoff run` (not `make signoff`) passed every technical group, 28 in
-all, electrical, slack, LVS and DRC included; it failed only the record
-group, which compares a run without `--record` with release 1.0's recorded
-figures (setup +0.337 against +0.152 ns, cell area and wire length lower).
-Of the own checks, run by hand on that layout, clock slew (0.375 ns) and
-the cell lists passed, and insertion failed on 6 of the 14 SRAM leads
-(latest register 2.222 ns, passed). That layout is a trial and is not
-signed off.
+Signed off with release 1.1 besides sign-off's groups: no barred cell
+outside its allowed use (186,673 cells), one clock net across the south
+octave row, the own clock slew check (0.386 ns at slow, 0.5 allowed;
+release 1.0: 0.681 ns) and the latest clk_core register (2.209 ns at slow
+with 5% OCV, 2.7 allowed; release 1.0: 2.734 ns). Every own check passed
+but one.
 
-Run release_1_1_b, `make signoff RECORD=1` in a fresh clone with an empty
-build, started at commit b2aa77d. When the listing's two-decimal fault was
-found, make was stopped during the route stage; that stage's OpenROAD
-process ran on and saved the routed database, the clone was moved to
-47fee50, which changes only flow/eco.tcl and documents, and `make signoff
-RECORD=1` was started again, which rebuilt nothing before the ECO. Every
-report from synthesis to the routed database equalled release_1_1's. Its
-ECO had not ended when this status was written, so release 1.1 has no
-verdict yet.
+Open on release 1.1: 6 of the 14 SRAM clock pins lead their registers
+outside 0.70 to 0.80 ns (octave SRAMs 0 and 3 at 0.669 and 0.639 ns,
+octave SRAM 5 at 0.817 ns), so the own insertion check fails, `make
+signoff` ends with `signoff: 14 passed, 1 failed`, and `own:insertion`
+stays in `signoff/pending` after six attempts. runs/clock_estimate.rst
+traces the short leads to the placement estimate on which the tree stage
+settles them, and found one change that lengthens a lead (double spacing on
+a branch's long nets, about +0.045 ns in a trial on the routed database),
+which no full run has used. A whole `make signoff` takes longer than the
+time that one session can give it (7 h 37 min of flow in this run, then
+89 min of sign-off).
 
 **Release 1.0** was made by run release_1_0_b: `make signoff RECORD=1` from
 a fresh clone and an empty build at commit 1ece698 gave **SIGNOFF PASS**
@@ -105,36 +87,36 @@ The targets against the measured results, by run:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.695 ns (115 MHz) | +0.152 ns at slow, func; +2.977 ns at typical, +3.307 ns at fast; shift +7.444 ns | release_1_0_b |
-| Core clock, global route | nearly met before detailed routing | WNS -0.90 ns, TNS -1.20 ns, hold 0.00 ns, no overflow; the ECO's rounds closed it | release_1_0_b |
-| Hold | 0 ns at slow and fast | +0.066 ns at fast, +0.114 ns at slow | release_1_0_b |
-| Update interval per client | at most 16 cycles | 12 cycles | sign-off bench, release_1_0_b |
-| Slot to frequency word | at most 8 cycles | 5 cycles | sign-off bench, release_1_0_b |
-| Core insertion delay | at most 2.7 ns at slow | latest sink 2.734 ns with 5% OCV, 72 octave registers over (miss, own check); sign-off mean 2.030 ns | release_1_0_b |
-| Clock slew | 0.5 ns at every clock pin; 150 ps at register pins at typical | 0.681 ns at clkbuf_leaf_21_clk_core/A at slow (miss, own check); 127 ps at register pins at typical | release_1_0_b |
-| Port skew | 0.5 ns | 0.280 ns | release_1_0_b |
-| SRAM clock lead | 0.7 to 0.8 ns | 12 of 14 pins within; octave SRAMs 4 and 5 at 0.663 and 0.665 ns (miss, own check) | release_1_0_b |
+| Core clock, setup | 8.695 ns (115 MHz) | +0.336 ns at slow, func; +3.023 ns at typical, +3.336 ns at fast; shift +7.417 ns | release_1_1_b |
+| Core clock, global route | nearly met before detailed routing | no negative setup slack (worst +0.096 ns), hold +0.10 ns, no overflow | release_1_1_b |
+| Hold | 0 ns at slow and fast | +0.056 ns at fast, +0.146 ns at slow | release_1_1_b |
+| Update interval per client | at most 16 cycles | 12 cycles | sign-off bench, release_1_1_b |
+| Slot to frequency word | at most 8 cycles | 5 cycles | sign-off bench, release_1_1_b |
+| Core insertion delay | at most 2.7 ns at slow | latest sink 2.209 ns with 5% OCV (own check); sign-off's clk_core arrival 1.930 ns | release_1_1_b |
+| Clock slew | 0.5 ns at every clock pin; 150 ps at register pins at typical | 0.386 ns at octave_gate_feed_0/A at slow (own check); 109 ps at register pins at typical | release_1_1_b |
+| Port skew | 0.5 ns | 0.144 ns | release_1_1_b |
+| SRAM clock lead | 0.7 to 0.8 ns | 8 of 14 pins within; octave SRAMs 0 and 3 at 0.669 and 0.639 ns, octave SRAM 5 at 0.817 ns (miss, own check) | release_1_1_b |
 | Starting utilization | 54% | 54.06% at floorplan | signoff_third |
 | Aspect ratio | 1.4:1 | 1.400 | signoff_third |
-| Outline | die area at most 4,139,320 um2 | die 2401.44 x 1723.68 um (4,139,314 um2), core 2381.28 x 1701.00 um | release_1_0_b |
-| Cells after synthesis | 1.5 times the plan (sign-off size) | 46,544 (sign-off counts 46,536) | release_1_0_b |
-| Line and branch coverage | 90% | 99.5% and 99.5% | sign-off coverage, release_1_0_b |
-| Mutants caught | 85% of 30, 70% of 20 control | 100% and 100% | sign-off mutants, release_1_0_b |
-| Static IR drop | 3% per rail | 0.047% (0.56 mV), fed at 341 VDD and 352 VSS TopMetal2 crossings (every 150 um) | release_1_0_b |
-| Power | | 87.06 mW at typical on the workload run (clock 15.1, sequential 35.2, combinational 21.4, SRAMs 15.4 mW) | release_1_0_b |
-| Transition, capacitance, fanout | Liberty and SDC limits | met | release_1_0_b |
-| Routing | signals on Metal1 to Metal5, no overflow | 0 overflow, 0 router markers, nothing on TopMetal1 or TopMetal2 | release_1_0_b |
-| DRC, LVS, antenna | no violation | DRC 0 markers, LVS clean, no antenna net | release_1_0_b |
-| Layer RC fit | within 10% of extraction on average | total error -0.1, +0.5, +3.2, +5.1% on Metal2 to Metal5 for the table in use, fitted on signoff_third (runs/rc_fit.rst) | release_1_0_b |
-| Stage margins | from the run records | 2.03, 1.70 and 0.94 ns in use; no endpoint meeting them missed after extraction (runs/stage_margins.rst) | release_1_0_b |
+| Outline | die area at most 4,139,320 um2 | die 2401.44 x 1723.68 um (4,139,314 um2), core 2381.28 x 1701.00 um | release_1_1_b |
+| Cells after synthesis | 1.5 times the plan (sign-off size) | 46,544 (sign-off counts 46,536) | release_1_1_b |
+| Line and branch coverage | 90% | 99.7% and 99.7% | sign-off coverage, release_1_1_b |
+| Mutants caught | 85% of 30, 70% of 20 control | 100% and 100% | sign-off mutants, release_1_1_b |
+| Static IR drop | 3% per rail | 0.048% (0.58 mV) | release_1_1_b |
+| Power | | 85.97 mW at typical on the workload run (clock 13.96, sequential 35.41, combinational 21.24, SRAMs 15.36 mW) | release_1_1_b |
+| Transition, capacitance, fanout | Liberty and SDC limits | met | release_1_1_b |
+| Routing | signals on Metal1 to Metal5, no overflow | 0 overflow, 0 router markers, nothing on TopMetal1 or TopMetal2 | release_1_1_b |
+| DRC, LVS, antenna | no violation | DRC 0 markers, LVS clean, no antenna net | release_1_1_b |
+| Layer RC fit | within 10% of extraction on average | total error -0.2, -1.0, +1.8, +3.7% on Metal2 to Metal5 for the table in use, fitted on signoff_third (runs/rc_fit.rst) | release_1_1_b |
+| Stage margins | from the run records | 2.03, 1.70 and 0.94 ns in use; no endpoint meeting them missed after extraction (runs/stage_margins.rst) | release_1_1_b |
 
 Known weaknesses and open items:
 
 - Release 1.0's clock tree placed buffers as if the SRAM rows were open, so
   44 clock nets crossed the south octave row and were routed around it. The
   planned tree of release 1.1 crosses once; its runs are described in
-  runs/planned_tree.rst and runs/release_1_1.rst, and no layout of it has
-  been signed off yet.
+  runs/planned_tree.rst, runs/release_1_1.rst and runs/release_1_1_b.rst,
+  and release 1.1 is its signed-off layout.
 - The ECO did not repeat exactly on one routed database: in release_1_0_b
   its first round inserted its buffers in another order than in
   closure_eco_clock. Two causes were found in the script and removed (it
@@ -298,7 +280,9 @@ fails:
 | scripts/eco_repeat.sh (make eco-repeat) | Two ECO runs on one routed database at the pinned thread count give the same DEF; a copy of the first DEF with one component moved by one site must fail the comparison | not in that run (added for release 1.1); passed in run release_1_1 (186,674 components equal), failing its moved component |
 | formal/saturation.sh (make formal, make formal-mutants) | SBY proofs with Z3 that the TDEV accumulator clamps at 2^48 - 1 and each term counter at 2^32 - 1, with the clamps covered; with --mutants, the proofs and the testbench's integrator run on copies with a mutated bound, each of which must fail | not in that run (RTL only); passed at 5b6367b (TDEV 9 s, terms 55 s), every mutant failing |
 
-The first eight ran on the final layouts of release_1_0, closure_eco_clock
+On release 1.1 (run release_1_1_b) every script of the table passed on the
+final layout but checks/insertion.tcl, which failed on 6 SRAM leads
+(runs/release_1_1_b.rst, section 5). The first eight ran on the final layouts of release_1_0, closure_eco_clock
 and release_1_0_b, with the same results but for the figures given; the
 last two were added afterwards. The two misses stand in
 `signoff/pending` as the project's own rows (own:clock_slew, own:insertion).
