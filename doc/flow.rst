@@ -706,7 +706,13 @@ change of its branch that brings the lead
 nearest 0.75 ns: a ``sg13g2_buf_4`` stage ahead of its clock buffer
 (0.16 ns, as measured on release_1_0_b, where 0.12 ns had been assumed),
 or its clock buffer sized one step down among ``sg13g2_buf_16``, ``_8`` and
-``_4`` (0.04 to 0.06 ns). A lead that is too short cannot be mended in the
+``_4`` (0.04 to 0.06 ns). A lead that is too short gets its branch's long nets (300 um or more
+between their pins, the tap net left out) the clock tree's non-default rule
+of its root nets, double spacing, and those nets are routed again: in trial
+branch_spacing (runs/clock_estimate.rst, section 4) that lengthened octave
+SRAMs 0 and 3's leads by 0.047 and 0.043 ns with two such nets each, so the
+ECO expects 0.022 ns a net. This step came after release 1.1 and no full
+ECO has run it yet; before it, a too-short lead could not be mended in the
 ECO: taking a stage or trim buffer out, offered until release 1.1, stopped
 with GRT-0703 (no routed segment at the pin position) in ``remove_buffers``
 on the routed database of run release_1_1 (trial eco_lead_trial), and the
@@ -1203,8 +1209,10 @@ gate trunk, from an empty build at commit 53fe72f, took 4 hours 54 minutes
 to the GDS (runs/release_1_1.rst). Run release_1_1_b started from an empty
 build at commit b2aa77d and built the same stages to the routed database,
 report for report; a trial ECO ran beside its route stage, so that up to 16
-threads shared the 15 cores. Its ECO and later stages had not ended when
-this table was written.
+threads shared the 15 cores. Its ECO ran twice: a session's end stopped the
+first in its third round, after at least 3 h 17 min, and the one below ran
+again from the start on the same routed database, with the clock estimate
+report and two trials beside it for part of the time.
 
 =================  ===============  ===============  ===============  =======
 Stage              release_1_1      release_1_1_b    eco_lead_trial   Threads
@@ -1216,8 +1224,10 @@ detail_place       7 min 4 s        6 min 3 s                         8
 cts                48 min 15 s      42 min 11 s                       8
 groute             22 min 27 s      17 min 15 s                       8
 route              2 h 1 min        2 h 15 min                        8
-eco                1 h 14 min,                       3 h 22 min,      8
-                   one round                         three rounds
+eco                1 h 14 min,      4 h 0 min,       3 h 22 min,      8
+                   one round        three rounds     three rounds
+finish             2 min 5 s        2 min 36 s                        8
+sign-off           5,201 s          5,354 s          5,413 s (-j 7)   8 jobs
 =================  ===============  ===============  ===============  =======
 
 The clock tree stage searched three SRAM leads again after its repair and so

@@ -316,8 +316,63 @@ proc strengthen_clock_nets {} {
 # half-done removal left (0.895 ns from 0.659) was 0.236 ns later, not the
 # 0.12 ns assumed, so the change would have missed the window anyway.
 set lead_step {stage 0.16 sg13g2_buf_16 0.00 sg13g2_buf_8 0.04 sg13g2_buf_4 0.10}
+
+# The one change that lengthens a lead: the branch's long nets take the
+# clock tree's non-default rule of its root nets (double spacing). In trial
+# branch_spacing (runs/clock_estimate.rst, section 4) that cut the
+# capacitance of octave SRAMs 0 and 3's feed and repeat nets, 538 to 645 um
+# on Metal5 along the south octave row, by about 38% and lengthened their
+# leads by 0.047 and 0.043 ns, so about 0.022 ns for each long net. A
+# stronger last buffer moved a lead by -0.003 ns there and is not offered.
+set spacing_step 0.022
+set spacing_length 300.0
+set spaced_nets {}
+
+# The rule of the tree's root nets: the first non-default rule met on the
+# way down from the clock port through buffers
+proc trunk_rule {} {
+    global tech
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm clk_core] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[$net getNonDefaultRule] ne "NULL"} { return [$net getNonDefaultRule] }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni $tech(clock_buffers)} continue
+            lappend nets [[$inst findITerm X] getNet]
+        }
+    }
+    error "eco: no non-default rule on the clk_core tree"
+}
+
+# The nets of a macro's branch that run over spacing_length without a
+# non-default rule: from the macro's clock buffer up through its trim,
+# repeat and feed buffers, the tap net excluded.
+proc open_branch_nets {buffer} {
+    global dbu spacing_length
+    set found {}
+    set inst $buffer
+    set name [$buffer getName]
+    while {$inst ne "NULL" && [string match ${name}* [$inst getName]]} {
+        set net [[$inst findITerm X] getNet]
+        set box [$net getTermBBox]
+        if {[$net getNonDefaultRule] eq "NULL"
+            && ([$box dx] + [$box dy]) / double($dbu) >= $spacing_length} {
+            lappend found $net
+        }
+        set feeding [[$inst findITerm A] getNet]
+        set inst NULL
+        foreach iterm [$feeding getITerms] {
+            if {[$iterm isOutputSignal]} { set inst [$iterm getInst] }
+        }
+    }
+    return $found
+}
+
 proc set_sram_leads {round} {
-    global dbu lead_step
+    global dbu lead_step spacing_step spaced_nets
     set block [ord::get_db_block]
     set changes 0
     foreach inst [$block getInsts] {
@@ -342,6 +397,10 @@ proc set_sram_leads {round} {
         # Candidate changes with the delay that each adds to the clock pin
         set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
         set candidates [list [list add [dict get $lead_step stage]]]
+        set open_nets [open_branch_nets $buffer]
+        if {[llength $open_nets]} {
+            lappend candidates [list spacing [expr {-$spacing_step * [llength $open_nets]}]]
+        }
         set position [lsearch $sizes $master]
         foreach step {-1} {
             set other [lindex $sizes [expr {$position + $step}]]
@@ -364,10 +423,30 @@ proc set_sram_leads {round} {
                 insert_buffer -load_pins [get_pins [$buffer getName]/A] -buffer_cell sg13g2_buf_4 -buffer_name $name \
                     -net_name ${name}_net -location [list [expr {double($x) / $dbu - 6.0}] [expr {double($y) / $dbu}]]
             }
+            spacing {
+                # A load pin taken off and put back marks the net for the
+                # incremental global route; the rounds take its wire off.
+                set rule [trunk_rule]
+                foreach net $open_nets {
+                    $net setNonDefaultRule $rule
+                    foreach iterm [$net getITerms] {
+                        if {[$iterm isInputSignal]} {
+                            $iterm disconnect
+                            $iterm connect $net
+                            break
+                        }
+                    }
+                    lappend spaced_nets [$net getName]
+                }
+            }
             default { replace_cell [get_cells [$buffer getName]] $change }
         }
         incr changes
-        set what [expr {$change eq "add" ? "stage added" : "buffer sized to $change"}]
+        set what [switch -- $change {
+            add { string cat "stage added" }
+            spacing { string cat "[llength $open_nets] branch nets given [[trunk_rule] getName]" }
+            default { string cat "buffer sized to $change" }
+        }]
         note [format "round %d: %s leads by %.3f ns, %s (%+.2f ns expected)" $round [$inst getName] $lead $what $delta]
     }
     foreach net [$block getNets] {
@@ -502,6 +581,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
 
     set prints_before [net_prints]
+    set spaced_nets {}
     remove_fillers
 
     # Detailed routing leaves every cell FIRM, which legalization never moves,
@@ -552,7 +632,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set touched 0
     set prints_after [net_prints]
     dict for {name pins} $prints_after {
-        if {[dict exists $prints_before $name] && [dict get $prints_before $name] eq $pins} continue
+        if {[dict exists $prints_before $name] && [dict get $prints_before $name] eq $pins
+            && $name ni $spaced_nets} continue
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         incr touched

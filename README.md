@@ -52,9 +52,8 @@ stays in `signoff/pending` after six attempts. runs/clock_estimate.rst
 traces the short leads to the placement estimate on which the tree stage
 settles them, and found one change that lengthens a lead (double spacing on
 a branch's long nets, about +0.045 ns in a trial on the routed database),
-which no full run has used. A whole `make signoff` takes longer than the
-time that one session can give it (7 h 37 min of flow in this run, then
-89 min of sign-off).
+which no full run has used. A whole `make signoff` took about 9 hours in
+this run (7 h 37 min of flow, then 89 min of sign-off).
 
 **Release 1.0** was made by run release_1_0_b: `make signoff RECORD=1` from
 a fresh clone and an empty build at commit 1ece698 gave **SIGNOFF PASS**
@@ -131,11 +130,20 @@ Known weaknesses and open items:
   its clock sizes, and its first round runs for leads alone. In trial
   eco_lead_trial, on release_1_1's routed database, 6 of the 14 SRAM clock
   pins stayed outside 0.70 to 0.80 ns: octave SRAMs 0 and 3 led by 0.675
-  and 0.646 ns, too short, and the ECO has no change that lengthens a lead
+  and 0.646 ns, too short, and the ECO of that commit had no change that lengthens a lead
   (`remove_buffers` stopped with GRT-0703 on the routed database, so taking
   a stage out is no longer offered); octave SRAM 5 ended at 0.823 ns after
   two size steps that moved its lead by +0.017 and -0.029 ns against -0.04
   and -0.06 ns expected (runs/eco_lead_trial.rst).
+- After release 1.1 the ECO gained a step that lengthens a too-short SRAM
+  lead: the branch's long nets take the clock tree's double-spacing rule and
+  are routed again (flow/eco.tcl; trial branch_spacing, runs/clock_estimate.rst,
+  section 4, lengthened octave SRAMs 0 and 3's leads by 0.047 and 0.043 ns).
+  It has run in no full ECO: one trial ECO on release_1_1's routed database
+  applied it in round 1 and was stopped during that round's detailed route,
+  so that the step's reroute and its effect inside the ECO are unmeasured.
+  The flow after release 1.1 therefore differs from the released layout's
+  flow (commit 47fee50) in this step.
 - Until commit 47fee50 the ECO missed limit violations under about one
   femtofarad: in run release_1_1 its last extraction put an octave SRAM
   read-data pin at 64.58 fF (64 fF allowed), as sign-off did, but OpenSTA's
