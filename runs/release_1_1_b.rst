@@ -237,7 +237,7 @@ Power at typical                    85.97 mW (clock 13.96, sequential 35.41,
                                     combinational 21.24, SRAMs 15.36 mW)
 Static IR drop                      0.048% (0.58 mV)
 Port skew                           0.144 ns
-clk_core clock arrival, slow       1.930 ns (sign-off's figure)
+clk_core clock arrival, slow        1.930 ns (sign-off's figure)
 Register clock slew at typical      109 ps
 Line and branch coverage            99.7% and 99.7%
 Mutants caught                      100% and 100% of control
@@ -284,6 +284,8 @@ each stage to extraction than release 1.0's (placement +0.357 against
 ---------
 
 Nothing of ``make signoff`` was left out. ``signoff run --release`` is not
-part of it and was run on the commit that adds this record (README). The
+part of it; it was started on the commit that adds this record, in a
+fresh clone with a copy of the run's build folder, and had not ended when
+this record was written. The
 clock targets of the tree and global-route stages were reported, not
 enforced (``CLOCK_TARGETS=report``), and were not refitted.

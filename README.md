@@ -34,8 +34,12 @@ during the ECO; the record says how it went on. Sign-off gave **SIGNOFF
 PASS** (28 groups) on the kit's cell Liberty: setup +0.336 ns and hold
 +0.056 ns at the worst corner, no transition, capacitance or fanout
 violation, LVS and DRC clean, power 85.97 mW at typical. The records of
-the run were added in the commit that follows it, on which `signoff run
-signoff/derby_dmap.toml --release` was run (see below).
+the run are in commit 0598bbf. `signoff run signoff/derby_dmap.toml
+--release` was started on that commit, in a fresh clone with a copy of the
+run's build folder, and had not ended when this was written (it runs every
+check again, DRC included, about 90 minutes), so release 1.1 has no release
+verdict yet; release 1.0's `--release` verdict (commit bf81907) still
+stands for release 1.0.
 
 Signed off with release 1.1 besides sign-off's groups: no barred cell
 outside its allowed use (186,673 cells), one clock net across the south
