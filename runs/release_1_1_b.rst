@@ -18,6 +18,9 @@ electrical violation, LVS and DRC clean. ``make signoff`` itself ended with
 lead check failed on 6 of the 14 SRAM clock pins (section 5), the item that
 stands in ``signoff/pending`` as ``own:insertion``. Every other own check
 passed.
+``signoff run --release`` on the commit that adds this record then gave
+``SIGNOFF PASS derby_dmap: 30 passed``, the lock and this record included
+(section 4).
 
 1 How the run went
 ------------------
@@ -243,6 +246,20 @@ Line and branch coverage            99.7% and 99.7%
 Mutants caught                      100% and 100% of control
 ==================================  =========================================
 
+``signoff run signoff/derby_dmap.toml --release -j 4`` then ran on commit
+0598bbf, which adds this record, in a fresh clone beside the project's lock
+with a copy of this run's build folder, and printed ``SIGNOFF PASS
+derby_dmap: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+after 2,008 s (DRC 1,807 s, LVS 1,905 s, both counted from the start). Its
+lock group passed (2 of 2 items) and its record group (18 of 18 items) held
+the figures in runs/signoff.csv to the run's own; the figures were those
+above. Its DRC group noted that the kit's extra rules were not run (a
+release of over 10,000 cells) and that density was not checked. An earlier
+``--release -j 8`` on the same commit, in a clone outside the project's
+folder where no lock is found, printed ``SIGNOFF PASS derby_dmap: 29
+passed; not applicable: lock, frozen, rebuilt, levels, faults``; a first
+attempt before it was stopped by the end of a session.
+
 5 Own checks
 ------------
 
@@ -284,8 +301,7 @@ each stage to extraction than release 1.0's (placement +0.357 against
 ---------
 
 Nothing of ``make signoff`` was left out. ``signoff run --release`` is not
-part of it; it was started on the commit that adds this record, in a
-fresh clone with a copy of the run's build folder, and had not ended when
-this record was written. The
+part of it; it ran afterwards on the commit that adds this record and
+passed (section 4). The
 clock targets of the tree and global-route stages were reported, not
 enforced (``CLOCK_TARGETS=report``), and were not refitted.

@@ -76,3 +76,4 @@ branch_spacing,2026-12-27,b4f289a,trial,,,,,0,,release_1_1's routed database wit
 branch_size,2026-12-27,b4f289a,trial,,,,,0,,on branch_spacing's database octave SRAM 3's clock buffer sg13g2_buf_4 to sg13g2_buf_16: lead 0.664 to 0.661 ns; one antenna net
 release_1_1_b,2026-12-27,47fee50,eco,0.336,,0.056,,,,ECO again from its start on the same routed database after a session's end stopped the first in round 3; report equal line for line as far as the first came; three rounds (278; 34; 2 nets rerouted) and 4 h 0 min; last extraction clean; SRAM leads 6 of 14 outside (octave SRAMs 0 and 3 at 0.669 and 0.639; octave SRAM 5 at 0.817 ns)
 release_1_1_b,2026-12-27,47fee50,signoff,0.336,,0.056,0,0,1149789,SIGNOFF PASS (28 groups) on the kit's cell Liberty; power 85.97 mW; DRC 5347 s; own checks all passed but insertion (6 SRAM leads); clock slew 0.386 ns; latest register 2.209 ns; make signoff: 14 passed 1 failed
+release_1_1_b,2026-12-27,0598bbf,release,0.336,,0.056,0,0,1149789,signoff run --release -j 4 in a fresh clone beside the lock with a copy of the run's build folder: SIGNOFF PASS (30 groups; lock and record included) in 2008 s; DRC noted the kit's extra rules not run (over 10000 cells) and density not checked

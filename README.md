@@ -34,12 +34,11 @@ during the ECO; the record says how it went on. Sign-off gave **SIGNOFF
 PASS** (28 groups) on the kit's cell Liberty: setup +0.336 ns and hold
 +0.056 ns at the worst corner, no transition, capacitance or fanout
 violation, LVS and DRC clean, power 85.97 mW at typical. The records of
-the run are in commit 0598bbf. `signoff run signoff/derby_dmap.toml
---release` was started on that commit, in a fresh clone with a copy of the
-run's build folder, and had not ended when this was written (it runs every
-check again, DRC included, about 90 minutes), so release 1.1 has no release
-verdict yet; release 1.0's `--release` verdict (commit bf81907) still
-stands for release 1.0.
+the run are in commit 0598bbf, and `signoff run signoff/derby_dmap.toml
+--release -j 4` on that commit, in a fresh clone beside the project's lock
+with a copy of the run's build folder, gave **SIGNOFF PASS derby_dmap: 30
+passed** (lock and record included) in 2,008 s. Release 1.0's `--release`
+verdict (commit bf81907) stands for release 1.0.
 
 Signed off with release 1.1 besides sign-off's groups: no barred cell
 outside its allowed use (186,673 cells), one clock net across the south
