@@ -269,7 +269,11 @@ and which ones stay open.
      - medium
      - ``flow/clock_targets.tcl`` holds starting values, derived in the
        flow document, to be refitted from the first extracted build.
-     - The targets file and its derivation.
+     - The targets file and its derivation. Refitted on run release_1_1,
+       the first extracted build of the planned tree, with the SRAM leads
+       aimed by macro kind; a tree built on the fitted aims has been
+       through global route and detailed routing in trial lead_aims, and
+       no full run has used them.
    * - 27
      - "The gap nearest the channel sinks' centre" is nearly a tie for
        centred rows.

@@ -515,10 +515,12 @@ by a ``sg13g2_buf_8`` for each part. A clock gate that drives flops directly
 gets a buffer.
 
 Each SRAM's clock pins are then hung on one buffer beside them, fed from the
-trunk level whose arrival leads the SRAM's neighbouring flops by 0.75 ns. The
-search tries feeds of ``sg13g2_buf_8`` or ``sg13g2_buf_16``, settles a macro
-within 0.72 to 0.78 ns, and tries again those that drift out of 0.70 to
-0.80 ns in later rounds. A feed over 400 um is driven by ``sg13g2_buf_16``
+trunk level whose arrival leads the SRAM's neighbouring flops by the
+macro's aim: 0.75 ns plus the placement estimate's offset for its kind
+(section 5.7), 0.83 ns for an octave SRAM and 0.71 ns for a capture SRAM.
+The search tries feeds of ``sg13g2_buf_8`` or ``sg13g2_buf_16``, settles a
+macro within 0.03 ns of its aim, and tries again those that drift more than
+0.05 ns from it in later rounds. A feed over 400 um is driven by ``sg13g2_buf_16``
 alone, because in run signoff_fifth a repeater fed by ``sg13g2_buf_8`` over
 about 700 um saw 0.519 ns of slew at its input. A feed over 800 um also gets a
 ``sg13g2_buf_16`` repeater halfway. A branch may also carry a trim buffer
@@ -534,8 +536,8 @@ hold with a margin of 0.10 ns using the hold cells alone. Buffer removal is
 skipped in the setup repair, because with the stage margin its slew estimate
 ran for over 20 minutes on the first endpoint. Legalization and repair move
 the branch buffers and the flops, so every SRAM clock lead is measured again
-afterwards. A macro outside 0.70 to 0.80 ns is searched again over all its
-branches, and setup and hold are repaired once more. A last design repair
+afterwards. A macro more than 0.05 ns from its aim is searched again over
+all its branches, and setup and hold are repaired once more. A last design repair
 follows. In run signoff_third, before the leads were measured again after
 repair, the leads after the tree were 0.697 to 0.831 ns and hold repair added
 1,422 cells.
@@ -1005,28 +1007,68 @@ eco                 SRAM lead over         section 4.12
 The own clock checks hold the extracted layout to a latest ``clk_core`` sink
 of 2.7 ns, a clock slew of 0.5 ns and SRAM leads of 0.70 to 0.80 ns, at the
 slow corner with the constraints' derates. The clock tree and global route
-stages hold their own estimates to the tighter targets below, which
-``flow/clock_targets.tcl`` sets. The clock tree stage reports its figures,
-and global route stops before detailed routing where one is missed.
+stages hold their own estimates to the targets below, which
+``flow/clock_targets.tcl`` sets. The clock tree stage reports its figures
+and settles the leads on its aims, and global route stops before detailed
+routing where one is missed.
 
-==========  ==============  ===========  ==============
-Stage       Latest sink     Clock slew   SRAM lead
-==========  ==============  ===========  ==============
-cts         2.50 ns         0.40 ns      0.72 to 0.78 ns
-groute      2.50 ns         0.40 ns      0.70 to 0.80 ns
-==========  ==============  ===========  ==============
+==========  ==============  ===========  ===============  ===============
+Stage       Latest sink     Clock slew   Octave SRAM      Capture SRAM
+                                         lead             lead
+==========  ==============  ===========  ===============  ===============
+cts         2.65 ns         0.41 ns      0.80 to 0.86 ns  0.68 to 0.74 ns
+groute      2.88 ns         0.45 ns      0.83 to 1.05 ns  0.62 to 0.84 ns
+==========  ==============  ===========  ===============  ===============
 
-The latest sink moved from 2.536 ns at the clock tree stage to 2.734 ns at
-extraction in run release_1_0_b, so both stages keep 0.20 ns in hand. That
-shift came mostly from the nets that crossed the south octave row, so it is
-a starting value for the planned tree, to be refitted from the first
-extracted run of it. No clock slew was recorded at either stage of that run,
-and the other clock nets moved by a median of 4 ps of wire delay
-(runs/cts_row_crossing.rst), so the slew target keeps 0.1 ns for the routed
-wire and the ECO. The clock tree stage settles leads within 0.72 to
-0.78 ns, and global route holds them to the specified window, so that the
-ECO's lead changes (a stage added or taken out, a buffer sized down) are
-left for what routing shifts.
+They are fitted on run release_1_1 (runs/release_1_1.rst, section 2), the
+one run of the planned tree with figures at every stage; run
+release_1_1_b's figures up to global route are equal to it. Its shift to
+the ECO's first extraction was:
+
+==============================  ==================  ==================
+Figure                          Tree stage to       Global route to
+                                extraction          extraction
+==============================  ==================  ==================
+Latest ``clk_core`` register    -0.155 ns           -0.384 ns
+Worst clock slew                -0.010 ns           -0.054 ns
+Octave SRAM leads, mean and     -0.082 ns,          -0.192 ns,
+standard deviation (6 macros)   0.043 ns            0.055 ns
+Capture SRAM leads, mean        +0.036 ns           -0.019 ns
+(2 macros)
+==============================  ==================  ==================
+
+The latest sink and slew targets are the limits moved by that shift, less
+0.20 and 0.10 ns kept in hand, as before the fit, for the ECO (which moved
+the slew by +0.024 ns in release_1_1) and for
+the scatter between trees, which one tree cannot measure. An SRAM's lead
+on either estimate is off by an amount that depends on its kind: the
+octave SRAMs' branches run on Metal5 along the south octave row, whose
+capacitance the estimate puts at about 0.55 of extraction, while the long
+clock nets ahead of their registers read about twice their extracted wire
+delay (runs/clock_estimate.rst). Each stage therefore aims a lead at
+0.75 ns plus the mean offset of the macro's kind, rounded to 0.01 ns
+(octave +0.08 and capture -0.04 ns at the tree stage, +0.19 and -0.02 ns
+at global route). The tree stage settles within 0.03 ns of the aim, as it
+settled within 0.72 to 0.78 ns before. Global route allows the specified
+half window of 0.05 ns plus one standard deviation of the octave SRAMs'
+shift (0.055 ns), 0.11 ns either side: its estimate scatters by more than
+the specified window, so the target stops a run only on a lead that
+extraction would be unlikely to bring into it. With one fitted run the
+offsets are a mean over six and two macros of one tree; they remove the
+estimate's bias of that tree but not its scatter, so extraction is
+expected about 0.04 ns either side of 0.75 ns for an octave SRAM, and the
+ECO's lead steps (section 4.12) remain for what is left.
+
+Before the fit the targets were starting values (latest sink 2.50 ns and
+slew 0.40 ns at both stages, leads 0.72 to 0.78 ns at the tree stage and
+0.70 to 0.80 ns at global route, from run release_1_0_b's tree). Run
+release_1_1 missed 15 of the global-route targets, and it and run
+release_1_1_b went on with ``CLOCK_TARGETS=report``. On their global-route
+figures (``reports/groute_clock.txt``) the fitted global-route targets are
+all met, which they are by construction and which is no test of the fit.
+Their trees aimed every lead at 0.75 ns, so 8 of the 14 tree-stage leads
+lie outside the fitted tree-stage windows. No full run has yet built a
+tree on the fitted aims.
 
 6 Checks and sign-off
 =====================
@@ -1101,6 +1143,8 @@ flow/scan.tcl                 scan twins of four flops                  the twin
 flow/global_place.tcl         7 clk_core chains, 1 clk_reg chain        its own chain count for each clock
 flow/cts.tcl                  SRAM clock lead of 0.75 ns, root          its own lead from its macros' timing, or
                               buffers on clk_core and clk_reg           none, and its own clock ports
+flow/clock_targets.tcl        clock targets and lead offsets fitted     starting values, then its own fit from
+                              on this block (section 5.7)               its first extracted run
 flow/backend.mk, VIEW_FILES   the view file names                       its own design name
 checks/views_netlist.py,      design name                               its own design name
 tests/cases/views/damage.py

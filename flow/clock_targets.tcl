@@ -2,8 +2,30 @@
 # clock_targets.tcl : clock targets of the tree and global-route stages
 # =============================================================================
 
-# Latest clk_core sink, worst clock slew, and SRAM lead window, in ns, at the
-# slow corner with the derates of the constraints. doc/flow.rst derives them.
-#                        latest  slew  lead
-set clock_target(cts)    {2.50   0.40  0.72 0.78}
-set clock_target(groute) {2.50   0.40  0.70 0.80}
+# Latest clk_core sink and worst clock slew, in ns, at the slow corner with
+# the derates of the constraints: the limits on the extracted layout (2.7
+# and 0.5 ns) moved by the stage's shift to extraction in run release_1_1,
+# less 0.20 and 0.10 ns kept for the ECO and for scatter between trees.
+# doc/flow.rst (section 5.7) derives them.
+#                        latest  slew
+set clock_target(cts)    {2.65   0.41}
+set clock_target(groute) {2.88   0.45}
+
+# SRAM clock lead. A stage's estimate reads an octave SRAM's lead longer and
+# a capture SRAM's shorter than extraction does (run release_1_1: by a mean
+# of 0.08 and -0.04 ns at the tree stage, 0.19 and -0.02 ns at global
+# route). Each stage therefore holds a lead to 0.75 ns plus the offset of
+# the macro's kind, within a half window: the tree stage's settling window,
+# and at global route the specified 0.05 ns plus one standard deviation of
+# the octave SRAMs' shift there (0.055 ns).
+#                        octave  capture  half window
+set lead_offset(cts)    {0.08    -0.04    0.03}
+set lead_offset(groute) {0.19    -0.02    0.11}
+
+# The lead that a stage aims at for one macro, and its half window
+proc lead_aim {stage inst} {
+    global lead_offset capture_master
+    lassign $lead_offset($stage) octave capture half
+    set offset [expr {[[$inst getMaster] getName] eq $capture_master ? $capture : $octave}]
+    return [list [expr {0.75 + $offset}] $half]
+}

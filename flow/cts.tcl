@@ -275,9 +275,11 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # Every SRAM clock pin leads the mean clock of the flops on its data, address
 # and mask pins by 0.7 to 0.8 ns at the slow corner. Each macro gets one buffer
-# beside its clock pins, fed from the tree level whose arrival fits best.
-set lead_target 0.75
-set lead_window {0.72 0.78}
+# beside its clock pins, fed from the tree level whose arrival fits best. The
+# placement estimate reads the lead off by an amount that depends on the
+# macro's kind, so each macro aims at 0.75 ns plus that offset and settles
+# within the stage's half window of it (lead_aim, flow/clock_targets.tcl).
+source flow/clock_targets.tcl
 
 proc arrival {pin} {
     return [get_property $pin arrival_max_rise]
@@ -780,18 +782,19 @@ dict for {inst terms} $sram_clock_pins {
 # octave SRAM, as they are the channel's only early nets. Every tap must
 # have a free load, since the gate trunk's nets can be full. Trials still load
 # the trunk above the flops, so the settled leads are measured again after
-# the rounds, and those that drifted out of the specified 0.7 to 0.8 ns are
-# tried again.
+# the rounds, and those that drifted more than the specified half window
+# (0.05 ns) from their aim are tried again.
 set used_taps {}
-set lead_limits {0.70 0.80}
+set lead_drift 0.05
 proc settle_leads {} {
-    global macros used_taps block lead_target lead_window lead_limits
+    global macros used_taps block lead_drift
     for {set pass 0} {$pass < 3} {incr pass} {
         for {set round 0} {$round < 16} {incr round} {
             set trials {}
             dict for {inst macro} $macros {
                 if {[dict get $macro settled]} continue
-                set target [expr {[mean [lmap pin [dict get $macro neighbours] {arrival $pin}]] - $lead_target}]
+                lassign [lead_aim cts $inst] aim half
+                set target [expr {[mean [lmap pin [dict get $macro neighbours] {arrival $pin}]] - $aim}]
                 set choice {}
                 set position 0
                 foreach branch [dict get $macro branches] {
@@ -822,13 +825,14 @@ proc settle_leads {} {
                 set macro [dict get $macros $inst]
                 set at [pin_arrival $inst [dict get $macro terms]]
                 set lead [expr {[mean [lmap pin [dict get $macro neighbours] {arrival $pin}]] - $at}]
-                set miss [expr {abs($lead - $lead_target)}]
+                lassign [lead_aim cts $inst] aim half
+                set miss [expr {abs($lead - $aim)}]
                 dict set macros $inst correction [expr {$at - $guess}]
                 set best [dict get $macro best]
                 if {![llength $best] || $miss < [lindex $best 0]} {
                     dict set macros $inst best [list $miss $lead $position]
                 }
-                if {$lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]} {
+                if {$miss <= $half} {
                     dict set macros $inst settled 1
                 } else {
                     unhang_macro [dict get $macro name]
@@ -844,7 +848,7 @@ proc settle_leads {} {
         dict for {inst macro} $macros {
             if {![dict get $macro settled]} continue
             set lead [expr {[mean [lmap pin [dict get $macro neighbours] {arrival $pin}]] - [pin_arrival $inst [dict get $macro terms]]}]
-            if {$lead < [lindex $lead_limits 0] || $lead > [lindex $lead_limits 1]} {
+            if {abs($lead - [lindex [lead_aim cts $inst] 0]) > $lead_drift} {
                 unhang_macro [dict get $macro name]
                 set net_name [lindex [dict get $macro branches] [lindex [dict get $macro best] 2] 0]
                 set used_taps [lsearch -all -inline -exact -not $used_taps $net_name]
@@ -853,7 +857,7 @@ proc settle_leads {} {
                 incr drifted
             }
         }
-        puts "SRAM clock lead pass $pass: $drifted settled leads drifted out of [join $lead_limits { to }] ns"
+        puts "SRAM clock lead pass $pass: $drifted settled leads drifted more than $lead_drift ns from their aim"
         if {!$drifted} break
     }
 }
@@ -890,14 +894,14 @@ repair_hold 0.10
 # SRAM clock lead after repair
 # -----------------------------------------------------------------------------
 # Legalization and repair move the branches' buffers and the flops' loads, so
-# every lead is measured again. A macro outside 0.7 to 0.8 ns starts a new
-# search over all its branches; in run signoff_third two macros had not
+# every lead is measured again. A macro more than 0.05 ns from its aim starts
+# a new search over all its branches; in run signoff_third two macros had not
 # settled, and the passes retried only leads that had drifted.
 estimate_parasitics -placement
 set restarted 0
 dict for {inst macro} $macros {
     set lead [expr {[mean [lmap pin [dict get $macro neighbours] {arrival $pin}]] - [pin_arrival $inst [dict get $macro terms]]}]
-    if {$lead >= [lindex $lead_limits 0] && $lead <= [lindex $lead_limits 1]} {
+    if {abs($lead - [lindex [lead_aim cts $inst] 0]) <= $lead_drift} {
         dict set macros $inst settled 1
         continue
     }
@@ -940,7 +944,6 @@ estimate_parasitics -placement
 
 # The tree is reported against its targets, which global route enforces,
 # and only the planned crossing may pass the south octave row.
-source flow/clock_targets.tcl
 set misses [judge_clock cts $flow_dir/reports/cts_clock.txt]
 set crossings [lsearch -all -inline -glob $misses "*cross the south octave row"]
 if {[llength $crossings]} { error "clock tree: [join $crossings {; }]" }

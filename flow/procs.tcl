@@ -381,7 +381,7 @@ proc clock_figures {} {
 # and returns the misses.
 proc judge_clock {stage file} {
     global clock_target
-    lassign $clock_target($stage) latest_limit slew_limit lead_low lead_high
+    lassign $clock_target($stage) latest_limit slew_limit
     set figures [clock_figures]
     set misses {}
     set lines {}
@@ -392,6 +392,9 @@ proc judge_clock {stage file} {
     lappend lines [format "worst clock slew       %7.3f ns  target %.2f  %s" $value $slew_limit $pin]
     if {$value > $slew_limit} { lappend misses "clock slew $value ns at $pin" }
     dict for {pin lead} [dict get $figures leads] {
+        lassign [lead_aim $stage [[ord::get_db_block] findInst [string range $pin 0 [string last / $pin]-1]]] aim half
+        set lead_low [expr {$aim - $half}]
+        set lead_high [expr {$aim + $half}]
         set mark [expr {$lead < $lead_low || $lead > $lead_high ? "miss" : ""}]
         lappend lines [format "SRAM lead              %7.3f ns  target %.2f to %.2f  %s %s" $lead $lead_low $lead_high $pin $mark]
         if {$mark ne ""} { lappend misses "lead $lead ns at $pin" }

@@ -174,9 +174,18 @@ Known weaknesses and open items:
   on extraction: in run release_1_1 the octave SRAM leads were 0.85 to
   1.02 ns at global route and 0.62 to 0.84 ns extracted, and the latest
   register 2.601 ns against 2.372 ns at the tree stage, 2.217 ns extracted
-  and 2.209 ns on the final layout. The global-route clock targets, which
-  are starting values, were missed on 15 counts and only reported
-  (`CLOCK_TARGETS=report`). They have not been refitted from that run.
+  and 2.209 ns on the final layout. The global-route clock targets, then
+  starting values, were missed on 15 counts and only reported
+  (`CLOCK_TARGETS=report`) in release_1_1 and release_1_1_b. After release
+  1.1 they were refitted on release_1_1's shift to extraction
+  (doc/flow.rst, section 5.7), and the tree stage now aims an octave SRAM's
+  lead at 0.83 ns and a capture SRAM's at 0.71 ns on the placement
+  estimate, for 0.75 ns extracted. In trial lead_aims (runs/lead_aims.rst),
+  on release 1.1's placement, the tree settled every macro in five rounds
+  and global route met every fitted target, with one endpoint at
+  -0.034 ns; the fit rests on one tree, and no full run has used it, so the
+  flow after release 1.1 differs from the released layout's in the tree
+  stage too.
 - The ECO's third round buffered nothing in release_1_0 and release_1_0_b,
   because its pins lay on nets that earlier rounds had buffered, whose
   drivers were already the strongest; the reroute cleared them.
