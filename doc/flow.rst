@@ -713,8 +713,10 @@ between their pins, the tap net left out) the clock tree's non-default rule
 of its root nets, double spacing, and those nets are routed again: in trial
 branch_spacing (runs/clock_estimate.rst, section 4) that lengthened octave
 SRAMs 0 and 3's leads by 0.047 and 0.043 ns with two such nets each, so the
-ECO expects 0.022 ns a net. This step came after release 1.1 and no full
-ECO has run it yet; before it, a too-short lead could not be mended in the
+ECO expects 0.022 ns a net. This step came after release 1.1; in trial
+spacing_eco (runs/spacing_eco.rst), a whole ECO on release 1.1's routed
+database, it gave only 0.010 and 0.037 ns against release_1_1_b's ECO and
+brought neither lead into the window. Before it, a too-short lead could not be mended in the
 ECO: taking a stage or trim buffer out, offered until release 1.1, stopped
 with GRT-0703 (no routed segment at the pin position) in ``remove_buffers``
 on the routed database of run release_1_1 (trial eco_lead_trial), and the
@@ -1067,8 +1069,12 @@ release_1_1_b went on with ``CLOCK_TARGETS=report``. On their global-route
 figures (``reports/groute_clock.txt``) the fitted global-route targets are
 all met, which they are by construction and which is no test of the fit.
 Their trees aimed every lead at 0.75 ns, so 8 of the 14 tree-stage leads
-lie outside the fitted tree-stage windows. No full run has yet built a
-tree on the fitted aims.
+lie outside the fitted tree-stage windows. Trial lead_aims
+(runs/lead_aims.rst) built a tree on the fitted aims on release 1.1's
+placement and routed it: global route met every fitted target, and on the
+own extraction of the routed database, before any ECO, all 14 leads lay
+within 0.703 to 0.789 ns (octave mean 0.758 ns). No full run has yet used
+the fitted aims through the ECO and sign-off.
 
 6 Checks and sign-off
 =====================

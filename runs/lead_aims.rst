@@ -71,3 +71,49 @@ One endpoint failed setup after the stage's repair,
 ``u_reg_file.access_rdata[12]`` at -0.034 ns, the register read mux whose
 nets pass the octave SRAM rows (runs/release_1_0_timing.rst); the next was
 +0.097 ns.
+
+3 Detailed route and extraction
+-------------------------------
+
+Detailed routing took 2 h 41 min beside the ECO of trial spacing_eco, with
+three antenna rounds, and ended with 0 router markers and 0 antenna nets.
+The routed database was then checked, before any ECO, with the own
+insertion check (``FLOW_DIR=F CHECK_ODB=F/route.odb openroad -no_init
+-exit checks/insertion.tcl``: its own extraction at the slow corner with
+5% OCV), and timed on that extraction with ``runs/trials/routed_slack.tcl``
+(mode func, slow corner). Both were run the same way on release_1_1_b's
+routed database; the script's figures there equal those of release_1_1_b's
+ECO before its first round (setup +0.338, hold +0.023 ns at slow).
+
+==================================  ==============  ============
+Routed database, extracted          release_1_1_b   lead_aims
+==================================  ==============  ============
+Insertion check                     FAIL, 7 pins    PASS
+Latest clk_core register            2.217 ns        2.200 ns
+Capture SRAM leads                  0.761 0.806     0.768 0.775
+Octave SRAM leads                   0.659 0.747     0.789 0.713
+                                    0.752 0.621     0.786 0.775
+                                    0.725 0.835     0.703 0.779
+SRAM pins outside 0.70 to 0.80 ns   7 of 14         0 of 14
+Setup, slow, func                   +0.338 ns       +0.326 ns
+Hold, slow, func                    +0.023 ns       +0.128 ns
+==================================  ==============  ============
+
+On the extracted routed database every SRAM clock pin lies within 0.70 to
+0.80 ns, which no extracted layout in the run records had reached
+(release 1.0: 12 of 14, release 1.1: 8 of 14), and the own insertion check
+passes there. The octave leads came out at a mean of
+0.758 ns (0.703 to 0.789 ns), so the fitted offset of the tree stage left
+0.008 ns of bias and a spread of 0.086 ns; octave SRAM 4 sits 0.003 ns
+inside the window. Set against the tree stage, each octave lead fell by
+0.046 to 0.121 ns, the scatter that the fit does not remove
+(doc/flow.rst, section 5.7).
+
+Not run: the ECO, finishing and sign-off on this database (the ECO alone
+takes about four hours, more than was left of the session), hold at the
+fast corner, and the other own checks. The ECO sizes clock buffers in its
+first round and moves leads by up to about 0.02 ns, so octave SRAMs 1 and
+4, at 0.713 and 0.703 ns, could leave the window before sign-off. Whether
+the fitted aims hold for another placement is open: they were fitted on
+release_1_1, and this trial used that run's placement.
+

@@ -77,3 +77,8 @@ branch_size,2026-12-27,b4f289a,trial,,,,,0,,on branch_spacing's database octave 
 release_1_1_b,2026-12-27,47fee50,eco,0.336,,0.056,,,,ECO again from its start on the same routed database after a session's end stopped the first in round 3; report equal line for line as far as the first came; three rounds (278; 34; 2 nets rerouted) and 4 h 0 min; last extraction clean; SRAM leads 6 of 14 outside (octave SRAMs 0 and 3 at 0.669 and 0.639; octave SRAM 5 at 0.817 ns)
 release_1_1_b,2026-12-27,47fee50,signoff,0.336,,0.056,0,0,1149789,SIGNOFF PASS (28 groups) on the kit's cell Liberty; power 85.97 mW; DRC 5347 s; own checks all passed but insertion (6 SRAM leads); clock slew 0.386 ns; latest register 2.209 ns; make signoff: 14 passed 1 failed
 release_1_1_b,2026-12-27,0598bbf,release,0.336,,0.056,0,0,1149789,signoff run --release -j 4 in a fresh clone beside the lock with a copy of the run's build folder: SIGNOFF PASS (30 groups; lock and record included) in 2008 s; DRC noted the kit's extra rules not run (over 10000 cells) and density not checked
+spacing_eco,2026-12-27,cd77073,eco,0.328,,0.033,,,,ECO with the branch spacing step on release_1_1_b's routed database (copy of its build): three rounds (276; 33; 8 nets rerouted) and 4 h 21 min beside other runs; last extraction clean; octave SRAMs 0 and 3 lengthened by 0.010 and 0.037 ns against release_1_1_b's ECO (0.679 and 0.676 ns); 6 of 14 SRAM pins still outside
+spacing_eco,2026-12-27,cd77073,own-checks,,,,,,,make signoff without RECORD: clock slew 0.368 ns passed; insertion failed (latest register 2.209 ns; octave SRAMs 0 3 and 5 at 0.679 0.676 0.822 ns); cell lists passed
+lead_aims,2026-12-27,72f01aa,cts,,,,,,,tree stage on release_1_1_b's placement with lead aims fitted by macro kind: all 8 macros settled in 5 rounds; latest register 2.380 ns; slew 0.365 ns; leads 0.708 to 0.863 ns on the estimate (12 of 14 within the fitted windows); 33 min
+lead_aims,2026-12-27,72f01aa,groute,-0.03,-0.03,0.09,0,,,fitted clock targets all met (0 misses); latest register 2.589 ns; slew 0.376 ns; octave leads 0.918 to 0.981 ns; one endpoint u_reg_file.access_rdata[12] at -0.034 ns
+lead_aims,2026-12-27,72f01aa,route,0.326,,0.128,0,0,2349622,0 router markers and 0 antenna nets; own extraction before any ECO: insertion check passed with all 14 SRAM leads in 0.703 to 0.789 ns and latest register 2.200 ns; setup +0.326 and hold +0.128 ns at slow (func); ECO and sign-off not run

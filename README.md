@@ -53,9 +53,11 @@ octave SRAM 5 at 0.817 ns), so the own insertion check fails, `make
 signoff` ends with `signoff: 14 passed, 1 failed`, and `own:insertion`
 stays in `signoff/pending` after six attempts. runs/clock_estimate.rst
 traces the short leads to the placement estimate on which the tree stage
-settles them, and found one change that lengthens a lead (double spacing on
-a branch's long nets, about +0.045 ns in a trial on the routed database),
-which no full run has used. A whole `make signoff` took about 9 hours in
+settles them. After the release, the tree stage's lead aims were fitted to
+that estimate's measured offset; on release 1.1's placement the fitted tree
+brought all 14 leads into the window on the extracted routed database
+(runs/lead_aims.rst), but that layout has not been through the ECO and
+sign-off, so the item stays open. A whole `make signoff` took about 9 hours in
 this run (7 h 37 min of flow, then 89 min of sign-off).
 
 **Release 1.0** was made by run release_1_0_b: `make signoff RECORD=1` from
@@ -142,11 +144,12 @@ Known weaknesses and open items:
   lead: the branch's long nets take the clock tree's double-spacing rule and
   are routed again (flow/eco.tcl; trial branch_spacing, runs/clock_estimate.rst,
   section 4, lengthened octave SRAMs 0 and 3's leads by 0.047 and 0.043 ns).
-  It has run in no full ECO: one trial ECO on release_1_1's routed database
-  applied it in round 1 and was stopped during that round's detailed route,
-  so that the step's reroute and its effect inside the ECO are unmeasured.
-  The flow after release 1.1 therefore differs from the released layout's
-  flow (commit 47fee50) in this step.
+  In trial spacing_eco (runs/spacing_eco.rst), the whole ECO with the step
+  on release 1.1's routed database, it lengthened those leads by only 0.010
+  and 0.037 ns against release_1_1_b's ECO (to 0.679 and 0.676 ns), and 6
+  of the 14 SRAM clock pins stayed outside the window, as in release 1.1.
+  The flow after release 1.1 differs from the released layout's flow
+  (commit 47fee50) in this step.
 - Until commit 47fee50 the ECO missed limit violations under about one
   femtofarad: in run release_1_1 its last extraction put an octave SRAM
   read-data pin at 64.58 fF (64 fF allowed), as sign-off did, but OpenSTA's
@@ -183,9 +186,12 @@ Known weaknesses and open items:
   estimate, for 0.75 ns extracted. In trial lead_aims (runs/lead_aims.rst),
   on release 1.1's placement, the tree settled every macro in five rounds
   and global route met every fitted target, with one endpoint at
-  -0.034 ns; the fit rests on one tree, and no full run has used it, so the
-  flow after release 1.1 differs from the released layout's in the tree
-  stage too.
+  -0.034 ns, and on the own extraction of its routed database all 14 SRAM
+  leads lay within 0.70 to 0.80 ns (0.703 to 0.789 ns) and the own
+  insertion check passed, before any ECO. The ECO, finishing and sign-off
+  have not been run on that database; the fit rests on one tree and one
+  placement, and no full run has used it, so the flow after release 1.1
+  differs from the released layout's in the tree stage too.
 - The ECO's third round buffered nothing in release_1_0 and release_1_0_b,
   because its pins lay on nets that earlier rounds had buffered, whose
   drivers were already the strongest; the reroute cleared them.
