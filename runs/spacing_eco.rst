@@ -74,3 +74,19 @@ Why the step gave less inside the ECO than alone was not traced: the
 ECO's rounds reroute the step's nets together with the 270 or so nets of
 the round's repairs, so their neighbours and tracks differ from the
 trial's.
+
+3 Own checks and sign-off
+-------------------------
+
+``make signoff``'s flow step ended after 15,988 s (the ECO and finish).
+When this record was written, about 70 minutes into its checks, the own
+checks had given: clock slew passed (0.368 ns at ``octave_gate_feed_0/A``
+at slow, register clock pins at most 0.111 ns at typical); insertion
+failed (latest register 2.209 ns on the main tree and 2.203 ns in the
+channel, passed; octave SRAMs 0, 3 and 5 at 0.679, 0.676 and 0.822 ns,
+outside); cell lists passed; the bad-layout cases were still running.
+Sign-off had passed 26 groups (design, size, structure, bench, placement,
+grid, antenna, crossings, coverage, equiv, parasitics, electrical, corners,
+slack, macros, clocks, constrained, exceptions, sdc, gatesim, power, rtl,
+routing, mutants, ir, lvs) and DRC had not ended, so this trial has no
+sign-off verdict. The rest of the run was not recorded.
