@@ -955,30 +955,46 @@ route with a margin from flow/stage_margins.tcl, so that the slack that later
 steps take away is kept in hand. ``make margins`` runs flow/margins.tcl on a
 finished run. It compares every endpoint's setup slack at each of the three
 stages with its slack after extraction, leaving out the scan and test enable
-pins, which both sign-off modes hold constant. The margin of a stage is the
-largest loss among the endpoints that end within 0.5 ns of failing, rounded
-up to 10 ps. The script rewrites flow/stage_margins.tcl and its record
-runs/stage_margins.rst, or the record alone with ``MARGINS_RECORD_ONLY=1``.
-``make margins-seed`` writes zeros for a new block.
+pins, which both sign-off modes hold constant. The loss is the stage's slack
+less the extracted slack. Over the endpoints that end within 0.5 ns of
+failing, the margin of a stage is the larger of the worst loss and the mean
+loss plus three standard deviations, rounded up to 10 ps and never below
+zero. The second term keeps the scatter in hand for a run whose
+near-critical endpoints are not the same ones. The script rewrites
+flow/stage_margins.tcl and its record runs/stage_margins.rst, or the record
+alone with ``MARGINS_RECORD_ONLY=1``. ``make margins-seed`` writes zeros for
+a new block.
 
 No endpoint that meets a stage's margin in use at that stage may fail after
 extraction. ``make margins-check`` applies this rule to a finished run and
 writes the record without changing the table.
 
-The margins in use come from run signoff_third (commit ba1a330), which itself
-ran with no margin. The margins and their counts on that run are given below.
-Of 23,768 endpoints, 404 ended within 0.5 ns of failing.
+Releases 1.0 and 1.1 ran with 2.03, 1.70 and 0.94 ns, taken as the worst
+loss of run signoff_third (commit ba1a330), which itself ran with no margin
+and with an older clock tree. The margins now in use are refitted on the
+endpoint slacks of run release_1_1_b, the release 1.1 run. Its 78
+near-critical endpoints gave the losses below (ns), and no endpoint that met
+the old margins failed after extraction.
 
-==============  =======  =========  ================================
-Stage           In use   Met        Met and failed after extraction
-==============  =======  =========  ================================
-Placement       2.03 ns  21,998     0
-Clock tree      1.70 ns  21,449     0
-Global route    0.94 ns  22,924     0
-==============  =======  =========  ================================
+==============  =======  =====  =======  =========  =======  =======
+Stage           Mean     Sigma  Worst    Mean + 3σ  Old      New
+==============  =======  =====  =======  =========  =======  =======
+Placement       +0.357   0.080  +0.545   +0.597     2.03     0.60
+Clock tree      +0.327   0.055  +0.409   +0.492     1.70     0.50
+Global route    -0.227   0.016  -0.189   -0.179     0.94     0.00
+==============  =======  =====  =======  =========  =======  =======
 
-The effect of the margins on area, hold and run time is not in the figures of
-signoff_third, which ran without them.
+The old margins were three to four times the loss that release 1.1's layout
+takes, so that placement and tree repair upsized and buffered for slack that
+was never lost. In run release_1_1_b the tree stage's setup repair found
+1,080 endpoints under its 1.70 ns target, inserted 2,035 buffers and ended
+with ``RSZ-0062`` (unable to repair all setup violations), and its second
+repair after the SRAM lead search did the same with 544 endpoints. Global
+route's loss is negative
+because the extracted layout is faster than the global-route estimate on
+every near-critical endpoint, so its margin is zero and the stage repairs
+to zero slack on its own parasitics. The margins are checked again on the
+run that first uses them.
 
 5.6 Repair margins
 ------------------

@@ -82,9 +82,11 @@ proc percentile {sorted fraction} {
 # -----------------------------------------------------------------------------
 # Margins
 # -----------------------------------------------------------------------------
-# The margin is the largest slack that a near-critical endpoint lost from the
-# stage to extraction. An endpoint that meets the stage target with that margin
-# then cannot fail after extraction, which is checked on every endpoint below.
+# The margin is the larger of the worst loss among near-critical endpoints and
+# their mean loss plus three standard deviations, so that a run whose
+# near-critical set differs keeps the scatter in hand. An endpoint that meets
+# the stage target with that margin then cannot fail after extraction, which
+# is checked on every endpoint below.
 set rows {}
 foreach stage $stages {
     set losses {}
@@ -101,9 +103,9 @@ foreach stage $stages {
         set mean 0.0
         set spread 0.0
     } else {
-        set margin [expr {max(0.0, [lindex $losses end])}]
         set mean [expr {[tcl::mathop::+ {*}$losses] / [llength $losses]}]
         set spread [expr {sqrt([tcl::mathop::+ 0.0 {*}[lmap loss $losses {expr {($loss - $mean) ** 2}}]] / [llength $losses])}]
+        set margin [expr {max(0.0, [lindex $losses end], $mean + 3.0 * $spread)}]
     }
     set margin [expr {ceil($margin * 100.0) / 100.0}]
 
@@ -174,7 +176,7 @@ set lines [list \
     "Stage setup margins" \
     "===================" \
     "" \
-    "Every endpoint's setup slack at the slow corner is recorded at placement, after the clock tree and its repair, and at global route after repair, and compared with its slack on the extracted layout. The loss is the stage's slack less the extracted slack, so a positive loss is slack that the later steps took away. Near-critical endpoints are those within $window ns of failing after extraction, and the largest loss among them, rounded up to 10 ps, is the stage's margin. Met counts the endpoints that reach that margin at the stage, and Missed those of them that fail after extraction. The last three columns do the same for the margin that the run carried (In use), which is the check of the stage margins: Missed in use must be 0. Scan and test enable pins (SCE) are left out, because both sign-off modes hold scan_en and test_mode constant." \
+    "Every endpoint's setup slack at the slow corner is recorded at placement, after the clock tree and its repair, and at global route after repair, and compared with its slack on the extracted layout. The loss is the stage's slack less the extracted slack, so a positive loss is slack that the later steps took away. Near-critical endpoints are those within $window ns of failing after extraction. The stage's margin is the larger of their worst loss and their mean loss plus three standard deviations (Sigma), rounded up to 10 ps and never below zero. Met counts the endpoints that reach that margin at the stage, and Missed those of them that fail after extraction. The last three columns do the same for the margin that the run carried (In use), which is the check of the stage margins: Missed in use must be 0. Scan and test enable pins (SCE) are left out, because both sign-off modes hold scan_en and test_mode constant." \
     "" \
     "The table below gives the loss in ns for each stage." \
     "" \
