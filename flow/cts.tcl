@@ -103,6 +103,7 @@ clock_tree_synthesis \
     -distance_between_buffers      300 \
     -delay_buffer_derate           0 \
     -dont_use_dummy_load
+note_time "tree"
 
 delete_clock [get_clocks octave_channel]
 [$entry findITerm A] connect $clock_net
@@ -876,6 +877,7 @@ proc hang_best {} {
 
 settle_leads
 hang_best
+note_time "SRAM leads"
 
 legalize
 estimate_parasitics -placement
@@ -888,7 +890,9 @@ repair_design
 # Buffer removal is skipped: with the stage margin, its slew estimate ran for
 # over 20 minutes on the first endpoint, a scan enable of a clock gate.
 repair_setup $stage_margin(cts) -repair_tns 100 -skip_buffer_removal
+note_time "setup repair"
 repair_hold 0.10
+note_time "hold repair"
 
 # -----------------------------------------------------------------------------
 # SRAM clock lead after repair
@@ -922,6 +926,7 @@ if {$restarted} {
     estimate_parasitics -placement
     repair_setup $stage_margin(cts) -repair_tns 100 -skip_buffer_removal
     repair_hold 0.10
+    note_time "SRAM leads and repair again"
 }
 
 set lead_rows {}

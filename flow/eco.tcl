@@ -549,11 +549,11 @@ proc repair_round {round} {
 # Rounds
 # -----------------------------------------------------------------------------
 # A round repairs on the extracted layout, legalizes the new and resized
-# cells, reroutes the nets that changed and mends the antennas. The next round
+# cells and reroutes the nets that changed, in one router call. The next round
 # reads a new extraction of the result: after one round of run release_1_0,
 # the final extraction still held 17 pins over their transition limit, among
-# them octave SRAM data pins (0.69 ns against 0.6) and a net whose diode came
-# in the round's own antenna repair (1.55 ns).
+# them octave SRAM data pins (0.69 ns against 0.6). Antennas are mended once,
+# after the last round, since every antenna round is another router call.
 set route_arguments [list \
     -output_drc  $flow_dir/reports/eco_drc.rpt \
     -output_maze $flow_dir/reports/eco_maze.log \
@@ -565,6 +565,18 @@ set rounds 4
 
 read_parasitics [own_extraction $flow_dir/route.odb]
 note "parasitics: own extraction of the routed database"
+note_time "extraction"
+
+# The routed database of an earlier flow holds fill, which finish places
+# after the ECO.
+remove_fillers
+
+proc reextract {} {
+    global flow_dir
+    write_db $flow_dir/eco_round.odb
+    read_parasitics [own_extraction $flow_dir/eco_round.odb]
+    file delete $flow_dir/eco_round.odb
+}
 
 for {set round 1} {$round <= $rounds} {incr round} {
     set before [violations]
@@ -582,7 +594,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     set prints_before [net_prints]
     set spaced_nets {}
-    remove_fillers
 
     # Detailed routing leaves every cell FIRM, which legalization never moves,
     # so a resized cell overlapped its neighbours. Standard cells become
@@ -640,24 +651,31 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     global_route -end_incremental
     note "round $round nets rerouted: $touched"
-    if {!$touched} {
-        filler_placement $tech(fill_cells)
-        break
-    }
+    note_time "round $round repair"
+    if {!$touched} break
 
     detailed_route {*}$route_arguments
-    filler_placement $tech(fill_cells)
-    # Rerouted nets can break the antenna rules again.
-    antenna_rounds $route_arguments 2
     global_connect
     check_placement
     note "round $round router violations: [drt::detailed_route_num_drvs]"
-    note "round $round antenna violations: [check_antennas]"
+    note_time "round $round route"
 
     # The next round, and the last figures, read a new extraction.
-    write_db $flow_dir/eco_round.odb
-    read_parasitics [own_extraction $flow_dir/eco_round.odb]
-    file delete $flow_dir/eco_round.odb
+    reextract
+    note_time "round $round extraction"
+}
+
+# Rerouted nets can break the antenna rules again. The diodes' nets are
+# rerouted, and the last figures read their extraction.
+set antennas [check_antennas]
+note "after the rounds, antenna nets: $antennas"
+if {$antennas} {
+    antenna_rounds $route_arguments 2
+    global_connect
+    check_placement
+    note "after the antenna repair: router violations [drt::detailed_route_num_drvs], antenna nets [check_antennas]"
+    reextract
+    note_time "antenna extraction"
 }
 # A violation left after the rounds stops the flow here, so that sign-off is
 # never handed a layout that is known to fail.

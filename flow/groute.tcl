@@ -55,6 +55,7 @@ set_layer_adjustments
 pin_access
 route_globally -congestion_iterations 30 -verbose \
     -congestion_report_file $flow_dir/reports/congestion.rpt
+note_time "global route"
 
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -92,14 +93,26 @@ global_route -start_incremental
 repair_design {*}$design_margins
 legalize
 route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
+note_time "repair"
 
 # -----------------------------------------------------------------------------
 # Antennas
 # -----------------------------------------------------------------------------
-# Layer jumpers only: a diode beside one pin in the octave channel found no
-# legal site and stopped the stage. Diodes follow after detailed routing.
+# Layer jumpers first, then diodes on the nets that jumpers leave over the
+# limit, so that detailed routing starts with few antenna nets: each round
+# after it costs a whole router call. A diode beside one pin in the octave
+# channel once found no legal site inside the repair, so the diodes are
+# legalized again with the fences, under an incremental global route.
 repair_antennas_in_fences -iterations 5 -ratio_margin 20 -jumper_only
+note_time "antenna jumpers"
+global_route -start_incremental
+if {[catch {repair_antennas_in_fences -iterations 5 -ratio_margin 20 -diode_only} message]} {
+    puts "antenna diodes: $message"
+}
+legalize
+route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_antenna.rpt
 check_placement
+note_time "antenna diodes"
 
 estimate_parasitics -global_routing
 set handle [open $flow_dir/reports/groute.txt w]

@@ -4,6 +4,12 @@
 # Sourced after flow/settings.tcl, whose variables (tech, kit, platform) the
 # procedures read as globals.
 
+# Wall time since the stage began, for the run record
+set ::stage_start [clock seconds]
+proc note_time {step} {
+    puts [format "time %-34s %6d s" $step [expr {[clock seconds] - $::stage_start}]]
+}
+
 # Repair buffers on nets that cross the SRAM rows are clamped to the core's
 # edge and stick out of it. Pulled inside, they fall within a fence's reach and
 # join it, where the legalizer finds rows.
@@ -230,13 +236,12 @@ proc append_report {file args} {
 # Diodes where the routed wires break the antenna rules, and a new detailed
 # route, for at most the given number of rounds. The diodes' pins need
 # global-route guides: without the incremental global route around the
-# repair, the first routed run left 51 nets with diodes unconnected.
+# repair, the first routed run left 51 nets with diodes unconnected. The
+# layout holds no fill here, so diodes find free sites beside their pins.
 proc antenna_rounds {route_arguments limit} {
-    global tech
     set block [ord::get_db_block]
     set rounds 0
     while {[check_antennas] > 0 && $rounds < $limit} {
-        remove_fillers
         set before {}
         foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
         global_route -start_incremental
@@ -254,7 +259,6 @@ proc antenna_rounds {route_arguments limit} {
             }
             global_route -end_incremental
             puts "antenna repair stopped: $message"
-            filler_placement $tech(fill_cells)
             return
         }
 
@@ -269,9 +273,9 @@ proc antenna_rounds {route_arguments limit} {
             }
         }
         global_route -end_incremental
-        filler_placement $tech(fill_cells)
         detailed_route {*}$route_arguments
         incr rounds
+        note_time "antenna round $rounds"
     }
 }
 

@@ -1,5 +1,5 @@
 # =============================================================================
-# route.tcl : fill, detailed route and antenna diodes
+# route.tcl : detailed route and antenna diodes
 # =============================================================================
 
 source flow/settings.tcl
@@ -13,12 +13,8 @@ set block [ord::get_db_block]
 # The saved database holds the global route's guides, antenna jumpers included.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# -----------------------------------------------------------------------------
-# Fill
-# -----------------------------------------------------------------------------
-# Plain fill only: the kit's decap cells break M1.b. Placed before detailed
-# routing, the fill is routed around and stays clean.
-filler_placement $tech(fill_cells)
+# Fill is placed at the end of the ECO, so that the router and the antenna
+# diodes work on the cells alone.
 check_placement
 
 # -----------------------------------------------------------------------------
@@ -30,6 +26,7 @@ set route_arguments [list \
     -droute_end_iter      64 \
     -verbose              1]
 detailed_route {*}$route_arguments
+note_time "detailed route"
 
 # Diodes where the routed wires still break the antenna rules, then route again
 antenna_rounds $route_arguments 3
