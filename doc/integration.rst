@@ -16,11 +16,13 @@ Liberty timing views at the slow, typical and fast corners. The die is
 gives what the chip must provide around it. Ports, formats and registers are
 given in the Derby-DMAP interface specification.
 
-The figures in this note come from run release_1_0_b, the release 1.0 run
-(commit 1ece698), whose sign-off passed. The block's own clock checks
-still miss on three counts on that layout, which section 4.2 gives. Figures
-marked (est.) rest on the typical corner alone or on the SRAMs' abstract
-views and are estimates.
+The figures in this note come from run release_1_1_b, the release 1.1 run
+(stages before the ECO at commit b2aa77d, the ECO and later at 47fee50),
+whose sign-off passed. A table that names run release_1_0_b, the release 1.0
+run (commit 1ece698), gives figures that the records of release 1.1 do not
+hold. The block's own insertion check still misses on 6 of the 14 SRAM clock
+pins of release 1.1, which section 4.2 gives. Figures marked (est.) rest on
+the typical corner alone or on the SRAMs' abstract views and are estimates.
 
 The corners are listed below.
 
@@ -64,7 +66,7 @@ Tester                 south       Scan ports and test controls (section 9).
 
 Signal pins sit on the die edge, on Metal3 on the west and east edges and on
 Metal2 on the south edge. The north edge has no pin. The order along each edge
-in the final layout of run release_1_0_b is given below, with positions in um
+in the final layout of run release_1_1_b is given below, with positions in um
 from the die's lower-left corner (y on the west and east edges, x on the south
 edge). Buses run from bit 0 at the lower position.
 
@@ -144,21 +146,21 @@ typical      1.096 / 1.314 / 1.759         0.787 to 0.996     1.847          0.4
 fast         0.719 / 0.887 / 1.247         0.537 to 0.701     1.309          0.280 to 0.297
 ===========  ============================  =================  =============  ============
 
-The latest sink at slow (2.734 ns) misses the 2.7 ns cap by 34 ps, on 72
-registers of the octave term counters. The SRAM clock pins are tapped early
-on purpose, so that they lead the flops around them by 0.70 to 0.80 ns; 12
-of the 14 do, and octave SRAMs 4 and 5 lead by 0.663 and 0.665 ns. One leaf
-buffer of the octave side sees 0.681 ns of slew at its input at slow, over
-the tree's 0.5 ns limit. All three misses stand open against the block's own
-checks, which sign-off does not make, and come from clock nets that cross
-the south octave SRAM row. Sign-off's own clock figures (port skew, slew at
-register clock pins) pass. The Liberty views carry the same tree as
-``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin
-(``clk_core`` 1.042 to 2.438 ns at slow).
+On the final layout of run release_1_1_b the latest sink at slow with 5% OCV
+is 2.209 ns, within the 2.7 ns cap. The SRAM clock pins are tapped early on
+purpose, so that they lead the flops around them by 0.70 to 0.80 ns. Eight
+of the 14 do, octave SRAMs 0 and 3 lead by 0.669 and 0.639 ns, and octave
+SRAM 5 by 0.817 ns. The worst clock slew is 0.386 ns at slow, within the
+tree's 0.5 ns limit. The lead misses stand open against the block's own
+insertion check, which sign-off does not make. Sign-off's own clock figures
+(port skew, slew at register clock pins) pass. The Liberty views carry the
+tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock
+pin (``clk_core`` 0.938 to 1.939 ns at slow).
 
 The mean register arrival that the port budgets count from is given below, as
 sign-off of run release_1_0_b measured it (midway between early and late
-arrival, SRAMs left out).
+arrival, SRAMs left out). Sign-off of run release_1_1_b measured 1.930 ns on
+``clk_core`` and a spread of 0.144 ns at slow.
 
 ===========  ==============  ==============  =======================================
 Corner       ``clk_core``    ``clk_reg``     Spread over the port registers
@@ -246,7 +248,7 @@ Interface         Slow, latest / earliest (ns)    Fast, latest / earliest (ns)
 ================  ==============================  ==============================
 
 A negative earliest arrival means the input may change that long before the
-edge. The Liberty views give the same arcs per pin.
+edge. The Liberty views give the arcs of run release_1_1_b per pin.
 
 6 Resets
 ========
@@ -287,7 +289,7 @@ state unchanged. In scan shift both resets must be held high (section 9).
 The block's supply pins are its TopMetal1 straps, which run north to south
 over the whole core. The block draws nothing on TopMetal2, which belongs to
 the chip. The straps are given below, from the final layout of run
-release_1_0_b.
+release_1_1_b.
 
 =====  =======  =========  =========  ================================  ==================
 Net    Straps   Width      Pitch      Centres (x)                       Length
@@ -318,8 +320,9 @@ VDD    0.56 mV       0.047% (est.)         543.60, 1,020.09 (clock buffer)
 VSS    0.55 mV       0.045% (est.)         531.60, 1,017.21 (clock buffer)
 =====  ============  ====================  ==================================
 
-The block thus takes 0.047% of the 3% budget, well inside its 2%. The figure is
-an estimate for two reasons. The power behind it is the typical corner's
+Sign-off of run release_1_1_b measured a worst drop of 0.58 mV (0.048%, est.).
+The block thus takes 0.048% of the 3% budget, well inside its 2%. The figure
+is an estimate for two reasons. The power behind it is the typical corner's
 alone, from a zero-delay workload simulation without glitches. The SRAMs are
 abstract views, so their current enters at their supply pins and their
 internal grid is not part of the analysis.
@@ -327,21 +330,21 @@ internal grid is not part of the analysis.
 7.3 Power
 ---------
 
-The power of run release_1_0_b on the sign-off workload is given below, at
+The power of run release_1_1_b on the sign-off workload is given below, at
 the typical corner with ``clk_core`` at 115 MHz and ``clk_reg`` at 50 MHz.
 The total and the clock network are sign-off's figures. The other parts sum
 sign-off's power per instance by cell type (flops, SRAMs), and the
 combinational part is the rest less the clock network.
 
-=================  ==============
+=================  ===============
 Part               Power
-=================  ==============
-Clock network      15.1 mW (est.)
-Sequential         35.2 mW (est.)
-Combinational      21.4 mW (est.)
-SRAMs              15.4 mW (est.)
-Total              87.1 mW (est.)
-=================  ==============
+=================  ===============
+Clock network      13.96 mW (est.)
+Sequential         35.41 mW (est.)
+Combinational      21.24 mW (est.)
+SRAMs              15.36 mW (est.)
+Total              85.97 mW (est.)
+=================  ===============
 
 8 TopMetal2 above the block
 ===========================
@@ -361,7 +364,7 @@ laid next to each other over the block need that gap as well.
 Every flop of the block is scanned, and the SRAMs are not on the chains. Their
 BIST ports are tied inactive inside the block. No chain crosses a clock, so no
 lockup latch is needed. ``scan_in[n]`` and ``scan_out[n]`` are the ends of
-chain n. The chains of the final layout of run release_1_0_b are given below.
+chain n. The chains of the final layout of run release_1_1_b are given below.
 
 =====  ============  ======  ==========================
 Chain  Clock         Flops   Pins
@@ -403,5 +406,6 @@ Hold, mode ``shift``                  +0.114 ns     +0.100 ns     +0.066 ns
 ``scan_out`` setup, mode ``shift``    +18.08 ns     +18.63 ns     +18.96 ns
 ====================================  ============  ============  ============
 
-A shift simulation of the final netlist of run release_1_0_b passed through
-all 8 chains.
+Sign-off of run release_1_1_b measured +7.417 ns of setup in mode ``shift``
+at slow. A shift simulation of the final netlist of run release_1_1_b passed
+through all 8 chains.
