@@ -315,7 +315,13 @@ proc strengthen_clock_nets {} {
 # at the pin position) on octave SRAM 0's trim buffer, and the lead that the
 # half-done removal left (0.895 ns from 0.659) was 0.236 ns later, not the
 # 0.12 ns assumed, so the change would have missed the window anyway.
-set lead_step {stage 0.16 sg13g2_buf_16 0.00 sg13g2_buf_8 0.04 sg13g2_buf_4 0.10}
+# Sizing a sg13g2_buf_16 down to sg13g2_buf_8 is not offered either: on
+# octave SRAM 5 it moved the lead by +0.017, +0.014 and +0.015 ns in runs
+# eco_lead_trial, spacing_eco and release_1_1_b against -0.04 ns expected,
+# with other clock buffers sized in the same round. From sg13g2_buf_8 to
+# sg13g2_buf_4 the same runs measured 0.025 to 0.033 ns (0.06 first
+# assumed), on capture SRAM 1 and octave SRAM 5, hence 0.03 ns.
+set lead_step {stage 0.16 sg13g2_buf_8 0.04 sg13g2_buf_4 0.07}
 
 # The one change that lengthens a lead: the branch's long nets take the
 # clock tree's non-default rule of its root nets (double spacing). In trial
@@ -395,7 +401,7 @@ proc set_sram_leads {round} {
         set master [[$buffer getMaster] getName]
 
         # Candidate changes with the delay that each adds to the clock pin
-        set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+        set sizes {sg13g2_buf_4 sg13g2_buf_8}
         set candidates [list [list add [dict get $lead_step stage]]]
         set open_nets [open_branch_nets $buffer]
         if {[llength $open_nets]} {
