@@ -95,6 +95,25 @@ legalize
 route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
 note_time "repair"
 
+# Judged on the placement estimate alone, the repairs left 110 pins over
+# their transition limit on global-route parasitics in run release_1_1_b,
+# and its extraction 97, which the ECO's first round had to buffer and
+# reroute. Design repair on global-route parasitics legalizes its own cells
+# and stops where a buffer over an SRAM row finds no site (DPL-0036), so the
+# flow's legalization with the fences opened places them, and setup is
+# repaired again for the delay that the buffers add.
+estimate_parasitics -global_routing
+global_route -start_incremental
+if {[catch {repair_design {*}$design_margins} message]} {
+    puts "design repair on global routes: $message"
+}
+if {[catch {repair_timing -setup -setup_margin $stage_margin(groute) -repair_tns 100 -skip_buffer_removal} message]} {
+    puts "setup repair on global routes: $message"
+}
+legalize
+route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_global.rpt
+note_time "repair on global routes"
+
 # -----------------------------------------------------------------------------
 # Antennas
 # -----------------------------------------------------------------------------
