@@ -573,8 +573,7 @@ read_parasitics [own_extraction $flow_dir/route.odb]
 note "parasitics: own extraction of the routed database"
 note_time "extraction"
 
-# The routed database of an earlier flow holds fill, which finish places
-# after the ECO.
+# The rounds reroute without fill, and finish places it again.
 remove_fillers
 
 proc reextract {} {

@@ -236,12 +236,13 @@ proc append_report {file args} {
 # Diodes where the routed wires break the antenna rules, and a new detailed
 # route, for at most the given number of rounds. The diodes' pins need
 # global-route guides: without the incremental global route around the
-# repair, the first routed run left 51 nets with diodes unconnected. The
-# layout holds no fill here, so diodes find free sites beside their pins.
+# repair, the first routed run left 51 nets with diodes unconnected.
 proc antenna_rounds {route_arguments limit} {
+    global tech
     set block [ord::get_db_block]
     set rounds 0
     while {[check_antennas] > 0 && $rounds < $limit} {
+        remove_fillers
         set before {}
         foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
         global_route -start_incremental
@@ -259,6 +260,7 @@ proc antenna_rounds {route_arguments limit} {
             }
             global_route -end_incremental
             puts "antenna repair stopped: $message"
+            filler_placement $tech(fill_cells)
             return
         }
 
@@ -273,6 +275,7 @@ proc antenna_rounds {route_arguments limit} {
             }
         }
         global_route -end_incremental
+        filler_placement $tech(fill_cells)
         detailed_route {*}$route_arguments
         incr rounds
         note_time "antenna round $rounds"

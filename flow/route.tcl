@@ -1,5 +1,5 @@
 # =============================================================================
-# route.tcl : detailed route and antenna diodes
+# route.tcl : fill, detailed route and antenna diodes
 # =============================================================================
 
 source flow/settings.tcl
@@ -13,8 +13,14 @@ set block [ord::get_db_block]
 # The saved database holds the global route's guides, antenna jumpers included.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Fill is placed at the end of the ECO, so that the router and the antenna
-# diodes work on the cells alone.
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+# Plain fill only: the kit's decap cells break M1.b. Placed before detailed
+# routing, the fill is routed around and stays clean. Without it, and with
+# the global route's diodes, trial route_nofill had 88 markers after
+# iteration 9, where trial lead_aims on the same placement had 36.
+filler_placement $tech(fill_cells)
 check_placement
 
 # -----------------------------------------------------------------------------
