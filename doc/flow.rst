@@ -625,6 +625,10 @@ three groups:
 - Setup with the global-route margin and without buffer removal, then hold
   with 0.10 ns, both on global-route parasitics.
 - Slew and load once more, as in the first group.
+- Slew and load on global-route parasitics, and setup again for the delay
+  that the new buffers add, each inside an incremental global route of its
+  own, since a repair that stops leaves the parasitics unusable
+  (``EST-0104``).
 
 Design repair on global-route parasitics legalizes its own cells. It put 23
 long-wire buffers over the SRAM rows and at the core's top edge, where no free
@@ -634,11 +638,30 @@ nets, because a repair ahead of it crashed the legalization in the router's
 callback (signal 11). Buffer removal is left out of the setup repair for the
 same reason as in the clock tree stage.
 
-Antennas are repaired with layer jumpers only, because a diode in the octave
-channel found no legal site and stopped the stage. The global-route length of
+Antennas are repaired with layer jumpers first and then with diodes on the
+nets that jumpers leave over the limit, both with a 20% ratio margin, so that
+detailed routing starts with few antenna nets, since every antenna round
+after it is another whole router call (runs/run_time.rst). The diode repair
+legalizes its own cells, and in the octave channel it found no legal site
+for one diode (DPL-0036). Where it stops so, the diodes are legalized again
+with the fences opened, inside an incremental global route. Inside an
+incremental global route of its own, the repair itself crashed in the
+router's maze (``GRT-0183``, heap underflow). On trial lead_aims' global
+route the jumpers left 58 antenna nets and 82 diodes took them to 1, in
+160 s. The global-route length of
 every net on every layer and the route guides are written for the RC fit. In
 run signoff_third setup went from -2.27 ns before repair to -0.22 ns (TNS
 -0.34 ns), hold to +0.08 ns, with no overflow.
+
+The last group was added for release 1.2. Judged on the placement estimate
+alone, the repairs of run release_1_1_b left 110 pins over their transition
+limit on global-route parasitics, and its extraction 97, which the ECO's
+first round had to buffer and reroute. On global-route parasitics the repair
+legalizes its own buffers and stops where one over an SRAM row finds no site
+(DPL-0036). The flow's legalization, with the fences opened, then places
+them. On trial_a12's global route this took the misses from 129 to 9 with
+199 new cells in 3.5 minutes, and setup from -0.02 to -0.12 ns on those
+parasitics before the setup repair that follows.
 
 The 25% slew and load margin was set after the first routed run, whose
 extraction found 39 pins up to 1.51 ns against 1.2 ns and SRAM read-data pins
@@ -656,12 +679,15 @@ a new tree's shift to extraction and whose record must say so.
 4.11 Detailed route
 -------------------
 
-Plain fill is placed first, so the router routes around it. The router runs
-for up to 64 iterations. Diodes then go where routed wires still break the
-antenna rules, in up to three rounds, each inside an incremental global route
-so that the new pins have guides, and every net that gained a diode is routed
-again. In run signoff_third the router ended with 0 markers, and 65, 3 and
-then 0 nets broke the antenna rules.
+Plain fill is placed first, so the router routes around it. Without it the
+router converged more slowly in trial route_nofill (runs/run_time.rst,
+section 4). The router runs for up to 64 iterations. Diodes then go where
+routed wires still break the antenna rules, in up to three rounds, each
+inside an incremental global route so that the new pins have guides, with
+the fill taken out for the repair and placed again before the router, and
+every net that gained a diode is routed again. Until release 1.2 the global
+route added no diodes, so that run release_1_1_b needed three antenna
+rounds after 84, 5 and 1 antenna nets, 64 minutes in all.
 
 4.12 ECO
 --------
@@ -707,8 +733,11 @@ clock leads its registers by more or less than 0.70 to 0.80 ns gets the one
 change of its branch that brings the lead
 nearest 0.75 ns: a ``sg13g2_buf_4`` stage ahead of its clock buffer
 (0.16 ns, as measured on release_1_0_b, where 0.12 ns had been assumed),
-or its clock buffer sized one step down among ``sg13g2_buf_16``, ``_8`` and
-``_4`` (0.04 to 0.06 ns). A lead that is too short gets its branch's long nets (300 um or more
+or a ``sg13g2_buf_8`` clock buffer sized down to ``_4`` (0.03 ns, the
+0.025 to 0.033 ns that runs eco_lead_trial, spacing_eco and release_1_1_b
+measured against 0.06 ns assumed). A ``sg13g2_buf_16`` is not sized down,
+since in those three runs that step moved octave SRAM 5's lead by +0.014 to
++0.017 ns against -0.04 ns expected. A lead that is too short gets its branch's long nets (300 um or more
 between their pins, the tap net left out) the clock tree's non-default rule
 of its root nets, double spacing, and those nets are routed again: in trial
 branch_spacing (runs/clock_estimate.rst, section 4) that lengthened octave
@@ -763,8 +792,12 @@ pins allow 0.6 ns, and their outputs 64 fF), sizes again, and repairs hold
 with 0.05 ns. A net that an earlier round buffered and that is still over a
 limit gets a ``sg13g2_buf_16`` in place of its buffer. Unchanged cells are
 locked while the new and resized ones are legalized, only the nets whose pins
-or cells changed lose their wires, and those are routed again with up to two
-diode rounds.
+or cells changed lose their wires, and those are routed again in one router
+call. Antennas are mended once, after the last round, in up to two diode
+rounds, and the closing figures read a new extraction of the result. The rounds
+run without fill, which finish places again. Until release 1.2 every round
+had up to two diode rounds of its own, so that run release_1_1_b's ECO made
+nine router calls (runs/run_time.rst).
 
 The buffers are named in the script because ``insert_buffer`` without names
 crashed OpenROAD (signal 11), and the explicit buffers replace
