@@ -625,10 +625,8 @@ three groups:
 - Setup with the global-route margin and without buffer removal, then hold
   with 0.10 ns, both on global-route parasitics.
 - Slew and load once more, as in the first group.
-- Slew and load on global-route parasitics, and setup again for the delay
-  that the new buffers add, each inside an incremental global route of its
-  own, since a repair that stops leaves the parasitics unusable
-  (``EST-0104``).
+- Slew and load on global-route parasitics, inside an incremental global
+  route.
 
 Design repair on global-route parasitics legalizes its own cells. It put 23
 long-wire buffers over the SRAM rows and at the core's top edge, where no free
@@ -661,7 +659,10 @@ legalizes its own buffers and stops where one over an SRAM row finds no site
 (DPL-0036). The flow's legalization, with the fences opened, then places
 them. On trial_a12's global route this took the misses from 129 to 9 with
 199 new cells in 3.5 minutes, and setup from -0.02 to -0.12 ns on those
-parasitics before the setup repair that follows.
+parasitics, which the extraction's gain over global route (0.19 ns or more
+on every near-critical endpoint of release_1_1_b, section 5.5) covers. A
+setup repair after a design repair stopped by DPL-0036 failed on the
+parasitics (``EST-0104``) and left setup at -2.76 ns, so none follows.
 
 The 25% slew and load margin was set after the first routed run, whose
 extraction found 39 pins up to 1.51 ns against 1.2 ns and SRAM read-data pins

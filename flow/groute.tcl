@@ -100,10 +100,9 @@ note_time "repair"
 # and its extraction 97, which the ECO's first round had to buffer and
 # reroute. Design repair on global-route parasitics legalizes its own cells
 # and stops where a buffer over an SRAM row finds no site (DPL-0036), so the
-# flow's legalization with the fences opened places them, and setup is
-# repaired again for the delay that the buffers add.
-# A repair stopped so leaves the parasitics unusable (EST-0104), so each
-# repair has an incremental global route of its own.
+# flow's legalization with the fences opened places them. A setup repair
+# after such a stop failed on the parasitics (EST-0104) and left setup at
+# -2.76 ns, so the buffers' delay is left to the ECO's extraction.
 estimate_parasitics -global_routing
 global_route -start_incremental
 if {[catch {repair_design {*}$design_margins} message]} {
@@ -111,14 +110,6 @@ if {[catch {repair_design {*}$design_margins} message]} {
 }
 legalize
 route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_global.rpt
-
-estimate_parasitics -global_routing
-global_route -start_incremental
-if {[catch {repair_timing -setup -setup_margin $stage_margin(groute) -repair_tns 100 -skip_buffer_removal} message]} {
-    puts "setup repair on global routes: $message"
-}
-legalize
-route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_setup.rpt
 note_time "repair on global routes"
 
 # -----------------------------------------------------------------------------
