@@ -625,8 +625,6 @@ three groups:
 - Setup with the global-route margin and without buffer removal, then hold
   with 0.10 ns, both on global-route parasitics.
 - Slew and load once more, as in the first group.
-- Slew and load on global-route parasitics, inside an incremental global
-  route.
 
 Design repair on global-route parasitics legalizes its own cells. It put 23
 long-wire buffers over the SRAM rows and at the core's top edge, where no free
@@ -651,18 +649,18 @@ every net on every layer and the route guides are written for the RC fit. In
 run signoff_third setup went from -2.27 ns before repair to -0.22 ns (TNS
 -0.34 ns), hold to +0.08 ns, with no overflow.
 
-The last group was added for release 1.2. Judged on the placement estimate
-alone, the repairs of run release_1_1_b left 110 pins over their transition
-limit on global-route parasitics, and its extraction 97, which the ECO's
-first round had to buffer and reroute. On global-route parasitics the repair
-legalizes its own buffers and stops where one over an SRAM row finds no site
-(DPL-0036). The flow's legalization, with the fences opened, then places
-them. On trial_a12's global route this took the misses from 129 to 9 with
-199 new cells in 3.5 minutes, and setup from -0.02 to -0.12 ns on those
-parasitics, which the extraction's gain over global route (0.19 ns or more
-on every near-critical endpoint of release_1_1_b, section 5.5) covers. A
-setup repair after a design repair stopped by DPL-0036 failed on the
-parasitics (``EST-0104``) and left setup at -2.76 ns, so none follows.
+Design repair on global-route parasitics was tried for release 1.2,
+because the repairs of run release_1_1_b, judged on the placement estimate
+alone, left 110 pins over their transition limit on global-route parasitics
+and its extraction 97, which the ECO's first round had to buffer and
+reroute. On those parasitics the repair legalizes its own buffers and stops
+where one over an SRAM row finds no site (DPL-0036). On a saved global
+route of trial_a12, with the flow's legalization placing the rest, it took
+the misses from 129 to 9 with 199 new cells. Inside the stage the same
+legalization moved buffers up to 125 um from where the repair had put them,
+and the register read mux's ``u_reg_file._1529_`` came to drive 0.381 pF at
+5.15 ns of slew, so that the stage ended at -2.76 ns. The step was taken
+out again.
 
 The 25% slew and load margin was set after the first routed run, whose
 extraction found 39 pins up to 1.51 ns against 1.2 ns and SRAM read-data pins

@@ -95,23 +95,6 @@ legalize
 route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
 note_time "repair"
 
-# Judged on the placement estimate alone, the repairs left 110 pins over
-# their transition limit on global-route parasitics in run release_1_1_b,
-# and its extraction 97, which the ECO's first round had to buffer and
-# reroute. Design repair on global-route parasitics legalizes its own cells
-# and stops where a buffer over an SRAM row finds no site (DPL-0036), so the
-# flow's legalization with the fences opened places them. A setup repair
-# after such a stop failed on the parasitics (EST-0104) and left setup at
-# -2.76 ns, so the buffers' delay is left to the ECO's extraction.
-estimate_parasitics -global_routing
-global_route -start_incremental
-if {[catch {repair_design {*}$design_margins} message]} {
-    puts "design repair on global routes: $message"
-}
-legalize
-route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_global.rpt
-note_time "repair on global routes"
-
 # -----------------------------------------------------------------------------
 # Antennas
 # -----------------------------------------------------------------------------

@@ -129,7 +129,12 @@ Iteration  lead_aims       route_nofill
 =========  ==============  ==============
 
 Which of the two differences slowed it was not separated, and the fill
-stays ahead of routing. The clock tree builder gives the upper nets of
+stays ahead of routing. The diodes did their part: the first call left 26
+antenna nets against 67 in trial lead_aims, and two antenna rounds (26 to 2
+to 0) took 31 minutes against three rounds there. The whole stage took
+2 h 8 min beside the other jobs, with the first call at 1 h 38 min.
+
+The clock tree builder gives the upper nets of
 each tree a non-default rule of its own (``CTS_NDR_0`` to ``CTS_NDR_109``),
 222 clock nets in release_1_1_b's global-route database, and the ECO's
 branch spacing step gives a few SRAM branch nets the same kind of rule. Their
