@@ -1124,6 +1124,28 @@ own extraction of the routed database, before any ECO, all 14 leads lay
 within 0.703 to 0.789 ns (octave mean 0.758 ns). No full run has yet used
 the fitted aims through the ECO and sign-off.
 
+The same global route was routed a second time in trial route_nofill, with
+the global route's diodes added and without fill (runs/run_time.rst,
+section 4), and its first ECO extraction (trial eco_calls) read every octave
+lead 0.025 to 0.044 ns longer than trial lead_aims' extraction. The shift
+from the tree stage to each extraction is set against the fit below (ns,
+mean and standard deviation over the macros of each kind).
+
+==================  ==================  ==================  ==================
+Macros              Fit (release_1_1)   lead_aims           route_nofill
+==================  ==================  ==================  ==================
+Octave SRAMs (6)    -0.082, 0.043       -0.080, 0.024       -0.046, 0.019
+Capture SRAMs (2)   +0.036              +0.049              +0.042
+==================  ==================  ==================  ==================
+
+On lead_aims the fit's bias held to 2 ps. On route_nofill, a route of the
+same tree and placement, the octave SRAMs came out 0.034 ns later on
+average, with three of them (octave SRAMs 0, 2 and 5, at 0.813 to 0.822
+ns) over the window, so the difference between two routes of one tree is
+of the order of the half window itself. The fit's scatter therefore covers
+the tree's, not the route's, and a lead within the window needs a step in
+the ECO on the route's extraction (section 4.12).
+
 6 Checks and sign-off
 =====================
 
@@ -1338,6 +1360,16 @@ of detailed route and about 20 of diode round. The causes of the longer
 tree and route stages against release 1.0 have not been traced. A whole
 ``make signoff`` of this flow, with an ECO of three rounds and sign-off's
 87 minutes, takes about seven and a half hours.
+
+Release_1_1_b's stage logs were traced for release 1.2 (runs/run_time.rst).
+Every router call passes over the whole die at least twice and redoes pin
+access, its route stage made four calls and its ECO nine, and detailed
+placement and the tree stage repaired setup against margins that no
+placement reached. The refitted margins took the tree stage from 42 to 11
+minutes in trial trial_a12, and the ECO with one call a round and one
+antenna repair at the end took 1 h 44 min with three calls in trial
+eco_calls, against 4 h 0 min. Its first round's router call (55 minutes)
+and the route stage's first call (about an hour) remain the limiting steps.
 
 The ECO of signoff_fifth took nearly twice as long as that of
 signoff_third. It rerouted 113 nets against 84, and the cause of the

@@ -139,3 +139,42 @@ each tree a non-default rule of its own (``CTS_NDR_0`` to ``CTS_NDR_109``),
 222 clock nets in release_1_1_b's global-route database, and the ECO's
 branch spacing step gives a few SRAM branch nets the same kind of rule. Their
 share of the router's time was not measured.
+
+5 What the changes measured
+---------------------------
+
+The ECO at commit 36d5db7 and later makes one router call a round and mends
+antennas once, after its last round. Trial eco_calls ran it on the routed
+database of trial route_nofill, with a second ECO on the same database
+beside it for the repeat check (section 6), so that 16 threads shared the
+15 cores throughout. Its steps are given below, from the ECO's own
+``time`` lines.
+
+================================  ===========  ==============================
+Step                              Time         Result
+================================  ===========  ==============================
+Extraction of the routed layout   75 s         setup +0.406, hold +0.046 ns
+                                               fast, 118 slew and 6
+                                               capacitance pins
+Round 1 repair                    96 s         76 drivers buffered, 250 nets
+                                               to reroute
+Round 1 router call               55 min 14 s  0 markers after 10 iterations
+Round 1 extraction                47 s         clean, so no round 2
+Antenna rounds (8, then 3 nets)   42 min 30 s  0 antenna nets
+Last extraction                   108 s        setup +0.408, hold +0.140 slow
+                                               and +0.045 fast, clean
+================================  ===========  ==============================
+
+The ECO took 1 h 44 min with three router calls, against 4 h 0 min and nine
+calls in release_1_1_b. Its first round still took 55 minutes, over the 30
+allowed for a round: its router call started with 5,192 markers and needed
+four whole-die passes (5,192, 2,038, 1,949 and 312 markers) before the
+passes around markers alone, the same course as release_1_1_b's first round
+(5,607, 2,122, 1,977, 268). The root nets' rule markers of section 2 are
+part of that start. Each antenna round cost about 20 minutes beside the
+other job, of which pin access was about 6.
+
+The route stage with fill and the global route's diodes together has not
+been timed on one layout. From the figures above it is expected near the
+first call of release_1_1_b (1 h 9 min with pin access) plus one or two
+antenna rounds of about 15 minutes each.

@@ -82,3 +82,7 @@ spacing_eco,2026-12-27,cd77073,own-checks,,,,,,,make signoff without RECORD: clo
 lead_aims,2026-12-27,72f01aa,cts,,,,,,,tree stage on release_1_1_b's placement with lead aims fitted by macro kind: all 8 macros settled in 5 rounds; latest register 2.380 ns; slew 0.365 ns; leads 0.708 to 0.863 ns on the estimate (12 of 14 within the fitted windows); 33 min
 lead_aims,2026-12-27,72f01aa,groute,-0.03,-0.03,0.09,0,,,fitted clock targets all met (0 misses); latest register 2.589 ns; slew 0.376 ns; octave leads 0.918 to 0.981 ns; one endpoint u_reg_file.access_rdata[12] at -0.034 ns
 lead_aims,2026-12-27,72f01aa,route,0.326,,0.128,0,0,2349622,0 router markers and 0 antenna nets; own extraction before any ECO: insertion check passed with all 14 SRAM leads in 0.703 to 0.789 ns and latest register 2.200 ns; setup +0.326 and hold +0.128 ns at slow (func); ECO and sign-off not run
+trial_a12,2026-12-28,fa1828c,cts,0.00,0.00,0.10,,,2321176,refitted stage margins (0.60 0.50 0.00 ns); tree stage 10 min 40 s against 42 min; setup repair found 178 endpoints under the margin (1080 in release_1_1_b); latest register 2.359 ns; slew 0.365 ns; leads 0.708 to 0.861 ns on the estimate
+trial_a12,2026-12-28,352eb1e,groute,-0.02,-0.11,0.07,0,,2332501,global route with antenna diodes (89); 0 clock target misses; latest register 2.568 ns; 52913 cells against 53582 in release_1_1_b; later stages not run
+route_nofill,2026-12-28,82eaba2,route,,,,0,0,2349779,lead_aims' global route with the new diodes and no fill before routing; first router call 1 h 38 min and slower convergence (88 markers after iteration 9 against 36); 26 antenna nets after it (67 in lead_aims) then 2 rounds; beside other jobs
+eco_calls,2026-12-28,36d5db7,eco,0.408,,0.045,,0,,ECO with one router call a round and antennas once after the rounds on route_nofill's routed database: one round (250 nets) and two antenna rounds in 1 h 44 min beside a second ECO; clean; SRAM leads 8 of 14 outside (octave SRAMs 0 2 5 at 0.816 to 0.819 ns and 3 at 0.803 ns)

@@ -35,9 +35,11 @@ of the machine's `signoff` is signed off.
 | 1.0 | 1ece698, records bf81907 | release_1_0_b | `signoff run --release` at bf81907: SIGNOFF PASS, 30 groups (runs/release_1_0.rst) | own clock checks fail on three counts, and a remake from a clean checkout failed sign-off |
 
 Release 1.2 is in preparation. The flow at the current commit differs from
-release 1.1's in the tree stage's SRAM lead aims and targets, the ECO, the
-global-route antenna diodes, the order of routing and fill, and the stage
-margins. No full run has used it yet.
+release 1.1's in the stage margins (refitted on release_1_1_b, doc/flow.rst
+section 5.5), the tree stage's SRAM lead aims and targets, the global
+route's antenna diodes, and the ECO's router calls and lead steps. No full
+run has used it yet. Trials took it to global route (runs/trial_a12.rst) and
+through detailed route and the ECO on another placement (runs/run_time.rst).
 
 Both releases stay buildable from their commits by `make signoff` in a
 fresh clone with an empty build folder: release 1.0 at 1ece698, and release
@@ -111,10 +113,12 @@ they must. `own:insertion` is the one row of `signoff/pending`.
 - Until b2aa77d the ECO set SRAM leads only from its second round, so run release_1_1 set none, and taking a stage out stopped with GRT-0703 on the routed database (runs/release_1_1.rst, section 4, and runs/eco_lead_trial.rst).
 - OpenSTA's violation count treats a limit slack within about 1 fF as zero, so the ECO judges a five-decimal listing instead, and its stop on a short or unreadable listing has not been seen to act (runs/release_1_1.rst, section 5, and doc/flow.rst, section 4.12).
 - Two ECO runs on one routed database differed in release 1.0, and after two causes were removed run release_1_1's two ECOs gave the same DEF, but which cause acted was not traced (doc/flow.rst, section 4.12).
-- Run release_1_1_b took 7 h 37 min of flow (ECO 4 h 0 min) and 89 min of sign-off, and why the tree and route stages are slower than release 1.0's was not traced (doc/flow.rst, section 8).
+- Run release_1_1_b took 7 h 37 min of flow (ECO 4 h 0 min) and 89 min of sign-off. The causes, traced from its logs, are every router call's whole-die passes and pin access, nine ECO and three antenna router calls, and setup repair at unreachable margins; the flow at the current commit has not yet been timed on a whole run, and detailed route and the ECO's first round stay near an hour each (runs/run_time.rst).
 - The ECO's third round buffered nothing in release_1_0 and release_1_0_b, because its pins lay on nets whose drivers were already the strongest, and the reroute cleared them (runs/release_1_0.rst, section 2).
 - Global route of release_1_0_b read -0.90 ns on the register read mux, from a net across octave SRAM 5 and two crossing clock nets, where run release_1_1 read +1.086 ns (runs/release_1_0_timing.rst, section 3).
-- Release 1.1 ran on the stage margins of run signoff_third (2.03, 1.70 and 0.94 ns), and the placement estimate's bias (signal capacitance a quarter low, wire delay half again high) was measured but not fitted out (runs/release_1_0_timing.rst, section 4).
+- Release 1.1 ran on the stage margins of run signoff_third (2.03, 1.70 and 0.94 ns); the refitted 0.60, 0.50 and 0.00 ns have been taken only to global route, so the margin check on an extraction is still to come, and the placement estimate's bias (signal capacitance a quarter low, wire delay half again high) was measured but not fitted out (runs/trial_a12.rst, runs/release_1_0_timing.rst, section 4).
+- Two routes of one tree put the octave SRAM leads 0.034 ns apart on average, of the order of the half window, and the ECO's only step that shortens a lead by less than a whole stage is sizing a `sg13g2_buf_8` clock buffer down, since sizing a `sg13g2_buf_16` down moved leads the wrong way in three runs, so trial eco_calls left 8 of 14 pins outside (doc/flow.rst, sections 4.12 and 5.7, runs/run_time.rst).
+- Design repair on global-route parasitics, tried to spare the ECO's first round, ended the stage at -2.76 ns after its legalization moved buffers up to 125 um, and was taken out again (doc/flow.rst, section 4.10).
 - The ECO names the buffers that it inserts, because `insert_buffer` without names crashed OpenROAD (signal 11) and rebuffering failed on those nets with RSZ-0075 (doc/flow.rst, section 4.12).
 - The TDEV accumulator and term counter saturation are proven on their units (`make formal`) rather than reached by the testbench, and the TDEV proof takes the unit's square as given (doc/design_review.rst, section 1, finding 17).
 - The testbench cannot show a same-cycle SRAM port collision, which the X-check monitor covers instead (doc/design_review.rst, section 1, finding 16).
