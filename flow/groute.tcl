@@ -101,16 +101,18 @@ note_time "repair"
 # Layer jumpers first, then diodes on the nets that jumpers leave over the
 # limit, so that detailed routing starts with few antenna nets: each round
 # after it costs a whole router call. A diode beside one pin in the octave
-# channel once found no legal site inside the repair, so the diodes are
-# legalized again with the fences, under an incremental global route.
+# channel found no legal site inside the repair (DPL-0036), so the diodes
+# are then legalized with the fences opened, under an incremental global
+# route. The repair itself runs outside one: inside, it crashed in the
+# router's maze (GRT-0183) and the route could not be closed (GRT-0172).
 repair_antennas_in_fences -iterations 5 -ratio_margin 20 -jumper_only
 note_time "antenna jumpers"
-global_route -start_incremental
 if {[catch {repair_antennas_in_fences -iterations 5 -ratio_margin 20 -diode_only} message]} {
     puts "antenna diodes: $message"
+    global_route -start_incremental
+    legalize
+    route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_antenna.rpt
 }
-legalize
-route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_antenna.rpt
 check_placement
 note_time "antenna diodes"
 

@@ -8,7 +8,11 @@ antenna diodes through a whole run. Synthesis to the clock tree ran once, at
 fa1828c. The global-route stage ran four times, by hand on the same clock
 tree database, as the global-route design repair was tried and taken out
 again (doc/flow.rst, section 4.10). The last run, at commit 352eb1e, is the
-one below, and its groute.tcl is the one at that commit and later. The run was
+one below. Its diode repair ran inside an incremental global route, stopped
+with DPL-0036 and was legalized there. In trial route_nofill the same form
+crashed with GRT-0183 and left a route that could not be closed (GRT-0172),
+so at the next commit the repair runs outside and only the legalization
+after a stop runs inside, the form that trial route_nofill then passed. The run was
 stopped there, so that its cores could take the ECO repeat check. Up to two
 other 8-thread jobs ran beside it throughout, so its stage times are upper
 bounds.
