@@ -178,3 +178,27 @@ The route stage with fill and the global route's diodes together has not
 been timed on one layout. From the figures above it is expected near the
 first call of release_1_1_b (1 h 9 min with pin access) plus one or two
 antenna rounds of about 15 minutes each.
+
+6 ECO repeat check
+------------------
+
+``scripts/eco_repeat.sh --selftest`` ran a second ECO on route_nofill's
+routed database beside trial eco_calls, with eco_calls' result as the first,
+at the ECO script of commit 66c6a4a, which is unchanged since. The second
+run took 6,144 s to its last extraction, against 6,207 s. The check failed
+a copy of the first DEF with one component moved by one site, as it must,
+and then passed:
+
+::
+
+    eco_repeat: the comparison failed a DEF with a moved component, as it must
+    PASS  eco_repeat: build/eco_repeat/first.def and build/eco_repeat/second.def are equal (COMPONENTS 186725 ;)
+
+7 Not run
+---------
+
+No whole run of the flow at the current commit has been made, so the 5 h
+target for ``make signoff`` from an empty build is not shown. The route
+stage with fill and the global route's diodes together was not timed, the
+stages after global route were not run on trial_a12's placement, and every
+trial ran beside one or two other 8-thread jobs.
