@@ -98,7 +98,7 @@ failed` (runs/release_1_1_b.rst, section 5). The results are given below.
 | flow/rc_fit.py (make rc-check) | Layer RC in use within 10% of extraction | passed |
 | flow/margins.tcl (make margins-check) | No endpoint that meets a stage margin fails after extraction | passed |
 | formal/saturation.sh (make formal, make formal-mutants) | Saturation proofs of the TDEV accumulator and term counters, and their mutated bounds | passed, every mutated bound failing |
-| scripts/eco_repeat.sh (make eco-repeat) | Two ECO runs on one routed database give the same DEF | not run, being outside `make signoff` (passed in run release_1_1) |
+| scripts/eco_repeat.sh (make eco-repeat) | Two ECO runs on one routed database give the same DEF | not run, being outside `make signoff` (passed in run release_1_1, and for the current ECO on trial route_nofill's routed database, runs/run_time.rst) |
 
 The clock checks and the floorplan check also failed their bad layouts, as
 they must. `own:insertion` is the one row of `signoff/pending`.
