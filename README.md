@@ -39,7 +39,7 @@ release 1.1's in the stage margins (refitted on release_1_1_b, doc/flow.rst
 section 5.5), the tree stage's SRAM lead aims and targets, the global
 route's antenna diodes, and the ECO's router calls and lead steps. No full
 run has used it yet. Trials took it to global route (runs/trial_a12.rst) and
-through detailed route and the ECO on another placement (runs/run_time.rst).
+through detailed route and the ECO on release 1.1's placement (runs/run_time.rst).
 
 Both releases stay buildable from their commits by `make signoff` in a
 fresh clone with an empty build folder: release 1.0 at 1ece698, and release
