@@ -87,3 +87,4 @@ trial_a12,2026-12-28,352eb1e,groute,-0.02,-0.11,0.07,0,,2332501,global route wit
 route_nofill,2026-12-28,82eaba2,route,,,,0,0,2349779,lead_aims' global route with the new diodes and no fill before routing; first router call 1 h 38 min and slower convergence (88 markers after iteration 9 against 36); 26 antenna nets after it (67 in lead_aims) then 2 rounds; beside other jobs
 eco_calls,2026-12-28,36d5db7,eco,0.408,,0.045,,0,,ECO with one router call a round and antennas once after the rounds on route_nofill's routed database: one round (250 nets) and two antenna rounds in 1 h 44 min beside a second ECO; clean; SRAM leads 8 of 14 outside (octave SRAMs 0 2 5 at 0.816 to 0.819 ns and 3 at 0.803 ns)
 eco_calls,2026-12-28,66c6a4a,eco-repeat,,,,,,,make eco-repeat with ECO_FIRST on route_nofill's routed database: selftest failed the moved component and the two ECO DEFs were equal (186725 components)
+trial_a12,2026-12-28,d4e2bf0,groute,-0.02,-0.11,0.07,0,,2332501,global route stage of d4e2bf0 (diode repair outside an incremental global route) on trial_a12's tree database alone on the machine: 807 s; 83 diodes (60 antenna nets on global routes to 4 then DPL-0036 and legalization); 0 clock target misses

@@ -89,6 +89,14 @@ register 2.568 ns (target 2.88), slew 0.350 ns (0.45), capture leads 0.783
 and 0.787 ns (0.62 to 0.84) and octave leads 0.908 to 0.981 ns (0.83 to
 1.05).
 
+The global-route stage of commit d4e2bf0, with the diode repair outside an
+incremental global route, ran once more on the same clock tree database,
+alone on the machine. It ended in 807 s with the same figures: setup -0.02
+ns (TNS -0.11 ns), hold +0.07 ns, design area 2,332,501 um2 and 0 clock
+target misses. Its diode repair found 60 antenna nets on the global routes
+and inserted 83 diodes, which left 4, stopped with DPL-0036 in its second
+iteration, and the diodes were then legalized with the fences opened.
+
 4 Not run
 ---------
 
