@@ -24,6 +24,12 @@ $(FLOW_DIR)/eco.odb: $(call hashes,flow/eco.tcl $(FLOW_DIR)/route.odb) $(BACKEND
 $(FLOW_DIR)/final.odb: $(call hashes,flow/finish.tcl $(FLOW_DIR)/eco.odb) $(BACKEND_COMMON)
 	$(call openroad_stage,finish)
 
+# Endpoint slacks of the routed database's first extraction, before the ECO
+$(FLOW_DIR)/reports/endpoints_routed.txt: $(call hashes,flow/route_slacks.tcl $(FLOW_DIR)/route.odb) $(BACKEND_COMMON)
+	@mkdir -p $(FLOW_DIR)/logs
+	$(OPENROAD) -no_init -no_splash -exit flow/route_slacks.tcl > $(FLOW_DIR)/logs/route_slacks.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/route_slacks.log; exit 1; }
+
 # -----------------------------------------------------------------------------
 # Own checks on the final layout
 # -----------------------------------------------------------------------------
@@ -114,7 +120,7 @@ backend-check-cases: $(FLOW_DIR)/final.odb $(FLOW_DIR)/groute.odb
 rc-fit: $(FLOW_DIR)/final.odb $(FLOW_DIR)/groute.odb
 	$(OPENROAD) -python -no_init -no_splash -exit flow/rc_fit.py 2>&1 | tee $(FLOW_DIR)/logs/rc_fit.log; test $${PIPESTATUS[0]} -eq 0
 
-margins: $(FLOW_DIR)/final.odb $(FLOW_DIR)/cts.odb $(FLOW_DIR)/groute.odb
+margins: $(FLOW_DIR)/reports/endpoints_routed.txt $(FLOW_DIR)/cts.odb $(FLOW_DIR)/groute.odb
 	$(OPENROAD) -no_init -no_splash -exit flow/margins.tcl 2>&1 | tee $(FLOW_DIR)/logs/margins.log; test $${PIPESTATUS[0]} -eq 0
 
 # The layer RC that the run used, held to requirement 8 on its extraction,
@@ -129,14 +135,16 @@ rc-check: $(FLOW_DIR)/final.odb $(FLOW_DIR)/groute.odb
 	    echo "rc_fit failed the table a quarter high, as it must"; \
 	else tail -5 $(FLOW_DIR)/logs/rc_fit_damaged.log; echo "rc_fit failed without a FAIL line"; exit 1; fi
 
-# The margins that the run carried, held to requirement 9 on its extraction,
-# and the same check with one endpoint made to fail, which it must catch.
-margins-check: $(FLOW_DIR)/final.odb $(FLOW_DIR)/cts.odb $(FLOW_DIR)/groute.odb
+# The margins that the run carried, held to requirement 9 on the first
+# extraction of the routed database, and the same check with one endpoint
+# that meets its margin at global route made to fail on that extraction, which
+# it must catch.
+margins-check: $(FLOW_DIR)/reports/endpoints_routed.txt $(FLOW_DIR)/cts.odb $(FLOW_DIR)/groute.odb
 	MARGINS_RECORD_ONLY=1 RUN_NAME="$(RUN_NAME)" $(OPENROAD) -no_init -no_splash -exit flow/margins.tcl \
 	    2>&1 | tee $(FLOW_DIR)/logs/margins.log; test $${PIPESTATUS[0]} -eq 0
 	@if MARGINS_DAMAGE=1 $(OPENROAD) -no_init -no_splash -exit flow/margins.tcl \
 	    > $(FLOW_DIR)/logs/margins_damaged.log 2>&1; then \
-	    echo "margins passed an endpoint that fails after extraction"; exit 1; \
+	    echo "margins passed an endpoint that fails on the routed extraction"; exit 1; \
 	elif grep '^FAIL' $(FLOW_DIR)/logs/margins_damaged.log; then \
 	    echo "margins failed the damaged endpoint, as it must"; \
 	else tail -5 $(FLOW_DIR)/logs/margins_damaged.log; echo "margins failed without a FAIL line"; exit 1; fi

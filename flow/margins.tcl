@@ -3,7 +3,8 @@
 # =============================================================================
 # Usage: [MARGINS_SEED=1 | MARGINS_RECORD_ONLY=1] [RUN_NAME=name] openroad -no_init -exit flow/margins.tcl
 # Compares every endpoint's setup slack at placement, after the clock tree and
-# at global route with its slack after extraction, and writes
+# at global route with its slack on the first extraction of the routed
+# database, before any ECO repair (flow/route_slacks.tcl), and writes
 # flow/stage_margins.tcl and runs/stage_margins.rst.
 
 source flow/settings.tcl
@@ -61,7 +62,7 @@ proc signed_off {slacks} {
     return [dict filter $slacks script {name slack} {expr {![string match */SCE $name]}}]
 }
 
-set extracted [signed_off [read_slacks $flow_dir/reports/endpoints_extracted.txt]]
+set extracted [signed_off [read_slacks $flow_dir/reports/endpoints_routed.txt]]
 foreach stage $stages {
     set slacks($stage) [signed_off [read_slacks $flow_dir/reports/endpoints_$stage.txt]]
 }
@@ -72,7 +73,7 @@ set write_record [expr {![info exists ::env(MARGINS_DAMAGE)]}]
 if {!$write_record} {
     set victim [lindex [lsort -real -stride 2 -index 1 -decreasing $slacks(groute)] 0]
     dict set extracted $victim -0.100
-    puts "damaged: $victim fails by 0.100 ns after extraction"
+    puts "damaged: $victim fails by 0.100 ns on the routed extraction"
 }
 
 proc percentile {sorted fraction} {
@@ -176,14 +177,14 @@ set lines [list \
     "Stage setup margins" \
     "===================" \
     "" \
-    "Every endpoint's setup slack at the slow corner is recorded at placement, after the clock tree and its repair, and at global route after repair, and compared with its slack on the extracted layout. The loss is the stage's slack less the extracted slack, so a positive loss is slack that the later steps took away. Near-critical endpoints are those within $window ns of failing after extraction. The stage's margin is the larger of their worst loss and their mean loss plus three standard deviations (Sigma), rounded up to 10 ps and never below zero. Met counts the endpoints that reach that margin at the stage, and Missed those of them that fail after extraction. The last three columns do the same for the margin that the run carried (In use), which is the check of the stage margins: Missed in use must be 0. Scan and test enable pins (SCE) are left out, because both sign-off modes hold scan_en and test_mode constant." \
+    "Every endpoint's setup slack at the slow corner is recorded at placement, after the clock tree and its repair, and at global route after repair, and compared with its slack on the first extraction of the routed database, before the ECO repairs anything (flow/route_slacks.tcl). The loss is the stage's slack less the extracted slack, so a positive loss is slack that the later stages took away. Near-critical endpoints are those within $window ns of failing on that extraction. The stage's margin is the larger of their worst loss and their mean loss plus three standard deviations (Sigma), rounded up to 10 ps and never below zero. Met counts the endpoints that reach that margin at the stage, and Missed those of them that fail on the routed extraction. The last three columns do the same for the margin that the run carried (In use), which is the check of the stage margins: Missed in use must be 0. Scan and test enable pins (SCE) are left out, because both sign-off modes hold scan_en and test_mode constant." \
     "" \
     "The table below gives the loss in ns for each stage." \
     "" \
     $rule [table_line $header $widths] $rule]
 foreach row $table { lappend lines [table_line $row $widths] }
 lappend lines $rule "" \
-    "The worst extracted setup slack of this run, enables left out, is [format %+.3f $extracted_worst] ns. [expr {$adopt ? "The margins stand in flow/stage_margins.tcl, from which each stage's repair takes its target." : "These margins are recorded only: flow/stage_margins.tcl keeps the margins that the run used."}]"
+    "The worst setup slack of this run on the routed extraction, enables left out, is [format %+.3f $extracted_worst] ns. [expr {$adopt ? "The margins stand in flow/stage_margins.tcl, from which each stage's repair takes its target." : "These margins are recorded only: flow/stage_margins.tcl keeps the margins that the run used."}]"
 if {$write_record} {
     set handle [open runs/stage_margins.rst w]
     puts $handle [join $lines \n]
@@ -195,16 +196,16 @@ puts [join $lines \n]
 # Check
 # -----------------------------------------------------------------------------
 # Requirement: no endpoint that meets its stage target with the margin in use
-# fails after extraction.
+# fails on the first extraction of the routed database.
 set failures 0
 foreach row $rows {
     lassign $row stage
     set used_missed [lindex $row end]
     if {$used_missed} {
-        puts "FAIL  [dict get $titles $stage]: $used_missed endpoints met the $used_margin($stage) ns margin in use and fail after extraction"
+        puts "FAIL  [dict get $titles $stage]: $used_missed endpoints met the $used_margin($stage) ns margin in use and fail on the routed extraction"
         incr failures
     } else {
-        puts "PASS  [dict get $titles $stage]: every endpoint that met the $used_margin($stage) ns margin in use meets timing after extraction"
+        puts "PASS  [dict get $titles $stage]: every endpoint that met the $used_margin($stage) ns margin in use meets timing on the routed extraction"
     }
 }
 if {$failures} { exit 1 }

@@ -28,20 +28,33 @@ module dmap_capture #(
     // Input registers
     // =========================================================================
 
-    logic        in_valid;
-    logic [3:0]  in_client;
-    logic [31:0] in_value;
-    logic        in_arm;
+    // A capture starts with the first frame whose slot-0 edge comes after the
+    // edge at which the CAP_ARM write takes effect. Client 0's sample of a
+    // frame starts the frame here at the ninth edge after the frame's slot-0
+    // edge, and the command is delayed by ARM_DELAY edges so that arm and
+    // frame start meet here in the order of the write and the slot-0 edge.
+    localparam int ARM_DELAY = 7;
+
+    logic                 in_valid;
+    logic [3:0]           in_client;
+    logic [31:0]          in_value;
+    logic [ARM_DELAY-1:0] arm_delay;
+    logic                 in_arm;
+    logic                 arm_in_flight;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_valid <= 1'b0;
-            in_arm   <= 1'b0;
+            in_valid  <= 1'b0;
+            arm_delay <= '0;
+            in_arm    <= 1'b0;
         end else begin
-            in_valid <= sample_valid;
-            in_arm   <= arm_command;
+            in_valid  <= sample_valid;
+            arm_delay <= {arm_delay[ARM_DELAY-2:0], arm_command};
+            in_arm    <= arm_delay[ARM_DELAY-1];
         end
     end
+
+    assign arm_in_flight = (|arm_delay) | in_arm;
 
     always_ff @(posedge clk) begin
         in_client <= sample_client;
@@ -52,6 +65,9 @@ module dmap_capture #(
     // Capture control
     // =========================================================================
 
+    logic       armed_state;
+    logic       running_state;
+    logic       done_state;
     logic       frame_start;
     logic       last_frame;
     logic [6:0] frame_index;
@@ -61,15 +77,15 @@ module dmap_capture #(
 
     assign frame_start  = in_valid & (in_client == 4'd0);
     assign last_frame   = frame_index == 7'(FRAMES - 1);
-    assign sample_index = frame_start ? (armed ? 7'd0 : frame_index + 7'd1) : frame_index;
+    assign sample_index = frame_start ? (armed_state ? 7'd0 : frame_index + 7'd1) : frame_index;
 
     always_comb begin
         capture_write = 1'b0;
         if (in_valid & ~in_arm) begin
             if (frame_start) begin
-                capture_write = armed | (running & ~last_frame);
+                capture_write = armed_state | (running_state & ~last_frame);
             end else begin
-                capture_write = running;
+                capture_write = running_state;
             end
         end
     end
@@ -79,25 +95,30 @@ module dmap_capture #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            armed       <= 1'b0;
-            running     <= 1'b0;
-            done        <= 1'b0;
-            frame_index <= '0;
+            armed_state   <= 1'b0;
+            running_state <= 1'b0;
+            done_state    <= 1'b0;
+            frame_index   <= '0;
         end else if (in_arm) begin
-            armed   <= 1'b1;
-            running <= 1'b0;
-            done    <= 1'b0;
-        end else if (frame_start & armed) begin
-            armed       <= 1'b0;
-            running     <= 1'b1;
-            frame_index <= '0;
-        end else if (frame_start & running & last_frame) begin
-            running <= 1'b0;
-            done    <= 1'b1;
-        end else if (frame_start & running) begin
+            armed_state   <= 1'b1;
+            running_state <= 1'b0;
+            done_state    <= 1'b0;
+        end else if (frame_start & armed_state) begin
+            armed_state   <= 1'b0;
+            running_state <= 1'b1;
+            frame_index   <= '0;
+        end else if (frame_start & running_state & last_frame) begin
+            running_state <= 1'b0;
+            done_state    <= 1'b1;
+        end else if (frame_start & running_state) begin
             frame_index <= frame_index + 7'd1;
         end
     end
+
+    // The status shows a CAP_ARM from the write on, while it is delayed.
+    assign armed   = armed_state | arm_in_flight;
+    assign running = running_state & ~arm_in_flight;
+    assign done    = done_state & ~arm_in_flight;
 
     // =========================================================================
     // Host read issue

@@ -41,29 +41,47 @@ module dmap_octave #(
     // Input registers and sample delay
     // =========================================================================
 
-    logic        in_valid;
-    logic [3:0]  in_client;
-    logic [15:0] in_value;
-    logic        in_freeze;
-    logic        in_clear;
-    logic        in_frame_load;
-    logic [2:0]  stage_valid;
-    logic [3:0]  stage_client [3];
-    logic [15:0] stage_value [3];
+    // FREEZE, FRAME_LOAD and the end of a clear act on the frames whose slot-0
+    // edge comes after the edge at which they take effect. Client 0's sample
+    // of a frame starts the frame here at the ninth edge after the frame's
+    // slot-0 edge, so FREEZE and FRAME_LOAD pass COMMAND_DELAY flops and the
+    // clear status SLOT_DELAY flops before they meet the frame start, each
+    // then giving its value at the frame's slot-0 edge.
+    localparam int COMMAND_DELAY = 8;
+    localparam int SLOT_DELAY    = 9;
+
+    logic                     in_valid;
+    logic [3:0]               in_client;
+    logic [15:0]              in_value;
+    logic [COMMAND_DELAY-1:0] freeze_delay;
+    logic [COMMAND_DELAY-1:0] frame_load_delay;
+    logic [SLOT_DELAY-1:0]    clearing_delay;
+    logic                     in_freeze;
+    logic                     in_clear;
+    logic                     in_frame_load;
+    logic [2:0]               stage_valid;
+    logic [3:0]               stage_client [3];
+    logic [15:0]              stage_value [3];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            in_valid      <= 1'b0;
-            in_freeze     <= 1'b0;
-            in_clear      <= 1'b0;
-            in_frame_load <= 1'b0;
-            stage_valid   <= '0;
+            in_valid         <= 1'b0;
+            freeze_delay     <= '0;
+            frame_load_delay <= '0;
+            clearing_delay   <= '0;
+            in_freeze        <= 1'b0;
+            in_clear         <= 1'b0;
+            in_frame_load    <= 1'b0;
+            stage_valid      <= '0;
         end else begin
-            in_valid      <= sample_valid;
-            in_freeze     <= freeze;
-            in_clear      <= clear_command;
-            in_frame_load <= frame_load_command;
-            stage_valid   <= {stage_valid[1:0], in_valid};
+            in_valid         <= sample_valid;
+            freeze_delay     <= {freeze_delay[COMMAND_DELAY-2:0], freeze};
+            frame_load_delay <= {frame_load_delay[COMMAND_DELAY-2:0], frame_load_command};
+            clearing_delay   <= {clearing_delay[SLOT_DELAY-2:0], clearing};
+            in_freeze        <= freeze_delay[COMMAND_DELAY-1];
+            in_clear         <= clear_command;
+            in_frame_load    <= frame_load_delay[COMMAND_DELAY-1];
+            stage_valid      <= {stage_valid[1:0], in_valid};
         end
     end
 
@@ -76,6 +94,30 @@ module dmap_octave #(
         stage_value[1]  <= stage_value[0];
         stage_client[2] <= stage_client[1];
         stage_value[2]  <= stage_value[1];
+    end
+
+    // =========================================================================
+    // Frame counter load value
+    // =========================================================================
+
+    // FC takes the value that FRAME_PRESET holds when the FRAME_LOAD write
+    // takes effect, since the load itself waits for the next frame start.
+    logic [32:0] load_value;
+    logic        load_value_clk;
+
+    dmap_clock_gate u_load_value_gate (
+        .clk         (clk),
+        .enable      (frame_load_command | ~rst_n),
+        .test_enable (test_enable),
+        .gated_clk   (load_value_clk)
+    );
+
+    always_ff @(posedge load_value_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_value <= '0;
+        end else begin
+            load_value <= frame_preset;
+        end
     end
 
     // =========================================================================
@@ -113,8 +155,9 @@ module dmap_octave #(
         .freeze               (in_freeze),
         .clear_start          (in_clear),
         .clearing             (clearing),
+        .clearing_at_slot     (clearing_delay[SLOT_DELAY-1]),
         .frame_load           (in_frame_load),
-        .frame_preset         (frame_preset),
+        .frame_preset         (load_value),
         .frame_count          (frame_count),
         .frozen_frame         (frozen_frame),
         .frame_busy           (frame_busy),

@@ -12,6 +12,7 @@ module dmap_octave_schedule (
     input  logic        freeze,
     input  logic        clear_start,
     input  logic        clearing,
+    input  logic        clearing_at_slot,
     input  logic        frame_load,
     input  logic [32:0] frame_preset,
     output logic [32:0] frame_count,
@@ -64,7 +65,9 @@ module dmap_octave_schedule (
         end
     end
 
-    // Frame activity
+    // Frame activity. freeze and clearing_at_slot give their values at the
+    // frame's slot-0 edge; a clear that runs at the frame start also keeps
+    // the frame inactive.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_active <= 1'b0;
@@ -74,7 +77,7 @@ module dmap_octave_schedule (
             if (clear_start) begin
                 frame_active <= 1'b0;
             end else if (frame_start) begin
-                frame_active <= ~clearing & ~freeze;
+                frame_active <= ~clearing & ~clearing_at_slot & ~freeze;
             end
             if (frame_start) begin
                 frozen_frame <= freeze;

@@ -62,18 +62,33 @@ module dmap_tie #(
     // Origin load after a measurement start
     // -------------------------------------------------------------------------
 
-    logic [CLIENTS-1:0] origin_pending;
-    logic               origin_load;
-    logic [CLIENTS-1:0] origin_clock;
-    logic [47:0]        difference;
-    logic [47:0]        tie_full;
+    // Each client loads its origin at its first update whose slot edge comes
+    // after the edge at which the MEAS_START write takes effect. An update is
+    // valid here at the fifth edge after its slot edge, so the command is
+    // delayed by START_DELAY edges before it marks the clients.
+    localparam int START_DELAY = 5;
+
+    logic [START_DELAY-1:0] start_delay;
+    logic [CLIENTS-1:0]     origin_pending;
+    logic                   origin_load;
+    logic [CLIENTS-1:0]     origin_clock;
+    logic [47:0]            difference;
+    logic [47:0]            tie_full;
 
     assign origin_load = update_valid & origin_pending[update_client];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            start_delay <= '0;
+        end else begin
+            start_delay <= {start_delay[START_DELAY-2:0], meas_start};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             origin_pending <= '0;
-        end else if (meas_start) begin
+        end else if (start_delay[START_DELAY-1]) begin
             origin_pending <= '1;
         end else if (origin_load) begin
             origin_pending[update_client] <= 1'b0;
