@@ -299,7 +299,9 @@ class Block:
         self.capture = Capture(clients)
         self.clearing_until = 512
         self.frame_load = False
+        self.load_value = 0
         self.origin_pending = [False] * clients
+        self.origin_edge = 0
         self.edge = 0
         self.bus = {}
         self.pending = []
@@ -321,13 +323,19 @@ class Block:
             self.corr.command(start, stop)
             if start:
                 self.origin_pending = [True] * self.clients
+                self.origin_edge = self.edge
             if value & 4:
                 self.octave_queue.append(("clear", None))
                 self.clearing_until = self.edge + 512
+                # the frame in which a clear starts is not active
+                current = self.frames.get((self.edge - 1) // self.clients)
+                if current is not None:
+                    current["active"] = False
             if value & 8:
                 self.capture.arm()
             if value & 16:
                 self.frame_load = True
+                self.load_value = self.regs.preset
         elif name == "CLIENT_EN":
             self.regs.client_en = value & 0xFFFF
         elif name == "LOOP_GAIN":
@@ -357,6 +365,12 @@ class Block:
         for _ in range(edges):
             self.edge += 1
             e = self.edge
+            # A frame takes the commands written before its slot-0 edge.
+            slot = (e - 1) % self.clients
+            frame = (e - 1) // self.clients
+            if slot == 0:
+                self.frame_start(frame)
+
             for name, value in events.get(e, ()):
                 self.write(name, value)
 
@@ -364,11 +378,6 @@ class Block:
             wrap = tone_before + self.regs.tone_step > MASK32
             self.tone = (tone_before + self.regs.tone_step) & MASK32
             inside = self.corr.edge(wrap)
-
-            slot = (e - 1) % self.clients
-            frame = (e - 1) // self.clients
-            if slot == 0:
-                self.frame_start(frame)
 
             if record is not None and e >= 2:
                 rec = record(e, self)
@@ -393,7 +402,7 @@ class Block:
         if word is not None:
             self.freq[client] = word
             self.words.append((sample_edge + 2, client, frame, word))
-        if self.origin_pending[client]:
+        if self.origin_pending[client] and self.slot_edge(frame, client) > self.origin_edge:
             self.origin[client] = (phase - ref) & MASK48
             self.origin_pending[client] = False
         tie = signed(phase - ref - self.origin[client], 48)
@@ -410,7 +419,7 @@ class Block:
             self.octave_drain()
 
     def frame_start(self, frame):
-        load = self.regs.preset if self.frame_load else None
+        load = self.load_value if self.frame_load else None
         self.frame_load = False
         clearing = self.edge < self.clearing_until
         active = not clearing and not (self.regs.oct_ctrl & 1)
