@@ -297,7 +297,9 @@ class Block:
         self.corr = Correlator(clients)
         self.octave = OctaveEngine(clients)
         self.capture = Capture(clients)
-        self.clearing_until = 512
+        # OCT_CLEARING falls at edge 519 after reset, and 521 edges after an
+        # OCT_CLEAR write; frames whose slot-0 edge comes later are active.
+        self.clearing_until = 520
         self.frame_load = False
         self.load_value = 0
         self.origin_pending = [False] * clients
@@ -326,7 +328,7 @@ class Block:
                 self.origin_edge = self.edge
             if value & 4:
                 self.octave_queue.append(("clear", None))
-                self.clearing_until = self.edge + 512
+                self.clearing_until = self.edge + 522
                 # the frame in which a clear starts is not active
                 current = self.frames.get((self.edge - 1) // self.clients)
                 if current is not None:

@@ -41,14 +41,16 @@ module dmap_octave #(
     // Input registers and sample delay
     // =========================================================================
 
-    // FREEZE, FRAME_LOAD and the end of a clear act on the frames whose slot-0
-    // edge comes after the edge at which they take effect. Client 0's sample
-    // of a frame starts the frame here at the ninth edge after the frame's
-    // slot-0 edge, so FREEZE and FRAME_LOAD pass COMMAND_DELAY flops and the
-    // clear status SLOT_DELAY flops before they meet the frame start, each
-    // then giving its value at the frame's slot-0 edge.
+    // FREEZE, FRAME_LOAD and the start and end of a clear act on frames by
+    // their slot-0 edge. Client 0's sample of a frame starts the frame here
+    // at the ninth edge after the frame's slot-0 edge, so FREEZE and
+    // FRAME_LOAD pass COMMAND_DELAY flops, the clear status SLOT_DELAY flops
+    // and the clear's start CLEAR_DELAY more flops before they meet the frame
+    // starts, which keeps their order against the slot-0 edges. The clear
+    // itself starts at once.
     localparam int COMMAND_DELAY = 8;
     localparam int SLOT_DELAY    = 9;
+    localparam int CLEAR_DELAY   = 7;
 
     logic                     in_valid;
     logic [3:0]               in_client;
@@ -56,6 +58,7 @@ module dmap_octave #(
     logic [COMMAND_DELAY-1:0] freeze_delay;
     logic [COMMAND_DELAY-1:0] frame_load_delay;
     logic [SLOT_DELAY-1:0]    clearing_delay;
+    logic [CLEAR_DELAY-1:0]   clear_delay;
     logic                     in_freeze;
     logic                     in_clear;
     logic                     in_frame_load;
@@ -69,6 +72,7 @@ module dmap_octave #(
             freeze_delay     <= '0;
             frame_load_delay <= '0;
             clearing_delay   <= '0;
+            clear_delay      <= '0;
             in_freeze        <= 1'b0;
             in_clear         <= 1'b0;
             in_frame_load    <= 1'b0;
@@ -78,6 +82,7 @@ module dmap_octave #(
             freeze_delay     <= {freeze_delay[COMMAND_DELAY-2:0], freeze};
             frame_load_delay <= {frame_load_delay[COMMAND_DELAY-2:0], frame_load_command};
             clearing_delay   <= {clearing_delay[SLOT_DELAY-2:0], clearing};
+            clear_delay      <= {clear_delay[CLEAR_DELAY-2:0], in_clear};
             in_freeze        <= freeze_delay[COMMAND_DELAY-1];
             in_clear         <= clear_command;
             in_frame_load    <= frame_load_delay[COMMAND_DELAY-1];
@@ -154,6 +159,7 @@ module dmap_octave #(
         .decision_start       (decision_start),
         .freeze               (in_freeze),
         .clear_start          (in_clear),
+        .frame_clear          (clear_delay[CLEAR_DELAY-1]),
         .clearing             (clearing),
         .clearing_at_slot     (clearing_delay[SLOT_DELAY-1]),
         .frame_load           (in_frame_load),

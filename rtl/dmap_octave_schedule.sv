@@ -11,6 +11,7 @@ module dmap_octave_schedule (
     input  logic        decision_start,
     input  logic        freeze,
     input  logic        clear_start,
+    input  logic        frame_clear,
     input  logic        clearing,
     input  logic        clearing_at_slot,
     input  logic        frame_load,
@@ -41,7 +42,7 @@ module dmap_octave_schedule (
     logic load_now;
     logic frame_clk;
 
-    assign frame_step = frame_active & ~clear_start;
+    assign frame_step = frame_active;
     assign load_now   = load_pending | frame_load;
 
     // Each gate also opens during reset, so that a reset that is already low
@@ -66,15 +67,15 @@ module dmap_octave_schedule (
     end
 
     // Frame activity. freeze and clearing_at_slot give their values at the
-    // frame's slot-0 edge; a clear that runs at the frame start also keeps
-    // the frame inactive.
+    // frame's slot-0 edge, and frame_clear marks a clear that started at or
+    // after it, so the frame in which a clear starts is not counted.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_active <= 1'b0;
             frozen_frame <= 1'b0;
             load_pending <= 1'b0;
         end else begin
-            if (clear_start) begin
+            if (frame_clear) begin
                 frame_active <= 1'b0;
             end else if (frame_start) begin
                 frame_active <= ~clearing & ~clearing_at_slot & ~freeze;
