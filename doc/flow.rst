@@ -986,9 +986,12 @@ Setup is repaired at detailed placement, after the clock tree and at global
 route with a margin from flow/stage_margins.tcl, so that the slack that later
 steps take away is kept in hand. ``make margins`` runs flow/margins.tcl on a
 finished run. It compares every endpoint's setup slack at each of the three
-stages with its slack after extraction, leaving out the scan and test enable
-pins, which both sign-off modes hold constant. The loss is the stage's slack
-less the extracted slack. Over the endpoints that end within 0.5 ns of
+stages with its slack on the first extraction of the routed database, before
+the ECO repairs anything, leaving out the scan and test enable pins, which
+both sign-off modes hold constant. flow/route_slacks.tcl makes that
+extraction from ``route.odb`` with the ECO's rules and writes
+``reports/endpoints_routed.txt``, timed with func.sdc as the final report is.
+The loss is the stage's slack less the routed slack. Over the endpoints that end within 0.5 ns of
 failing, the margin of a stage is the larger of the worst loss and the mean
 loss plus three standard deviations, rounded up to 10 ps and never below
 zero. The second term keeps the scatter in hand for a run whose
@@ -997,9 +1000,12 @@ flow/stage_margins.tcl and its record runs/stage_margins.rst, or the record
 alone with ``MARGINS_RECORD_ONLY=1``. ``make margins-seed`` writes zeros for
 a new block.
 
-No endpoint that meets a stage's margin in use at that stage may fail after
-extraction. ``make margins-check`` applies this rule to a finished run and
-writes the record without changing the table.
+No endpoint that meets a stage's margin in use at that stage may fail on the
+routed extraction. ``make margins-check`` applies this rule to a finished run
+and writes the record without changing the table. It then runs the check
+again with the endpoint that has the most slack at global route made to fail
+on the routed extraction by 0.1 ns, which a layout that passes sign-off can
+have, and fails unless the check reports it.
 
 Releases 1.0 and 1.1 ran with 2.03, 1.70 and 0.94 ns, taken as the worst
 loss of run signoff_third (commit ba1a330), which itself ran with no margin

@@ -124,6 +124,26 @@ The frequency word therefore leaves 5 cycles after the slot edge, inside the
 8-cycle budget, and a client's words are exactly ``CLIENTS`` cycles apart.
 ``fw_valid`` is low in the cycles that carry no word (disabled clients, reset).
 
+A register write takes effect at one ``clk_core`` edge w (section 8.4). A
+command acts only on frames whose slot-0 edge k0 comes after w, and only on
+updates whose slot edge k comes after w, except where the table below says
+otherwise. The table gives the edge, frame or update at which each write
+acts.
+
+====================  ======================================================================
+Write                 Acts on
+====================  ======================================================================
+``MEAS_START``        State, I, Q and ``CORR_CYCLES`` at edge w + 1. Each client's origin at
+                      its first update with k > w
+``MEAS_STOP``         State at edge w + 1
+``CAP_ARM``           Capture from the first frame with k0 > w
+``FRAME_LOAD``        FC at the first frame with k0 > w, with the value that
+                      ``FRAME_PRESET`` holds at edge w
+``OCT_CTRL.FREEZE``   Every frame with k0 > w, until the next write
+``OCT_CLEAR``         The clear from edge w + 1, with the frames of section 7.6
+``SCALE``             Every update with k >= w - 6. The three shifts change together
+====================  ======================================================================
+
 4 Deframer link
 ===============
 
@@ -131,13 +151,13 @@ A record is transferred at an edge where ``dfr_valid`` and ``dfr_ready`` are
 both high. ``dfr_ready`` is high whenever the core is out of reset, so a
 record can be accepted every cycle. The record layout is given below.
 
-=============  =====  ============================================================
-Bits           Name   Meaning
-=============  =====  ============================================================
-[63:60]        CLIENT Client number. Records for a client of ``CLIENTS`` or more are dropped
-[59:16]        -      Ignored
-[15:0]         BYTES  Payload bytes written in one OPU row, unsigned
-=============  =====  ============================================================
+=============  ======  ======================================================================
+Bits           Name    Meaning
+=============  ======  ======================================================================
+[63:60]        CLIENT  Client number. Records for a client of ``CLIENTS`` or more are dropped
+[59:16]        -       Ignored
+[15:0]         BYTES   Payload bytes written in one OPU row, unsigned
+=============  ======  ======================================================================
 
 Each client has a 48-bit cumulative byte count W, which wraps modulo 2^48 and
 resets to 0. Every accepted record adds BYTES to its client's W.
@@ -151,17 +171,18 @@ resets to 0. Every accepted record adds BYTES to its client's W.
 The fixed-point formats are given below. A phase is in bytes of the client's
 payload, with 24 fractional bits.
 
-================  ======  =============  ==============================================
-Quantity          Bits    Format         Meaning
-================  ======  =============  ==============================================
-W                 48      unsigned int   Cumulative payload bytes
-Phase P           48      UQ24.24 mod    NCO phase in bytes, wraps modulo 2^24 bytes
-Integrator I      48      signed, Q24.24 Frequency in bytes per update, two's complement
-Error e           48      signed, Q24.24 Phase error in bytes
-Frequency word F  32      UQ8.24         Bytes per update
-Reference R       48      UQ24.24 mod    Reference phase in bytes
-TIE               48      signed, Q24.24 Time interval error in bytes
-================  ======  =============  ==============================================
+================  ======  ===============  ===============================================
+Quantity          Bits    Format           Meaning
+================  ======  ===============  ===============================================
+W                 48      unsigned int     Cumulative payload bytes
+Phase P           48      UQ24.24 mod      NCO phase in bytes, wraps modulo 2^24 bytes
+Integrator I      48      signed, Q24.24   Frequency in bytes per update, two's complement
+Error e           48      signed, Q24.24   Phase error in bytes
+Frequency word F  32      UQ8.24           Bytes per update
+Reference R       48      UQ24.24 mod      Reference phase in bytes
+TIE               48      signed, Q24.24   Time interval error in bytes
+Origin O          48      signed, Q24.24   TIE origin in bytes
+================  ======  ===============  ===============================================
 
 5.2 Update
 ----------
@@ -192,12 +213,14 @@ and the programmed frequency. The contexts reset to zero.
 
 TIE = (P_new - R - O) mod 2^48, read as a signed number, where P_new is the
 new phase of the update, R the sampled reference phase and O the client's TIE
-origin. Origins reset to 0. After a ``MEAS_START`` command each client's
-origin is loaded at its next update with P_new - R, so its first TIE after the
-command is 0.
+origin. Origins reset to 0. After a ``MEAS_START`` write each client's origin
+is loaded with P_new - R at its first update after the write (section 3), so
+the TIE of that update is 0.
 
 Each TIE sample is scaled for three users by an arithmetic right shift and
-saturation to a signed width. The shifts are fields of ``SCALE``.
+saturation to a signed width. The shifts are fields of ``SCALE`` and are
+applied at edge k + 7 of the update with slot edge k, so a write reaches the
+updates of section 3.
 
 ==========  ===========  =====  ============================
 User        Shift        Width  Symbol
@@ -245,14 +268,17 @@ RUN        Samples are accumulated
 STOPPING   ``MEAS_STOP`` was written. Samples are still accumulated
 =========  ===================================================================
 
-A wrap is an edge at which T + ``TONE_STEP`` overflows 2^32. At the first
-wrap after ``MEAS_START`` the state moves from ARMED to RUN, and at the first
-wrap after ``MEAS_STOP`` from STOPPING to IDLE. A sample belongs to the window
+A wrap is an edge at which T + ``TONE_STEP`` overflows 2^32. ``MEAS_START``
+and ``MEAS_STOP`` change the state one edge after the write (section 3), and
+a wrap at that edge does not count for them. At the first wrap after it the
+state moves from ARMED to RUN, or from STOPPING to IDLE. A sample belongs to
+the window
 when its tone phase is sampled at an edge at which the state after the edge
 is RUN or STOPPING, so both ends of the window lie on wraps and I and Q cover
 whole tone periods. ``CORR_CYCLES`` counts the edges inside the window.
-``STATUS.MEAS_BUSY`` stays high until the last sample of the window has been
-added, and I and Q are stable once it is low.
+``STATUS.MEAS_BUSY`` is high in ARMED, RUN and STOPPING, and after that until
+the last sample of the window has been added. I and Q are stable once it is
+low.
 
 7 Octave engine
 ===============
@@ -274,8 +300,13 @@ a valid block completes at level L, the level's statistics are updated:
 #. MTIE = max(MTIE, block max - block min), as a 16-bit unsigned number.
 #. If the level has completed two valid blocks before, the second difference
    d = avg - 2 x prev1 + prev2 is formed and d^2 is added to the TDEV
-   accumulator, and the level's term count (``OCT_TERMS``) goes up by one.
+   accumulator.
 #. prev2 = prev1, and prev1 = avg.
+
+The level's term count ``OCT_TERMS`` is shared by all clients. It goes up by
+one for each valid block of the level that completes after two valid blocks
+before it (section 7.3), so it equals the number of terms in each client's
+TDEV accumulator of the level.
 
 The TDEV accumulator is 48 bits unsigned and saturates at 2^48 - 1, which
 means overflow. Its worst-case time to overflow at level L, with every term at
@@ -289,8 +320,9 @@ clear the memory in time. ``OCT_TERMS`` counters are 32 bits and saturate.
 ------------------------------
 
 A 33-bit frame counter FC counts active frames. A frame is active when the
-engine is neither clearing nor frozen. FC increments at the end of every
-active frame and does not change otherwise. FC resets to 0 and can be loaded
+engine is neither clearing nor frozen at its slot-0 edge and no clear starts
+during it (section 7.6). FC increments at the end of every active frame and
+does not change otherwise. FC resets to 0 and can be loaded
 by the host (``FRAME_PRESET``, ``FRAME_LOAD``). The value of FC during a frame
 decides what every client does in that frame, with m = FC[31:1]:
 
@@ -354,8 +386,9 @@ Word    Bits      Field               Format
 7.5 Freeze
 ----------
 
-``OCT_CTRL.FREEZE`` is sampled at each frame start. A frame that starts with
-it set is not active, so no entry changes and FC holds. ``STATUS.OCT_FROZEN``
+``OCT_CTRL.FREEZE`` is sampled at each frame's slot-0 edge, so a write acts
+on the frames that start after it (section 3). A frame that starts with it
+set is not active, so no entry changes and FC holds. ``STATUS.OCT_FROZEN``
 shows that the engine is frozen and the memory can be read as one set.
 
 7.6 Clear
@@ -363,9 +396,15 @@ shows that the engine is frozen and the memory can be read as one set.
 
 The clear writes zero to all 512 entries in 512 cycles and clears the flags
 and counts of section 7.3 and ``OCT_TERMS``. It starts when the core leaves
-reset and on ``OCT_CLEAR``. While it runs ``STATUS.OCT_CLEARING`` is high and
-no frame is active. Normal updates resume at the first frame start after it
-ends.
+reset and on ``OCT_CLEAR``. ``STATUS.OCT_CLEARING`` is high while it runs and
+its last writes drain: after an ``OCT_CLEAR`` write at edge w, from edge w + 1
+to edge w + 521, and after reset until edge 519 after the core leaves reset.
+An ``OCT_CLEAR`` written while a clear runs starts it again from entry 0.
+
+The frame during which the clear starts (k0 <= w < k0 + ``CLIENTS``) is not
+active, and neither is any frame whose slot-0 edge comes before
+``OCT_CLEARING`` falls or at that edge. Normal updates resume with the first
+frame whose slot-0 edge comes after it.
 
 8 Capture
 =========
@@ -373,12 +412,19 @@ ends.
 8.1 Function
 ------------
 
-``CAP_ARM`` arms a capture, which starts at the next frame start and stores
-y (section 6.1) of every client for 128 frames. Sample j (0 to 127) of client
-c is the one from the j-th frame of the capture. ``STATUS`` shows the capture
-armed, running and done. A new ``CAP_ARM`` restarts the capture. The memory is
-not cleared by reset, so samples not yet written read as whatever the memory
-holds.
+``CAP_ARM`` arms a capture, which starts with the first frame that starts
+after the write (section 3) and stores y (section 6.1) of every client for
+128 frames. Sample j (0 to 127) of client c is the one from the j-th frame of
+the capture. ``STATUS`` shows the capture armed, running and done. From the
+edge after the write until the first frame starts it reads armed, and
+neither running nor done. A new ``CAP_ARM`` restarts the capture. The memory
+is not cleared by reset, so samples not yet written read as whatever the
+memory holds.
+
+With ``MEAS_START`` and ``CAP_ARM`` in one write at edge w, sample 0 is 0
+exactly for the clients whose first update after the write falls in the
+capture's first frame. These are clients 0 to w - k0, where k0 is the last
+slot-0 edge at or before w.
 
 Capture memory k holds the clients of parity k. Sample j of client c is stored
 in memory c mod 2 at address (c >> 1) x 64 + (j >> 1), in bits [31:0] for an
@@ -457,12 +503,17 @@ First request after the core reset ends           Completes normally when presen
 ----------------
 
 Addresses are word addresses. A read of an unmapped address, a write to an
-unmapped or read-only address and an octave read during the clear complete
-with ``reg_err`` and have no effect. ``reg_rdata`` is undefined when
-``reg_err`` is high. Values wider than 32 bits are read through a snapshot:
-reading a ``_LO`` word latches the value's upper bits into the single
-snapshot register, which every ``_HI`` address returns, sign extended for
-signed values and zero extended otherwise.
+unmapped or read-only address and a read of octave word 0 during the clear
+complete with ``reg_err`` and have no effect. ``reg_rdata`` is undefined when
+``reg_err`` is high. Bits that no field names read as 0, and writes to them
+are ignored.
+
+Values wider than 32 bits are read through a snapshot. Reading a ``_LO`` word
+latches the value's upper bits into the single snapshot register, sign
+extended if the value is signed and zero extended otherwise. Every ``_HI``
+address except ``FRAME_PRESET_HI`` returns the snapshot, so ``FRAME_HI``
+holds FC[32] after a ``FRAME_LO`` read. ``FRAME_PRESET_HI`` is a register of
+its own.
 
 9.2 Global registers
 --------------------
@@ -486,17 +537,19 @@ Address  Name              Acc   Reset        Fields
                                               [10] CAP_DONE
 0x0008   OCT_CTRL          RW    0            [0] FREEZE
 0x0009   FRAME_LO          RO    0            FC[31:0]
-0x000A   FRAME_HI          RO    0            [0] FC[32]
+0x000A   FRAME_HI          RO    0            Snapshot, [0] FC[32] after a FRAME_LO read
 0x000B   FRAME_PRESET_LO   RW    0            [31:0] value loaded into FC[31:0]
 0x000C   FRAME_PRESET_HI   RW    0            [0] value loaded into FC[32]
 0x000D   CORR_CYCLES       RO    0            [31:0] edges inside the measurement window
 0x000E   SNAPSHOT_HI       RO    0            [31:0] snapshot register
 =======  ================  ====  ===========  =====================================================
 
-COMMAND bits act once per write. If ``MEAS_START`` and ``MEAS_STOP`` are set
-together, ``MEAS_STOP`` is ignored. ``FRAME_LOAD`` loads FC at the next frame
-start. ``MEAS_START`` in any state clears I, Q and ``CORR_CYCLES`` and moves
-to ARMED. ``MEAS_STOP`` acts only in RUN.
+COMMAND bits act once per write, at the edges given in section 3. If
+``MEAS_START`` and ``MEAS_STOP`` are set together, ``MEAS_STOP`` is ignored.
+``FRAME_LOAD`` loads FC at the first frame that starts after the write, with
+the value that ``FRAME_PRESET`` holds when the write takes effect.
+``MEAS_START`` in any state clears I, Q and ``CORR_CYCLES`` and moves to
+ARMED. ``MEAS_STOP`` acts only in RUN.
 
 9.3 Per-client registers
 ------------------------
@@ -530,13 +583,13 @@ Offset 0xF and clients of ``CLIENTS`` or more are unmapped.
 
 The memory and counter windows are listed below.
 
-================  ====================================================
-Address           Content
-================  ====================================================
-0x0200 + L        ``OCT_TERMS`` of level L (RO), L = 0 to 31
-0x1000 + 8e + n   Word n (0 to 5) of octave entry e (RO)
-0x2000 + 128c + j Capture sample j of client c (RO)
-================  ====================================================
+==================  ====================================================
+Address             Content
+==================  ====================================================
+0x0200 + L          ``OCT_TERMS`` of level L (RO), L = 0 to 31
+0x1000 + 8e + n     Word n (0 to 5) of octave entry e (RO)
+0x2000 + 128c + j   Capture sample j of client c (RO)
+==================  ====================================================
 
 Octave words 6 and 7 are unmapped, and so are capture samples of clients of
 ``CLIENTS`` or more. Octave entries of such clients stay mapped and read as

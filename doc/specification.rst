@@ -88,15 +88,12 @@ at k + 9 + ``CLIENTS``.
 The memories are kit macros, listed below with the figures that set the
 pipeline around them (slow corner, 1.08 V, 125 C, from the kit's Liberty).
 
-==================  ==================================  ====  ==============  ===========
-Use                 Macro                               Qty   Clock to output Hold of
-                                                                              addr, data
-==================  ==================================  ====  ==============  ===========
-Octave memory       ``RM_IHPSG13_2P_512x32_c2_bm_bist``  6     6.6 to 6.9 ns   0.85 to
-                                                                              1.03 ns
-Capture memory      ``RM_IHPSG13_1P_512x64_c2_bm_bist``  2     6.6 to 6.9 ns   0.85 to
-                                                                              1.03 ns
-==================  ==================================  ====  ==============  ===========
+==================  ===================================  ====  ===============  ==================
+Use                 Macro                                Qty   Clock to output  Hold of addr, data
+==================  ===================================  ====  ===============  ==================
+Octave memory       ``RM_IHPSG13_2P_512x32_c2_bm_bist``  6     6.6 to 6.9 ns    0.85 to 1.03 ns
+Capture memory      ``RM_IHPSG13_1P_512x64_c2_bm_bist``  2     6.6 to 6.9 ns    0.85 to 1.03 ns
+==================  ===================================  ====  ===============  ==================
 
 Read data is registered in the wrapper at the macro pins, with no logic ahead
 of the flop. With 8.695 ns of period this leaves about 1.1 ns for the read

@@ -1,5 +1,5 @@
 Clock tree insertion and SRAM clock lead
-=======================================
+========================================
 
 These runs built the clk_core and clk_reg trees on the placed full design
 (9,864 clk_core registers, 124 clock gates, 8 SRAMs, 14 SRAM clock pins) and

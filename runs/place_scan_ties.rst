@@ -20,12 +20,12 @@ without a reset takes a ``sg13g2_tiehi`` on ``RESET_B``, and every idle SRAM
 test input a ``sg13g2_tielo``. After global placement each tie cell now
 drives up to eight pins within a 25 um square.
 
-=====================  ======  =====
-Figure                 Before  After
-=====================  ======  =====
-Flops on another clock 2       0
-Tie cells              5,981   1,853
-=====================  ======  =====
+======================  ======  =====
+Figure                  Before  After
+======================  ======  =====
+Flops on another clock  2       0
+Tie cells               5,981   1,853
+======================  ======  =====
 
 Tie fanout was not judged against the sign-off limit of 8 beyond the flow's
 own grouping.
