@@ -676,6 +676,18 @@ module derby_dmap_tb;
   int last_request_edge = 0;
   int last_ack_edge = 0;
 
+  // core edge count at each clk_reg edge, and the clk_reg edges before the
+  // last request and its acknowledge
+  int reg_edges = 0;
+  int core_at_reg [64];
+  int request_reg_edge = 0;
+  int ack_reg_edge = 0;
+
+  always @(posedge clk_reg) begin : register_edges
+    reg_edges++;
+    core_at_reg[reg_edges % 64] = core_e;
+  end
+
   // One process drives every access; the tasks below hand it an operation
   // and wait for it, which keeps the code at each call small.
   typedef enum int {OP_RAW, OP_WRITE, OP_READ, OP_EXPECT, OP_REFUSED} host_op_t;
@@ -701,6 +713,7 @@ module derby_dmap_tb;
         @(negedge clk_reg);
       chained = 1'b0;
       last_request_edge = core_e;
+      request_reg_edge = reg_edges;
       reg_req <= 1'b1;
       reg_we <= op_we;
       reg_addr <= op_addr;
@@ -717,6 +730,7 @@ module derby_dmap_tb;
           break;
         if (reg_ack === 1'b1) begin
           last_ack_edge = core_e;
+          ack_reg_edge = reg_edges;
           last_acked = 1'b1;
           last_err = reg_err;
           op_rdata = reg_rdata;
@@ -816,6 +830,22 @@ module derby_dmap_tb;
   task automatic host_idle(int cycles);
     repeat (cycles) @(negedge clk_reg);
   endtask
+
+  // Core edges at which the last write may have taken effect. The request
+  // level is a register behind the port flop of reg_req, since it must fall
+  // between back-to-back requests, so it rises at the second clk_reg edge
+  // after the request at the earliest; two clk_core flops follow before the
+  // access. The acknowledge level rises no earlier than the write and passes
+  // two clk_reg flops before the flop of reg_ack.
+  function automatic void write_window(output int first, output int last);
+    first = core_at_reg[(request_reg_edge + 2) % 64] + 3;
+    last = core_at_reg[(ack_reg_edge - 2) % 64];
+  endfunction
+
+  // slot-0 edges after edge `after`, up to and including edge `upto`
+  function automatic int frame_starts(int after, int upto);
+    return (upto - 1) / CLIENTS - (after - 1) / CLIENTS;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Resets
@@ -1814,6 +1844,107 @@ module derby_dmap_tb;
     check(refused >= 8, $sformatf("%s: only %0d octave reads refused during the clear", what, refused));
   endtask
 
+  // FREEZE and FRAME_LOAD, each stepped one edge at a time against the frame
+  // and paired with a write placed so that no slot-0 edge falls inside its
+  // window. FC counts the frames whose slot-0 edge lies between the two
+  // writes, and level 0 of a client changes only when one of them had FC even.
+  logic [31:0] frozen_fc = '0;
+  logic [63:0] frozen_entry = '0;
+
+  task automatic read_frozen(output logic [31:0] fc, output logic [63:0] entry);
+    reg_read(A_FRAME_LO, fc);
+    reg_read(A_OCTAVE + 16'(8 * 32 * 5), entry[31:0]);
+    reg_read(A_OCTAVE + 16'(8 * 32 * 5 + 3), entry[63:32]);
+  endtask
+
+  // Write from core edge `target` on. At the bridge's usual latency a target
+  // 8 edges into a frame keeps the slot-0 edges out of the window; a window
+  // that still holds one only widens the allowed count by a frame.
+  task automatic write_from(int target, logic [15:0] addr, logic [31:0] data, output int first, output int last);
+    wait_core_edge(target);
+    reg_write(addr, data);
+    write_window(first, last);
+  endtask
+
+  function automatic int clear_target();
+    return frame_edge((core_e - 1) / CLIENTS + 1, 8);
+  endfunction
+
+  function automatic int stepped_target(int step);
+    return frame_edge((core_e - 1) / CLIENTS + 2) + step - 1;
+  endfunction
+
+  // Frames run from the write in from_first..from_last to the freeze in
+  // to_first..to_last, counted from FC and checked against level 0
+  task automatic check_active(string what, int from_first, int from_last, int to_first, int to_last,
+                              logic [31:0] base, bit loaded);
+    logic [31:0] fc;
+    logic [63:0] entry;
+    int low;
+    int high;
+    int count;
+    bit changed;
+    wait_core_edge(to_last + 3 * CLIENTS);
+    read_frozen(fc, entry);
+    low = frame_starts(from_last, to_first);
+    high = frame_starts(from_first, to_last);
+    count = int'(fc - base);
+    check(count >= low && count <= high,
+          $sformatf("%s: FC moved by %0d; writes %0d..%0d and %0d..%0d edges after slot 0 allow %0d..%0d", what,
+                    count, (from_first - 1) % CLIENTS, (from_first - 1) % CLIENTS + from_last - from_first,
+                    (to_first - 1) % CLIENTS, (to_first - 1) % CLIENTS + to_last - to_first, low, high));
+    if (!loaded) begin
+      changed = count >= 2 || count == 1 && !frozen_fc[0];
+      check((entry != frozen_entry) == changed,
+            $sformatf("%s: level 0 of client 5 %s over %0d active frames from FC %0d", what,
+                      entry != frozen_entry ? "changed" : "held", count, frozen_fc));
+    end
+    frozen_fc = fc;
+    frozen_entry = entry;
+  endtask
+
+  task automatic freeze_sweep(int points);
+    logic [31:0] preset;
+    int start_first;
+    int start_last;
+    int stop_first;
+    int stop_last;
+    timebase = TIMEBASE_HASH;
+    hash_key = 64'h71D4_0E5B;
+    hash_quiet = 0;
+    traffic = TRAFFIC_NONE;
+    words_mode = WORDS_ANY;
+    // OCT_SHIFT 32 leaves a random x at every level-0 update
+    reg_write(A_SCALE, 32'd32);
+    reg_write(A_CLIENT_EN, 32'h0000_FFFF);
+    wait_frame(core_e / CLIENTS + 4);
+    reg_write(A_OCT_CTRL, 32'd1);
+    wait_frame(core_e / CLIENTS + 3);
+    read_frozen(frozen_fc, frozen_entry);
+    for (int i = 0; i < points; i++) begin
+      // unfreeze stepped
+      write_from(stepped_target(i), A_OCT_CTRL, 32'd0, start_first, start_last);
+      write_from(clear_target() + CLIENTS, A_OCT_CTRL, 32'd1, stop_first, stop_last);
+      check_active("unfreeze", start_first, start_last, stop_first, stop_last, frozen_fc, 1'b0);
+
+      // freeze stepped
+      write_from(clear_target(), A_OCT_CTRL, 32'd0, start_first, start_last);
+      write_from(stepped_target(i), A_OCT_CTRL, 32'd1, stop_first, stop_last);
+      check_active("freeze", start_first, start_last, stop_first, stop_last, frozen_fc, 1'b0);
+
+      // FRAME_LOAD stepped, with FRAME_PRESET rewritten right behind it
+      preset = 32'(hash32(i + 977)) >> 1;
+      reg_write(A_PRESET_LO, preset);
+      reg_write(A_OCT_CTRL, 32'd0);
+      host_chain = 1'b1;
+      write_from(stepped_target(i), A_COMMAND, CMD_LOAD, start_first, start_last);
+      host_chain = 1'b0;
+      reg_write(A_PRESET_LO, ~preset);
+      write_from(clear_target(), A_OCT_CTRL, 32'd1, stop_first, stop_last);
+      check_active("frame load", start_first, start_last, stop_first, stop_last, preset, 1'b1);
+    end
+  endtask
+
   task automatic run_clear_read();
     int entry;
     int first_frame;
@@ -1912,6 +2043,7 @@ module derby_dmap_tb;
     host_idle(300);
     reg_expect(A_STATUS, 32'h0, ST_CLEARING, "STATUS after the clear that follows reset");
     reg_expect(A_OCTAVE + 16'(8 * 100), 32'h0, 32'hFFFF_FFFF, "octave read after the clear that follows reset");
+    freeze_sweep(24);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1936,6 +2068,63 @@ module derby_dmap_tb;
             $sformatf("capture of absent client %0d sample %0d: reg_err %0d data %08h, before %0d %08h", client,
                       sample, err, data, absent_refused[client][sample], absent_seen[client][sample]));
     end
+  endtask
+
+  // MEAS_START and CAP_ARM in one write, stepped one edge at a time against
+  // the frame. With a random reference and SCALE 0, sample 0 is 0 exactly for
+  // the clients whose origin is loaded in the capture's first frame: clients
+  // 0 to d for a write d edges after a slot-0 edge.
+  task automatic arm_sweep(int points);
+    logic [31:0] data;
+    int first;
+    int last;
+    int length;
+    int offset;
+    logic [15:0] zeros;
+    bit prefix;
+    bit allowed;
+    bit seen [CLIENTS + 1];
+    int origin;
+    timebase = TIMEBASE_HASH;
+    hash_key = 64'h2F6B_91C3;
+    hash_quiet = 0;
+    traffic = TRAFFIC_NONE;
+    words_mode = WORDS_ANY;
+    reg_write(A_SCALE, 32'h0);
+    reg_write(A_CLIENT_EN, 32'h0000_FFFF);
+    foreach (seen[n])
+      seen[n] = 1'b0;
+    for (int i = 0; i < points; i++) begin
+      origin = frame_edge((core_e - 1) / CLIENTS + 2);
+      wait_core_edge(origin + i - 1);
+      reg_write(A_COMMAND, CMD_START | CMD_CAP_ARM);
+      write_window(first, last);
+
+      // sample 0 of every client, once the first frame is stored
+      wait_core_edge(last + 3 * CLIENTS + 8);
+      length = 0;
+      zeros = '0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        reg_read(A_CAPTURE + 16'(128 * c), data);
+        zeros[c] = data == 32'h0;
+        if (zeros[c] && length == c)
+          length++;
+      end
+      allowed = 1'b0;
+      for (int e = first; e <= last; e++)
+        allowed |= (e - 1) % CLIENTS == length - 1;
+      offset = (first - 1) % CLIENTS;
+      prefix = length > 0 && zeros == (16'd1 << length) - 1;
+      check(prefix, $sformatf("arm sweep: sample 0 is 0 for clients %03h, no prefix; write %0d..%0d edges after slot 0",
+                              zeros, offset, offset + last - first));
+      check(!prefix || allowed,
+            $sformatf("arm sweep: sample 0 is 0 for clients 0..%0d; write %0d..%0d edges after slot 0", length - 1,
+                      offset, offset + last - first));
+      if (prefix)
+        seen[length] = 1'b1;
+    end
+    for (int n = 1; n <= CLIENTS; n++)
+      check(seen[n], $sformatf("arm sweep: no write gave sample 0 zero for clients 0..%0d alone", n - 1));
   endtask
 
   task automatic run_capture();
@@ -2006,6 +2195,7 @@ module derby_dmap_tb;
     for (int c = 0; c < CLIENTS; c++)
       for (int j = c % 2; j < 128; j += 17)
         reg_expect(A_CAPTURE + 16'(128 * c + j), capture_seen[c][j], 32'hFFFF_FFFF, "capture kept through reset");
+    arm_sweep(36);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2604,12 +2794,12 @@ module derby_dmap_tb;
       "octave":        watchdog_us = 1650.0;
       "wrap":          watchdog_us = 1500.0;
       "reset_sweep":   watchdog_us = 1350.0;
-      "clear_read":    watchdog_us = 250.0;
+      "clear_read":    watchdog_us = 500.0;
       "recovery":      watchdog_us = 200.0;
       "integrator":    watchdog_us = 60.0;
       "tone":          watchdog_us = 1050.0;
       "regmap":        watchdog_us = 330.0;
-      "capture":       watchdog_us = 820.0;
+      "capture":       watchdog_us = 1050.0;
       "turnaround":    watchdog_us = 460.0;
       "reset_traffic": watchdog_us = 540.0;
       default: ;
