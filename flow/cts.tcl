@@ -750,24 +750,28 @@ dict for {inst terms} $sram_clock_pins {
         if {[octave_side $rows [expr {$y / double($dbu)}]] ne $pin_side} continue
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
         set beside [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 5.0}]]
-        set repeat {}
-        set repeat_delay 0.0
-        if {$distance > $repeat_limit} {
-            set repeat [list [expr {([lindex $beside 0] + [lindex $location 0]) / 2.0}] \
-                [expr {([lindex $beside 1] + [lindex $location 1]) / 2.0}]]
-            set repeat_delay [dict get $buffer_delay sg13g2_buf_16]
-        }
+        set midway [list [expr {([lindex $beside 0] + [lindex $location 0]) / 2.0}] \
+            [expr {([lindex $beside 1] + [lindex $location 1]) / 2.0}]]
+        # A long branch needs its repeater. A short one may take it too, as
+        # one more stage: in run release_1_2 the octave flops arrived at
+        # 2.30 ns and the longest short branch from the channel's taps left
+        # octave SRAMs 4 and 5 leading by 1.06 ns against an aim of 0.83.
+        set repeats [list [list $midway [dict get $buffer_delay sg13g2_buf_16]]]
+        if {$distance <= $repeat_limit} { set repeats [linsert $repeats 0 {{} 0.0}] }
         dict for {master delay} $buffer_delay {
             if {$distance <= $stub_limit} {
                 lappend branches [list $net_name "" {} {} $master [expr {$at + $delay + $wire_delay * $distance}] ""]
             }
             set feed_masters [expr {$distance > $strong_feed_limit ? {sg13g2_buf_16} : {sg13g2_buf_8 sg13g2_buf_16}}]
-            foreach feed_master $feed_masters {
-                set guess [expr {$at + [dict get $buffer_delay $feed_master] + $repeat_delay + $delay + $wire_delay * $distance}]
-                lappend branches [list $net_name $feed_master $beside $repeat $master $guess ""]
-                foreach trim_master $trim_masters {
-                    lappend branches [list $net_name $feed_master $beside $repeat $master \
-                        [expr {$guess + [dict get $trim_delay $trim_master]}] $trim_master]
+            foreach option $repeats {
+                lassign $option repeat repeat_delay
+                foreach feed_master $feed_masters {
+                    set guess [expr {$at + [dict get $buffer_delay $feed_master] + $repeat_delay + $delay + $wire_delay * $distance}]
+                    lappend branches [list $net_name $feed_master $beside $repeat $master $guess ""]
+                    foreach trim_master $trim_masters {
+                        lappend branches [list $net_name $feed_master $beside $repeat $master \
+                            [expr {$guess + [dict get $trim_delay $trim_master]}] $trim_master]
+                    }
                 }
             }
         }
