@@ -523,7 +523,10 @@ macro within 0.03 ns of its aim, and tries again those that drift more than
 0.05 ns from it in later rounds. A feed over 400 um is driven by ``sg13g2_buf_16``
 alone, because in run signoff_fifth a repeater fed by ``sg13g2_buf_8`` over
 about 700 um saw 0.519 ns of slew at its input. A feed over 800 um also gets a
-``sg13g2_buf_16`` repeater halfway. A branch may also carry a trim buffer
+``sg13g2_buf_16`` repeater halfway, and a shorter feed may take one as a
+further stage: in run release_1_2 the octave flops arrived at 2.30 ns, and
+without it octave SRAMs 4 and 5 led by 1.06 ns against their 0.83 ns aim,
+where with it every lead settled. A branch may also carry a trim buffer
 (``sg13g2_buf_4`` or ``sg13g2_buf_8``) beside the macro's buffer, one light
 stage more: in the first attempt of run release_1_0 the taps near capture
 SRAM 0 gave either 0.857 ns or under 0.4 ns, and the macro never settled;
