@@ -88,3 +88,8 @@ route_nofill,2026-12-28,82eaba2,route,,,,0,0,2349779,lead_aims' global route wit
 eco_calls,2026-12-28,36d5db7,eco,0.408,,0.045,,0,,ECO with one router call a round and antennas once after the rounds on route_nofill's routed database: one round (250 nets) and two antenna rounds in 1 h 44 min beside a second ECO; clean; SRAM leads 8 of 14 outside (octave SRAMs 0 2 5 at 0.816 to 0.819 ns and 3 at 0.803 ns)
 eco_calls,2026-12-28,66c6a4a,eco-repeat,,,,,,,make eco-repeat with ECO_FIRST on route_nofill's routed database: selftest failed the moved component and the two ECO DEFs were equal (186725 components)
 trial_a12,2026-12-28,d4e2bf0,groute,-0.02,-0.11,0.07,0,,2332501,global route stage of d4e2bf0 (diode repair outside an incremental global route) on trial_a12's tree database alone on the machine: 807 s; 83 diodes (60 antenna nets on global routes to 4 then DPL-0036 and legalization); 0 clock target misses
+release_1_2,2026-12-28,1ed9f45,groute,,,,0,,,make signoff RECORD=1 from an empty build; global route stopped on octave SRAM leads 1.13 to 1.19 ns (targets 0.83 to 1.05); the tree stage had left octave SRAMs 3 4 5 at 0.97 to 1.08 ns
+release_1_2,2026-12-28,3f0b48e,groute,-0.05,-0.09,0.10,0,,,make signoff RECORD=1 started again in the same clone and build after the tree stage's repeater option; stages before the tree rebuilt nothing; tree 6 min 28 s with every lead settled; global route 7 min 42 s; 0 clock target misses
+release_1_2,2026-12-28,3f0b48e,route,,,,0,0,,detailed route 61 min and two antenna rounds (29 and 1 nets); stage 77 min
+release_1_2,2026-12-28,3f0b48e,eco,0.184,,0.026,,,,routed extraction -0.063 ns with 99 slew and 3 capacitance misses; one round (185 nets rerouted) and one antenna repair (14 nets); 75 min; last extraction clean; SRAM leads 5 of 14 outside
+release_1_2,2026-12-28,3f0b48e,signoff,0.184,,0.026,0,0,1139313,SIGNOFF FAIL: goals (die 4157513 um2 against 4139320); 27 groups passed; power 85.29 mW; make signoff: 12 passed 3 failed (clock-checks on SRAM leads; margins; signoff)

@@ -16,10 +16,10 @@ port configures the block and reads its results. The block is built by the
 project's own Yosys and OpenROAD Tcl flow, one script per stage, driven by
 make.
 
-![Final layout of run release_1_1_b](runs/layout.png)
+![Final layout of run release_1_2](runs/layout.png)
 
 The picture is drawn by flow/layout_image.py from the final layout of run
-release_1_1_b. The six octave SRAMs sit in two rows along the north edge
+release_1_2. The six octave SRAMs sit in two rows along the north edge
 with the fenced octave engine (orange) between them, the main logic (blue)
 fills the middle band, the two capture SRAMs sit on the south edge, and the
 clock tree's cells are drawn as dots.
@@ -31,24 +31,31 @@ of the machine's `signoff` is signed off.
 
 | Release | Commit | Run | Verdict | Open |
 |---|---|---|---|---|
+| 1.2 (not signed off) | 3f0b48e (1ed9f45 to detailed placement), records at the commit that adds runs/release_1_2.rst | release_1_2 | SIGNOFF FAIL: goals, die 4,157,513 um2 against at most 4,139,320; 27 groups passed (runs/release_1_2.rst) | die area; own insertion check (5 of 14 SRAM clock pins outside); stage-margin check |
 | 1.1 | b2aa77d (stages before the ECO), 47fee50 (ECO and later), records 0598bbf | release_1_1_b | `signoff run --release -j 4` in a fresh clone: SIGNOFF PASS, 30 groups, 2,008 s (runs/release_1_1_b.rst) | own insertion check: 6 of 14 SRAM clock pins outside 0.70 to 0.80 ns |
 | 1.0 | 1ece698, records bf81907 | release_1_0_b | `signoff run --release` at bf81907: SIGNOFF PASS, 30 groups (runs/release_1_0.rst) | own clock checks fail on three counts, and a remake from a clean checkout failed sign-off |
 
-Release 1.2 is in preparation. The flow at the current commit differs from
-release 1.1's in the stage margins (refitted on release_1_1_b, doc/flow.rst
-section 5.5), the tree stage's SRAM lead aims and targets, the global
-route's antenna diodes, and the ECO's router calls and lead steps. No full
-run has used it yet. Trials took it to global route (runs/trial_a12.rst) and
-through detailed route and the ECO on release 1.1's placement (runs/run_time.rst).
+Release 1.2 lays out the frame-start repair: CAP_ARM, FREEZE, FRAME_LOAD,
+the clear and the MEAS_START origin loads act by the slot-0 edges of the
+frames that start after the write (doc/interface.rst, section 3). Its run
+release_1_2 failed sign-off on die area alone, since the repair's flops
+raised the synthesized area and the floorplan sizes the die from it, so
+release 1.1 stays the signed-off layout. The stage margins are now fitted
+and checked on the first extraction of the routed database, before the ECO
+(flow/route_slacks.tcl); refitted on release_1_2 they are 2.18, 2.06 and
+0.79 ns, not yet used by a run.
 
 Both releases stay buildable from their commits by `make signoff` in a
 fresh clone with an empty build folder: release 1.0 at 1ece698, and release
 1.1 at 47fee50, whose flow files before the ECO equal those of b2aa77d.
 Release 1.0 did not come out the same when made so again (see below).
 
-The RTL was frozen at commit 5f7252e. The one change since is the split add
-of the term counters (a9a0612, runs/closure_signoff_fifth.rst), and a later
-RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 5f7252e. The changes since are the split add
+of the term counters (a9a0612, runs/closure_signoff_fifth.rst) and the
+frame-start repair (a7921ee, 1ed9f45), whose failing case the bench's
+capture and clear_read runs show on the earlier RTL (38 and 16 failed
+checks at ef3c94a). A later RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets
 
@@ -77,7 +84,7 @@ Every figure is from run release_1_1_b.
 | Routing | signals on Metal1 to Metal5, no overflow | no overflow, 0 router markers, routing group passed |
 | DRC, LVS, antenna | no violation | DRC and LVS clean, 0 antenna nets |
 | Layer RC | within 10% of extraction by total error | rc-check passed (runs/rc_fit.rst) |
-| Stage margins | no endpoint that meets a margin fails after extraction | margin check passed with 2.03, 1.70 and 0.94 ns in use |
+| Stage margins | no endpoint that meets a margin fails after extraction | margin check passed with 2.03, 1.70 and 0.94 ns in use, against the final slacks; run release_1_2, checked on the routed extraction: 2 endpoints missed at each stage with 0.60, 0.50 and 0.00 ns in use (open) |
 
 ## Own checks
 
@@ -96,7 +103,7 @@ failed` (runs/release_1_1_b.rst, section 5). The results are given below.
 | checks/cell_lists.tcl (make cell-lists) | No cell of `tech(dont_use)` outside its allowed use | passed, 186,673 cells |
 | checks/views_*.tcl, checks/views_netlist.py | Hand-off views against the block | passed, each damaged view failing |
 | flow/rc_fit.py (make rc-check) | Layer RC in use within 10% of extraction | passed |
-| flow/margins.tcl (make margins-check) | No endpoint that meets a stage margin fails after extraction | passed |
+| flow/margins.tcl (make margins-check) | No endpoint that meets a stage margin fails on the first extraction of the routed database | passed against the final slacks; on run release_1_2, checked on the routed extraction, failed (`own:margins`) |
 | formal/saturation.sh (make formal, make formal-mutants) | Saturation proofs of the TDEV accumulator and term counters, and their mutated bounds | passed, every mutated bound failing |
 | scripts/eco_repeat.sh (make eco-repeat) | Two ECO runs on one routed database give the same DEF | not run, being outside `make signoff` (passed in run release_1_1, and for the current ECO on trial route_nofill's routed database, runs/run_time.rst) |
 
@@ -104,6 +111,10 @@ The clock checks and the floorplan check also failed their bad layouts, as
 they must. `own:insertion` is the one row of `signoff/pending`.
 
 ## Open items and known weaknesses
+
+- Run release_1_2 failed sign-off on die area (4,157,513 against 4,139,320 um2): the floorplan is not held to the die limit (`goals:die_area_um2` in signoff/pending). It left 5 of 14 SRAM clock pins outside 0.70 to 0.80 ns and failed the stage-margin check on the routed extraction (runs/release_1_2.rst).
+- The bench bounds the edge at which a write takes effect to a window of 3 to 5 edges from the register port; the freeze sweep has no check of its own that every offset was reached, and its clean reference writes rest on the bridge's usual latency.
+- CI (`.ci/run` in a fresh clone with an empty HOME) passed at b1acead, the last commit that changes what CI runs: `ci: 4 passed, 0 failed` in 14 min 31 s.
 
 - `own:insertion`: in release 1.1 octave SRAMs 0 and 3 lead their registers by 0.669 and 0.639 ns and octave SRAM 5 by 0.817 ns, because the tree stage settles leads on the placement estimate (runs/release_1_1_b.rst, section 2, and runs/clock_estimate.rst, with the attempts in signoff/pending).
 - The lead aims fitted after release 1.1 put all 14 leads within 0.703 to 0.789 ns before any ECO in trial lead_aims, but they rest on one tree and one placement and have not been through the ECO and sign-off (runs/lead_aims.rst).
