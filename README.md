@@ -112,7 +112,7 @@ they must. `own:insertion` is the one row of `signoff/pending`.
 
 ## Open items and known weaknesses
 
-- Run release_1_2 failed sign-off on die area (4,157,513 against 4,139,320 um2): the floorplan is not held to the die limit (`goals:die_area_um2` in signoff/pending). It left 5 of 14 SRAM clock pins outside 0.70 to 0.80 ns and failed the stage-margin check on the routed extraction (runs/release_1_2.rst).
+- Run release_1_2 failed sign-off on die area (4,157,513 against 4,139,320 um2): the floorplan is not held to the die limit (`derby_dmap:goals:die_area_um2` in signoff/pending). It left 5 of 14 SRAM clock pins outside 0.70 to 0.80 ns and failed the stage-margin check on the routed extraction (runs/release_1_2.rst).
 - The bench bounds the edge at which a write takes effect to a window of 3 to 5 edges from the register port; the freeze sweep has no check of its own that every offset was reached, and its clean reference writes rest on the bridge's usual latency.
 - CI (`.ci/run` in a fresh clone with an empty HOME) passed at b1acead, the last commit that changes what CI runs: `ci: 4 passed, 0 failed` in 14 min 31 s.
 
