@@ -433,9 +433,10 @@ gates and SRAMs excepted. The chains are stitched after global placement
 4.3 Floorplan
 -------------
 
-The core is sized from the standard-cell and macro area of the scan netlist
-for 54% utilization on a core 1.4 times as wide as it is tall (section 5.1).
-The die adds 21 sites (10.08 um) on each side and three rows (11.34 um) top
+The core outline was fixed at RTL freeze at 4961 sites by 450 rows (2381.28 x
+1701.00 um), which gave the scan netlist of that time 54% utilization on a
+core 1.4 times as wide as it is tall (section 5.1). Later netlists keep the
+outline, and the floorplan report gives their utilization. The die adds 21 sites (10.08 um) on each side and three rows (11.34 um) top
 and bottom for the pins and the ends of the supply straps. Routing tracks on
 Metal1 to Metal5 follow the cells' own grid, 0.48 um across and 0.42 um up.
 
@@ -1218,7 +1219,7 @@ Script or setting             Derby-DMAP                                Another 
 flow/settings.tcl             design name, SRAM masters, corners        its own design name and macro masters
 flow/flow.mk, KIT_FILES       the two SRAM LEF and Liberty views        the views of its own macros
 flow/synth.tcl                top name and SRAM black boxes             its own top and macros
-flow/floorplan.tcl            54% on 1.4:1, die margins                 its own utilization and aspect
+flow/floorplan.tcl            frozen core of 4961 sites by 450 rows     its own outline
 flow/macro_place.tcl          octave rows, capture SRAMs, halos,        its own macro places, or a script that
                               blockages, octave fence                   only cuts rows where it has no macro
 flow/pin_place.tcl            port groups on three edges                its own port order and edges

@@ -134,7 +134,8 @@ acts.
 Write                 Acts on
 ====================  ======================================================================
 ``MEAS_START``        State, I, Q and ``CORR_CYCLES`` at edge w + 1. Each client's origin at
-                      its first update with k > w
+                      its first update with k > w. The window takes only updates with
+                      k > w (section 6.3)
 ``MEAS_STOP``         State at edge w + 1
 ``CAP_ARM``           Capture from the first frame with k0 > w
 ``FRAME_LOAD``        FC at the first frame with k0 > w, with the value that
@@ -272,10 +273,14 @@ A wrap is an edge at which T + ``TONE_STEP`` overflows 2^32. ``MEAS_START``
 and ``MEAS_STOP`` change the state one edge after the write (section 3), and
 a wrap at that edge does not count for them. At the first wrap after it the
 state moves from ARMED to RUN, or from STOPPING to IDLE. A sample belongs to
-the window
-when its tone phase is sampled at an edge at which the state after the edge
-is RUN or STOPPING, so both ends of the window lie on wraps and I and Q cover
-whole tone periods. ``CORR_CYCLES`` counts the edges inside the window.
+the window when its tone phase is sampled at an edge at which the state after
+the edge is RUN or STOPPING, so both ends of the window lie on wraps and I and
+Q cover whole tone periods. The samples of updates whose slot edge k is at or
+before the ``MEAS_START`` write's edge w are never added, even where the
+first wrap at w + 2 or w + 3 puts their tone phase inside the window, because
+they are measured against the origins before the start. The first sample
+added for each client is therefore that of the update which loads its origin.
+``CORR_CYCLES`` counts the edges inside the window.
 ``STATUS.MEAS_BUSY`` is high in ARMED, RUN and STOPPING, and after that until
 the last sample of the window has been added. I and Q are stable once it is
 low.

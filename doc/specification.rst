@@ -229,7 +229,10 @@ The core is sized from the first scan-inserted netlist for 54% utilization
 it is tall. The eight macros take 1,204,106 um2. With A_cells the standard
 cell area of the scan netlist, the core area is
 (1,204,106 + A_cells) / 0.54, its height the square root of that over 1.4, and
-its width 1.4 times the height. The outline is fixed at RTL freeze.
+its width 1.4 times the height. The outline is fixed at RTL freeze: a core of
+4961 sites by 450 rows (2381.28 x 1701.00 um) in a die of 2401.44 x
+1723.68 um (4,139,320 um2). Later netlists keep it, so their utilization
+follows their area.
 
 8.2 Regions
 -----------

@@ -1,5 +1,5 @@
 # =============================================================================
-# floorplan.tcl : core outline sized from the scan netlist
+# floorplan.tcl : the frozen core outline around the scan netlist
 # =============================================================================
 
 source flow/settings.tcl
@@ -11,11 +11,15 @@ set dbu   [$block getDbUnitsPerMicron]
 # -----------------------------------------------------------------------------
 # Outline
 # -----------------------------------------------------------------------------
-# Standard cells and macros fill 54% of a core 1.4 times as wide as it is tall.
-set utilization 0.54
-set aspect      1.4
+# The outline was fixed at RTL freeze (Requirements, requirement 5): the
+# standard cells and macros of the frozen netlist filled 54% of a core 1.4
+# times as wide as it is tall, which gave a core of 4961 sites by 450 rows and
+# a die of 2401.44 x 1723.68 um. The outline stays there whatever the netlist
+# weighs now; the report gives the utilization that results.
 set site_width  0.48
 set row_height  3.78
+set core_sites  4961
+set core_rows   450
 
 set cell_area  0.0
 set macro_area 0.0
@@ -29,9 +33,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {floor(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {round($core_height * $aspect / $site_width) * $site_width}]
+set core_width  [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 
 # The margin holds the pins and the ends of the supply straps.
 set margin_x [expr {21 * $site_width}]

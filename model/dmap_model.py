@@ -410,7 +410,8 @@ class Block:
         tie = signed(phase - ref - self.origin[client], 48)
         self.tie[client] = tie
         self.ties[(frame, client)] = tie
-        if inside:
+        # only updates after the MEAS_START edge, against the new origins
+        if inside and self.slot_edge(frame, client) > self.origin_edge:
             self.corr.add(client, scale(tie, self.regs.corr_shift, 24), k)
         info = self.frames[frame]
         info["x"][client] = scale(tie, self.regs.oct_shift, 16)

@@ -88,23 +88,32 @@ module dmap_correlator #(
     // A sample's window flag is the state after its stage 3 edge, the edge
     // that samples its tone phase. The flag runs beside the sample up to
     // stage 7, where the tone unit delivers the matching sine and cosine. A
-    // start discards every sample still in flight.
-    logic window_4;
-    logic window_5;
-    logic window_6;
-    logic window_7;
+    // start discards every sample still in flight, and the samples of the
+    // updates whose slot edges lie at or before the start's edge w: their
+    // stage 3 edges fall up to w + 3, and they were measured against the
+    // origins before the start, which the TIE unit replaces only from the
+    // first update after w. start_seen holds the start for the three edges
+    // after it, so that every flag set from the state after edges w + 1 to
+    // w + 3 is cleared.
+    logic [2:0] start_seen;
+    logic       window_4;
+    logic       window_5;
+    logic       window_6;
+    logic       window_7;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            window_4 <= 1'b0;
-            window_5 <= 1'b0;
-            window_6 <= 1'b0;
-            window_7 <= 1'b0;
+            start_seen <= '0;
+            window_4   <= 1'b0;
+            window_5   <= 1'b0;
+            window_6   <= 1'b0;
+            window_7   <= 1'b0;
         end else begin
-            window_4 <= meas_state[1] & ~meas_start;
-            window_5 <= window_4 & ~meas_start;
-            window_6 <= window_5 & ~meas_start;
-            window_7 <= window_6 & ~meas_start;
+            start_seen <= {start_seen[1:0], meas_start};
+            window_4   <= meas_state[1] & ~meas_start & ~|start_seen;
+            window_5   <= window_4 & ~meas_start;
+            window_6   <= window_5 & ~meas_start;
+            window_7   <= window_6 & ~meas_start;
         end
     end
 
