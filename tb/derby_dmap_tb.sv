@@ -334,7 +334,7 @@ module derby_dmap_tb;
   // Inputs are driven and outputs sampled at the falling edge of clk_core, so
   // a value sampled after edge e is the one the block drove at edge e.
   typedef enum int {TRAFFIC_NONE, TRAFFIC_WORKLOAD, TRAFFIC_LOCK, TRAFFIC_RANDOM, TRAFFIC_INTEGRATOR} traffic_t;
-  typedef enum int {TIMEBASE_ZERO, TIMEBASE_HASH, TIMEBASE_LOCK} timebase_t;
+  typedef enum int {TIMEBASE_ZERO, TIMEBASE_HASH, TIMEBASE_LOCK, TIMEBASE_FIXED} timebase_t;
   typedef enum int {WORDS_ANY, WORDS_WORKLOAD, WORDS_LOCK, WORDS_INTEGRATOR} words_t;
 
   traffic_t  traffic = TRAFFIC_NONE;
@@ -364,6 +364,7 @@ module derby_dmap_tb;
   int        first_record_bytes = 0;
   int        hash_quiet = 0;
   longint    hash_key = 0;
+  longint    fixed_reference [CLIENTS];
   logic [31:0] fw_history [CLIENTS][4];
   int        fw_history_edge [CLIENTS][4];
 
@@ -578,6 +579,7 @@ module derby_dmap_tb;
           TIMEBASE_LOCK:
             value = (((w_model[client] + BYTES) & 64'hFF_FFFF) << 24) - params[P_OFFSET + client]
                     - program_value(client, frame);
+          TIMEBASE_FIXED: value = fixed_reference[client];
           default: value = 0;
         endcase
       end
@@ -1655,6 +1657,120 @@ module derby_dmap_tb;
   // ---------------------------------------------------------------------------
   // Run: tone
   // ---------------------------------------------------------------------------
+  // MEAS_START at every offset from the slot-0 edge, with every edge a tone
+  // wrap. With no records and FREQ_INIT 0 every phase stays 0, so a client's
+  // TIE is constant once its origin holds -R. R moves by an odd step before
+  // each start: the updates still measured against the old origin carry a TIE
+  // of minus the step, and would leave I or Q away from 0. A capture armed
+  // before the start shows which updates these are, and so gives the start's
+  // edge w, that of the last such update.
+  task automatic start_sweep(int points);
+    logic [31:0] data;
+    longint value;
+    longint step [CLIENTS];
+    int met [CLIENTS];
+    int arm_first;
+    int arm_last;
+    int capture_start;
+    int start_first;
+    int start_last;
+    int stop_first;
+    int stop_last;
+    int offset;
+    int start;
+    int client;
+    int count;
+    int failures_before;
+    int failed;
+    words_mode = WORDS_ANY;
+    traffic = TRAFFIC_NONE;
+    timebase = TIMEBASE_FIXED;
+    foreach (fixed_reference[c])
+      fixed_reference[c] = 0;
+
+    // the first start replaces the origins of 0 that the reset leaves
+    core_reset_pulse(200.0);
+    reg_write(A_SCALE, 32'h0);
+    reg_write(A_TONE_STEP, 32'hFFFF_FFFF);
+    reg_write(A_CLIENT_EN, 32'h0000_FFFF);
+
+    foreach (met[o])
+      met[o] = 0;
+    failed = 0;
+    for (int i = 0; i < points; i++) begin
+      failures_before = failures;
+
+      // new references, by steps that shrink with the client number
+      for (int c = 0; c < CLIENTS; c++) begin
+        step[c] = (longint'(hash64(64'h5A7E_0000 + CLIENTS * i + c)) >>> (4 * c)) | 1;
+        fixed_reference[c] = (fixed_reference[c] + step[c]) & MASK48;
+      end
+
+      // capture from a frame or two before the start
+      write_from(clear_target(), A_COMMAND, CMD_CAP_ARM, arm_first, arm_last);
+      capture_start = (arm_last - 1) / CLIENTS + 1;
+      check(frame_starts(arm_first, arm_last) == 0,
+            $sformatf("start sweep: slot-0 edge inside the CAP_ARM write at %0d..%0d", arm_first, arm_last));
+
+      // start at the offset met least so far, stop 300 edges later; the start
+      // takes effect 8 to 10 edges after its target
+      offset = 0;
+      foreach (met[o])
+        if (met[o] < met[offset])
+          offset = o;
+      write_from(frame_edge(capture_start + 2, offset, -9), A_COMMAND, CMD_START, start_first, start_last);
+      write_from(start_last + 300, A_COMMAND, CMD_STOP, stop_first, stop_last);
+      count = 0;
+      do begin
+        reg_read(A_STATUS, data);
+        count++;
+      end while (data[2] && count < 50);
+      check(data[2:0] == 3'b000, $sformatf("start sweep: STATUS %03b after the window", data[2:0]));
+
+      // old TIE up to edge w, 0 from the origin load on
+      start = start_first - 2;
+      for (int e = start_first - 1; e <= start_last + 1; e++) begin
+        client = (e - 1) % CLIENTS;
+        reg_read(A_CAPTURE + 16'(128 * client + (e - 1) / CLIENTS - capture_start), data);
+        if (start == e - 1 && data == 32'(saturate(signed48(-step[client]), 32)))
+          start = e;
+        else
+          check(data == 32'h0, $sformatf("start sweep: capture %08h of the update at edge %0d, old TIE up to %0d",
+                                         data, e, start));
+      end
+      check(start >= start_first && start <= start_last,
+            $sformatf("start sweep: old TIE up to edge %0d, MEAS_START at %0d..%0d", start, start_first,
+                      start_last));
+      if (start >= start_first && start <= start_last)
+        met[(start - 1) % CLIENTS]++;
+
+      // window from the first wrap after the start to the edge after the stop
+      reg_read(A_CORR_CYCLES, data);
+      check(int'(data) >= stop_first - start && int'(data) <= stop_last - start,
+            $sformatf("start sweep: CORR_CYCLES %0d, MEAS_START at %0d, MEAS_STOP at %0d..%0d", data, start,
+                      stop_first, stop_last));
+
+      // I and Q of every client, and the origin its first update loaded
+      for (int c = 0; c < CLIENTS; c++) begin
+        reg_read48(client_reg(c, R_I), value);
+        check(value == 0, $sformatf("start sweep: client %0d I %012h, start %0d edges after slot 0", c,
+                                    value & MASK48, (start - 1) % CLIENTS));
+        reg_read48(client_reg(c, R_Q), value);
+        check(value == 0, $sformatf("start sweep: client %0d Q %012h, start %0d edges after slot 0", c,
+                                    value & MASK48, (start - 1) % CLIENTS));
+        reg_read48(client_reg(c, R_ORIGIN), value);
+        check((value & MASK48) == (-fixed_reference[c] & MASK48),
+              $sformatf("start sweep: client %0d ORIGIN %012h, -R %012h", c, value & MASK48,
+                        -fixed_reference[c] & MASK48));
+      end
+      failed += int'(failures != failures_before);
+    end
+    for (int o = 0; o < CLIENTS; o++)
+      check(met[o] > 0, $sformatf("start sweep: no start %0d edges after slot 0", o));
+    $display("start_sweep: %0d points, %0d failed, %0d to %0d starts at each of %0d offsets", points, failed,
+             met.min()[0], met.max()[0], CLIENTS);
+  endtask
+
   // TONE_STEP lands delta edges after the base edge, which sets the tone
   // phase against the programmed TIE; the model gives I and Q for every
   // delta and for windows of 10 and 11 periods.
@@ -1796,6 +1912,7 @@ module derby_dmap_tb;
       check(value == 0, $sformatf("client %0d Q %016h after MEAS_START in RUN", c, value));
     end
     check_words_flowing("tone");
+    start_sweep(36);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2797,7 +2914,7 @@ module derby_dmap_tb;
       "clear_read":    watchdog_us = 500.0;
       "recovery":      watchdog_us = 200.0;
       "integrator":    watchdog_us = 60.0;
-      "tone":          watchdog_us = 1050.0;
+      "tone":          watchdog_us = 2350.0;
       "regmap":        watchdog_us = 330.0;
       "capture":       watchdog_us = 1050.0;
       "turnaround":    watchdog_us = 460.0;
