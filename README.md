@@ -54,8 +54,11 @@ The RTL was frozen at commit 5f7252e. The changes since are the split add
 of the term counters (a9a0612, runs/closure_signoff_fifth.rst) and the
 frame-start repair (a7921ee, 1ed9f45), whose failing case the bench's
 capture and clear_read runs show on the earlier RTL (38 and 16 failed
-checks at ef3c94a). A later RTL change needs a reason from a report, a
-review or a failing test.
+checks at ef3c94a), and the measurement window's repair (180077e), which
+keeps the updates at or before a MEAS_START write out of the window, whose
+failing case the tone run's start sweep shows on the earlier RTL (144
+failed checks at 7a7dd4c). A later RTL change needs a reason from a report,
+a review or a failing test.
 
 ## Targets
 
@@ -114,7 +117,8 @@ they must. `own:insertion` is the one row of `signoff/pending`.
 
 - Run release_1_2 failed sign-off on die area (4,157,513 against 4,139,320 um2): the floorplan is not held to the die limit (`derby_dmap:goals:die_area_um2` in signoff/pending). It left 5 of 14 SRAM clock pins outside 0.70 to 0.80 ns and failed the stage-margin check on the routed extraction (runs/release_1_2.rst).
 - The bench bounds the edge at which a write takes effect to a window of 3 to 5 edges from the register port; the freeze sweep has no check of its own that every offset was reached, and its clean reference writes rest on the bridge's usual latency.
-- CI (`.ci/run` in a fresh clone with an empty HOME) passed at b1acead, the last commit that changes what CI runs: `ci: 4 passed, 0 failed` in 14 min 31 s.
+- The tone run's start sweep holds every client phase at 0 (no records, FREQ_INIT 0), so origins are loaded only with the DPLL idle; with every edge a wrap it meets one tone angle alone (sine -101, cosine 32767); every start is written in IDLE, none in RUN or STOPPING; and it finds the start's edge from the capture memory, so a capture fault would show as a sweep failure rather than pass unseen.
+- CI (`.ci/run` in a fresh clone with an empty HOME) passed at 22f3d54, the last commit that changes what CI runs: `ci: 4 passed, 0 failed` in 16 min 4 s.
 
 - `own:insertion`: in release 1.1 octave SRAMs 0 and 3 lead their registers by 0.669 and 0.639 ns and octave SRAM 5 by 0.817 ns, because the tree stage settles leads on the placement estimate (runs/release_1_1_b.rst, section 2, and runs/clock_estimate.rst, with the attempts in signoff/pending).
 - The lead aims fitted after release 1.1 put all 14 leads within 0.703 to 0.789 ns before any ECO in trial lead_aims, but they rest on one tree and one placement and have not been through the ECO and sign-off (runs/lead_aims.rst).
