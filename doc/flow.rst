@@ -1012,31 +1012,34 @@ on the routed extraction by 0.1 ns, which a layout that passes sign-off can
 have, and fails unless the check reports it.
 
 Releases 1.0 and 1.1 ran with 2.03, 1.70 and 0.94 ns, taken as the worst
-loss of run signoff_third (commit ba1a330), which itself ran with no margin
-and with an older clock tree. The margins now in use are refitted on the
-endpoint slacks of run release_1_1_b, the release 1.1 run. Its 78
-near-critical endpoints gave the losses below (ns), and no endpoint that met
-the old margins failed after extraction.
+loss of run signoff_third (commit ba1a330). Release 1.1's refit gave 0.60,
+0.50 and 0.00 ns, but it took its losses from the final slacks, after the
+ECO's repair. Run release_1_2 used those margins and was the first to be
+checked on the routed extraction: 2 endpoints that met each of them failed
+there, worst -0.063 ns. The margins in use are refitted on its 203
+near-critical endpoints, whose losses are given below (ns).
 
 ==============  =======  =====  =======  =========  =======  =======
 Stage           Mean     Sigma  Worst    Mean + 3σ  Old      New
 ==============  =======  =====  =======  =========  =======  =======
-Placement       +0.357   0.080  +0.545   +0.597     2.03     0.60
-Clock tree      +0.327   0.055  +0.409   +0.492     1.70     0.50
-Global route    -0.227   0.016  -0.189   -0.179     0.94     0.00
+Placement       +0.491   0.266  +2.178   +1.289     0.60     2.18
+Clock tree      +0.348   0.268  +2.052   +1.152     0.50     2.06
+Global route    -0.134   0.177  +0.780   +0.397     0.00     0.79
 ==============  =======  =====  =======  =========  =======  =======
 
-The old margins were three to four times the loss that release 1.1's layout
-takes, so that placement and tree repair upsized and buffered for slack that
-was never lost. In run release_1_1_b the tree stage's setup repair found
-1,080 endpoints under its 1.70 ns target, inserted 2,035 buffers and ended
-with ``RSZ-0062`` (unable to repair all setup violations), and its second
-repair after the SRAM lead search did the same with 544 endpoints. Global
-route's loss is negative
-because the extracted layout is faster than the global-route estimate on
-every near-critical endpoint, so its margin is zero and the stage repairs
-to zero slack on its own parasitics. The margins are checked again on the
-run that first uses them.
+Each new margin is the worst loss, well above the mean plus three standard
+deviations, so that a few endpoints set it. Placement and the tree stage
+cannot reach them: in run release_1_2_b, the release 1.2 run, placement
+repair ended with 1,170 endpoints under 2.18 ns (``RSZ-0062``, worst
++0.61 ns), and the tree stage's repair found 5,529 endpoints under 2.06 ns
+and ended unable to repair all of them after 993 s. An endpoint that does
+not reach its margin is not judged by the check, so the check stays sound.
+On that run no endpoint that met a margin in use failed on the routed
+extraction, whose worst setup slack was +0.621 ns (runs/stage_margins.rst).
+No endpoint ended within 0.5 ns of failing there, so the run gives no
+losses to refit from, and the margins stay those of run release_1_2. Note
+that ``make margins`` on such a run writes zero margins, because the rule
+then has no loss to fit, so it was not run on release_1_2_b.
 
 5.6 Repair margins
 ------------------
