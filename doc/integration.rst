@@ -16,13 +16,12 @@ Liberty timing views at the slow, typical and fast corners. The die is
 gives what the chip must provide around it. Ports, formats and registers are
 given in the Derby-DMAP interface specification.
 
-The figures in this note come from run release_1_1_b, the release 1.1 run
-(stages before the ECO at commit b2aa77d, the ECO and later at 47fee50),
-whose sign-off passed. A table that names run release_1_0_b, the release 1.0
-run (commit 1ece698), gives figures that the records of release 1.1 do not
-hold. The block's own insertion check still misses on 6 of the 14 SRAM clock
-pins of release 1.1, which section 4.2 gives. Figures marked (est.) rest on
-the typical corner alone or on the SRAMs' abstract views and are estimates.
+The figures in this note come from run release_1_2_b, the release 1.2 run
+at commit 180077e, whose sign-off passed. The block's own insertion check
+misses on 1 of the 14 SRAM clock pins of release 1.2, the clock pin of
+capture SRAM 1, which leads its flops by 0.700 ns (section 4.2). Figures
+marked (est.) rest on the typical corner alone or on the SRAMs' abstract
+views and are estimates.
 
 The corners are listed below.
 
@@ -66,7 +65,7 @@ Tester                 south       Scan ports and test controls (section 9).
 
 Signal pins sit on the die edge, on Metal3 on the west and east edges and on
 Metal2 on the south edge. The north edge has no pin. The order along each edge
-in the final layout of run release_1_1_b is given below, with positions in um
+in the final layout of run release_1_2_b is given below, with positions in um
 from the die's lower-left corner (y on the west and east edges, x on the south
 edge). Buses run from bit 0 at the lower position.
 
@@ -74,13 +73,13 @@ edge). Buses run from bit 0 at the lower position.
 Edge   Ports, in order             Count  From (um)   To (um)     Pitch (um)
 =====  ==========================  =====  ==========  ==========  ===========
 west   ``dfr_valid``               1      227.64
-west   ``dfr_data[0..63]``         64     233.52      609.84      5.88, 6.30
-west   ``dfr_ready``               1      615.72
-west   ``ref_phase[0..47]``        48     625.80      983.22      7.56, 7.98
-west   ``ref_slot[0..3]``          4      990.78      1,013.88    7.56, 7.98
-east   ``fw_valid``                1      440.58
-east   ``fw_client[0..3]``         4      450.66      480.90      10.08
-east   ``fw_word[0..31]``          32     490.56      800.94      9.66, 10.08
+west   ``dfr_data[0..63]``         64     233.52      607.74      5.88, 6.30
+west   ``dfr_ready``               1      613.62
+west   ``ref_phase[0..47]``        48     623.70      979.44      7.56, 7.98
+west   ``ref_slot[0..3]``          4      987.00      1,009.68    7.56
+east   ``fw_valid``                1      438.90
+east   ``fw_client[0..3]``         4      448.56      478.80      10.08
+east   ``fw_word[0..31]``          32     488.88      798.84      9.66, 10.08
 south  ``clk_reg``                 1      20.16
 south  ``rst_reg_n``               1      24.00
 south  ``reg_req``, ``reg_we``     2      28.32       32.64       4.32
@@ -132,7 +131,7 @@ the ``clk_core`` pin's arrival plus that mean, at each corner. The same holds
 for the host bridge and ``clk_reg``.
 
 The insertion delay from the rising edge at the clock pin is given below, on
-the final layout of run release_1_0_b without OCV derate, timed with OpenSTA
+the final layout of run release_1_2_b without OCV derate, timed with OpenSTA
 on the hand-off SPEF of each corner and the kit's cell and SRAM Liberty. The
 2.7 ns cap applies at the slow corner with the constraints' 5% OCV derate,
 to every sink, SRAM clock pins included.
@@ -141,33 +140,32 @@ to every sink, SRAM clock pins included.
 Corner       ``clk_core`` registers,       ``clk_core`` SRAM  Latest sink,   ``clk_reg``
              min / mean / max (ns)         pins (ns)          5% OCV (ns)    (ns)
 ===========  ============================  =================  =============  ============
-slow         1.755 / 2.056 / 2.604         1.223 to 1.568     2.734          0.648 to 0.676
-typical      1.096 / 1.314 / 1.759         0.787 to 0.996     1.847          0.416 to 0.437
-fast         0.719 / 0.887 / 1.247         0.537 to 0.701     1.309          0.280 to 0.297
+slow         1.616 / 1.942 / 2.166         1.203 to 1.300     2.274          0.642 to 0.666
+typical      1.044 / 1.236 / 1.395         0.755 to 0.853     1.465          0.411 to 0.427
+fast         0.699 / 0.833 / 0.948         0.509 to 0.595     0.996          0.276 to 0.289
 ===========  ============================  =================  =============  ============
 
-On the final layout of run release_1_1_b the latest sink at slow with 5% OCV
-is 2.209 ns, within the 2.7 ns cap. The SRAM clock pins are tapped early on
-purpose, so that they lead the flops around them by 0.70 to 0.80 ns. Eight
-of the 14 do, octave SRAMs 0 and 3 lead by 0.669 and 0.639 ns, and octave
-SRAM 5 by 0.817 ns. The worst clock slew is 0.386 ns at slow, within the
-tree's 0.5 ns limit. The lead misses stand open against the block's own
-insertion check, which sign-off does not make. Sign-off's own clock figures
-(port skew, slew at register clock pins) pass. The Liberty views carry the
-tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock
-pin (``clk_core`` 0.938 to 1.939 ns at slow).
+The latest sink at slow with 5% OCV, a register of the octave channel, is
+within the 2.7 ns cap. The SRAM clock pins are tapped early on purpose, so
+that they lead the flops around them by 0.70 to 0.80 ns. At slow with 5% OCV
+13 of the 14 do, by 0.715 to 0.786 ns, and capture SRAM 1 leads by 0.700 ns,
+short of the window by less than 0.5 ps. The worst clock slew is 0.196 ns at
+slow, within the tree's 0.5 ns limit. The lead miss stands open against the
+block's own insertion check, which sign-off does not make. Sign-off's own
+clock figures (port skew, slew at register clock pins) pass. The Liberty
+views carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
+on each clock pin (``clk_core`` 1.023 to 2.003 ns at slow, rising edge).
 
 The mean register arrival that the port budgets count from is given below, as
-sign-off of run release_1_0_b measured it (midway between early and late
-arrival, SRAMs left out). Sign-off of run release_1_1_b measured 1.930 ns on
-``clk_core`` and a spread of 0.144 ns at slow.
+sign-off of run release_1_2_b measured it (midway between early and late
+arrival, SRAMs left out).
 
 ===========  ==============  ==============  =======================================
 Corner       ``clk_core``    ``clk_reg``     Spread over the port registers
 ===========  ==============  ==============  =======================================
-slow         2.030 ns        0.650 ns        0.280 ns on ``clk_core`` (limit 0.5 ns)
-typical      1.295 ns        0.417 ns        0.238 ns
-fast         0.872 ns        0.281 ns        0.209 ns
+slow         1.916 ns        0.642 ns        0.267 ns on ``clk_core`` (limit 0.5 ns)
+typical      1.215 ns        0.410 ns        0.185 ns
+fast         0.817 ns        0.275 ns        0.129 ns
 ===========  ==============  ==============  =======================================
 
 5 Port timing
@@ -214,19 +212,19 @@ core is in reset.
 -----------------------
 
 The worst slack of each interface against its budget is given below, on the
-final layout of run release_1_0_b with the constraints' 5% OCV derate.
+final layout of run release_1_2_b with the constraints' 5% OCV derate.
 
 ================  ===============  ===============  ===============
 Interface         Setup / hold     Setup / hold     Setup / hold
                   slow (ns)        typical (ns)     fast (ns)
 ================  ===============  ===============  ===============
-``dfr_*`` in      2.918 / 0.637    3.493 / 0.415    3.821 / 0.283
-``dfr_ready``     3.104 / 0.876    3.529 / 0.481    3.768 / 0.286
-``ref_phase``     3.399 / 0.645    3.940 / 0.419    4.253 / 0.285
-``ref_slot``      2.950 / 0.593    3.436 / 0.292    3.705 / 0.148
-``fw_*``          2.829 / 0.646    3.386 / 0.331    3.693 / 0.175
-``reg_*`` in      10.473 / 0.735   10.949 / 0.433   11.222 / 0.277
-``reg_*`` out     11.079 / 0.449   11.333 / 0.259   11.476 / 0.157
+``dfr_*`` in      3.051 / 0.593    3.592 / 0.361    3.910 / 0.232
+``dfr_ready``     3.537 / 0.499    3.789 / 0.275    3.916 / 0.156
+``ref_phase``     3.481 / 0.602    4.002 / 0.366    4.314 / 0.238
+``ref_slot``      3.303 / 0.396    3.665 / 0.209    3.848 / 0.118
+``fw_*``          2.857 / 0.508    3.380 / 0.268    3.660 / 0.146
+``reg_*`` in      10.479 / 0.730   10.956 / 0.433   11.227 / 0.279
+``reg_*`` out     11.055 / 0.457   11.318 / 0.262   11.465 / 0.156
 ================  ===============  ===============  ===============
 
 Every port meets its budget at every corner. For a chip that times the
@@ -238,17 +236,17 @@ for an output the latest and earliest change at the pin.
 ================  ==============================  ==============================
 Interface         Slow, latest / earliest (ns)    Fast, latest / earliest (ns)
 ================  ==============================  ==============================
-``dfr_*`` in      8.981 / 1.258                   8.654 / 0.525
-``ref_phase``     9.062 / 1.250                   8.686 / 0.523
-``dfr_ready``     3.195 / 2.821                   1.301 / 1.144
-``ref_slot``      3.349 / 2.538                   1.364 / 1.006
-``fw_*``          3.469 / 2.591                   1.375 / 1.033
-``reg_*`` in      19.171 / -0.134                 19.525 / -0.019
-``reg_*`` out     1.359 / 1.100                   0.567 / 0.464
+``dfr_*`` in      9.001 / 1.202                   8.690 / 0.526
+``ref_phase``     9.031 / 1.193                   8.694 / 0.520
+``dfr_ready``     2.641 / 2.338                   1.096 / 0.962
+``ref_slot``      2.875 / 2.235                   1.164 / 0.925
+``fw_*``          3.322 / 2.347                   1.352 / 0.952
+``reg_*`` in      19.178 / -0.130                 19.529 / -0.024
+``reg_*`` out     1.374 / 1.101                   0.573 / 0.459
 ================  ==============================  ==============================
 
 A negative earliest arrival means the input may change that long before the
-edge. The Liberty views give the arcs of run release_1_1_b per pin.
+edge. The Liberty views give the arcs of run release_1_2_b per pin.
 
 6 Resets
 ========
@@ -289,7 +287,7 @@ state unchanged. In scan shift both resets must be held high (section 9).
 The block's supply pins are its TopMetal1 straps, which run north to south
 over the whole core. The block draws nothing on TopMetal2, which belongs to
 the chip. The straps are given below, from the final layout of run
-release_1_1_b.
+release_1_2_b.
 
 =====  =======  =========  =========  ================================  ==================
 Net    Straps   Width      Pitch      Centres (x)                       Length
@@ -310,18 +308,17 @@ A chip grid that feeds the straps less often is outside the analysis.
 The static drop limit is 3% of 1.2 V (36 mV) per rail, from the chip's supply
 to the cells. The block's grid is designed for 2% (24 mV) below the feed
 points, and the chip's mesh must keep its own drop up to the feed points
-within the remaining 1% (12 mV). The drop that sign-off of run release_1_0_b
+within the remaining 1% (12 mV). The drop that sign-off of run release_1_2_b
 measured below the feed points is given below.
 
 =====  ============  ====================  ==================================
 Rail   Worst drop    Share of 1.2 V        Worst place (um)
 =====  ============  ====================  ==================================
-VDD    0.56 mV       0.047% (est.)         543.60, 1,020.09 (clock buffer)
-VSS    0.55 mV       0.045% (est.)         531.60, 1,017.21 (clock buffer)
+VDD    0.518 mV      0.043% (est.)         319.92, 756.51 (clock buffer)
+VSS    0.596 mV      0.050% (est.)         1,206.96, 222.63 (clock buffer)
 =====  ============  ====================  ==================================
 
-Sign-off of run release_1_1_b measured a worst drop of 0.58 mV (0.048%, est.).
-The block thus takes 0.048% of the 3% budget, well inside its 2%. The figure
+The block thus takes 0.050% of the 3% budget, well inside its 2%. The figure
 is an estimate for two reasons. The power behind it is the typical corner's
 alone, from a zero-delay workload simulation without glitches. The SRAMs are
 abstract views, so their current enters at their supply pins and their
@@ -330,7 +327,7 @@ internal grid is not part of the analysis.
 7.3 Power
 ---------
 
-The power of run release_1_1_b on the sign-off workload is given below, at
+The power of run release_1_2_b on the sign-off workload is given below, at
 the typical corner with ``clk_core`` at 115 MHz and ``clk_reg`` at 50 MHz.
 The total and the clock network are sign-off's figures. The other parts sum
 sign-off's power per instance by cell type (flops, SRAMs), and the
@@ -339,11 +336,11 @@ combinational part is the rest less the clock network.
 =================  ===============
 Part               Power
 =================  ===============
-Clock network      13.96 mW (est.)
-Sequential         35.41 mW (est.)
-Combinational      21.24 mW (est.)
-SRAMs              15.36 mW (est.)
-Total              85.97 mW (est.)
+Clock network      14.56 mW (est.)
+Sequential         35.49 mW (est.)
+Combinational      21.53 mW (est.)
+SRAMs              15.33 mW (est.)
+Total              86.91 mW (est.)
 =================  ===============
 
 8 TopMetal2 above the block
@@ -364,23 +361,23 @@ laid next to each other over the block need that gap as well.
 Every flop of the block is scanned, and the SRAMs are not on the chains. Their
 BIST ports are tied inactive inside the block. No chain crosses a clock, so no
 lockup latch is needed. ``scan_in[n]`` and ``scan_out[n]`` are the ends of
-chain n. The chains of the final layout of run release_1_1_b are given below.
+chain n. The chains of the final layout of run release_1_2_b are given below.
 
 =====  ============  ======  ==========================
 Chain  Clock         Flops   Pins
 =====  ============  ======  ==========================
-0      ``clk_core``  1,303   ``scan_in[0]``, ``scan_out[0]``
-1      ``clk_core``  1,303   ``scan_in[1]``, ``scan_out[1]``
-2      ``clk_core``  1,303   ``scan_in[2]``, ``scan_out[2]``
-3      ``clk_core``  1,303   ``scan_in[3]``, ``scan_out[3]``
-4      ``clk_core``  1,303   ``scan_in[4]``, ``scan_out[4]``
-5      ``clk_core``  1,303   ``scan_in[5]``, ``scan_out[5]``
-6      ``clk_core``  1,300   ``scan_in[6]``, ``scan_out[6]``
+0      ``clk_core``  1,314   ``scan_in[0]``, ``scan_out[0]``
+1      ``clk_core``  1,314   ``scan_in[1]``, ``scan_out[1]``
+2      ``clk_core``  1,314   ``scan_in[2]``, ``scan_out[2]``
+3      ``clk_core``  1,314   ``scan_in[3]``, ``scan_out[3]``
+4      ``clk_core``  1,314   ``scan_in[4]``, ``scan_out[4]``
+5      ``clk_core``  1,314   ``scan_in[5]``, ``scan_out[5]``
+6      ``clk_core``  1,314   ``scan_in[6]``, ``scan_out[6]``
 7      ``clk_reg``   145     ``scan_in[7]``, ``scan_out[7]``
 =====  ============  ======  ==========================
 
-The chains hold 9,263 flops. A full load or unload takes 1,303 shift cycles,
-that is 52.1 us at 25 MHz.
+The chains hold 9,343 flops. A full load or unload takes 1,314 shift cycles,
+that is 52.6 us at 25 MHz.
 
 9.2 Shift and capture
 ---------------------
@@ -396,16 +393,15 @@ chain 7). ``scan_en`` and ``test_mode`` change only between tester cycles and
 must be settled one ``clk_core`` period (8.695 ns) before the next shift or
 capture edge. Both are 0 in functional operation.
 
-The scan timing that sign-off of run release_1_0_b measured is given below.
+The scan timing that sign-off of run release_1_2_b measured is given below.
 
 ====================================  ============  ============  ============
 Check                                 Slow          Typical       Fast
 ====================================  ============  ============  ============
-Setup, mode ``shift``                 +7.444 ns     +7.925 ns     +8.206 ns
-Hold, mode ``shift``                  +0.114 ns     +0.100 ns     +0.066 ns
-``scan_out`` setup, mode ``shift``    +18.08 ns     +18.63 ns     +18.96 ns
+Setup, mode ``shift``                 +7.465 ns     +7.936 ns     +8.209 ns
+Hold, mode ``shift``                  +0.182 ns     +0.110 ns     +0.056 ns
+``scan_out`` setup, mode ``shift``    +18.25 ns     +18.72 ns     +19.01 ns
 ====================================  ============  ============  ============
 
-Sign-off of run release_1_1_b measured +7.417 ns of setup in mode ``shift``
-at slow. A shift simulation of the final netlist of run release_1_1_b passed
-through all 8 chains.
+A shift simulation of the final netlist of run release_1_2_b passed through
+all 8 chains.

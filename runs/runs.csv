@@ -93,3 +93,8 @@ release_1_2,2026-12-28,3f0b48e,groute,-0.05,-0.09,0.10,0,,,make signoff RECORD=1
 release_1_2,2026-12-28,3f0b48e,route,,,,0,0,,detailed route 61 min and two antenna rounds (29 and 1 nets); stage 77 min
 release_1_2,2026-12-28,3f0b48e,eco,0.184,,0.026,,,,routed extraction -0.063 ns with 99 slew and 3 capacitance misses; one round (185 nets rerouted) and one antenna repair (14 nets); 75 min; last extraction clean; SRAM leads 5 of 14 outside
 release_1_2,2026-12-28,3f0b48e,signoff,0.184,,0.026,0,0,1139313,SIGNOFF FAIL: goals (die 4157513 um2 against 4139320); 27 groups passed; power 85.29 mW; make signoff: 12 passed 3 failed (clock-checks on SRAM leads; margins; signoff)
+release_1_2_b,2026-12-29,180077e,place,0.61,,,,,,frozen outline (54.28%); placement repair against the 2.18 ns margin left 1170 endpoints under it
+release_1_2_b,2026-12-29,180077e,groute,0.415,,0.10,0,,,no overflow; clock targets 0 misses; tree stage 2 misses on octave SRAM 5 lead (0.792 against 0.80 to 0.86 ns) reported only
+release_1_2_b,2026-12-29,180077e,route,0.621,,0.037,,0,,routed extraction before the ECO; detailed route 93 min; antenna rounds of 35 and 1 nets; stage 109 min
+release_1_2_b,2026-12-29,180077e,eco,0.624,,0.056,,,,two rounds and one antenna repair (10 nets); 36 min; last extraction clean; SRAM lead 1 of 14 outside (capture SRAM 1 at 0.700 ns)
+release_1_2_b,2026-12-29,180077e,signoff,0.624,,0.056,0,0,1157330,SIGNOFF FAIL only on the stale pending die-area row (die 4139314 um2 passed); power 86.91 mW; make signoff: 13 passed 2 failed (clock-checks on one SRAM lead; signoff); signoff --release on 6afd031: SIGNOFF PASS 30 groups

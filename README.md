@@ -16,10 +16,10 @@ port configures the block and reads its results. The block is built by the
 project's own Yosys and OpenROAD Tcl flow, one script per stage, driven by
 make.
 
-![Final layout of run release_1_2](runs/layout.png)
+![Final layout of run release_1_2_b](runs/layout.png)
 
 The picture is drawn by flow/layout_image.py from the final layout of run
-release_1_2. The six octave SRAMs sit in two rows along the north edge
+release_1_2_b. The six octave SRAMs sit in two rows along the north edge
 with the fenced octave engine (orange) between them, the main logic (blue)
 fills the middle band, the two capture SRAMs sit on the south edge, and the
 clock tree's cells are drawn as dots.
@@ -31,23 +31,28 @@ of the machine's `signoff` is signed off.
 
 | Release | Commit | Run | Verdict | Open |
 |---|---|---|---|---|
-| 1.2 (not signed off) | 3f0b48e (1ed9f45 to detailed placement), records at the commit that adds runs/release_1_2.rst | release_1_2 | SIGNOFF FAIL: goals, die 4,157,513 um2 against at most 4,139,320; 27 groups passed (runs/release_1_2.rst) | die area; own insertion check (5 of 14 SRAM clock pins outside); stage-margin check |
+| 1.2 | 180077e (RTL and flow), records at the commit that adds runs/release_1_2_b.rst | release_1_2_b | `signoff run --release -j 4` in a fresh clone: SIGNOFF PASS, 30 groups (runs/release_1_2_b.rst, section 3) | own insertion check: capture SRAM 1 leads by 0.700 ns, under 0.70 by less than 0.5 ps |
 | 1.1 | b2aa77d (stages before the ECO), 47fee50 (ECO and later), records 0598bbf | release_1_1_b | `signoff run --release -j 4` in a fresh clone: SIGNOFF PASS, 30 groups, 2,008 s (runs/release_1_1_b.rst) | own insertion check: 6 of 14 SRAM clock pins outside 0.70 to 0.80 ns |
 | 1.0 | 1ece698, records bf81907 | release_1_0_b | `signoff run --release` at bf81907: SIGNOFF PASS, 30 groups (runs/release_1_0.rst) | own clock checks fail on three counts, and a remake from a clean checkout failed sign-off |
 
-Release 1.2 lays out the frame-start repair: CAP_ARM, FREEZE, FRAME_LOAD,
-the clear and the MEAS_START origin loads act by the slot-0 edges of the
-frames that start after the write (doc/interface.rst, section 3). Its run
-release_1_2 failed sign-off on die area alone, since the repair's flops
-raised the synthesized area and the floorplan sizes the die from it, so
-release 1.1 stays the signed-off layout. The stage margins are now fitted
-and checked on the first extraction of the routed database, before the ECO
-(flow/route_slacks.tcl); refitted on release_1_2 they are 2.18, 2.06 and
-0.79 ns, not yet used by a run.
+Release 1.2 lays out the frame-start repair, in which CAP_ARM, FREEZE,
+FRAME_LOAD, the clear and the MEAS_START origin loads act by the slot-0
+edges of the frames that start after the write, and the measurement
+window's repair, which keeps the updates at or before a MEAS_START write
+out of I and Q (doc/interface.rst, sections 3 and 6.3). Its floorplan holds
+the outline frozen at RTL freeze, and its stages repair to the margins
+refitted on the first extraction of the routed database (2.18, 2.06 and
+0.79 ns), which the margin check holds on run release_1_2_b. An earlier
+run of the frame-start repair alone, release_1_2 at 3f0b48e, failed sign-off
+on die area, since its floorplan still sized the die from the synthesized
+area (runs/release_1_2.rst).
 
-Both releases stay buildable from their commits by `make signoff` in a
-fresh clone with an empty build folder: release 1.0 at 1ece698, and release
-1.1 at 47fee50, whose flow files before the ECO equal those of b2aa77d.
+Every release stays buildable from its commit by `make signoff` in a fresh
+clone with an empty build folder: release 1.0 at 1ece698, release 1.1 at
+47fee50, whose flow files before the ECO equal those of b2aa77d, and release
+1.2 at the commit that adds runs/release_1_2_b.rst, whose RTL and flow files
+equal those of 180077e. No release was made by an ECO or metal change on an earlier
+release's database, so no such script or patch stands apart from the flow.
 Release 1.0 did not come out the same when made so again (see below).
 
 The RTL was frozen at commit 5f7252e. The changes since are the split add
@@ -62,65 +67,67 @@ a review or a failing test.
 
 ## Targets
 
-The targets against the measured results of release 1.1 are given below.
-Every figure is from run release_1_1_b.
+The targets against the measured results of release 1.2 are given below.
+Every figure is from run release_1_2_b.
 
-| Target | Limit | Measured in run release_1_1_b |
+| Target | Limit | Measured in run release_1_2_b |
 |---|---|---|
-| Core clock, setup | 8.695 ns (115 MHz) | +0.336 ns at slow, +3.023 ns at typical and +3.336 ns at fast in func, +7.417 ns in shift at slow |
-| Core clock, global route | nearly met before detailed routing | no negative setup slack, hold +0.10 ns, no overflow |
-| Hold | 0 ns at slow and fast | +0.146 ns at slow, +0.102 ns at typical, +0.056 ns at fast |
+| Core clock, setup | 8.695 ns (115 MHz) | +0.624 ns at slow, +3.070 ns at typical and +3.362 ns at fast in func, +7.465 ns in shift at slow |
+| Core clock, global route | nearly met before detailed routing | worst setup +0.415 ns after repair, hold +0.10 ns, no overflow |
+| Hold | 0 ns at slow and fast | +0.181 ns at slow, +0.110 ns at typical, +0.056 ns at fast |
 | Update interval per client | at most 16 cycles | 12 cycles (sign-off bench) |
 | Slot to frequency word | at most 8 cycles | 5 cycles (sign-off bench) |
-| Core insertion delay | at most 2.7 ns at slow | latest register 2.209 ns with 5% OCV (own check), sign-off's clk_core arrival 1.930 ns |
-| Clock slew | 0.5 ns at every clock pin, 150 ps at register pins at typical | 0.386 ns at `octave_gate_feed_0/A` at slow (own check), 109 ps at register pins |
-| Port skew | 0.5 ns | 0.144 ns |
-| SRAM clock lead | 0.70 to 0.80 ns | 8 of 14 pins within, octave SRAMs 0 and 3 at 0.669 and 0.639 ns and octave SRAM 5 at 0.817 ns (open) |
-| Starting utilization, aspect ratio | 54%, 1.4:1 | floorplan check passed (within 0.5 points and 0.01) |
-| Die area | at most 4,139,320 um2 | 4.13931e6 um2 (sign-off's figure), goals group passed |
-| Cells after synthesis | 1.5 times the plan (sign-off size) | 46,536 (sign-off's count), size group passed |
+| Core insertion delay | at most 2.7 ns at slow | latest register 2.274 ns with 5% OCV (own check), sign-off's clk_core arrival 1.916 ns |
+| Clock slew | 0.5 ns at every clock pin, 150 ps at register pins at typical | 0.196 ns at slow at `u_octave.u_terms.high_count[6]/CLK` (own check), 120 ps at register pins |
+| Port skew | 0.5 ns | 0.267 ns |
+| SRAM clock lead | 0.70 to 0.80 ns | 13 of 14 pins within, capture SRAM 1 at 0.700 ns, under 0.70 by less than 0.5 ps (open) |
+| Starting utilization, aspect ratio | 54%, 1.4:1 | the outline frozen at 54% and 1.4:1 at RTL freeze, 54.28% for this netlist; floorplan check passed (within 0.5 points, aspect 1.400) |
+| Die area | at most 4,139,320 um2 | 4.13931e6 um2 (sign-off's figure), die-area goal passed |
+| Cells after synthesis | 1.5 times the plan (sign-off size) | 46,732 (sign-off's count), size group passed |
 | Line and branch coverage | 90% | 99.7% and 99.7% |
 | Mutants caught | 85% of 30, 70% of 20 control | 100% and 100% |
-| Static IR drop | 3% per rail | 0.048% (0.58 mV) |
-| Power | no limit | 85.97 mW at typical (clock 13.96, sequential 35.41, combinational 21.24, SRAMs 15.36 mW) |
+| Static IR drop | 3% per rail | 0.050% (0.60 mV) |
+| Power | no limit | 86.91 mW at typical (clock 14.56, sequential 35.49, combinational 21.53, SRAMs 15.33 mW) |
 | Transition, capacitance, fanout | Liberty and SDC limits | no violation |
 | Routing | signals on Metal1 to Metal5, no overflow | no overflow, 0 router markers, routing group passed |
 | DRC, LVS, antenna | no violation | DRC and LVS clean, 0 antenna nets |
-| Layer RC | within 10% of extraction by total error | rc-check passed (runs/rc_fit.rst) |
-| Stage margins | no endpoint that meets a margin fails after extraction | margin check passed with 2.03, 1.70 and 0.94 ns in use, against the final slacks; run release_1_2, checked on the routed extraction: 2 endpoints missed at each stage with 0.60, 0.50 and 0.00 ns in use (open) |
+| Layer RC | within 10% of extraction by total error | rc-check passed, Metal2 to Metal5 within -0.4% to +2.5% (runs/rc_fit.rst) |
+| Stage margins | no endpoint that meets a margin fails after extraction | margin check passed with 2.18, 2.06 and 0.79 ns in use, on the first extraction of the routed database, its damaged case failing (runs/stage_margins.rst) |
 
 ## Own checks
 
 `signoff` judges the block, and the project's own scripts cover what it
 does not measure. `make signoff` runs them on the final layout and fails
-where one fails, as it did in run release_1_1_b with `signoff: 14 passed, 1
-failed` (runs/release_1_1_b.rst, section 5). The results are given below.
+where one fails, as it did in run release_1_2_b with `signoff: 13 passed, 2
+failed`: the SRAM lead check, and sign-off itself, whose one failed item was
+the die-area row that `signoff/pending` still held although the die now
+passed (runs/release_1_2_b.rst, sections 3 and 4). The results are given below.
 
-| Script | Checks | Run release_1_1_b |
+| Script | Checks | Run release_1_2_b |
 |---|---|---|
 | scripts/xcheck.sh | Four-state simulation: no control output unknown after reset, no SRAM port collision | passed, its broken cases failing |
 | scripts/scan_shift.sh | Shift through every scan chain of the netlist | passed on the final netlist, its bad chains failing |
-| checks/floorplan.tcl | Utilization, aspect, keep-outs, pin sides, macro orientation, chains, routing layers, no TopMetal2 shape | passed on the final layout, 9,263 of 9,263 scan flops on chains |
-| checks/clock_slew.tcl | Slew at every clock pin, corner and mode against 0.5 ns | passed: 0.386 ns at slow at `octave_gate_feed_0/A`, register clock pins at most 0.109 ns at typical |
-| checks/insertion.tcl | clk_core insertion against 2.7 ns, SRAM clock lead against 0.70 to 0.80 ns | failed: latest register 2.209 ns, but 6 of 14 SRAM clock pins outside (`own:insertion`) |
-| checks/cell_lists.tcl (make cell-lists) | No cell of `tech(dont_use)` outside its allowed use | passed, 186,673 cells |
+| checks/floorplan.tcl | Utilization, aspect, keep-outs, pin sides, macro orientation, chains, routing layers, no TopMetal2 shape | passed on the final layout, 9,343 of 9,343 scan flops on chains |
+| checks/clock_slew.tcl | Slew at every clock pin, corner and mode against 0.5 ns | passed: 0.196 ns at slow at `u_octave.u_terms.high_count[6]/CLK`, register clock pins at most 0.120 ns at typical |
+| checks/insertion.tcl | clk_core insertion against 2.7 ns, SRAM clock lead against 0.70 to 0.80 ns | failed: latest register 2.274 ns, but capture SRAM 1 at 0.700 ns, under 0.70 by less than 0.5 ps (`own:insertion`) |
+| checks/cell_lists.tcl (make cell-lists) | No cell of `tech(dont_use)` outside its allowed use | passed, 186,925 cells |
 | checks/views_*.tcl, checks/views_netlist.py | Hand-off views against the block | passed, each damaged view failing |
-| flow/rc_fit.py (make rc-check) | Layer RC in use within 10% of extraction | passed |
-| flow/margins.tcl (make margins-check) | No endpoint that meets a stage margin fails on the first extraction of the routed database | passed against the final slacks; on run release_1_2, checked on the routed extraction, failed (`own:margins`) |
+| flow/rc_fit.py (make rc-check) | Layer RC in use within 10% of extraction | passed, the table a quarter high failing |
+| flow/margins.tcl (make margins-check) | No endpoint that meets a stage margin fails on the first extraction of the routed database | passed with 2.18, 2.06 and 0.79 ns in use, its damaged endpoint failing at every stage |
 | formal/saturation.sh (make formal, make formal-mutants) | Saturation proofs of the TDEV accumulator and term counters, and their mutated bounds | passed, every mutated bound failing |
-| scripts/eco_repeat.sh (make eco-repeat) | Two ECO runs on one routed database give the same DEF | not run, being outside `make signoff` (passed in run release_1_1, and for the current ECO on trial route_nofill's routed database, runs/run_time.rst) |
+| scripts/eco_repeat.sh (make eco-repeat) | Two ECO runs on one routed database give the same DEF | not run, being outside `make signoff` (passed in run release_1_1, and for the ECO of release 1.1 on trial route_nofill's routed database, runs/run_time.rst) |
 
 The clock checks and the floorplan check also failed their bad layouts, as
 they must. `own:insertion` is the one row of `signoff/pending`.
 
 ## Open items and known weaknesses
 
-- Run release_1_2 failed sign-off on die area (4,157,513 against 4,139,320 um2): the floorplan is not held to the die limit (`derby_dmap:goals:die_area_um2` in signoff/pending). It left 5 of 14 SRAM clock pins outside 0.70 to 0.80 ns and failed the stage-margin check on the routed extraction (runs/release_1_2.rst).
+- Run release_1_2_b left capture SRAM 1 at a lead of 0.700 ns, under the 0.70 ns window by less than 0.5 ps, which the ECO's own extraction read as inside, so no round changed that branch (`own:insertion`, runs/release_1_2_b.rst, section 4).
 - The bench bounds the edge at which a write takes effect to a window of 3 to 5 edges from the register port; the freeze sweep has no check of its own that every offset was reached, and its clean reference writes rest on the bridge's usual latency.
 - The tone run's start sweep holds every client phase at 0 (no records, FREQ_INIT 0), so origins are loaded only with the DPLL idle; with every edge a wrap it meets one tone angle alone (sine -101, cosine 32767); every start is written in IDLE, none in RUN or STOPPING; and it finds the start's edge from the capture memory, so a capture fault would show as a sweep failure rather than pass unseen.
 - CI (`.ci/run` in a fresh clone with an empty HOME) passed at 22f3d54, the last commit that changes what CI runs: `ci: 4 passed, 0 failed` in 16 min 4 s.
 
-- `own:insertion`: in release 1.1 octave SRAMs 0 and 3 lead their registers by 0.669 and 0.639 ns and octave SRAM 5 by 0.817 ns, because the tree stage settles leads on the placement estimate (runs/release_1_1_b.rst, section 2, and runs/clock_estimate.rst, with the attempts in signoff/pending).
+- `own:insertion`: the tree stage settles leads on the placement estimate, and the ECO moves a lead only by a whole stage or one size step. In release 1.1 six pins stayed outside (runs/release_1_1_b.rst, section 2, and runs/clock_estimate.rst); in release 1.2 one did, and the ECO's size step on octave SRAM 0 lengthened its lead by 0.016 ns where a 0.03 ns shortening was expected, so a second round gave it a stage (runs/release_1_2_b.rst, section 1).
 - The lead aims fitted after release 1.1 put all 14 leads within 0.703 to 0.789 ns before any ECO in trial lead_aims, but they rest on one tree and one placement and have not been through the ECO and sign-off (runs/lead_aims.rst).
 - Global-route parasitics read the planned tree's clock later than extraction, and runs release_1_1 and release_1_1_b only reported their 15 missed global-route clock targets (doc/flow.rst, section 5.7).
 - The ECO's branch-spacing step, added after release 1.1, lengthened octave SRAMs 0 and 3 by only 0.010 and 0.037 ns in trial spacing_eco, and 6 of 14 pins stayed outside (runs/spacing_eco.rst).
@@ -128,10 +135,10 @@ they must. `own:insertion` is the one row of `signoff/pending`.
 - Until b2aa77d the ECO set SRAM leads only from its second round, so run release_1_1 set none, and taking a stage out stopped with GRT-0703 on the routed database (runs/release_1_1.rst, section 4, and runs/eco_lead_trial.rst).
 - OpenSTA's violation count treats a limit slack within about 1 fF as zero, so the ECO judges a five-decimal listing instead, and its stop on a short or unreadable listing has not been seen to act (runs/release_1_1.rst, section 5, and doc/flow.rst, section 4.12).
 - Two ECO runs on one routed database differed in release 1.0, and after two causes were removed run release_1_1's two ECOs gave the same DEF, but which cause acted was not traced (doc/flow.rst, section 4.12).
-- Run release_1_1_b took 7 h 37 min of flow (ECO 4 h 0 min) and 89 min of sign-off. The causes, traced from its logs, are every router call's whole-die passes and pin access, nine ECO and three antenna router calls, and setup repair at unreachable margins; the flow at the current commit has not yet been timed on a whole run, and detailed route and the ECO's first round stay near an hour each (runs/run_time.rst).
+- Run release_1_2_b took 3 h 10 min of flow and about 40 min of sign-off, against 7 h 37 min and 89 min for run release_1_1_b. Detailed route (93 min, 20 iterations for its last marker) and the ECO (36 min for two rounds) are most of it (runs/release_1_2_b.rst, section 1, and runs/run_time.rst).
 - The ECO's third round buffered nothing in release_1_0 and release_1_0_b, because its pins lay on nets whose drivers were already the strongest, and the reroute cleared them (runs/release_1_0.rst, section 2).
 - Global route of release_1_0_b read -0.90 ns on the register read mux, from a net across octave SRAM 5 and two crossing clock nets, where run release_1_1 read +1.086 ns (runs/release_1_0_timing.rst, section 3).
-- Release 1.1 ran on the stage margins of run signoff_third (2.03, 1.70 and 0.94 ns); the refitted 0.60, 0.50 and 0.00 ns have been taken only to global route, so the margin check on an extraction is still to come, and the placement estimate's bias (signal capacitance a quarter low, wire delay half again high) was measured but not fitted out (runs/trial_a12.rst, runs/release_1_0_timing.rst, section 4).
+- The stage margins in use (2.18, 2.06 and 0.79 ns) are each the worst loss of one run, release_1_2, and placement and the tree stage cannot reach them (1,170 and 5,529 endpoints left under them in run release_1_2_b), so the check judges only the endpoints that do. No endpoint of release_1_2_b ended within 0.5 ns of failing on its routed extraction, so that run gives nothing to refit from, and `make margins` on such a run writes zero margins. The placement estimate's bias (signal capacitance a quarter low, wire delay half again high) was measured but not fitted out (doc/flow.rst, section 5.5, runs/trial_a12.rst, runs/release_1_0_timing.rst, section 4).
 - Two routes of one tree put the octave SRAM leads 0.034 ns apart on average, of the order of the half window, and the ECO's only step that shortens a lead by less than a whole stage is sizing a `sg13g2_buf_8` clock buffer down, since sizing a `sg13g2_buf_16` down moved leads the wrong way in three runs, so trial eco_calls left 8 of 14 pins outside (doc/flow.rst, sections 4.12 and 5.7, runs/run_time.rst).
 - Design repair on global-route parasitics, tried to spare the ECO's first round, ended the stage at -2.76 ns after its legalization moved buffers up to 125 um, and was taken out again (doc/flow.rst, section 4.10).
 - The ECO names the buffers that it inserts, because `insert_buffer` without names crashed OpenROAD (signal 11) and rebuffering failed on those nets with RSZ-0075 (doc/flow.rst, section 4.12).
@@ -139,7 +146,7 @@ they must. `own:insertion` is the one row of `signoff/pending`.
 - The testbench cannot show a same-cycle SRAM port collision, which the X-check monitor covers instead (doc/design_review.rst, section 1, finding 16).
 - Of the findings on the two-tree clock, the strips beside the rows are not blocked and no skew window holds the registers on paths between the trees (doc/design_review.rst, section 2).
 - Of the findings on the gate trunk, the trunk is not repeated beyond 800 um, no window holds each gate's lateness, and no check counts clock buffers without loads (doc/design_review.rst, section 3).
-- The release check of 1.1 did not run the kit's extra DRC rules (over 10,000 cells) and did not check density (runs/release_1_1_b.rst, section 4).
+- The release checks of 1.1 and 1.2 did not run the kit's extra DRC rules (over 10,000 cells) and did not check density (runs/release_1_1_b.rst, section 4, and runs/release_1_2_b.rst, section 3).
 - Release 1.0 made again from a clean checkout failed sign-off on 26 slew pins that its ECO handed over, and the released layout meets setup only on the platform's older cell library, +0.152 against -0.094 ns on the kit's (doc/flow.rst, sections 3.1 and 4.12).
 - Release 1.0's own clock checks fail on three counts, with the latest sink at 2.734 ns, octave SRAMs 4 and 5 at 0.663 and 0.665 ns and 0.681 ns of clock slew (runs/release_1_0.rst, section 4).
 - Release 1.0's tree builder placed clock buffers as if the SRAM rows were open, so 44 clock nets crossed the south octave row and caused those misses, where release 1.1's planned tree crosses once (runs/cts_row_crossing.rst and runs/planned_tree.rst).
@@ -150,7 +157,7 @@ they must. `own:insertion` is the one row of `signoff/pending`.
 |---|---|
 | doc/specification.rst | The plan: units, pipeline, memories, size, clocks, budgets, floorplan, power grid, clock tree, scan |
 | doc/interface.rst | Ports, formats, reset outcomes, ordering rules and the register map |
-| doc/integration.rst | What the chip must provide around the block, with the figures of release 1.1 |
+| doc/integration.rst | What the chip must provide around the block, with the figures of release 1.2 |
 | doc/flow.rst | The flow: stages, settings and their derivation, checks, run costs |
 | doc/design_review.rst | Faults found in the plan, their fixes and covers |
 | runs/ | The run table (runs.csv), sign-off figures (signoff.csv) and a record of each run that decided something |
