@@ -877,12 +877,14 @@ finish stage as described above.
 5.1 Outline
 -----------
 
-With A_cells the standard-cell area and A_macros the macro area of the scan
-netlist, the core area is (A_cells + A_macros) / 0.54, its height the square
-root of that over 1.4, rounded down to whole rows of 3.78 um, and its width
-1.4 times the height, rounded to whole sites of 0.48 um. Utilization and
-aspect come from the Derby-DMAP block specification, section 8.1. The
-figures of run signoff_third are given below.
+The outline was derived once, at RTL freeze, from the scan netlist of that
+time. With A_cells the standard-cell area and A_macros the macro area, the
+core area is (A_cells + A_macros) / 0.54, its height the square root of that
+over 1.4, rounded down to whole rows of 3.78 um, and its width 1.4 times the
+height, rounded to whole sites of 0.48 um. Utilization and aspect come from
+the Derby-DMAP block specification, section 8.1. flow/floorplan.tcl now
+holds the resulting 4961 sites by 450 rows for every netlist (run
+release_1_2_b: 54.28%). The figures of run signoff_third are given below.
 
 =====================  ==================
 Figure                 signoff_third
@@ -1383,6 +1385,32 @@ minutes in trial trial_a12, and the ECO with one call a round and one
 antenna repair at the end took 1 h 44 min with three calls in trial
 eco_calls, against 4 h 0 min. Its first round's router call (55 minutes)
 and the route stage's first call (about an hour) remain the limiting steps.
+
+Run release_1_2_b, the release 1.2 run, took 3 h 10 min (11,384 s) to the
+GDS from an empty build at commit 180077e, with bench and coverage runs
+beside the first 15 minutes and CI beside its route stage. Its stage times
+are given below, taken the same way.
+
+=================  ===============  =======
+Stage              release_1_2_b    Threads
+=================  ===============  =======
+synth to power     40 s             1 to 8
+grid
+global_place       9 min 1 s        8
+detail_place       4 min 31 s       8
+cts                17 min 38 s      8
+groute             11 min 11 s      8
+route              1 h 49 min       8
+eco                35 min 42 s,     8
+                   two rounds
+finish             1 min 27 s       8
+sign-off           3,665 s          8 jobs
+=================  ===============  =======
+
+Its detailed route took 93 minutes, 20 iterations of them for its last
+marker, and two antenna rounds. The tree stage's setup repair against the
+2.06 ns margin took 993 s. The bad layouts of the own clock checks took
+2,474 s beside the sign-off run.
 
 The ECO of signoff_fifth took nearly twice as long as that of
 signoff_third. It rerouted 113 nets against 84, and the cause of the
