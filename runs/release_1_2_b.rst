@@ -99,7 +99,9 @@ applicable: frozen, rebuilt, levels, faults`` after 1,031 s. Its lock group
 passed (2 of 2 items), its goals group 3 of 3 and its record group (18 of
 18 items) held the figures in runs/signoff.csv to the run's own. Its DRC
 group noted that the kit's extra rules were not run (a release of over
-10,000 cells) and that density was not checked.
+10,000 cells) and that density was not checked. The same check on commit a85bf65,
+which adds this record and the updated documents, printed the same verdict,
+30 groups passed, after 1,106 s.
 
 4 Own checks
 ------------
