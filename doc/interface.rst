@@ -278,8 +278,8 @@ the edge is RUN or STOPPING, so both ends of the window lie on wraps and I and
 Q cover whole tone periods. The samples of updates whose slot edge k is at or
 before the ``MEAS_START`` write's edge w are never added, even where the
 first wrap at w + 2 or w + 3 puts their tone phase inside the window, because
-they are measured against the origins before the start. The first sample
-added for each client is therefore that of the update which loads its origin.
+they are measured against the origins before the start. No sample of a
+client is therefore added before the update that loads its origin.
 ``CORR_CYCLES`` counts the edges inside the window.
 ``STATUS.MEAS_BUSY`` is high in ARMED, RUN and STOPPING, and after that until
 the last sample of the window has been added. I and Q are stable once it is
