@@ -705,9 +705,14 @@ scaled by 1.12 at the slow and 0.88 at the fast corner. A round stops the
 rounds when its extraction shows no setup, hold, transition, capacitance or
 fanout miss (fanout counted with antenna diodes aside, as sign-off counts
 it), except that the first round also runs for SRAM clock leads outside
-0.70 to 0.80 ns alone: in run release_1_1 the first extraction came out
+the ECO's lead window alone: in run release_1_1 the first extraction came out
 clean after one round that set no lead, and 7 of the 14 leads stayed out.
-Later rounds run for violations only.
+Later rounds run for violations only. The ECO's lead window, 0.705 to 0.795
+ns, lies 5 ps inside the insertion check's 0.70 to 0.80 ns at each end,
+since the check extracts the final database after the antenna repair and
+fill: in run release_1_2_b the ECO's last extraction put capture SRAM 1's
+lead at 0.700 ns, inside the check's window, so no round changed that
+branch, and the check then read it under 0.70 ns by less than 0.5 ps.
 
 Transition and capacitance are judged on a listing of the 2,000 pins
 nearest their limits (``report_check_types`` with ``-max_count``, five
@@ -732,7 +737,7 @@ from its buffer at 372 ps of clock slew at typical, against sign-off's
 octave side's upper clock nets, each a ``sg13g2_buf_8`` on 0.26 to 0.30 pF
 of routed wire, put registers at up to 2.90 ns at slow (2.7 ns allowed).
 Then, in every round, on the timing that follows those sizes, a macro whose
-clock leads its registers by more or less than 0.70 to 0.80 ns gets the one
+clock leads its registers by a time outside the ECO's lead window gets the one
 change of its branch that brings the lead
 nearest 0.75 ns: a ``sg13g2_buf_4`` stage ahead of its clock buffer
 (0.16 ns, as measured on release_1_0_b, where 0.12 ns had been assumed),

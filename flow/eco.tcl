@@ -302,9 +302,10 @@ proc strengthen_clock_nets {} {
     return $count
 }
 
-# A macro whose clock leads its registers by more or less than 0.70 to
-# 0.80 ns at the slow corner gets the one change of its branch that brings
-# the lead nearest 0.75 ns: a sg13g2_buf_4 stage added ahead of its clock
+# A macro whose clock leads its registers by a time outside the ECO's lead
+# window (lead_window below) at the slow corner gets the one change of its
+# branch that brings the lead nearest 0.75 ns: a sg13g2_buf_4 stage added
+# ahead of its clock
 # buffer, or its clock buffer sized one step down. The delays are those
 # measured on the extraction of run release_1_0_b, where a stage added
 # 0.16 ns against the 0.12 ns first assumed. A clock buffer is never sized
@@ -322,6 +323,15 @@ proc strengthen_clock_nets {} {
 # sg13g2_buf_4 the same runs measured 0.025 to 0.033 ns (0.06 first
 # assumed), on capture SRAM 1 and octave SRAM 5, hence 0.03 ns.
 set lead_step {stage 0.16 sg13g2_buf_8 0.04 sg13g2_buf_4 0.07}
+
+# The ECO acts on leads outside a window 5 ps inside the insertion check's
+# 0.70 to 0.80 ns at each end, since the check extracts the final database,
+# after the antenna repair and fill, and the ECO reads its own extraction of
+# each round's result: in run release_1_2_b the routed extraction put
+# capture SRAM 1 at 0.701 ns and the ECO's last extraction at 0.700 ns,
+# inside the window, so no round changed that branch, and the check read
+# 0.700 ns less under 0.5 ps, outside it.
+set lead_window {0.705 0.795}
 
 # The one change that lengthens a lead: the branch's long nets take the
 # clock tree's non-default rule of its root nets (double spacing). In trial
@@ -378,7 +388,7 @@ proc open_branch_nets {buffer} {
 }
 
 proc set_sram_leads {round} {
-    global dbu lead_step spacing_step spaced_nets
+    global dbu lead_step lead_window spacing_step spaced_nets
     set block [ord::get_db_block]
     set changes 0
     foreach inst [$block getInsts] {
@@ -394,7 +404,7 @@ proc set_sram_leads {round} {
         set flops [expr {[tcl::mathop::+ 0.0 {*}[lmap pin $neighbours {get_property $pin arrival_max_rise}]] / [llength $neighbours]}]
         set at [expr {[tcl::mathop::+ 0.0 {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
         set lead [expr {$flops - $at}]
-        if {$lead >= 0.70 && $lead <= 0.80} continue
+        if {$lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]} continue
 
         # The branch from the macro's clock buffer up through its stages
         set buffer [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]]]
@@ -483,11 +493,12 @@ proc note_leads {label} {
     note "$label, SRAM leads: [join [lmap lead [sram_leads] {format %.3f $lead}] { }]"
 }
 
-# The number of SRAM clock pins outside the 0.70 to 0.80 ns window
+# The number of SRAM clock pins outside the ECO's lead window
 proc leads_outside {} {
+    global lead_window
     set count 0
     foreach lead [sram_leads] {
-        if {$lead < 0.70 || $lead > 0.80} { incr count }
+        if {$lead < [lindex $lead_window 0] || $lead > [lindex $lead_window 1]} { incr count }
     }
     return $count
 }
@@ -594,7 +605,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set outside [leads_outside]
     if {[clean $before] && ($round > 1 || !$outside)} break
     if {[clean $before]} {
-        note "round $round: clean, but $outside SRAM clock pins outside 0.70 to 0.80 ns"
+        note "round $round: clean, but $outside SRAM clock pins outside [join $lead_window { to }] ns"
     }
 
     set prints_before [net_prints]
