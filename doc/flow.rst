@@ -712,7 +712,11 @@ ns, lies 5 ps inside the insertion check's 0.70 to 0.80 ns at each end,
 since the check extracts the final database after the antenna repair and
 fill: in run release_1_2_b the ECO's last extraction put capture SRAM 1's
 lead at 0.700 ns, inside the check's window, so no round changed that
-branch, and the check then read it under 0.70 ns by less than 0.5 ps.
+branch, and the check then read it under 0.70 ns by less than 0.5 ps. In
+run release_1_3, on the same routed database, the narrower window gave that
+branch's two long nets the root rule in the first round, which moved its
+lead to 0.701 ns against 0.744 ns expected (runs/release_1_3.rst, section
+1), and the check passed it by about 1 ps.
 
 Transition and capacitance are judged on a listing of the 2,000 pins
 nearest their limits (``report_check_types`` with ``-max_count``, five
@@ -1416,6 +1420,12 @@ Its detailed route took 93 minutes, 20 iterations of them for its last
 marker, and two antenna rounds. The tree stage's setup repair against the
 2.06 ns margin took 993 s. The bad layouts of the own clock checks took
 2,474 s beside the sign-off run.
+
+Run release_1_3, the release 1.3 run, took the stages to detailed route
+from release_1_2_b's build. Its ECO took 47 min 54 s for two rounds, of
+which the antenna repair's router call after the rounds took 22 minutes
+against 11 in release_1_2_b, finish 1 min 23 s, and sign-off 3,084 s at 8
+jobs beside the own checks, whose bad clock layouts took 1,655 s.
 
 The ECO of signoff_fifth took nearly twice as long as that of
 signoff_third. It rerouted 113 nets against 84, and the cause of the

@@ -16,12 +16,10 @@ Liberty timing views at the slow, typical and fast corners. The die is
 gives what the chip must provide around it. Ports, formats and registers are
 given in the Derby-DMAP interface specification.
 
-The figures in this note come from run release_1_2_b, the release 1.2 run
-at commit 180077e, whose sign-off passed. The block's own insertion check
-misses on 1 of the 14 SRAM clock pins of release 1.2, the clock pin of
-capture SRAM 1, which leads its flops by 0.700 ns (section 4.2). Figures
-marked (est.) rest on the typical corner alone or on the SRAMs' abstract
-views and are estimates.
+The figures in this note come from run release_1_3, the release 1.3 run
+at commit be031bb, whose sign-off passed and whose own checks all passed.
+Figures marked (est.) rest on the typical corner alone or on the SRAMs'
+abstract views and are estimates.
 
 The corners are listed below.
 
@@ -65,7 +63,7 @@ Tester                 south       Scan ports and test controls (section 9).
 
 Signal pins sit on the die edge, on Metal3 on the west and east edges and on
 Metal2 on the south edge. The north edge has no pin. The order along each edge
-in the final layout of run release_1_2_b is given below, with positions in um
+in the final layout of run release_1_3 is given below, with positions in um
 from the die's lower-left corner (y on the west and east edges, x on the south
 edge). Buses run from bit 0 at the lower position.
 
@@ -131,7 +129,7 @@ the ``clk_core`` pin's arrival plus that mean, at each corner. The same holds
 for the host bridge and ``clk_reg``.
 
 The insertion delay from the rising edge at the clock pin is given below, on
-the final layout of run release_1_2_b without OCV derate, timed with OpenSTA
+the final layout of run release_1_3 without OCV derate, timed with OpenSTA
 on the hand-off SPEF of each corner and the kit's cell and SRAM Liberty. The
 2.7 ns cap applies at the slow corner with the constraints' 5% OCV derate,
 to every sink, SRAM clock pins included.
@@ -140,24 +138,24 @@ to every sink, SRAM clock pins included.
 Corner       ``clk_core`` registers,       ``clk_core`` SRAM  Latest sink,   ``clk_reg``
              min / mean / max (ns)         pins (ns)          5% OCV (ns)    (ns)
 ===========  ============================  =================  =============  ============
-slow         1.616 / 1.942 / 2.166         1.203 to 1.300     2.274          0.642 to 0.666
-typical      1.044 / 1.236 / 1.395         0.755 to 0.853     1.465          0.411 to 0.427
-fast         0.699 / 0.833 / 0.948         0.509 to 0.595     0.996          0.276 to 0.289
+slow         1.617 / 1.942 / 2.166         1.203 to 1.298     2.274          0.642 to 0.666
+typical      1.044 / 1.236 / 1.395         0.755 to 0.851     1.464          0.411 to 0.427
+fast         0.699 / 0.833 / 0.948         0.509 to 0.594     0.996          0.276 to 0.289
 ===========  ============================  =================  =============  ============
 
 The latest sink at slow with 5% OCV, a register of the octave channel, is
 within the 2.7 ns cap. The SRAM clock pins are tapped early on purpose, so
 that they lead the flops around them by 0.70 to 0.80 ns. At slow with 5% OCV
-13 of the 14 do, by 0.715 to 0.786 ns, and capture SRAM 1 leads by 0.700 ns,
-short of the window by less than 0.5 ps. The worst clock slew is 0.196 ns at
-slow, within the tree's 0.5 ns limit. The lead miss stands open against the
-block's own insertion check, which sign-off does not make. Sign-off's own
+all 14 do, by 0.701 ns (capture SRAM 1, inside the window by about 1 ps) to
+0.785 ns, as the block's own insertion check, which sign-off does not make,
+found. The worst clock slew is 0.196 ns at slow, within the tree's 0.5 ns
+limit. Sign-off's own
 clock figures (port skew, slew at register clock pins) pass. The Liberty
 views carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
 on each clock pin (``clk_core`` 1.023 to 2.003 ns at slow, rising edge).
 
 The mean register arrival that the port budgets count from is given below, as
-sign-off of run release_1_2_b measured it (midway between early and late
+sign-off of run release_1_3 measured it (midway between early and late
 arrival, SRAMs left out).
 
 ===========  ==============  ==============  =======================================
@@ -212,17 +210,17 @@ core is in reset.
 -----------------------
 
 The worst slack of each interface against its budget is given below, on the
-final layout of run release_1_2_b with the constraints' 5% OCV derate.
+final layout of run release_1_3 with the constraints' 5% OCV derate.
 
 ================  ===============  ===============  ===============
 Interface         Setup / hold     Setup / hold     Setup / hold
                   slow (ns)        typical (ns)     fast (ns)
 ================  ===============  ===============  ===============
-``dfr_*`` in      3.051 / 0.593    3.592 / 0.361    3.910 / 0.232
-``dfr_ready``     3.537 / 0.499    3.789 / 0.275    3.916 / 0.156
-``ref_phase``     3.481 / 0.602    4.002 / 0.366    4.314 / 0.238
-``ref_slot``      3.303 / 0.396    3.665 / 0.209    3.848 / 0.118
-``fw_*``          2.857 / 0.508    3.380 / 0.268    3.660 / 0.146
+``dfr_*`` in      3.060 / 0.600    3.593 / 0.361    3.911 / 0.232
+``dfr_ready``     3.528 / 0.492    3.788 / 0.276    3.915 / 0.156
+``ref_phase``     3.490 / 0.609    4.003 / 0.366    4.315 / 0.239
+``ref_slot``      3.294 / 0.389    3.664 / 0.209    3.847 / 0.118
+``fw_*``          2.848 / 0.502    3.379 / 0.269    3.659 / 0.146
 ``reg_*`` in      10.479 / 0.730   10.956 / 0.433   11.227 / 0.279
 ``reg_*`` out     11.055 / 0.457   11.318 / 0.262   11.465 / 0.156
 ================  ===============  ===============  ===============
@@ -246,7 +244,7 @@ Interface         Slow, latest / earliest (ns)    Fast, latest / earliest (ns)
 ================  ==============================  ==============================
 
 A negative earliest arrival means the input may change that long before the
-edge. The Liberty views give the arcs of run release_1_2_b per pin.
+edge. The Liberty views give the arcs of run release_1_3 per pin.
 
 6 Resets
 ========
@@ -287,7 +285,7 @@ state unchanged. In scan shift both resets must be held high (section 9).
 The block's supply pins are its TopMetal1 straps, which run north to south
 over the whole core. The block draws nothing on TopMetal2, which belongs to
 the chip. The straps are given below, from the final layout of run
-release_1_2_b.
+release_1_3.
 
 =====  =======  =========  =========  ================================  ==================
 Net    Straps   Width      Pitch      Centres (x)                       Length
@@ -308,7 +306,7 @@ A chip grid that feeds the straps less often is outside the analysis.
 The static drop limit is 3% of 1.2 V (36 mV) per rail, from the chip's supply
 to the cells. The block's grid is designed for 2% (24 mV) below the feed
 points, and the chip's mesh must keep its own drop up to the feed points
-within the remaining 1% (12 mV). The drop that sign-off of run release_1_2_b
+within the remaining 1% (12 mV). The drop that sign-off of run release_1_3
 measured below the feed points is given below.
 
 =====  ============  ====================  ==================================
@@ -327,7 +325,7 @@ internal grid is not part of the analysis.
 7.3 Power
 ---------
 
-The power of run release_1_2_b on the sign-off workload is given below, at
+The power of run release_1_3 on the sign-off workload is given below, at
 the typical corner with ``clk_core`` at 115 MHz and ``clk_reg`` at 50 MHz.
 The total and the clock network are sign-off's figures. The other parts sum
 sign-off's power per instance by cell type (flops, SRAMs), and the
@@ -336,11 +334,11 @@ combinational part is the rest less the clock network.
 =================  ===============
 Part               Power
 =================  ===============
-Clock network      14.56 mW (est.)
+Clock network      14.55 mW (est.)
 Sequential         35.49 mW (est.)
 Combinational      21.53 mW (est.)
 SRAMs              15.33 mW (est.)
-Total              86.91 mW (est.)
+Total              86.90 mW (est.)
 =================  ===============
 
 8 TopMetal2 above the block
@@ -361,7 +359,7 @@ laid next to each other over the block need that gap as well.
 Every flop of the block is scanned, and the SRAMs are not on the chains. Their
 BIST ports are tied inactive inside the block. No chain crosses a clock, so no
 lockup latch is needed. ``scan_in[n]`` and ``scan_out[n]`` are the ends of
-chain n. The chains of the final layout of run release_1_2_b are given below.
+chain n. The chains of the final layout of run release_1_3 are given below.
 
 =====  ============  ======  ==========================
 Chain  Clock         Flops   Pins
@@ -393,15 +391,15 @@ chain 7). ``scan_en`` and ``test_mode`` change only between tester cycles and
 must be settled one ``clk_core`` period (8.695 ns) before the next shift or
 capture edge. Both are 0 in functional operation.
 
-The scan timing that sign-off of run release_1_2_b measured is given below.
+The scan timing that sign-off of run release_1_3 measured is given below.
 
 ====================================  ============  ============  ============
 Check                                 Slow          Typical       Fast
 ====================================  ============  ============  ============
 Setup, mode ``shift``                 +7.465 ns     +7.936 ns     +8.209 ns
-Hold, mode ``shift``                  +0.182 ns     +0.110 ns     +0.056 ns
-``scan_out`` setup, mode ``shift``    +18.25 ns     +18.72 ns     +19.01 ns
+Hold, mode ``shift``                  +0.126 ns     +0.063 ns     +0.021 ns
+``scan_out`` setup, mode ``shift``    +18.24 ns     +18.72 ns     +19.01 ns
 ====================================  ============  ============  ============
 
-A shift simulation of the final netlist of run release_1_2_b passed through
+A shift simulation of the final netlist of run release_1_3 passed through
 all 8 chains.

@@ -16,10 +16,10 @@ port configures the block and reads its results. The block is built by the
 project's own Yosys and OpenROAD Tcl flow, one script per stage, driven by
 make.
 
-![Final layout of run release_1_2_b](runs/layout.png)
+![Final layout of run release_1_3](runs/layout.png)
 
 The picture is drawn by flow/layout_image.py from the final layout of run
-release_1_2_b. The six octave SRAMs sit in two rows along the north edge
+release_1_3. The six octave SRAMs sit in two rows along the north edge
 with the fenced octave engine (orange) between them, the main logic (blue)
 fills the middle band, the two capture SRAMs sit on the south edge, and the
 clock tree's cells are drawn as dots.
@@ -31,9 +31,17 @@ of the machine's `signoff` is signed off.
 
 | Release | Commit | Run | Verdict | Open |
 |---|---|---|---|---|
+| 1.3 | be031bb (ECO), the RTL and other flow files of 180077e, records at the commit that adds runs/release_1_3.rst | release_1_3 | `signoff run --release -j 4` in a fresh clone at the commit that adds runs/release_1_3.rst (runs/release_1_3.rst, section 3) (runs/release_1_3.rst, section 3) | none; fast hold +0.021 ns, capture SRAM 1's lead inside its window by about 1 ps |
 | 1.2 | 180077e (RTL and flow), records at the commit that adds runs/release_1_2_b.rst | release_1_2_b | `signoff run --release -j 4` in a fresh clone at 6afd031 and again at a85bf65: SIGNOFF PASS, 30 groups (runs/release_1_2_b.rst, section 3) | own insertion check: capture SRAM 1 leads by 0.700 ns, under 0.70 by less than 0.5 ps |
 | 1.1 | b2aa77d (stages before the ECO), 47fee50 (ECO and later), records 0598bbf | release_1_1_b | `signoff run --release -j 4` in a fresh clone: SIGNOFF PASS, 30 groups, 2,008 s (runs/release_1_1_b.rst) | own insertion check: 6 of 14 SRAM clock pins outside 0.70 to 0.80 ns |
 | 1.0 | 1ece698, records bf81907 | release_1_0_b | `signoff run --release` at bf81907: SIGNOFF PASS, 30 groups (runs/release_1_0.rst) | own clock checks fail on three counts, and a remake from a clean checkout failed sign-off |
+
+Release 1.3 is release 1.2's layout with one ECO change: the ECO acts on
+SRAM clock leads outside 0.705 to 0.795 ns, 5 ps inside the insertion
+check's window, so that a lead its own extraction reads at the window's edge
+is moved. Its run took every stage up to detailed route from run
+release_1_2_b, whose inputs are the same, and ran the ECO, finish, the own
+checks and sign-off anew. Every own check passes.
 
 Release 1.2 lays out the frame-start repair, in which CAP_ARM, FREEZE,
 FRAME_LOAD, the clear and the MEAS_START origin loads act by the slot-0
@@ -51,7 +59,10 @@ Every release stays buildable from its commit by `make signoff` in a fresh
 clone with an empty build folder: release 1.0 at 1ece698, release 1.1 at
 47fee50, whose flow files before the ECO equal those of b2aa77d, and release
 1.2 at the commit that adds runs/release_1_2_b.rst, whose RTL and flow files
-equal those of 180077e. No release was made by an ECO or metal change on an earlier
+equal those of 180077e. Release 1.3 is `make signoff` at be031bb, but run
+release_1_3 took the stages before the ECO from release_1_2_b's build by
+their content hashes, and no run of be031bb from an empty build folder has
+been made. No release was made by an ECO or metal change on an earlier
 release's database, so no such script or patch stands apart from the flow.
 Release 1.0 did not come out the same when made so again (see below).
 
@@ -67,67 +78,68 @@ a review or a failing test.
 
 ## Targets
 
-The targets against the measured results of release 1.2 are given below.
-Every figure is from run release_1_2_b.
+The targets against the measured results of release 1.3 are given below.
+Every figure is from run release_1_3; its global-route figures are run
+release_1_2_b's, whose routed database it took.
 
-| Target | Limit | Measured in run release_1_2_b |
+| Target | Limit | Measured in run release_1_3 |
 |---|---|---|
-| Core clock, setup | 8.695 ns (115 MHz) | +0.624 ns at slow, +3.070 ns at typical and +3.362 ns at fast in func, +7.465 ns in shift at slow |
-| Core clock, global route | nearly met before detailed routing | worst setup +0.415 ns after repair, hold +0.10 ns, no overflow |
-| Hold | 0 ns at slow and fast | +0.181 ns at slow, +0.110 ns at typical, +0.056 ns at fast |
+| Core clock, setup | 8.695 ns (115 MHz) | +0.625 ns at slow, +3.063 ns at typical and +3.362 ns at fast in func, +7.465 ns in shift at slow |
+| Core clock, global route | nearly met before detailed routing | worst setup +0.415 ns after repair, hold +0.10 ns, no overflow (run release_1_2_b) |
+| Hold | 0 ns at slow and fast | +0.125 ns at slow, +0.063 ns at typical, +0.021 ns at fast |
 | Update interval per client | at most 16 cycles | 12 cycles (sign-off bench) |
 | Slot to frequency word | at most 8 cycles | 5 cycles (sign-off bench) |
 | Core insertion delay | at most 2.7 ns at slow | latest register 2.274 ns with 5% OCV (own check), sign-off's clk_core arrival 1.916 ns |
 | Clock slew | 0.5 ns at every clock pin, 150 ps at register pins at typical | 0.196 ns at slow at `u_octave.u_terms.high_count[6]/CLK` (own check), 120 ps at register pins |
 | Port skew | 0.5 ns | 0.267 ns |
-| SRAM clock lead | 0.70 to 0.80 ns | 13 of 14 pins within, capture SRAM 1 at 0.700 ns, under 0.70 by less than 0.5 ps (open) |
+| SRAM clock lead | 0.70 to 0.80 ns | 14 of 14 pins within, 0.701 ns (capture SRAM 1) to 0.785 ns |
 | Starting utilization, aspect ratio | 54%, 1.4:1 | the outline frozen at 54% and 1.4:1 at RTL freeze, 54.28% for this netlist; floorplan check passed (within 0.5 points, aspect 1.400) |
 | Die area | at most 4,139,320 um2 | 4.13931e6 um2 (sign-off's figure), die-area goal passed |
 | Cells after synthesis | 1.5 times the plan (sign-off size) | 46,732 (sign-off's count), size group passed |
 | Line and branch coverage | 90% | 99.7% and 99.7% |
 | Mutants caught | 85% of 30, 70% of 20 control | 100% and 100% |
 | Static IR drop | 3% per rail | 0.050% (0.60 mV) |
-| Power | no limit | 86.91 mW at typical (clock 14.56, sequential 35.49, combinational 21.53, SRAMs 15.33 mW) |
+| Power | no limit | 86.90 mW at typical (clock 14.55, sequential 35.49, combinational 21.53, SRAMs 15.33 mW) |
 | Transition, capacitance, fanout | Liberty and SDC limits | no violation |
 | Routing | signals on Metal1 to Metal5, no overflow | no overflow, 0 router markers, routing group passed |
 | DRC, LVS, antenna | no violation | DRC and LVS clean, 0 antenna nets |
-| Layer RC | within 10% of extraction by total error | rc-check passed, Metal2 to Metal5 within -0.4% to +2.5% (runs/rc_fit.rst) |
+| Layer RC | within 10% of extraction by total error | rc-check passed, Metal2 to Metal5 within -0.4% to +2.6% (runs/rc_fit.rst) |
 | Stage margins | no endpoint that meets a margin fails after extraction | margin check passed with 2.18, 2.06 and 0.79 ns in use, on the first extraction of the routed database, its damaged case failing (runs/stage_margins.rst) |
 
 ## Own checks
 
 `signoff` judges the block, and the project's own scripts cover what it
 does not measure. `make signoff` runs them on the final layout and fails
-where one fails, as it did in run release_1_2_b with `signoff: 13 passed, 2
-failed`: the SRAM lead check, and sign-off itself, whose one failed item was
-the die-area row that `signoff/pending` still held although the die now
-passed (runs/release_1_2_b.rst, sections 3 and 4). The results are given below.
+where one fails. In run release_1_3 it ended with `signoff: 15 passed, 0
+failed` (runs/release_1_3.rst, section 4). The results are given below.
 
-| Script | Checks | Run release_1_2_b |
+| Script | Checks | Run release_1_3 |
 |---|---|---|
 | scripts/xcheck.sh | Four-state simulation: no control output unknown after reset, no SRAM port collision | passed, its broken cases failing |
 | scripts/scan_shift.sh | Shift through every scan chain of the netlist | passed on the final netlist, its bad chains failing |
 | checks/floorplan.tcl | Utilization, aspect, keep-outs, pin sides, macro orientation, chains, routing layers, no TopMetal2 shape | passed on the final layout, 9,343 of 9,343 scan flops on chains |
 | checks/clock_slew.tcl | Slew at every clock pin, corner and mode against 0.5 ns | passed: 0.196 ns at slow at `u_octave.u_terms.high_count[6]/CLK`, register clock pins at most 0.120 ns at typical |
-| checks/insertion.tcl | clk_core insertion against 2.7 ns, SRAM clock lead against 0.70 to 0.80 ns | failed: latest register 2.274 ns, but capture SRAM 1 at 0.700 ns, under 0.70 by less than 0.5 ps (`own:insertion`) |
-| checks/cell_lists.tcl (make cell-lists) | No cell of `tech(dont_use)` outside its allowed use | passed, 186,925 cells |
+| checks/insertion.tcl | clk_core insertion against 2.7 ns, SRAM clock lead against 0.70 to 0.80 ns | passed: latest register 2.274 ns, every SRAM lead within 0.701 to 0.785 ns |
+| checks/cell_lists.tcl (make cell-lists) | No cell of `tech(dont_use)` outside its allowed use | passed, 186,911 cells |
 | checks/views_*.tcl, checks/views_netlist.py | Hand-off views against the block | passed, each damaged view failing |
 | flow/rc_fit.py (make rc-check) | Layer RC in use within 10% of extraction | passed, the table a quarter high failing |
 | flow/margins.tcl (make margins-check) | No endpoint that meets a stage margin fails on the first extraction of the routed database | passed with 2.18, 2.06 and 0.79 ns in use, its damaged endpoint failing at every stage |
 | formal/saturation.sh (make formal, make formal-mutants) | Saturation proofs of the TDEV accumulator and term counters, and their mutated bounds | passed, every mutated bound failing |
-| scripts/eco_repeat.sh (make eco-repeat) | Two ECO runs on one routed database give the same DEF | not run, being outside `make signoff` (passed in run release_1_1, and for the ECO of release 1.1 on trial route_nofill's routed database, runs/run_time.rst) |
+| scripts/eco_repeat.sh (make eco-repeat) | Two ECO runs on one routed database give the same DEF | not run on release_1_3, being outside `make signoff` (passed in run release_1_1, and for the ECO of release 1.1 on trial route_nofill's routed database, runs/run_time.rst) |
 
 The clock checks and the floorplan check also failed their bad layouts, as
-they must. `own:insertion` is the one row of `signoff/pending`.
+they must. No item is pending, so the project has no `signoff/pending` file.
 
 ## Open items and known weaknesses
 
-- Run release_1_2_b left capture SRAM 1 at a lead of 0.700 ns, under the 0.70 ns window by less than 0.5 ps, which the ECO's own extraction read as inside, so no round changed that branch (`own:insertion`, runs/release_1_2_b.rst, section 4).
+- Capture SRAM 1's lead passes by about 1 ps (0.701 ns) in release 1.3. The ECO's branch-spacing step, chosen for it, moved its clock pin by about 2 ps where 44 ps was expected, since its two nets lost only 5% and 12% of their capacitance, so a later layout can fall out of the window again (runs/release_1_3.rst, sections 1 and 4).
+- Fast hold fell from +0.056 ns in release 1.2 to +0.021 ns in release 1.3, on a capture write register into capture SRAM 1's data pins through a buffer that the ECO's first round added; the ECO repairs hold to 0.05 ns on its estimate and took its extraction's +0.023 ns as clean (runs/release_1_3.rst, section 2).
+- Run release_1_3 took its stages before the ECO from run release_1_2_b's build, so be031bb has not been made from an empty build folder (runs/release_1_3.rst, section 5).
 - The bench bounds the edge at which a write takes effect to a window of 3 to 5 edges from the register port; the freeze sweep has no check of its own that every offset was reached, and its clean reference writes rest on the bridge's usual latency.
 - The tone run's start sweep holds every client phase at 0 (no records, FREQ_INIT 0), so origins are loaded only with the DPLL idle; with every edge a wrap it meets one tone angle alone (sine -101, cosine 32767); every start is written in IDLE, none in RUN or STOPPING; and it finds the start's edge from the capture memory, so a capture fault would show as a sweep failure rather than pass unseen.
-- CI (`.ci/run` in a fresh clone with an empty HOME) passed at 22f3d54, the last commit that changes what CI runs: `ci: 4 passed, 0 failed` in 16 min 4 s.
+- CI (`.ci/run` in a fresh clone with an empty HOME) passed at 9d0740d: `ci: 4 passed, 0 failed`, its steps taking 761 s. No later commit changes what CI runs, since CI stops at global placement and the ECO is not part of it.
 
-- `own:insertion`: the tree stage settles leads on the placement estimate, and the ECO moves a lead only by a whole stage or one size step. In release 1.1 six pins stayed outside (runs/release_1_1_b.rst, section 2, and runs/clock_estimate.rst); in release 1.2 one did, and the ECO's size step on octave SRAM 0 lengthened its lead by 0.016 ns where a 0.03 ns shortening was expected, so a second round gave it a stage (runs/release_1_2_b.rst, section 1).
+- The tree stage settles SRAM leads on the placement estimate, and the ECO moves a lead only by a whole stage, one size step or the spacing of its branch. In release 1.1 six pins stayed outside (runs/release_1_1_b.rst, section 2, and runs/clock_estimate.rst); in release 1.2 one did, capture SRAM 1 at 0.700 ns, which the ECO's own extraction read as inside the window (runs/release_1_2_b.rst, section 4); and in releases 1.2 and 1.3 the ECO's size step on octave SRAM 0 lengthened its lead by 0.016 and 0.017 ns where a 0.03 ns shortening was expected, so a second round gave it a stage (runs/release_1_3.rst, section 1).
 - The lead aims fitted after release 1.1 put all 14 leads within 0.703 to 0.789 ns before any ECO in trial lead_aims, but they rest on one tree and one placement and have not been through the ECO and sign-off (runs/lead_aims.rst).
 - Global-route parasitics read the planned tree's clock later than extraction, and runs release_1_1 and release_1_1_b only reported their 15 missed global-route clock targets (doc/flow.rst, section 5.7).
 - The ECO's branch-spacing step, added after release 1.1, lengthened octave SRAMs 0 and 3 by only 0.010 and 0.037 ns in trial spacing_eco, and 6 of 14 pins stayed outside (runs/spacing_eco.rst).
@@ -135,7 +147,7 @@ they must. `own:insertion` is the one row of `signoff/pending`.
 - Until b2aa77d the ECO set SRAM leads only from its second round, so run release_1_1 set none, and taking a stage out stopped with GRT-0703 on the routed database (runs/release_1_1.rst, section 4, and runs/eco_lead_trial.rst).
 - OpenSTA's violation count treats a limit slack within about 1 fF as zero, so the ECO judges a five-decimal listing instead, and its stop on a short or unreadable listing has not been seen to act (runs/release_1_1.rst, section 5, and doc/flow.rst, section 4.12).
 - Two ECO runs on one routed database differed in release 1.0, and after two causes were removed run release_1_1's two ECOs gave the same DEF, but which cause acted was not traced (doc/flow.rst, section 4.12).
-- Run release_1_2_b took 3 h 10 min of flow and about 40 min of sign-off, against 7 h 37 min and 89 min for run release_1_1_b. Detailed route (93 min, 20 iterations for its last marker) and the ECO (36 min for two rounds) are most of it (runs/release_1_2_b.rst, section 1, and runs/run_time.rst).
+- Run release_1_2_b took 3 h 10 min of flow and about 40 min of sign-off, against 7 h 37 min and 89 min for run release_1_1_b. Detailed route (93 min, 20 iterations for its last marker) and the ECO (36 min for two rounds) are most of it (runs/release_1_2_b.rst, section 1, and runs/run_time.rst). The ECO of run release_1_3 took 48 min, 22 of them in the antenna repair's router call (runs/release_1_3.rst, section 1).
 - The ECO's third round buffered nothing in release_1_0 and release_1_0_b, because its pins lay on nets whose drivers were already the strongest, and the reroute cleared them (runs/release_1_0.rst, section 2).
 - Global route of release_1_0_b read -0.90 ns on the register read mux, from a net across octave SRAM 5 and two crossing clock nets, where run release_1_1 read +1.086 ns (runs/release_1_0_timing.rst, section 3).
 - The stage margins in use (2.18, 2.06 and 0.79 ns) are each the worst loss of one run, release_1_2, and placement and the tree stage cannot reach them (1,170 and 5,529 endpoints left under them in run release_1_2_b), so the check judges only the endpoints that do. No endpoint of release_1_2_b ended within 0.5 ns of failing on its routed extraction, so that run gives nothing to refit from, and `make margins` on such a run writes zero margins. The placement estimate's bias (signal capacitance a quarter low, wire delay half again high) was measured but not fitted out (doc/flow.rst, section 5.5, runs/trial_a12.rst, runs/release_1_0_timing.rst, section 4).
@@ -146,7 +158,7 @@ they must. `own:insertion` is the one row of `signoff/pending`.
 - The testbench cannot show a same-cycle SRAM port collision, which the X-check monitor covers instead (doc/design_review.rst, section 1, finding 16).
 - Of the findings on the two-tree clock, the strips beside the rows are not blocked and no skew window holds the registers on paths between the trees (doc/design_review.rst, section 2).
 - Of the findings on the gate trunk, the trunk is not repeated beyond 800 um, no window holds each gate's lateness, and no check counts clock buffers without loads (doc/design_review.rst, section 3).
-- The release checks of 1.1 and 1.2 did not run the kit's extra DRC rules (over 10,000 cells) and did not check density (runs/release_1_1_b.rst, section 4, and runs/release_1_2_b.rst, section 3).
+- The release checks of 1.1, 1.2 and 1.3 did not run the kit's extra DRC rules (over 10,000 cells) and did not check density (runs/release_1_1_b.rst, section 4, runs/release_1_2_b.rst, section 3, and runs/release_1_3.rst, section 3).
 - Release 1.0 made again from a clean checkout failed sign-off on 26 slew pins that its ECO handed over, and the released layout meets setup only on the platform's older cell library, +0.152 against -0.094 ns on the kit's (doc/flow.rst, sections 3.1 and 4.12).
 - Release 1.0's own clock checks fail on three counts, with the latest sink at 2.734 ns, octave SRAMs 4 and 5 at 0.663 and 0.665 ns and 0.681 ns of clock slew (runs/release_1_0.rst, section 4).
 - Release 1.0's tree builder placed clock buffers as if the SRAM rows were open, so 44 clock nets crossed the south octave row and caused those misses, where release 1.1's planned tree crosses once (runs/cts_row_crossing.rst and runs/planned_tree.rst).
@@ -157,7 +169,7 @@ they must. `own:insertion` is the one row of `signoff/pending`.
 |---|---|
 | doc/specification.rst | The plan: units, pipeline, memories, size, clocks, budgets, floorplan, power grid, clock tree, scan |
 | doc/interface.rst | Ports, formats, reset outcomes, ordering rules and the register map |
-| doc/integration.rst | What the chip must provide around the block, with the figures of release 1.2 |
+| doc/integration.rst | What the chip must provide around the block, with the figures of release 1.3 |
 | doc/flow.rst | The flow: stages, settings and their derivation, checks, run costs |
 | doc/design_review.rst | Faults found in the plan, their fixes and covers |
 | runs/ | The run table (runs.csv), sign-off figures (signoff.csv) and a record of each run that decided something |
