@@ -88,7 +88,13 @@ fast, and the rounds take any positive slack as clean.
 
 The release check is ``signoff run signoff/derby_dmap.toml --release -j 4``
 in a fresh clone beside the project's lock, with a copy of this run's build
-folder, on the commit that adds this record.
+folder, on the commit that adds this record. On 6f65d13 it printed
+``SIGNOFF PASS derby_dmap: 30 passed; not applicable: frozen, rebuilt,
+levels, faults`` after 1,115 s. Its lock group passed (2 of 2 items), its
+goals group 3 of 3 and its record group 18 of 18, each figure recorded as
+measured (hold 0.02085 ns, setup 0.62484 ns, power 86.904 mW). Its DRC group
+noted that the kit's extra rules were not run (a release of over 10,000
+cells) and that density was not checked.
 
 A first run of the same check, on a tree whose runs/signoff.csv still held
 release_1_2_b's figures, also printed SIGNOFF PASS with 30 groups after

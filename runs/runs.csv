@@ -99,4 +99,4 @@ release_1_2_b,2026-12-29,180077e,route,0.621,,0.037,,0,,routed extraction before
 release_1_2_b,2026-12-29,180077e,eco,0.624,,0.056,,,,two rounds and one antenna repair (10 nets); 36 min; last extraction clean; SRAM lead 1 of 14 outside (capture SRAM 1 at 0.700 ns)
 release_1_2_b,2026-12-29,180077e,signoff,0.624,,0.056,0,0,1157330,SIGNOFF FAIL only on the stale pending die-area row (die 4139314 um2 passed); power 86.91 mW; make signoff: 13 passed 2 failed (clock-checks on one SRAM lead; signoff); signoff --release on 6afd031: SIGNOFF PASS 30 groups
 release_1_3,2026-12-29,be031bb,eco,0.625,,0.021,,,,on release_1_2_b's routed database; two rounds and one antenna repair (10 nets); 48 min; capture SRAM 1 branch given the root rule (0.701 ns against 0.744 expected); last extraction clean
-release_1_3,2026-12-29,be031bb,signoff,0.625,,0.021,0,0,1157242,SIGNOFF PASS 28 groups; power 86.90 mW; make signoff: 15 passed 0 failed; every SRAM lead 0.701 to 0.785 ns
+release_1_3,2026-12-29,be031bb,signoff,0.625,,0.021,0,0,1157242,SIGNOFF PASS 28 groups; power 86.90 mW; make signoff: 15 passed 0 failed; every SRAM lead 0.701 to 0.785 ns; signoff --release on 6f65d13: SIGNOFF PASS 30 groups

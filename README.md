@@ -31,7 +31,7 @@ of the machine's `signoff` is signed off.
 
 | Release | Commit | Run | Verdict | Open |
 |---|---|---|---|---|
-| 1.3 | be031bb (ECO), the RTL and other flow files of 180077e, records at the commit that adds runs/release_1_3.rst | release_1_3 | `signoff run --release -j 4` in a fresh clone at the commit that adds runs/release_1_3.rst (runs/release_1_3.rst, section 3) (runs/release_1_3.rst, section 3) | none; fast hold +0.021 ns, capture SRAM 1's lead inside its window by about 1 ps |
+| 1.3 | be031bb (ECO), the RTL and other flow files of 180077e, records at the commit that adds runs/release_1_3.rst | release_1_3 | `signoff run --release -j 4` in a fresh clone at 6f65d13: SIGNOFF PASS, 30 groups, 1,115 s (runs/release_1_3.rst, section 3) (runs/release_1_3.rst, section 3) | none; fast hold +0.021 ns, capture SRAM 1's lead inside its window by about 1 ps |
 | 1.2 | 180077e (RTL and flow), records at the commit that adds runs/release_1_2_b.rst | release_1_2_b | `signoff run --release -j 4` in a fresh clone at 6afd031 and again at a85bf65: SIGNOFF PASS, 30 groups (runs/release_1_2_b.rst, section 3) | own insertion check: capture SRAM 1 leads by 0.700 ns, under 0.70 by less than 0.5 ps |
 | 1.1 | b2aa77d (stages before the ECO), 47fee50 (ECO and later), records 0598bbf | release_1_1_b | `signoff run --release -j 4` in a fresh clone: SIGNOFF PASS, 30 groups, 2,008 s (runs/release_1_1_b.rst) | own insertion check: 6 of 14 SRAM clock pins outside 0.70 to 0.80 ns |
 | 1.0 | 1ece698, records bf81907 | release_1_0_b | `signoff run --release` at bf81907: SIGNOFF PASS, 30 groups (runs/release_1_0.rst) | own clock checks fail on three counts, and a remake from a clean checkout failed sign-off |
