@@ -131,6 +131,11 @@ rc-check            passed, Metal2 to Metal5 within -0.4% to +2.6% of
 margins             passed with 2.18, 2.06 and 0.79 ns in use, the damaged
                     endpoint failing at every stage
 hold-cells          report written, 1,470 hold cells
+eco-repeat          passed, run after ``make signoff`` as ``make eco-repeat
+                    ECO_FIRST=build/flow/eco.odb``: a second ECO on the same
+                    routed database gave a DEF equal byte for byte to this
+                    run's (186,911 components), and the copy with one
+                    component moved by a site failed the comparison
 ==================  ==========================================================
 
 Capture SRAM 1 passes the lead check by about 1 ps. The step that was meant
@@ -142,6 +147,6 @@ as on the step, and a later layout can fall out again by as little.
 
 ``make signoff`` was not run from an empty build folder at be031bb: the
 stages before the ECO were taken from run release_1_2_b by their content
-hashes. ``make eco-repeat`` was not run on this layout. ``make margins``
+hashes. ``make margins``
 was not run, since the routed extraction is release_1_2_b's, with no
 near-critical endpoint to refit from.

@@ -125,7 +125,7 @@ failed` (runs/release_1_3.rst, section 4). The results are given below.
 | flow/rc_fit.py (make rc-check) | Layer RC in use within 10% of extraction | passed, the table a quarter high failing |
 | flow/margins.tcl (make margins-check) | No endpoint that meets a stage margin fails on the first extraction of the routed database | passed with 2.18, 2.06 and 0.79 ns in use, its damaged endpoint failing at every stage |
 | formal/saturation.sh (make formal, make formal-mutants) | Saturation proofs of the TDEV accumulator and term counters, and their mutated bounds | passed, every mutated bound failing |
-| scripts/eco_repeat.sh (make eco-repeat) | Two ECO runs on one routed database give the same DEF | not run on release_1_3, being outside `make signoff` (passed in run release_1_1, and for the ECO of release 1.1 on trial route_nofill's routed database, runs/run_time.rst) |
+| scripts/eco_repeat.sh (make eco-repeat) | Two ECO runs on one routed database give the same DEF | passed: `make eco-repeat ECO_FIRST=build/flow/eco.odb` on release_1_3's routed database, a second ECO at be031bb gave a DEF equal to release_1_3's (186,911 components), the copy with one component moved failing (runs/release_1_3.rst, section 4) |
 
 The clock checks and the floorplan check also failed their bad layouts, as
 they must. No item is pending, so the project has no `signoff/pending` file.
@@ -146,7 +146,7 @@ they must. No item is pending, so the project has no `signoff/pending` file.
 - The ECO's other lead steps all shorten a lead, and in run release_1_1_b octave SRAM 5's two size steps moved its lead by +0.015 and -0.033 ns against -0.04 and -0.06 ns expected (runs/release_1_1_b.rst, section 3).
 - Until b2aa77d the ECO set SRAM leads only from its second round, so run release_1_1 set none, and taking a stage out stopped with GRT-0703 on the routed database (runs/release_1_1.rst, section 4, and runs/eco_lead_trial.rst).
 - OpenSTA's violation count treats a limit slack within about 1 fF as zero, so the ECO judges a five-decimal listing instead, and its stop on a short or unreadable listing has not been seen to act (runs/release_1_1.rst, section 5, and doc/flow.rst, section 4.12).
-- Two ECO runs on one routed database differed in release 1.0, and after two causes were removed run release_1_1's two ECOs gave the same DEF, but which cause acted was not traced (doc/flow.rst, section 4.12).
+- Two ECO runs on one routed database differed in release 1.0, and after two causes were removed run release_1_1's two ECOs gave the same DEF, as did release_1_3's, but which cause acted was not traced (doc/flow.rst, section 4.12).
 - Run release_1_2_b took 3 h 10 min of flow and about 40 min of sign-off, against 7 h 37 min and 89 min for run release_1_1_b. Detailed route (93 min, 20 iterations for its last marker) and the ECO (36 min for two rounds) are most of it (runs/release_1_2_b.rst, section 1, and runs/run_time.rst). The ECO of run release_1_3 took 48 min, 22 of them in the antenna repair's router call (runs/release_1_3.rst, section 1).
 - The ECO's third round buffered nothing in release_1_0 and release_1_0_b, because its pins lay on nets whose drivers were already the strongest, and the reroute cleared them (runs/release_1_0.rst, section 2).
 - Global route of release_1_0_b read -0.90 ns on the register read mux, from a net across octave SRAM 5 and two crossing clock nets, where run release_1_1 read +1.086 ns (runs/release_1_0_timing.rst, section 3).
