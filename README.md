@@ -137,7 +137,7 @@ they must. No item is pending, so the project has no `signoff/pending` file.
 - Run release_1_3 took its stages before the ECO from run release_1_2_b's build, so be031bb has not been made from an empty build folder (runs/release_1_3.rst, section 5).
 - The bench bounds the edge at which a write takes effect to a window of 3 to 5 edges from the register port; the freeze sweep has no check of its own that every offset was reached, and its clean reference writes rest on the bridge's usual latency.
 - The tone run's start sweep holds every client phase at 0 (no records, FREQ_INIT 0), so origins are loaded only with the DPLL idle; with every edge a wrap it meets one tone angle alone (sine -101, cosine 32767); every start is written in IDLE, none in RUN or STOPPING; and it finds the start's edge from the capture memory, so a capture fault would show as a sweep failure rather than pass unseen.
-- CI (`.ci/run` in a fresh clone with an empty HOME) passed at 9d0740d: `ci: 4 passed, 0 failed`, its steps taking 761 s. No later commit changes what CI runs, since CI stops at global placement and the ECO is not part of it.
+- CI (`.ci/run` in a fresh clone with an empty HOME) passed at 9d0740d (`ci: 4 passed, 0 failed`, steps 761 s) and again at 093efe4, after the ECO change (`ci: 4 passed, 0 failed`, steps 733 s). CI stops at global placement, so the ECO is not part of it.
 
 - The tree stage settles SRAM leads on the placement estimate, and the ECO moves a lead only by a whole stage, one size step or the spacing of its branch. In release 1.1 six pins stayed outside (runs/release_1_1_b.rst, section 2, and runs/clock_estimate.rst); in release 1.2 one did, capture SRAM 1 at 0.700 ns, which the ECO's own extraction read as inside the window (runs/release_1_2_b.rst, section 4); and in releases 1.2 and 1.3 the ECO's size step on octave SRAM 0 lengthened its lead by 0.016 and 0.017 ns where a 0.03 ns shortening was expected, so a second round gave it a stage (runs/release_1_3.rst, section 1).
 - The lead aims fitted after release 1.1 put all 14 leads within 0.703 to 0.789 ns before any ECO in trial lead_aims, but they rest on one tree and one placement and have not been through the ECO and sign-off (runs/lead_aims.rst).
