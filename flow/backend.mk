@@ -11,13 +11,13 @@ $(FLOW_DIR)/cts.odb: $(call hashes,flow/cts.tcl flow/clock_targets.tcl $(FLOW_DI
 	$(call openroad_stage,cts)
 
 # Global route and its repairs: judged before detailed routing starts
-$(FLOW_DIR)/groute.odb: $(call hashes,flow/groute.tcl flow/clock_targets.tcl $(FLOW_DIR)/cts.odb) $(BACKEND_COMMON)
+$(FLOW_DIR)/groute.odb: $(call hashes,flow/groute.tcl flow/macro_diodes.tcl flow/clock_targets.tcl $(FLOW_DIR)/cts.odb) $(BACKEND_COMMON)
 	$(call openroad_stage,groute)
 
 $(FLOW_DIR)/route.odb: $(call hashes,flow/route.tcl $(FLOW_DIR)/groute.odb) $(BACKEND_COMMON)
 	$(call openroad_stage,route)
 
-$(FLOW_DIR)/eco.odb: $(call hashes,flow/eco.tcl $(FLOW_DIR)/route.odb) $(BACKEND_COMMON)
+$(FLOW_DIR)/eco.odb: $(call hashes,flow/eco.tcl flow/macro_diodes.tcl $(FLOW_DIR)/route.odb) $(BACKEND_COMMON)
 	$(call openroad_stage,eco)
 
 # The final database, DEF, GDS, netlist, hand-off views and layout picture
@@ -207,6 +207,30 @@ views-check-cases: $(VIEW_FILES)
 	@grep -E '^FAIL  sdc shift' $(FLOW_DIR)/logs/case_views_broken_parasitics.log \
 	    || { echo "views_files passed a missing shift SDC"; exit 1; }
 
+# The kit's antenna deck with diodes and drivers counted only from the metal
+# that joins them, on the final GDS with the SRAMs' own gates (about half an
+# hour), and on two small layouts: one whose diode joins only through Metal3,
+# which it must fail, and one whose diode joins on Metal2, which it must pass.
+ANTENNA_CHECK := $(call hashes,checks/antenna_strict.sh checks/antenna_report.py)
+
+$(FLOW_DIR)/reports/antenna_strict.txt: $(ANTENNA_CHECK) $(FLOW_DIR)/final.gds
+	@mkdir -p $(FLOW_DIR)/reports
+	checks/antenna_strict.sh $(FLOW_DIR)/final.gds derby_dmap $(FLOW_DIR)/checks/antenna_strict
+	cp $(FLOW_DIR)/checks/antenna_strict/antenna_strict.txt $@
+
+antenna-strict: $(FLOW_DIR)/reports/antenna_strict.txt
+
+antenna-strict-cases: $(ANTENNA_CHECK) $(HASH_DIR)/tests/cases/antenna/antenna_case.py.md5
+	@mkdir -p $(FLOW_DIR)/cases/antenna
+	$(PYTHON_EXE) tests/cases/antenna/antenna_case.py $(FLOW_DIR)/cases/antenna
+	@if checks/antenna_strict.sh $(FLOW_DIR)/cases/antenna/bad.gds antenna_case $(FLOW_DIR)/cases/antenna/bad \
+	    > $(FLOW_DIR)/cases/antenna/bad.log 2>&1; then \
+	    cat $(FLOW_DIR)/cases/antenna/bad.log; echo "antenna_strict passed a diode joined only through Metal3"; exit 1; \
+	elif grep -E '^FAIL +Ant.b_Metal2 ' $(FLOW_DIR)/cases/antenna/bad.log; then \
+	    echo "antenna_strict failed a diode joined only through Metal3, as it must"; \
+	else cat $(FLOW_DIR)/cases/antenna/bad.log; echo "antenna_strict failed the bad layout, but not on its Metal2"; exit 1; fi
+	checks/antenna_strict.sh $(FLOW_DIR)/cases/antenna/good.gds antenna_case $(FLOW_DIR)/cases/antenna/good
+
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
@@ -219,4 +243,4 @@ views:  $(addprefix views-check-,$(VIEW_CHECKS))
 clock-checks: $(FLOW_DIR)/reports/clock_slew.txt $(FLOW_DIR)/reports/insertion.txt
 cell-lists:   $(FLOW_DIR)/reports/cell_lists.txt
 
-.PHONY: cts groute route eco finish views clock-checks cell-lists backend-check-cases views-check-cases $(addprefix views-check-,$(VIEW_CHECKS)) rc-fit rc-check margins margins-check rc-seed margins-seed
+.PHONY: antenna-strict antenna-strict-cases cts groute route eco finish views clock-checks cell-lists backend-check-cases views-check-cases $(addprefix views-check-,$(VIEW_CHECKS)) rc-fit rc-check margins margins-check rc-seed margins-seed

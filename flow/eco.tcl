@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/procs.tcl
+source flow/macro_diodes.tcl
 set_thread_count 8
 
 # -----------------------------------------------------------------------------
@@ -626,6 +627,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     global_route -start_incremental
     repair_round $round
+    # A pin that the round took onto a new net gets a diode of its own, as
+    # in the global route stage (flow/macro_diodes.tcl).
+    note "round $round macro diodes added: [place_macro_diodes]"
 
     set after [violations]
     append_report $report report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -693,6 +697,13 @@ if {$antennas} {
     reextract
     note_time "antenna extraction"
 }
+set missing [macro_diodes_missing]
+note "after the rounds, SRAM pins and SRAM-driven gates without a diode beside them: [llength $missing] [lrange $missing 0 9]"
+if {[llength $missing]} {
+    write_db $flow_dir/eco_failed.odb
+    error "eco: [llength $missing] SRAM pins or SRAM-driven gates have no diode beside them"
+}
+
 # A violation left after the rounds stops the flow here, so that sign-off is
 # never handed a layout that is known to fail.
 set remaining [violations]

@@ -50,6 +50,21 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_layer_adjustments
 
 # -----------------------------------------------------------------------------
+# Macro diodes
+# -----------------------------------------------------------------------------
+# A diode beside every SRAM input and every gate that an SRAM output drives
+# (flow/macro_diodes.tcl), placed before the first global route so that the
+# router joins each on its pin's own layer. Diodes in the octave channel join
+# its fence; all are legalized with the rest.
+source flow/macro_diodes.tcl
+set macro_diodes [place_macro_diodes]
+legalize
+global_connect
+check_placement
+puts "macro diodes placed: $macro_diodes"
+note_time "macro diodes"
+
+# -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
 pin_access
@@ -94,6 +109,22 @@ repair_design {*}$design_margins
 legalize
 route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
 note_time "repair"
+
+# Repair buffers can take an SRAM pin or an SRAM output's gate onto a new
+# net, away from its diode: those pins get a diode of their own now.
+set macro_diodes [place_macro_diodes]
+if {$macro_diodes} {
+    global_route -start_incremental
+    legalize
+    global_connect
+    route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_macro_diodes.rpt
+}
+puts "macro diodes added after repair: $macro_diodes"
+set missing [macro_diodes_missing]
+if {[llength $missing]} {
+    write_db $flow_dir/groute_failed.odb
+    error "[llength $missing] SRAM pins or SRAM-driven gates have no diode beside them: [lrange $missing 0 9]"
+}
 
 # -----------------------------------------------------------------------------
 # Antennas

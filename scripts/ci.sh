@@ -21,6 +21,11 @@ step function signoff run "$config" --only lock,design,bench,mutants,coverage --
 step xcheck scripts/xcheck.sh --selftest
 
 # -----------------------------------------------------------------------------
+# Own layout check: the strict antenna deck on its bad and good layouts
+# -----------------------------------------------------------------------------
+step antenna-cases make antenna-strict-cases
+
+# -----------------------------------------------------------------------------
 # Flow through global placement, floorplan check and its damaged case
 # -----------------------------------------------------------------------------
 step flow make ci-flow

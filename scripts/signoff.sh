@@ -40,6 +40,9 @@ fi
 signoff_start=$SECONDS
 signoff run "$config" -j 8 "${record[@]}" > "$out/signoff.log" 2>&1 &
 signoff_pid=$!
+# The strict antenna check reads the GDS for about half an hour on 4 threads,
+# beside sign-off and the other own checks.
+step_background antenna-strict make antenna-strict
 
 # -----------------------------------------------------------------------------
 # Own checks on the final layout, each with the bad input it must fail
@@ -58,6 +61,8 @@ run_name="${RUN_NAME:-make signoff} (commit $(git rev-parse --short HEAD))"
 step rc-check make rc-check RUN_NAME="$run_name"
 step margins make margins-check RUN_NAME="$run_name"
 step hold-cells make hold-cells
+step antenna-strict-cases make antenna-strict-cases
+wait_step antenna-strict
 
 # -----------------------------------------------------------------------------
 # Sign-off verdict

@@ -11,7 +11,29 @@ step() {
     local name=$1
     shift
     local start=$SECONDS
-    if "$@" > "$out/$name.log" 2>&1; then
+    "$@" > "$out/$name.log" 2>&1
+    judge "$name" $? "$start"
+}
+
+# A step started in the background: its name, then its command. wait_step
+# NAME judges it.
+declare -A step_pids step_starts
+step_background() {
+    local name=$1
+    shift
+    step_starts[$name]=$SECONDS
+    "$@" > "$out/$name.log" 2>&1 &
+    step_pids[$name]=$!
+}
+wait_step() {
+    wait "${step_pids[$1]}"
+    judge "$1" $? "${step_starts[$1]}"
+}
+
+# Counts and prints a step's result: its name, exit status and start time.
+judge() {
+    local name=$1 status=$2 start=$3
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         echo "PASS  $name  ($((SECONDS - start)) s)"
     else

@@ -1,0 +1,157 @@
+# =============================================================================
+# macro_diodes.tcl : an antenna diode beside every SRAM input and every gate
+#                    that an SRAM output drives
+# =============================================================================
+# Sourced by the global route and ECO stages, after flow/procs.tcl.
+#
+# The antenna rule of the technology LEF sums each layer's metal over the gate
+# area that the metal joins, and a driver or diode protects a gate only once
+# the metal that joins it is drawn. OpenROAD's check counts the SRAMs' own
+# pin wiring from their LEF, but the layout's SRAM input gates are small
+# (0.2 um2 behind an address pin) and their own wire takes up to 41% of the
+# limit, so a top-level Metal2 wire that reaches the driver only through a
+# higher metal breaks the rule while check_antennas passes. A read-data net
+# is the same from the other side: the SRAM's driver joins it inside the
+# macro, and a gate that it feeds can see its Metal2 alone. Such faults move
+# from net to net with every new route, so each of these pins gets a diode
+# of its own, beside it, before global routing; the router then joins the
+# diode on the pin's own layer.
+
+set macro_diode_master sg13g2_antennanp
+# A diode counts as standing beside a target within this distance (um) of
+# the target's spot. The spot of an SRAM pin is 16 um out, beyond the halo;
+# at 40 um, 20 of 2,760 diodes placed on the placed database of release
+# 1.3's flow were legalized out of reach where SRAM pins crowd.
+set macro_diode_reach  60.0
+
+# Pins that need a diode: every connected signal or clock input of an SRAM,
+# and every input that an SRAM output drives, as {iterm x y} in database
+# units, where x y is the spot for its diode before legalization. An SRAM
+# pin's spot is outside the halo on the pin's side, a gate's is its cell.
+proc macro_diode_targets {} {
+    global macro_diode_master
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set beyond [expr {round(16.0 * $dbu)}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { dict set macros [$inst getName] $inst }
+    }
+    set targets {}
+    foreach name [lsort [dict keys $macros]] {
+        set inst [dict get $macros $name]
+        set box [$inst getBBox]
+        set terms {}
+        foreach iterm [$inst getITerms] { dict set terms [[$iterm getMTerm] getName] $iterm }
+        foreach term [lsort [dict keys $terms]] {
+            set iterm [dict get $terms $term]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] ok x y
+                if {!$ok} { error "macro diodes: $name/$term has no pin shape" }
+                if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+                    set y [expr {[$box yMin] - $beyond - [[[ord::get_db] findMaster $macro_diode_master] getHeight]}]
+                } else {
+                    set y [expr {[$box yMax] + $beyond}]
+                }
+                lappend targets [list $iterm [expr {round($x)}] [expr {round($y)}]]
+            } elseif {[$iterm isOutputSignal]} {
+                set loads {}
+                foreach load [$net getITerms] {
+                    set cell [$load getInst]
+                    if {$cell eq $inst || ![$load isInputSignal]} continue
+                    if {[[$cell getMaster] isBlock] || [[$cell getMaster] getName] eq $macro_diode_master} continue
+                    dict set loads "[$cell getName]/[[$load getMTerm] getName]" $load
+                }
+                foreach key [lsort [dict keys $loads]] {
+                    set load [dict get $loads $key]
+                    lassign [[$load getInst] getLocation] x y
+                    lappend targets [list $load $x $y]
+                }
+            }
+        }
+    }
+    return $targets
+}
+
+# Targets without a diode of their own. Each diode on a target's net within
+# reach of the target's spot is a candidate, and targets and diodes are
+# paired by a maximum matching (augmenting paths, nearest candidates tried
+# first), so that a diode serves one target only and the targets of one net
+# (a tie or buffer net feeds up to eight SRAM pins) share its diodes in full.
+# Nearest-first pairing alone left one of 2,760 targets unpaired.
+proc macro_diodes_unmatched {targets} {
+    global macro_diode_master macro_diode_reach
+    set reach [expr {$macro_diode_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set ::macro_diode_candidates {}
+    set index 0
+    foreach target $targets {
+        lassign $target iterm x y
+        set pairs {}
+        foreach other [[$iterm getNet] getITerms] {
+            set cell [$other getInst]
+            if {[[$cell getMaster] getName] ne $macro_diode_master} continue
+            lassign [$cell getLocation] cell_x cell_y
+            set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+            if {$distance <= $reach} { lappend pairs [list $distance [$cell getName]] }
+        }
+        dict set ::macro_diode_candidates $index [lmap pair [lsort -real -index 0 [lsort -index 1 $pairs]] {lindex $pair 1}]
+        incr index
+    }
+    set ::macro_diode_owner {}
+    set unmatched {}
+    set index 0
+    foreach target $targets {
+        set ::macro_diode_seen {}
+        if {![macro_diode_augment $index]} { lappend unmatched $target }
+        incr index
+    }
+    return $unmatched
+}
+
+# One augmenting-path step of the matching: pairs the target with a free
+# candidate, or with one whose owner can move to another.
+proc macro_diode_augment {index} {
+    foreach name [dict get $::macro_diode_candidates $index] {
+        if {[dict exists $::macro_diode_seen $name]} continue
+        dict set ::macro_diode_seen $name 1
+        if {![dict exists $::macro_diode_owner $name] || [macro_diode_augment [dict get $::macro_diode_owner $name]]} {
+            dict set ::macro_diode_owner $name $index
+            return 1
+        }
+    }
+    return 0
+}
+
+# Adds the diodes that are missing and returns how many it added, so that a
+# call after a repair adds diodes only where a pin moved to a new net or lost
+# its diode. The new cells stand at their spots unlegalized, and their
+# supplies are not yet connected: the caller legalizes and connects.
+proc place_macro_diodes {} {
+    global macro_diode_master
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $macro_diode_master]
+    if {$master eq "NULL"} { error "macro diodes: no master $macro_diode_master" }
+    set added 0
+    set index 0
+    foreach target [macro_diodes_unmatched [macro_diode_targets]] {
+        lassign $target iterm x y
+        while {[$block findInst macro_diode_$index] ne "NULL"} { incr index }
+        set diode [odb::dbInst_create $block $master macro_diode_$index]
+        [$diode findITerm A] connect [$iterm getNet]
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr added
+    }
+    return $added
+}
+
+# Targets without a diode of their own within reach, as "instance/pin"
+# names; empty when every target has one.
+proc macro_diodes_missing {} {
+    return [lmap target [macro_diodes_unmatched [macro_diode_targets]] {
+        set iterm [lindex $target 0]
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+}
