@@ -638,7 +638,27 @@ nets, because a repair ahead of it crashed the legalization in the router's
 callback (signal 11). Buffer removal is left out of the setup repair for the
 same reason as in the clock tree stage.
 
-Antennas are repaired with layer jumpers first and then with diodes on the
+Before the first global route, every connected input of an SRAM and every
+gate that an SRAM output drives gets an ``sg13g2_antennanp`` diode of its own
+(flow/macro_diodes.tcl). The technology LEF's antenna rule sums each metal
+layer over the gate area that it joins, and a driver or diode protects a gate
+only once the metal that joins it is drawn. ``check_antennas`` counts the
+SRAMs' own pin wiring from their LEF but passed a layout whose octave SRAM 0
+address pin ``A_ADDR[8]`` read 250 on Metal2 against 200 in the GDS, where
+the SRAM's input gate (0.2 um2 behind an address pin) and its own wire (up to
+41% of the limit) are seen and the pin's Metal2 reached its driver only
+through a higher metal. A read-data net is the same from the gate's side.
+Such faults move to other nets with every route, so each pin gets its
+diode before the router draws anything: an SRAM pin's diode starts 16 um out
+from the pin, beyond the halo, on the pin's side, and a gate's diode at the
+gate's cell; legalization places them, and those in the octave channel join
+its fence. A diode serves one pin: targets and diodes within 60 um of the
+target's spot are paired by a maximum matching. On the placed database of
+run release_1_4, 2,760 diodes were placed and legalized within 42 um, and
+none was left unpaired. After the repairs, a pin that a repair buffer
+took onto a new net gets a diode too, and an unpaired pin stops the stage.
+
+Antennas are then repaired with layer jumpers first and then with diodes on the
 nets that jumpers leave over the limit, both with a 20% ratio margin, so that
 detailed routing starts with few antenna nets, since every antenna round
 after it is another whole router call (runs/run_time.rst). The diode repair
@@ -707,7 +727,11 @@ fanout miss (fanout counted with antenna diodes aside, as sign-off counts
 it), except that the first round also runs for SRAM clock leads outside
 the ECO's lead window alone: in run release_1_1 the first extraction came out
 clean after one round that set no lead, and 7 of the 14 leads stayed out.
-Later rounds run for violations only. The ECO's lead window, 0.705 to 0.795
+Later rounds run for violations only. After each round's repair, a pin
+that the round took onto a new net (an SRAM data pin behind a new hold
+buffer, say) gets a diode of its own as in the global route stage (section
+4.10), and after the rounds an SRAM pin or SRAM-driven gate without one
+stops the stage. The ECO's lead window, 0.705 to 0.795
 ns, lies 5 ps inside the insertion check's 0.70 to 0.80 ns at each end,
 since the check extracts the final database after the antenna repair and
 fill: in run release_1_2_b the ECO's last extraction put capture SRAM 1's
@@ -1194,6 +1218,12 @@ Bad layouts                 make backend-check-cases            both clock check
                                                                 fail their bad inputs
 Hand-off views              make views                          every view against the block (section 4.14)
 Damaged views               make views-check-cases              each view check must fail its damaged copy
+Strict antenna              make antenna-strict                 final.gds with the SRAMs' own gates, by the kit's
+                                                                antenna deck with a diode or driver counted only
+                                                                from the metal that joins it; fails on a metal
+                                                                ratio over 220 or any other marker
+Antenna cases               make antenna-strict-cases           the strict check must fail a diode joined only
+                                                                through Metal3 and pass one joined on Metal2
 Layer RC                    make rc-check                       the table in use against extraction within 10%
                                                                 by total error (section 5.4), and must fail the
                                                                 table read a quarter high

@@ -20,8 +20,8 @@
 set macro_diode_master sg13g2_antennanp
 # A diode counts as standing beside a target within this distance (um) of
 # the target's spot. The spot of an SRAM pin is 16 um out, beyond the halo;
-# at 40 um, 20 of 2,760 diodes placed on the placed database of release
-# 1.3's flow were legalized out of reach where SRAM pins crowd.
+# at 40 um, 20 of 2,760 diodes placed on run release_1_4's placed database
+# were legalized out of reach where SRAM pins crowd.
 set macro_diode_reach  60.0
 
 # Pins that need a diode: every connected signal or clock input of an SRAM,
@@ -80,7 +80,7 @@ proc macro_diode_targets {} {
 # paired by a maximum matching (augmenting paths, nearest candidates tried
 # first), so that a diode serves one target only and the targets of one net
 # (a tie or buffer net feeds up to eight SRAM pins) share its diodes in full.
-# Nearest-first pairing alone left one of 2,760 targets unpaired.
+# Nearest-first pairing alone left one of 2,760 targets unpaired there.
 proc macro_diodes_unmatched {targets} {
     global macro_diode_master macro_diode_reach
     set reach [expr {$macro_diode_reach * [[ord::get_db_block] getDbUnitsPerMicron]}]
