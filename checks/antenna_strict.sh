@@ -34,6 +34,9 @@ python=${PYTHON_EXE:-python3}
 if [ ! -f "$gds" ]; then echo "antenna_strict: FAIL, no GDS at $gds"; exit 1; fi
 if [ ! -f "$decks/antenna.drc" ]; then echo "antenna_strict: FAIL, no antenna deck at $decks"; exit 1; fi
 mkdir -p "$out"
+# KLayout takes a relative report path from the input's folder.
+gds=$(realpath "$gds")
+out=$(realpath "$out")
 rm -f "$out/strict.drc" "$out/antenna.lyrdb" "$out/klayout.log" "$out/antenna_strict.txt"
 
 # The diode flag is dropped, and each layer's ratio is taken only where no

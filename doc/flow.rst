@@ -652,11 +652,16 @@ Such faults move to other nets with every route, so each pin gets its
 diode before the router draws anything: an SRAM pin's diode starts 16 um out
 from the pin, beyond the halo, on the pin's side, and a gate's diode at the
 gate's cell; legalization places them, and those in the octave channel join
-its fence. A diode serves one pin: targets and diodes within 60 um of the
+its fence. A diode serves one pin: targets and diodes within 100 um of the
 target's spot are paired by a maximum matching. On the placed database of
 run release_1_4, 2,760 diodes were placed and legalized within 42 um, and
-none was left unpaired. After the repairs, a pin that a repair buffer
-took onto a new net gets a diode too, and an unpaired pin stops the stage.
+none was left unpaired. After the repairs, a pin that a repair buffer took
+onto a new net gets a diode too, and an unpaired pin stops the stage. In
+that run's first global route, with a reach of 60 um, the repairs split tie
+nets for fanout, since the diodes count as loads there, and so took 79 SRAM
+pins away from their diodes; 21 of the 79 new diodes were legalized over
+60 um from their spots (69 um at most) where the octave SRAM pins crowd,
+and the stage stopped. The reach is 100 um since.
 
 Antennas are then repaired with layer jumpers first and then with diodes on the
 nets that jumpers leave over the limit, both with a 20% ratio margin, so that

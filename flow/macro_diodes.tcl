@@ -19,10 +19,13 @@
 
 set macro_diode_master sg13g2_antennanp
 # A diode counts as standing beside a target within this distance (um) of
-# the target's spot. The spot of an SRAM pin is 16 um out, beyond the halo;
-# at 40 um, 20 of 2,760 diodes placed on run release_1_4's placed database
-# were legalized out of reach where SRAM pins crowd.
-set macro_diode_reach  60.0
+# the target's spot. The spot of an SRAM pin is 16 um out, beyond the halo.
+# Where SRAM pins crowd, legalization moves diodes far: on run release_1_4's
+# placed database 20 of 2,760 ended over 40 um from their spots, and after
+# the global-route repairs, which split tie nets for fanout and so took SRAM
+# pins away from their diodes, 21 of 79 new ones ended over 60 um away (the
+# farthest moved 69 um).
+set macro_diode_reach  100.0
 
 # Pins that need a diode: every connected signal or clock input of an SRAM,
 # and every input that an SRAM output drives, as {iterm x y} in database
