@@ -1244,10 +1244,12 @@ made 200 ps late, a supply pin on the other supply, and a SPEF cut in half
 beside a missing shift SDC. The damaged endpoint of the margin check is the
 one with the most slack at global route.
 
-``make ci`` runs the sign-off function group, the X-check, the flow through
+``make ci`` runs the sign-off function group, the X-check, the strict
+antenna check's two cases, the flow through
 global placement with the floorplan check and its damaged case, and early
 sign-off of the placed database. ``make signoff`` runs every stage to the
-GDS, the own checks on the final layout with their bad inputs, the hand-off
+GDS, the own checks on the final layout with their bad inputs (the strict
+antenna check in the background, beside sign-off), the hand-off
 views with their damaged copies, the layer RC and margin checks, and then the
 machine's ``signoff run`` on both modes and every corner with 8 jobs. The two
 records of the layer RC and margin checks name the run after ``RUN_NAME``

@@ -189,7 +189,8 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off function group, the X-check with its broken cases, the
-flow through global placement with the floorplan and scan check and its
+strict antenna check on its bad and good layouts, the flow through global
+placement with the floorplan and scan check and its
 damaged case, and early sign-off of the placed database. It ends with a line
 `ci: N passed, N failed`.
 
@@ -198,6 +199,7 @@ damaged case, and early sign-off of the placed database. It ends with a line
 | `make place`, `make cts`, `make route`, `make eco`, `make finish` | The flow to detailed placement, the clock tree, routing, the ECO, and the final database with GDS, DEF, netlist, LEF, SPEF and picture |
 | `make views` | Hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode), each checked against the block |
 | `make cell-lists` | Barred-cell check on the final layout |
+| `make antenna-strict`, `make antenna-strict-cases` | The kit's antenna deck, with a diode or driver counted only from the metal that joins it, on the final GDS (about half an hour), and on a bad and a good small layout |
 | `make eco-repeat` | Two ECO runs on one routed database must give the same DEF. `ECO_FIRST=FILE` names an earlier result, so that one run is enough |
 | `make hold-cells` | Which paths carry the hold cells of the final layout |
 | `make clock-estimate` | The placement estimate of the clock against the own extraction of the final layout |
