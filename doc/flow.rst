@@ -736,7 +736,12 @@ Later rounds run for violations only. After each round's repair, a pin
 that the round took onto a new net (an SRAM data pin behind a new hold
 buffer, say) gets a diode of its own as in the global route stage (section
 4.10), and after the rounds an SRAM pin or SRAM-driven gate without one
-stops the stage. The ECO's lead window, 0.705 to 0.795
+stops the stage. The antennas are mended after the rounds; where that
+leaves a limit broken on the next extraction, the rounds go on from where
+they stopped, within the same four, and the antennas are mended again after
+them, at most twice in all. In run release_1_4's first ECO the rounds ended
+clean after two, and the antenna repair's 27 diodes and rerouted nets left
+7 pins over their transition limit, which stopped the stage. The ECO's lead window, 0.705 to 0.795
 ns, lies 5 ps inside the insertion check's 0.70 to 0.80 ns at each end,
 since the check extracts the final database after the antenna repair and
 fill: in run release_1_2_b the ECO's last extraction put capture SRAM 1's

@@ -595,107 +595,119 @@ proc reextract {} {
     file delete $flow_dir/eco_round.odb
 }
 
-for {set round 1} {$round <= $rounds} {incr round} {
-    set before [violations]
-    note "round $round before: $before"
-    note_leads "round $round before"
-    # A clean extraction ends the rounds, except that the first round runs
-    # for SRAM leads outside their window alone. Later rounds run for
-    # violations only, and set leads on the way, so that lead changes cannot
-    # keep the loop going.
-    set outside [leads_outside]
-    if {[clean $before] && ($round > 1 || !$outside)} break
-    if {[clean $before]} {
-        note "round $round: clean, but $outside SRAM clock pins outside [join $lead_window { to }] ns"
-    }
+# The antenna repair follows the rounds and may break limits again: in run
+# release_1_4 the rounds ended clean and the repair's 27 diodes and rerouted
+# nets left 7 pins over their transition limit on the next extraction. Where
+# it does, the rounds go on from where they stopped, up to the same limit of
+# rounds, and the antennas are mended again after them, at most twice in all.
+set round 1
+set antenna_repairs 0
+while {1} {
+    for {} {$round <= $rounds} {incr round} {
+        set before [violations]
+        note "round $round before: $before"
+        note_leads "round $round before"
+        # A clean extraction ends the rounds, except that the first round runs
+        # for SRAM leads outside their window alone. Later rounds run for
+        # violations only, and set leads on the way, so that lead changes cannot
+        # keep the loop going.
+        set outside [leads_outside]
+        if {[clean $before] && ($round > 1 || !$outside)} break
+        if {[clean $before]} {
+            note "round $round: clean, but $outside SRAM clock pins outside [join $lead_window { to }] ns"
+        }
 
-    set prints_before [net_prints]
-    set spaced_nets {}
+        set prints_before [net_prints]
+        set spaced_nets {}
 
-    # Detailed routing leaves every cell FIRM, which legalization never moves,
-    # so a resized cell overlapped its neighbours. Standard cells become
-    # PLACED, and the unchanged ones are locked around legalization below.
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        # Detailed routing leaves every cell FIRM, which legalization never moves,
+        # so a resized cell overlapped its neighbours. Standard cells become
+        # PLACED, and the unchanged ones are locked around legalization below.
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        set masters {}
+        foreach inst [$block getInsts] {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+
+        global_route -start_incremental
+        repair_round $round
+        # A pin that the round took onto a new net gets a diode of its own, as
+        # in the global route stage (flow/macro_diodes.tcl).
+        note "round $round macro diodes added: [place_macro_diodes]"
+
+        set after [violations]
+        append_report $report report_check_types -max_slew -max_capacitance -max_fanout -violators
+        note "round $round after repair, changed nets estimated: $after"
+
+        # Cells that the repair left alone are locked, so that legalizing moves
+        # only new and resized cells.
+        set locked {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+                && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        legalize
+        foreach inst $locked {
             $inst setPlacementStatus PLACED
         }
-    }
-    set masters {}
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-
-    global_route -start_incremental
-    repair_round $round
-    # A pin that the round took onto a new net gets a diode of its own, as
-    # in the global route stage (flow/macro_diodes.tcl).
-    note "round $round macro diodes added: [place_macro_diodes]"
-
-    set after [violations]
-    append_report $report report_check_types -max_slew -max_capacitance -max_fanout -violators
-    note "round $round after repair, changed nets estimated: $after"
-
-    # Cells that the repair left alone are locked, so that legalizing moves
-    # only new and resized cells.
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+        # Where a new cell found no free site beside locked neighbours (three
+        # overlaps in the first routed run), the neighbours may move too; their
+        # nets are rerouted like the others below.
+        if {[catch check_placement]} {
+            legalize
+            if {[catch {check_placement -verbose} message]} {
+                error "legalization left overlaps: $message"
+            }
         }
-    }
-    legalize
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    # Where a new cell found no free site beside locked neighbours (three
-    # overlaps in the first routed run), the neighbours may move too; their
-    # nets are rerouted like the others below.
-    if {[catch check_placement]} {
-        legalize
-        if {[catch {check_placement -verbose} message]} {
-            error "legalization left overlaps: $message"
+
+        set touched 0
+        set prints_after [net_prints]
+        dict for {name pins} $prints_after {
+            if {[dict exists $prints_before $name] && [dict get $prints_before $name] eq $pins
+                && $name ni $spaced_nets} continue
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            incr touched
         }
+        global_route -end_incremental
+        note "round $round nets rerouted: $touched"
+        note_time "round $round repair"
+        if {!$touched} break
+
+        detailed_route {*}$route_arguments
+        global_connect
+        check_placement
+        note "round $round router violations: [drt::detailed_route_num_drvs]"
+        note_time "round $round route"
+
+        # The next round, and the last figures, read a new extraction.
+        reextract
+        note_time "round $round extraction"
     }
 
-    set touched 0
-    set prints_after [net_prints]
-    dict for {name pins} $prints_after {
-        if {[dict exists $prints_before $name] && [dict get $prints_before $name] eq $pins
-            && $name ni $spaced_nets} continue
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        incr touched
-    }
-    global_route -end_incremental
-    note "round $round nets rerouted: $touched"
-    note_time "round $round repair"
-    if {!$touched} break
-
-    detailed_route {*}$route_arguments
-    global_connect
-    check_placement
-    note "round $round router violations: [drt::detailed_route_num_drvs]"
-    note_time "round $round route"
-
-    # The next round, and the last figures, read a new extraction.
-    reextract
-    note_time "round $round extraction"
-}
-
-# Rerouted nets can break the antenna rules again. The diodes' nets are
-# rerouted, and the last figures read their extraction.
-set antennas [check_antennas]
-note "after the rounds, antenna nets: $antennas"
-if {$antennas} {
+    # Rerouted nets can break the antenna rules again. The diodes' nets are
+    # rerouted, and the last figures read their extraction.
+    set antennas [check_antennas]
+    note "after the rounds, antenna nets: $antennas"
+    if {!$antennas} break
     antenna_rounds $route_arguments 2
     global_connect
     check_placement
     note "after the antenna repair: router violations [drt::detailed_route_num_drvs], antenna nets [check_antennas]"
     reextract
     note_time "antenna extraction"
+    incr antenna_repairs
+    set after_antennas [violations]
+    if {[clean $after_antennas] || $antenna_repairs >= 2 || $round > $rounds} break
+    note "after the antenna repair: $after_antennas; the rounds go on from round $round"
 }
 set missing [macro_diodes_missing]
 note "after the rounds, SRAM pins and SRAM-driven gates without a diode beside them: [llength $missing] [lrange $missing 0 9]"
