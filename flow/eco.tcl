@@ -708,6 +708,10 @@ while {1} {
     set after_antennas [violations]
     if {[clean $after_antennas] || $antenna_repairs >= 2 || $round > $rounds} break
     note "after the antenna repair: $after_antennas; the rounds go on from round $round"
+    # The antenna repair placed fill again, and the rounds legalize without
+    # it: with the fill in, run release_1_4's second ECO found no site for a
+    # register in its resumed round (DPL-0017).
+    remove_fillers
 }
 set missing [macro_diodes_missing]
 note "after the rounds, SRAM pins and SRAM-driven gates without a diode beside them: [llength $missing] [lrange $missing 0 9]"
