@@ -739,9 +739,12 @@ buffer, say) gets a diode of its own as in the global route stage (section
 stops the stage. The antennas are mended after the rounds; where that
 leaves a limit broken on the next extraction, the rounds go on from where
 they stopped, within the same four, and the antennas are mended again after
-them, at most twice in all. In run release_1_4's first ECO the rounds ended
-clean after two, and the antenna repair's 27 diodes and rerouted nets left
-7 pins over their transition limit, which stopped the stage. The ECO's lead window, 0.705 to 0.795
+them, at most twice in all; the fill that the antenna repair places is
+taken out again before the rounds resume. In run release_1_4's first ECO the
+rounds ended clean after two, and the antenna repair's 27 diodes and
+rerouted nets left 7 pins over their transition limit, which stopped the
+stage; in its second, the resumed round's legalization found no site for a
+register among the fill (DPL-0017). The ECO's lead window, 0.705 to 0.795
 ns, lies 5 ps inside the insertion check's 0.70 to 0.80 ns at each end,
 since the check extracts the final database after the antenna repair and
 fill: in run release_1_2_b the ECO's last extraction put capture SRAM 1's
