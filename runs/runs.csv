@@ -100,3 +100,4 @@ release_1_2_b,2026-12-29,180077e,eco,0.624,,0.056,,,,two rounds and one antenna 
 release_1_2_b,2026-12-29,180077e,signoff,0.624,,0.056,0,0,1157330,SIGNOFF FAIL only on the stale pending die-area row (die 4139314 um2 passed); power 86.91 mW; make signoff: 13 passed 2 failed (clock-checks on one SRAM lead; signoff); signoff --release on 6afd031: SIGNOFF PASS 30 groups
 release_1_3,2026-12-29,be031bb,eco,0.625,,0.021,,,,on release_1_2_b's routed database; two rounds and one antenna repair (10 nets); 48 min; capture SRAM 1 branch given the root rule (0.701 ns against 0.744 expected); last extraction clean
 release_1_3,2026-12-29,be031bb,signoff,0.625,,0.021,0,0,1157242,SIGNOFF PASS 28 groups; power 86.90 mW; make signoff: 15 passed 0 failed; every SRAM lead 0.701 to 0.785 ns; signoff --release on 6f65d13: SIGNOFF PASS 30 groups
+release_1_4,2026-12-30,cc2be25,signoff,0.468,,0.051,0,0,1173590,antenna diodes beside every SRAM input and SRAM-driven gate (2760 before groute); SIGNOFF PASS 28 groups; power 86.91 mW; strict antenna 0 markers; make signoff: 16 passed 1 failed (insertion: 6 SRAM pins 0.695 to 0.813 ns); release check not run

@@ -16,10 +16,10 @@ port configures the block and reads its results. The block is built by the
 project's own Yosys and OpenROAD Tcl flow, one script per stage, driven by
 make.
 
-![Final layout of run release_1_3](runs/layout.png)
+![Final layout of run release_1_4](runs/layout.png)
 
 The picture is drawn by flow/layout_image.py from the final layout of run
-release_1_3. The six octave SRAMs sit in two rows along the north edge
+release_1_4. The six octave SRAMs sit in two rows along the north edge
 with the fenced octave engine (orange) between them, the main logic (blue)
 fills the middle band, the two capture SRAMs sit on the south edge, and the
 clock tree's cells are drawn as dots.
@@ -31,7 +31,8 @@ of the machine's `signoff` is signed off.
 
 | Release | Commit | Run | Verdict | Open |
 |---|---|---|---|---|
-| 1.3 | be031bb (ECO), the RTL and other flow files of 180077e, records at the commit that adds runs/release_1_3.rst | release_1_3 | `signoff run --release -j 4` in a fresh clone at 6f65d13: SIGNOFF PASS, 30 groups, 1,115 s (runs/release_1_3.rst, section 3) (runs/release_1_3.rst, section 3) | none; fast hold +0.021 ns, capture SRAM 1's lead inside its window by about 1 ps |
+| 1.4 | cc2be25 (flow), records at the commit that adds runs/release_1_4.rst | release_1_4 | own `signoff run` in `make signoff`: SIGNOFF PASS, 28 groups; the release check was not run | own insertion check: 6 of 14 SRAM clock pins outside 0.70 to 0.80 ns (0.695 to 0.813 ns); strict antenna check 0 markers (runs/release_1_4.rst) |
+| 1.3 | be031bb (ECO), the RTL and other flow files of 180077e, records at the commit that adds runs/release_1_3.rst | release_1_3 | `signoff run --release -j 4` in a fresh clone at 6f65d13: SIGNOFF PASS, 30 groups, 1,115 s (runs/release_1_3.rst, section 3) | its GDS breaks the kit's antenna rule on octave SRAM 0's `A_ADDR[8]` (250 on Metal2 against 200) when the SRAMs' own gates are read and a diode or driver counts only from the metal that joins it; the strict antenna check was made after it and not run on its GDS here. Fast hold +0.021 ns, capture SRAM 1's lead inside its window by about 1 ps |
 | 1.2 | 180077e (RTL and flow), records at the commit that adds runs/release_1_2_b.rst | release_1_2_b | `signoff run --release -j 4` in a fresh clone at 6afd031 and again at a85bf65: SIGNOFF PASS, 30 groups (runs/release_1_2_b.rst, section 3) | own insertion check: capture SRAM 1 leads by 0.700 ns, under 0.70 by less than 0.5 ps |
 | 1.1 | b2aa77d (stages before the ECO), 47fee50 (ECO and later), records 0598bbf | release_1_1_b | `signoff run --release -j 4` in a fresh clone: SIGNOFF PASS, 30 groups, 2,008 s (runs/release_1_1_b.rst) | own insertion check: 6 of 14 SRAM clock pins outside 0.70 to 0.80 ns |
 | 1.0 | 1ece698, records bf81907 | release_1_0_b | `signoff run --release` at bf81907: SIGNOFF PASS, 30 groups (runs/release_1_0.rst) | own clock checks fail on three counts, and a remake from a clean checkout failed sign-off |
@@ -102,7 +103,7 @@ release_1_2_b's, whose routed database it took.
 | Power | no limit | 86.90 mW at typical (clock 14.55, sequential 35.49, combinational 21.53, SRAMs 15.33 mW) |
 | Transition, capacitance, fanout | Liberty and SDC limits | no violation |
 | Routing | signals on Metal1 to Metal5, no overflow | no overflow, 0 router markers, routing group passed |
-| DRC, LVS, antenna | no violation | DRC and LVS clean, 0 antenna nets |
+| DRC, LVS, antenna | no violation | DRC and LVS clean, 0 antenna nets (release_1_3); release_1_4: sign-off's groups passed and the strict antenna check found 0 markers |
 | Layer RC | within 10% of extraction by total error | rc-check passed, Metal2 to Metal5 within -0.4% to +2.6% (runs/rc_fit.rst) |
 | Stage margins | no endpoint that meets a margin fails after extraction | margin check passed with 2.18, 2.06 and 0.79 ns in use, on the first extraction of the routed database, its damaged case failing (runs/stage_margins.rst) |
 
@@ -131,6 +132,9 @@ The clock checks and the floorplan check also failed their bad layouts, as
 they must. No item is pending, so the project has no `signoff/pending` file.
 
 ## Open items and known weaknesses
+
+- Release 1.4 (run release_1_4) puts an antenna diode beside every SRAM input and every gate that an SRAM output drives, and its final GDS passes the strict antenna check with 0 markers and sign-off with SIGNOFF PASS, but its own insertion check fails: 6 of 14 SRAM clock pins lie outside 0.70 to 0.80 ns (capture SRAMs 0 and 1 at 0.697 and 0.695 ns, octave SRAM 5 at 0.696 ns, octave SRAM 0 at 0.813 ns), and the ECO found no branch change nearer 0.75 ns. Its release check and ECO repeat were not run. The targets and own-check tables below still give release_1_3's figures; release_1_4's are in runs/release_1_4.rst (sections 2 and 3).
+- The global-route repairs count the macro diodes as fanout loads and split tie nets (50 SRAM pins moved to new nets in release_1_4), and legalization puts some diodes up to 69 um from their SRAM pins where the pins crowd, so a diode counts as beside its pin within 100 um (doc/flow.rst, section 4.10).
 
 - Capture SRAM 1's lead passes by about 1 ps (0.701 ns) in release 1.3. The ECO's branch-spacing step, chosen for it, moved its clock pin by about 2 ps where 44 ps was expected, since its two nets lost only 5% and 12% of their capacitance, so a later layout can fall out of the window again (runs/release_1_3.rst, sections 1 and 4).
 - Fast hold fell from +0.056 ns in release 1.2 to +0.021 ns in release 1.3, on a capture write register into capture SRAM 1's data pins through a buffer that the ECO's first round added; the ECO repairs hold to 0.05 ns on its estimate and took its extraction's +0.023 ns as clean (runs/release_1_3.rst, section 2).
