@@ -133,7 +133,7 @@ they must. No item is pending, so the project has no `signoff/pending` file.
 
 ## Open items and known weaknesses
 
-- Release 1.4 (run release_1_4) puts an antenna diode beside every SRAM input and every gate that an SRAM output drives, and its final GDS passes the strict antenna check with 0 markers and sign-off with SIGNOFF PASS, but its own insertion check fails: 6 of 14 SRAM clock pins lie outside 0.70 to 0.80 ns (capture SRAMs 0 and 1 at 0.697 and 0.695 ns, octave SRAM 5 at 0.696 ns, octave SRAM 0 at 0.813 ns), and the ECO found no branch change nearer 0.75 ns. Its release check and ECO repeat were not run. The targets and own-check tables below still give release_1_3's figures; release_1_4's are in runs/release_1_4.rst (sections 2 and 3).
+- Release 1.4 (run release_1_4) puts an antenna diode beside every SRAM input and every gate that an SRAM output drives, and its final GDS passes the strict antenna check with 0 markers and sign-off with SIGNOFF PASS, but its own insertion check fails: 6 of 14 SRAM clock pins lie outside 0.70 to 0.80 ns (capture SRAMs 0 and 1 at 0.697 and 0.695 ns, octave SRAM 5 at 0.696 ns, octave SRAM 0 at 0.813 ns), and the ECO found no branch change nearer 0.75 ns. Its release check and ECO repeat were not run. CI (`.ci/run` in a fresh clone with an empty HOME) passed at 2319939 (`ci: 5 passed, 0 failed`), with the strict antenna check's cases as its new step. The targets and own-check tables below still give release_1_3's figures; release_1_4's are in runs/release_1_4.rst (sections 2 and 3).
 - The global-route repairs count the macro diodes as fanout loads and split tie nets (50 SRAM pins moved to new nets in release_1_4), and legalization puts some diodes up to 69 um from their SRAM pins where the pins crowd, so a diode counts as beside its pin within 100 um (doc/flow.rst, section 4.10).
 
 - Capture SRAM 1's lead passes by about 1 ps (0.701 ns) in release 1.3. The ECO's branch-spacing step, chosen for it, moved its clock pin by about 2 ps where 44 ps was expected, since its two nets lost only 5% and 12% of their capacitance, so a later layout can fall out of the window again (runs/release_1_3.rst, sections 1 and 4).
