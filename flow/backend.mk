@@ -7,7 +7,7 @@ BACKEND_COMMON := $(TIMED_COMMON)
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
-$(FLOW_DIR)/cts.odb: $(call hashes,flow/cts.tcl flow/clock_targets.tcl $(FLOW_DIR)/detail_place.odb) $(BACKEND_COMMON)
+$(FLOW_DIR)/cts.odb: $(call hashes,flow/cts.tcl flow/clock_targets.tcl flow/macro_diodes.tcl $(FLOW_DIR)/detail_place.odb) $(BACKEND_COMMON)
 	$(call openroad_stage,cts)
 
 # Global route and its repairs: judged before detailed routing starts

@@ -11,16 +11,19 @@
 set clock_target(cts)    {2.65   0.41}
 set clock_target(groute) {2.88   0.45}
 
-# SRAM clock lead. A stage's estimate reads an octave SRAM's lead longer and
-# a capture SRAM's shorter than extraction does (run release_1_1: by a mean
-# of 0.08 and -0.04 ns at the tree stage, 0.19 and -0.02 ns at global
-# route). Each stage therefore holds a lead to 0.75 ns plus the offset of
-# the macro's kind, within a half window: the tree stage's settling window,
-# and at global route the specified 0.05 ns plus one standard deviation of
-# the octave SRAMs' shift there (0.055 ns).
+# SRAM clock lead. A stage's estimate reads a lead longer than extraction
+# does, by an amount that depends on the macro's kind. Fitted on run
+# release_1_4, the first with the SRAM clock pins' diodes, its tree stage's
+# estimate with the diodes in place read octave SRAM leads longer by a mean
+# of 0.056 ns and capture SRAM leads by 0.021 ns than the ECO's first
+# extraction, and global route by 0.183 and 0.085 ns. Each stage therefore
+# holds a lead to 0.75 ns plus the offset of the macro's kind, within a
+# half window: the tree stage's settling window, and at global route the
+# specified 0.05 ns plus the standard deviation of the octave SRAMs' shift
+# there in run release_1_1 (0.055 ns).
 #                        octave  capture  half window
-set lead_offset(cts)    {0.08    -0.04    0.03}
-set lead_offset(groute) {0.19    -0.02    0.11}
+set lead_offset(cts)    {0.06    0.02     0.03}
+set lead_offset(groute) {0.18    0.09     0.11}
 
 # The lead that a stage aims at for one macro, and its half window
 proc lead_aim {stage inst} {

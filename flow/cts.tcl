@@ -27,6 +27,15 @@ foreach inst [$block getInsts] {
     }
 }
 puts "SRAM clock pins off the tree: [llength [concat {*}[dict values $sram_clock_pins]]]"
+
+# Each SRAM clock pin's antenna diode (flow/macro_diodes.tcl) stands beside
+# it from here on and joins whatever branch the pin is hung on, so that the
+# leads settled below carry the diodes' load and wire. Placed only at global
+# route, in run release_1_4, they shortened the leads by 0.001 to 0.015 ns on
+# the placement estimate, which the search had not seen.
+source flow/macro_diodes.tcl
+set clock_pin_diodes [place_clock_pin_diodes $sram_clock_pins]
+puts "SRAM clock pin diodes placed: [dict size $clock_pin_diodes]"
 set gating_before [gates_behind_gates]
 
 # -----------------------------------------------------------------------------
@@ -375,6 +384,7 @@ proc hang_macro {inst terms tap feed_master feed_location repeat_location master
     [$buffer findITerm X] connect $net
     foreach term $terms {
         [$inst findITerm $term] connect $net
+        [[dict get $::clock_pin_diodes [$inst getName]/$term] findITerm A] connect $net
     }
 }
 

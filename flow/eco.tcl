@@ -304,26 +304,18 @@ proc strengthen_clock_nets {} {
 }
 
 # A macro whose clock leads its registers by a time outside the ECO's lead
-# window (lead_window below) at the slow corner gets the one change of its
-# branch that brings the lead nearest 0.75 ns: a sg13g2_buf_4 stage added
-# ahead of its clock
-# buffer, or its clock buffer sized one step down. The delays are those
-# measured on the extraction of run release_1_0_b, where a stage added
-# 0.16 ns against the 0.12 ns first assumed. A clock buffer is never sized
-# up: in run planned_tree that moved two leads by -0.011 and -0.032 ns
-# against +0.04 ns expected, as its input load slowed the stage ahead of it.
-# A stage or trim buffer is no longer taken out: on the routed database of
-# run release_1_1, remove_buffers stopped with GRT-0703 (no routed segment
-# at the pin position) on octave SRAM 0's trim buffer, and the lead that the
-# half-done removal left (0.895 ns from 0.659) was 0.236 ns later, not the
-# 0.12 ns assumed, so the change would have missed the window anyway.
-# Sizing a sg13g2_buf_16 down to sg13g2_buf_8 is not offered either: on
-# octave SRAM 5 it moved the lead by +0.017, +0.014 and +0.015 ns in runs
-# eco_lead_trial, spacing_eco and release_1_1_b against -0.04 ns expected,
-# with other clock buffers sized in the same round. From sg13g2_buf_8 to
-# sg13g2_buf_4 the same runs measured 0.025 to 0.033 ns (0.06 first
-# assumed), on capture SRAM 1 and octave SRAM 5, hence 0.03 ns.
-set lead_step {stage 0.16 sg13g2_buf_8 0.04 sg13g2_buf_4 0.07}
+# window (lead_window below) at the slow corner gets the change of its
+# branch that brings the lead nearest 0.75 ns. Resizing the branch's own
+# buffers (the macro's clock buffer and the trim, repeat and feed buffers
+# that drive nothing else) is tried on the extraction in hand: each size of
+# tech(clock_buffers) on one buffer, and on two where no single change lands
+# in the window, and the lead read back from the timing. A trial whose
+# clock slew exceeds clock_net_slew is not taken, as the next round's
+# strengthening would undo it. Where no resize lands in the window, a
+# sg13g2_buf_4 stage ahead of the clock buffer (0.16 ns, measured on the
+# extraction of run release_1_0_b) and the non-default rule on the branch's
+# long nets (below) compete with the best resize on their expected delays.
+set lead_step {stage 0.16}
 
 # The ECO acts on leads outside a window 5 ps inside the insertion check's
 # 0.70 to 0.80 ns at each end, since the check extracts the final database,
@@ -388,8 +380,101 @@ proc open_branch_nets {buffer} {
     return $found
 }
 
+proc in_lead_window {lead} {
+    global lead_window
+    return [expr {$lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]}]
+}
+
+# The branch's own buffers, from the macro's clock buffer up: each buffer
+# whose input net feeds it alone (antenna diodes aside) is driven by
+# another of the branch, up to the tap.
+proc branch_chain {buffer} {
+    global tech macro_diode_master
+    set chain {}
+    set inst $buffer
+    while {$inst ne "NULL" && [[$inst getMaster] getName] in $tech(clock_buffers)} {
+        lappend chain $inst
+        set net [[$inst findITerm A] getNet]
+        set loads 0
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $macro_diode_master} { incr loads }
+        }
+        if {$loads != 1} break
+        set inst $driver
+    }
+    return $chain
+}
+
+# The macro's lead on the timing in hand
+proc macro_lead {pins neighbours} {
+    set flops [expr {[tcl::mathop::+ 0.0 {*}[lmap pin $neighbours {get_property $pin arrival_max_rise}]] / [llength $neighbours]}]
+    set at [expr {[tcl::mathop::+ 0.0 {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
+    return [expr {$flops - $at}]
+}
+
+# The worst slew at the inputs on the nets of the given buffers, at either
+# side of each
+proc branch_slew {chain} {
+    set worst 0.0
+    foreach inst $chain {
+        foreach term {A X} {
+            foreach iterm [[[$inst findITerm $term] getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                if {$pin eq ""} continue
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+        }
+    }
+    return $worst
+}
+
+# Every resize of count (1 or 2) of the chain's buffers to another size of
+# tech(clock_buffers), tried on the timing in hand and undone. Returns the
+# trial whose lead comes nearest 0.75 ns within clock_net_slew, as
+# {{name master ...} lead}, or nothing.
+proc size_trials {pins neighbours chain count} {
+    global tech clock_net_slew
+    set singles {}
+    foreach buffer $chain {
+        set master [[$buffer getMaster] getName]
+        foreach other $tech(clock_buffers) {
+            if {$other ne $master} { lappend singles [list [$buffer getName] $other] }
+        }
+    }
+    set trials [lmap single $singles { list $single }]
+    if {$count == 2} {
+        set trials {}
+        foreach first $singles {
+            foreach second $singles {
+                if {[lindex $first 0] < [lindex $second 0]} { lappend trials [list $first $second] }
+            }
+        }
+    }
+    set best {}
+    foreach trial $trials {
+        set undo {}
+        foreach change $trial {
+            lassign $change name master
+            set cell [get_cells $name]
+            lappend undo $name [get_property $cell ref_name]
+            replace_cell $cell $master
+        }
+        set lead [macro_lead $pins $neighbours]
+        set slew [branch_slew $chain]
+        foreach {name master} $undo { replace_cell [get_cells $name] $master }
+        if {$slew > $clock_net_slew} continue
+        if {![llength $best] || abs($lead - 0.75) < abs([lindex $best 1] - 0.75)} {
+            set best [list [concat {*}$trial] $lead]
+        }
+    }
+    return $best
+}
+
 proc set_sram_leads {round} {
-    global dbu lead_step lead_window spacing_step spaced_nets
+    global dbu lead_step spacing_step spaced_nets
     set block [ord::get_db_block]
     set changes 0
     foreach inst [$block getInsts] {
@@ -402,33 +487,38 @@ proc set_sram_leads {round} {
             if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend pins [get_pins [$inst getName]/$term] }
         }
         if {![llength $pins]} continue
-        set flops [expr {[tcl::mathop::+ 0.0 {*}[lmap pin $neighbours {get_property $pin arrival_max_rise}]] / [llength $neighbours]}]
-        set at [expr {[tcl::mathop::+ 0.0 {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
-        set lead [expr {$flops - $at}]
-        if {$lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]} continue
+        set lead [macro_lead $pins $neighbours]
+        if {[in_lead_window $lead]} continue
 
         # The branch from the macro's clock buffer up through its stages
         set buffer [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]]]
-        set master [[$buffer getMaster] getName]
 
-        # Candidate changes with the delay that each adds to the clock pin
-        set sizes {sg13g2_buf_4 sg13g2_buf_8}
-        set candidates [list [list add [dict get $lead_step stage]]]
-        set open_nets [open_branch_nets $buffer]
-        if {[llength $open_nets]} {
-            lappend candidates [list spacing [expr {-$spacing_step * [llength $open_nets]}]]
+        # Resizes of the branch's own buffers, measured
+        set chain [branch_chain $buffer]
+        set best [size_trials $pins $neighbours $chain 1]
+        if {![llength $best] || ![in_lead_window [lindex $best 1]]} {
+            set pair [size_trials $pins $neighbours $chain 2]
+            if {[llength $pair] && (![llength $best] || abs([lindex $pair 1] - 0.75) < abs([lindex $best 1] - 0.75))} {
+                set best $pair
+            }
         }
-        set position [lsearch $sizes $master]
-        foreach step {-1} {
-            set other [lindex $sizes [expr {$position + $step}]]
-            if {$position < 0 || $other eq ""} continue
-            lappend candidates [list $other [expr {[dict get $lead_step $other] - [dict get $lead_step $master]}]]
+        # As changes with a delay added to the clock pin
+        set candidates {}
+        if {[llength $best]} {
+            lappend candidates [list resize [expr {$lead - [lindex $best 1]}] [lindex $best 0]]
         }
-        set best [list none 0.0]
+        if {![llength $best] || ![in_lead_window [lindex $best 1]]} {
+            lappend candidates [list add [dict get $lead_step stage] {}]
+            set open_nets [open_branch_nets $buffer]
+            if {[llength $open_nets]} {
+                lappend candidates [list spacing [expr {-$spacing_step * [llength $open_nets]}] {}]
+            }
+        }
+        set best [list none 0.0 {}]
         foreach candidate $candidates {
             if {abs($lead - [lindex $candidate 1] - 0.75) < abs($lead - [lindex $best 1] - 0.75)} { set best $candidate }
         }
-        lassign $best change delta
+        lassign $best change delta sizes
         switch -- $change {
             none {
                 note [format "round %d: %s leads by %.3f ns, no change of its branch comes nearer 0.75 ns" $round [$inst getName] $lead]
@@ -456,15 +546,17 @@ proc set_sram_leads {round} {
                     lappend spaced_nets [$net getName]
                 }
             }
-            default { replace_cell [get_cells [$buffer getName]] $change }
+            resize {
+                foreach {name master} $sizes { replace_cell [get_cells $name] $master }
+            }
         }
         incr changes
         set what [switch -- $change {
             add { string cat "stage added" }
             spacing { string cat "[llength $open_nets] branch nets given [[trunk_rule] getName]" }
-            default { string cat "buffer sized to $change" }
+            resize { string cat "resized: [join [lmap {name master} $sizes {string cat $name { to } $master}] {, }]" }
         }]
-        note [format "round %d: %s leads by %.3f ns, %s (%+.2f ns expected)" $round [$inst getName] $lead $what $delta]
+        note [format "round %d: %s leads by %.3f ns, %s (%+.3f ns expected)" $round [$inst getName] $lead $what $delta]
     }
     foreach net [$block getNets] {
         if {[string match eco_lead_*_net* [$net getName]]} { $net setSigType CLOCK }
@@ -607,12 +699,13 @@ while {1} {
         set before [violations]
         note "round $round before: $before"
         note_leads "round $round before"
-        # A clean extraction ends the rounds, except that the first round runs
-        # for SRAM leads outside their window alone. Later rounds run for
-        # violations only, and set leads on the way, so that lead changes cannot
-        # keep the loop going.
+        # A clean extraction ends the rounds, except that the first two rounds
+        # run for SRAM leads outside their window alone, the second to take up
+        # what rerouting moved a measured resize. Later rounds run for
+        # violations only, and set leads on the way, so that lead changes
+        # cannot keep the loop going.
         set outside [leads_outside]
-        if {[clean $before] && ($round > 1 || !$outside)} break
+        if {[clean $before] && ($round > 2 || !$outside)} break
         if {[clean $before]} {
             note "round $round: clean, but $outside SRAM clock pins outside [join $lead_window { to }] ns"
         }

@@ -2,7 +2,7 @@
 # macro_diodes.tcl : an antenna diode beside every SRAM input and every gate
 #                    that an SRAM output drives
 # =============================================================================
-# Sourced by the global route and ECO stages, after flow/procs.tcl.
+# Sourced by the tree, global route and ECO stages, after flow/procs.tcl.
 #
 # The antenna rule of the technology LEF sums each layer's metal over the gate
 # area that the metal joins, and a driver or diode protects a gate only once
@@ -27,6 +27,49 @@ set macro_diode_master sg13g2_antennanp
 # farthest moved 69 um).
 set macro_diode_reach  100.0
 
+# The spot for an SRAM input pin's diode, as {x y} in database units: 16 um
+# out from the macro's edge, beyond the halo, on the pin's side.
+proc macro_pin_spot {iterm} {
+    global macro_diode_master
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set beyond [expr {round(16.0 * $dbu)}]
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} { error "macro diodes: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no pin shape" }
+    if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+        set y [expr {[$box yMin] - $beyond - [[[ord::get_db] findMaster $macro_diode_master] getHeight]}]
+    } else {
+        set y [expr {[$box yMax] + $beyond}]
+    }
+    return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
+# The SRAM clock pins' diodes, placed by the tree stage before it hangs the
+# pins on their branches, so that the branch that it settles each lead on
+# carries the diode's load and wire. Takes a dict of macro instance to clock
+# pin names and returns a dict of "instance/pin" to the diode, standing at
+# its spot unlegalized and not yet connected: the tree stage connects each
+# diode with its pin.
+proc place_clock_pin_diodes {clock_pins} {
+    global macro_diode_master
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $macro_diode_master]
+    if {$master eq "NULL"} { error "macro diodes: no master $macro_diode_master" }
+    set diodes {}
+    set index 0
+    dict for {inst terms} $clock_pins {
+        foreach term $terms {
+            lassign [macro_pin_spot [$inst findITerm $term]] x y
+            set diode [odb::dbInst_create $block $master macro_clock_diode_$index]
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            dict set diodes [$inst getName]/$term $diode
+            incr index
+        }
+    }
+    return $diodes
+}
+
 # Pins that need a diode: every connected signal or clock input of an SRAM,
 # and every input that an SRAM output drives, as {iterm x y} in database
 # units, where x y is the spot for its diode before legalization. An SRAM
@@ -34,8 +77,6 @@ set macro_diode_reach  100.0
 proc macro_diode_targets {} {
     global macro_diode_master
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set beyond [expr {round(16.0 * $dbu)}]
     set macros {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} { dict set macros [$inst getName] $inst }
@@ -43,7 +84,6 @@ proc macro_diode_targets {} {
     set targets {}
     foreach name [lsort [dict keys $macros]] {
         set inst [dict get $macros $name]
-        set box [$inst getBBox]
         set terms {}
         foreach iterm [$inst getITerms] { dict set terms [[$iterm getMTerm] getName] $iterm }
         foreach term [lsort [dict keys $terms]] {
@@ -51,14 +91,7 @@ proc macro_diode_targets {} {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
             if {[$iterm isInputSignal]} {
-                lassign [$iterm getAvgXY] ok x y
-                if {!$ok} { error "macro diodes: $name/$term has no pin shape" }
-                if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
-                    set y [expr {[$box yMin] - $beyond - [[[ord::get_db] findMaster $macro_diode_master] getHeight]}]
-                } else {
-                    set y [expr {[$box yMax] + $beyond}]
-                }
-                lappend targets [list $iterm [expr {round($x)}] [expr {round($y)}]]
+                lappend targets [list $iterm {*}[macro_pin_spot $iterm]]
             } elseif {[$iterm isOutputSignal]} {
                 set loads {}
                 foreach load [$net getITerms] {
