@@ -515,10 +515,14 @@ are split, by cloning the leaf buffer where its feed has room and otherwise
 by a ``sg13g2_buf_8`` for each part. A clock gate that drives flops directly
 gets a buffer.
 
-Each SRAM's clock pins are then hung on one buffer beside them, fed from the
+Each SRAM clock pin gets its antenna diode (section 4.10) before the tree
+is built, 16 um out from the pin beyond the halo, and the diode joins every
+branch that the pin is hung on, so that the leads are settled with the
+diodes' load and wire in place. Each SRAM's clock pins are then hung on one
+buffer beside them, fed from the
 trunk level whose arrival leads the SRAM's neighbouring flops by the
 macro's aim: 0.75 ns plus the placement estimate's offset for its kind
-(section 5.7), 0.83 ns for an octave SRAM and 0.71 ns for a capture SRAM.
+(section 5.7), 0.81 ns for an octave SRAM and 0.77 ns for a capture SRAM.
 The search tries feeds of ``sg13g2_buf_8`` or ``sg13g2_buf_16``, settles a
 macro within 0.03 ns of its aim, and tries again those that drift more than
 0.05 ns from it in later rounds. A feed over 400 um is driven by ``sg13g2_buf_16``
@@ -640,7 +644,8 @@ same reason as in the clock tree stage.
 
 Before the first global route, every connected input of an SRAM and every
 gate that an SRAM output drives gets an ``sg13g2_antennanp`` diode of its own
-(flow/macro_diodes.tcl). The technology LEF's antenna rule sums each metal
+(flow/macro_diodes.tcl); the SRAM clock pins have theirs from the tree stage
+(section 4.9). The technology LEF's antenna rule sums each metal
 layer over the gate area that it joins, and a driver or diode protects a gate
 only once the metal that joins it is drawn. ``check_antennas`` counts the
 SRAMs' own pin wiring from their LEF but passed a layout whose octave SRAM 0
@@ -668,8 +673,9 @@ nets that jumpers leave over the limit, both with a 20% ratio margin, so that
 detailed routing starts with few antenna nets, since every antenna round
 after it is another whole router call (runs/run_time.rst). The diode repair
 legalizes its own cells, and in the octave channel it found no legal site
-for one diode (DPL-0036). Where it stops so, the diodes are legalized again
-with the fences opened, inside an incremental global route. Inside an
+for one diode (DPL-0036). Where it stops so, or where the fences then adopt
+diodes that stand outside their region, the diodes are legalized again
+inside an incremental global route. Inside an
 incremental global route of its own, the repair itself crashed in the
 router's maze (``GRT-0183``, heap underflow). On trial lead_aims' global
 route the jumpers left 58 antenna nets and 82 diodes took them to 1, in
@@ -729,10 +735,9 @@ nominal rules, the cut resistances of the technology LEF, and capacitance
 scaled by 1.12 at the slow and 0.88 at the fast corner. A round stops the
 rounds when its extraction shows no setup, hold, transition, capacitance or
 fanout miss (fanout counted with antenna diodes aside, as sign-off counts
-it), except that the first round also runs for SRAM clock leads outside
-the ECO's lead window alone: in run release_1_1 the first extraction came out
-clean after one round that set no lead, and 7 of the 14 leads stayed out.
-Later rounds run for violations only. After each round's repair, a pin
+it), except that the first two rounds also run for SRAM clock leads outside
+the ECO's lead window alone, the second to take up what rerouting moved a
+lead that the first set. Later rounds run for violations only. After each round's repair, a pin
 that the round took onto a new net (an SRAM data pin behind a new hold
 buffer, say) gets a diode of its own as in the global route stage (section
 4.10), and after the rounds an SRAM pin or SRAM-driven gate without one
@@ -778,36 +783,27 @@ from its buffer at 372 ps of clock slew at typical, against sign-off's
 octave side's upper clock nets, each a ``sg13g2_buf_8`` on 0.26 to 0.30 pF
 of routed wire, put registers at up to 2.90 ns at slow (2.7 ns allowed).
 Then, in every round, on the timing that follows those sizes, a macro whose
-clock leads its registers by a time outside the ECO's lead window gets the one
-change of its branch that brings the lead
-nearest 0.75 ns: a ``sg13g2_buf_4`` stage ahead of its clock buffer
-(0.16 ns, as measured on release_1_0_b, where 0.12 ns had been assumed),
-or a ``sg13g2_buf_8`` clock buffer sized down to ``_4`` (0.03 ns, the
-0.025 to 0.033 ns that runs eco_lead_trial, spacing_eco and release_1_1_b
-measured against 0.06 ns assumed). A ``sg13g2_buf_16`` is not sized down,
-since in those three runs that step moved octave SRAM 5's lead by +0.014 to
-+0.017 ns against -0.04 ns expected. A lead that is too short gets its branch's long nets (300 um or more
-between their pins, the tap net left out) the clock tree's non-default rule
-of its root nets, double spacing, and those nets are routed again: in trial
-branch_spacing (runs/clock_estimate.rst, section 4) that lengthened octave
-SRAMs 0 and 3's leads by 0.047 and 0.043 ns with two such nets each, so the
-ECO expects 0.022 ns a net. This step came after release 1.1; in trial
-spacing_eco (runs/spacing_eco.rst), a whole ECO on release 1.1's routed
-database, it gave only 0.010 and 0.037 ns against release_1_1_b's ECO and
-brought neither lead into the window. Before it, a too-short lead could not be mended in the
-ECO: taking a stage or trim buffer out, offered until release 1.1, stopped
-with GRT-0703 (no routed segment at the pin position) in ``remove_buffers``
-on the routed database of run release_1_1 (trial eco_lead_trial), and the
-lead that the half-done removal left was 0.236 ns longer, not the 0.12 ns
-assumed, which would have missed the window anyway. Until release 1.1 leads were set from the second round on, on
-the extraction after the sizes; in run release_1_1 the first round sized 4
-clock buffers and the 14 leads moved by at most 0.013 ns from one
-extraction to the next, so the sizes are timed in the round itself. Sizing
-up is not offered: in run planned_tree it moved two
-leads by -0.011 and -0.032 ns against +0.04 ns expected, because the
-stronger buffer's input load slowed the stage ahead of it. The leads of release_1_0 had grown from 0.70 to 0.79 ns after the
-tree to 0.81 to 1.19 ns on the final extraction. The report lists the 14
-leads before each round and after the last.
+clock leads its registers by a time outside the ECO's lead window gets the
+change of its branch that brings the lead nearest 0.75 ns. Resizes of the
+branch's own buffers, the macro's clock buffer and the trim, repeat and
+feed buffers that drive nothing else, are tried on the extraction in hand:
+every other clock-buffer size (``sg13g2_buf_4``, ``_8``, ``_16``) on one
+buffer, and on two where no single resize lands in the window, each timed
+and undone. A trial that leaves a pin of the branch over 0.2 ns of slew is
+not taken, since the next round would strengthen that buffer again. A
+resize is thus judged by its measured lead, with the load that it puts on
+the stage ahead; only the rerouting of the resized cell's nets is left
+unseen. Where no resize lands in the window, two changes with expected
+delays compete with the best resize: a ``sg13g2_buf_4`` stage ahead of the
+clock buffer (0.16 ns, as measured on run release_1_0_b), and, for a lead
+that is too short, the clock tree's non-default rule of its root nets
+(double spacing) on the branch's nets of 300 um or more between their pins,
+the tap net left out, which are then routed again (0.022 ns a net, from
+trial branch_spacing, runs/clock_estimate.rst, section 4). A stage or trim
+buffer is never taken out: ``remove_buffers`` stopped on the routed
+database of run release_1_1 with GRT-0703 (no routed segment at the pin
+position). The report lists the 14 leads before each round and after the
+last.
 
 Two ECO runs on one routed database at the pinned thread count (8, as in
 every stage) are meant to give the same layout. Until release 1.1 they did
@@ -1127,63 +1123,51 @@ routing where one is missed.
 Stage       Latest sink     Clock slew   Octave SRAM      Capture SRAM
                                          lead             lead
 ==========  ==============  ===========  ===============  ===============
-cts         2.65 ns         0.41 ns      0.80 to 0.86 ns  0.68 to 0.74 ns
-groute      2.88 ns         0.45 ns      0.83 to 1.05 ns  0.62 to 0.84 ns
+cts         2.65 ns         0.41 ns      0.78 to 0.84 ns  0.74 to 0.80 ns
+groute      2.88 ns         0.45 ns      0.82 to 1.04 ns  0.73 to 0.95 ns
 ==========  ==============  ===========  ===============  ===============
 
-They are fitted on run release_1_1 (runs/release_1_1.rst, section 2), the
-one run of the planned tree with figures at every stage; run
-release_1_1_b's figures up to global route are equal to it. Its shift to
-the ECO's first extraction was:
+The latest sink and slew targets are fitted on run release_1_1
+(runs/release_1_1.rst, section 2): they are the limits moved by that run's
+shift from each stage to the ECO's first extraction (latest ``clk_core``
+register -0.155 ns from the tree stage and -0.384 ns from global route,
+worst clock slew -0.010 and -0.054 ns), less 0.20 and 0.10 ns kept in hand
+for the ECO (which moved the slew by +0.024 ns in release_1_1) and for the
+scatter between trees, which one tree cannot measure.
+
+An SRAM's lead on either estimate is off by an amount that depends on its
+kind: the octave SRAMs' branches run on Metal5 along the south octave row,
+whose capacitance the estimate puts at about 0.55 of extraction, while the
+long clock nets ahead of their registers read about twice their extracted
+wire delay (runs/clock_estimate.rst). Each stage therefore aims a lead at
+0.75 ns plus the mean offset of the macro's kind, rounded to 0.01 ns. The
+offsets are fitted on run release_1_4 (runs/lead_trace.rst), the first run
+with the SRAM clock pins' diodes. Its tree was settled before the diodes
+were placed, so the tree stage's figure is the placement estimate of its
+global-route database, diodes included (trial lead_trace); its shift to the
+ECO's first extraction was:
 
 ==============================  ==================  ==================
 Figure                          Tree stage to       Global route to
                                 extraction          extraction
 ==============================  ==================  ==================
-Latest ``clk_core`` register    -0.155 ns           -0.384 ns
-Worst clock slew                -0.010 ns           -0.054 ns
-Octave SRAM leads, mean and     -0.082 ns,          -0.192 ns,
-standard deviation (6 macros)   0.043 ns            0.055 ns
-Capture SRAM leads, mean        +0.036 ns           -0.019 ns
+Octave SRAM leads, mean and     -0.056 ns,          -0.183 ns,
+standard deviation (6 macros)   0.028 ns            0.013 ns
+Capture SRAM leads, mean        -0.021 ns           -0.085 ns
 (2 macros)
 ==============================  ==================  ==================
 
-The latest sink and slew targets are the limits moved by that shift, less
-0.20 and 0.10 ns kept in hand, as before the fit, for the ECO (which moved
-the slew by +0.024 ns in release_1_1) and for
-the scatter between trees, which one tree cannot measure. An SRAM's lead
-on either estimate is off by an amount that depends on its kind: the
-octave SRAMs' branches run on Metal5 along the south octave row, whose
-capacitance the estimate puts at about 0.55 of extraction, while the long
-clock nets ahead of their registers read about twice their extracted wire
-delay (runs/clock_estimate.rst). Each stage therefore aims a lead at
-0.75 ns plus the mean offset of the macro's kind, rounded to 0.01 ns
-(octave +0.08 and capture -0.04 ns at the tree stage, +0.19 and -0.02 ns
-at global route). The tree stage settles within 0.03 ns of the aim, as it
-settled within 0.72 to 0.78 ns before. Global route allows the specified
-half window of 0.05 ns plus one standard deviation of the octave SRAMs'
-shift (0.055 ns), 0.11 ns either side: its estimate scatters by more than
-the specified window, so the target stops a run only on a lead that
-extraction would be unlikely to bring into it. With one fitted run the
-offsets are a mean over six and two macros of one tree; they remove the
-estimate's bias of that tree but not its scatter, so extraction is
-expected about 0.04 ns either side of 0.75 ns for an octave SRAM, and the
-ECO's lead steps (section 4.12) remain for what is left.
-
-Before the fit the targets were starting values (latest sink 2.50 ns and
-slew 0.40 ns at both stages, leads 0.72 to 0.78 ns at the tree stage and
-0.70 to 0.80 ns at global route, from run release_1_0_b's tree). Run
-release_1_1 missed 15 of the global-route targets, and it and run
-release_1_1_b went on with ``CLOCK_TARGETS=report``. On their global-route
-figures (``reports/groute_clock.txt``) the fitted global-route targets are
-all met, which they are by construction and which is no test of the fit.
-Their trees aimed every lead at 0.75 ns, so 8 of the 14 tree-stage leads
-lie outside the fitted tree-stage windows. Trial lead_aims
-(runs/lead_aims.rst) built a tree on the fitted aims on release 1.1's
-placement and routed it: global route met every fitted target, and on the
-own extraction of the routed database, before any ECO, all 14 leads lay
-within 0.703 to 0.789 ns (octave mean 0.758 ns). No full run has yet used
-the fitted aims through the ECO and sign-off.
+The aims are thus 0.81 ns for an octave SRAM and 0.77 ns for a capture SRAM
+at the tree stage, and 0.93 and 0.84 ns at global route. The tree stage
+settles within 0.03 ns of the aim. Global route allows the specified half
+window of 0.05 ns plus one standard deviation of the octave SRAMs' shift in
+run release_1_1 (0.055 ns), 0.11 ns either side, so that the target stops a
+run only on a lead that extraction would be unlikely to bring into the
+window. The offsets are means over one tree's macros: they remove that
+tree's bias but not its scatter (octave SRAM 0 lay 0.051 ns from the octave
+mean), and the capture offset depends on the branch that each tree
+chooses (release_1_1's read +0.036 ns at the tree stage). The ECO's
+measured lead step (section 4.12) takes up what is left.
 
 The same global route was routed a second time in trial route_nofill, with
 the global route's diodes added and without fill (runs/run_time.rst,

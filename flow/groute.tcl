@@ -138,8 +138,11 @@ if {[llength $missing]} {
 # router's maze (GRT-0183) and the route could not be closed (GRT-0172).
 repair_antennas_in_fences -iterations 5 -ratio_margin 20 -jumper_only
 note_time "antenna jumpers"
-if {[catch {repair_antennas_in_fences -iterations 5 -ratio_margin 20 -diode_only} message]} {
-    puts "antenna diodes: $message"
+# Diodes that the fences adopt after the repair stand at their neighbours'
+# centre and need the same legalization.
+set failed [catch {repair_antennas_in_fences -iterations 5 -ratio_margin 20 -diode_only} message]
+if {$failed} { puts "antenna diodes: $message" }
+if {$failed || [catch check_placement]} {
     global_route -start_incremental
     legalize
     route_globally -end_incremental -congestion_report_file $flow_dir/reports/congestion_antenna.rpt
