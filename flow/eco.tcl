@@ -385,15 +385,16 @@ proc in_lead_window {lead} {
     return [expr {$lead >= [lindex $lead_window 0] && $lead <= [lindex $lead_window 1]}]
 }
 
-# The branch's own buffers, from the macro's clock buffer up: each buffer
-# whose input net feeds it alone (antenna diodes aside) is driven by
-# another of the branch, up to the tap.
+# The branch's own buffers, from the macro's clock buffer up to the one fed
+# from the tap, which is left out. Resizing that one routes the tap net
+# again with every sink on it: in trial eco_lead_sizes two feeds resized on
+# the octave channel's taps moved the other octave SRAMs' leads by about
+# +0.03 and +0.1 ns.
 proc branch_chain {buffer} {
     global tech macro_diode_master
     set chain {}
     set inst $buffer
     while {$inst ne "NULL" && [[$inst getMaster] getName] in $tech(clock_buffers)} {
-        lappend chain $inst
         set net [[$inst findITerm A] getNet]
         set loads 0
         set driver NULL
@@ -402,9 +403,25 @@ proc branch_chain {buffer} {
             if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $macro_diode_master} { incr loads }
         }
         if {$loads != 1} break
+        lappend chain $inst
         set inst $driver
     }
     return $chain
+}
+
+# A resized cell's nets are routed again, and a long one can come back on
+# other layers: in trial eco_lead_sizes two repeaters resized on 400 um
+# nets moved their leads by -0.112 and -0.116 ns against -0.050 and -0.040
+# ns timed, where clock buffers between short nets came within 0.012 ns.
+# Only buffers whose nets span under resize_reach (um) are resized.
+set resize_reach 100.0
+proc long_nets_at {inst} {
+    global dbu resize_reach
+    foreach term {A X} {
+        set box [[[$inst findITerm $term] getNet] getTermBBox]
+        if {([$box dx] + [$box dy]) / double($dbu) >= $resize_reach} { return 1 }
+    }
+    return 0
 }
 
 # The macro's lead on the timing in hand
@@ -439,6 +456,7 @@ proc size_trials {pins neighbours chain count} {
     global tech clock_net_slew
     set singles {}
     foreach buffer $chain {
+        if {[long_nets_at $buffer]} continue
         set master [[$buffer getMaster] getName]
         foreach other $tech(clock_buffers) {
             if {$other ne $master} { lappend singles [list [$buffer getName] $other] }
@@ -602,12 +620,12 @@ proc repair_round {round} {
         note "round 1: registers on upper clock nets given a leaf buffer: [buffer_lone_sinks]"
     }
     note "round $round: clock buffers given the next size: [strengthen_clock_nets]"
-    # Leads are set in every round, on the timing that follows the clock
-    # buffers' new sizes. An earlier form waited for the next extraction and
-    # so set no lead in run release_1_1, whose first round came out clean;
-    # there the round sized 4 clock buffers and the 14 leads moved by at most
-    # 0.013 ns from one extraction to the next.
-    set_sram_leads $round
+    # Leads are set on the timing that follows the clock buffers' new sizes,
+    # in the first two rounds only, so that every lead change is read back
+    # on a later extraction. In trial eco_lead_sizes the fourth round, after
+    # the third had moved every octave lead by about +0.1 ns, gave six
+    # branches a stage that no extraction then read.
+    if {$round <= 2} { set_sram_leads $round }
     # Setup repair may buffer: in the first run with the fitted RC, the worst
     # endpoints after extraction were driven by single-strength gates through
     # 0.12 pF of routed wire (0.8 ns of slew), which sizing alone left 0.99 ns

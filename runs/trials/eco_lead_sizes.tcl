@@ -21,7 +21,7 @@ set command ""
 foreach line [split [read $handle] \n] {
     append command $line \n
     if {![info complete $command]} continue
-    if {[regexp {^(proc |set (lead_|clock_net_slew|spacing_))} $command]} { eval $command }
+    if {[regexp {^(proc |set (lead_|clock_net_slew|spacing_|resize_reach))} $command]} { eval $command }
     set command ""
 }
 close $handle
