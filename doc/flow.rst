@@ -782,11 +782,19 @@ from its buffer at 372 ps of clock slew at typical, against sign-off's
 0.2 ns of slew at slow gets the next size, because in run release_1_0 the
 octave side's upper clock nets, each a ``sg13g2_buf_8`` on 0.26 to 0.30 pF
 of routed wire, put registers at up to 2.90 ns at slow (2.7 ns allowed).
-Then, in every round, on the timing that follows those sizes, a macro whose
-clock leads its registers by a time outside the ECO's lead window gets the
-change of its branch that brings the lead nearest 0.75 ns. Resizes of the
-branch's own buffers, the macro's clock buffer and the trim, repeat and
-feed buffers that drive nothing else, are tried on the extraction in hand:
+Then, in the first two rounds, on the timing that follows those sizes, a
+macro whose clock leads its registers by a time outside the ECO's lead
+window gets the change of its branch that brings the lead nearest 0.75 ns.
+The branch's own buffers are the macro's clock buffer and the trim, repeat
+and feed buffers above it that drive nothing else, up to the one fed from
+the tap, which is left out, since resizing it routes the tap net again with
+every sink on it (in trial eco_lead_apply two such feeds on the octave
+channel's taps moved the other octave SRAMs' leads by about +0.03 and
++0.1 ns). Of those, the buffers whose input and output nets both span under
+100 um are resized, since a resized cell's nets are routed again and a
+long one can come back on other layers (two repeaters on 400 um nets moved
+their leads by -0.112 and -0.116 ns against -0.050 and -0.040 ns timed).
+Their resizes are tried on the extraction in hand:
 every other clock-buffer size (``sg13g2_buf_4``, ``_8``, ``_16``) on one
 buffer, and on two where no single resize lands in the window, each timed
 and undone. A trial that leaves a pin of the branch over 0.2 ns of slew is

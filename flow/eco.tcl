@@ -387,7 +387,7 @@ proc in_lead_window {lead} {
 
 # The branch's own buffers, from the macro's clock buffer up to the one fed
 # from the tap, which is left out. Resizing that one routes the tap net
-# again with every sink on it: in trial eco_lead_sizes two feeds resized on
+# again with every sink on it: in trial eco_lead_apply two feeds resized on
 # the octave channel's taps moved the other octave SRAMs' leads by about
 # +0.03 and +0.1 ns.
 proc branch_chain {buffer} {
@@ -410,7 +410,7 @@ proc branch_chain {buffer} {
 }
 
 # A resized cell's nets are routed again, and a long one can come back on
-# other layers: in trial eco_lead_sizes two repeaters resized on 400 um
+# other layers: in trial eco_lead_apply two repeaters resized on 400 um
 # nets moved their leads by -0.112 and -0.116 ns against -0.050 and -0.040
 # ns timed, where clock buffers between short nets came within 0.012 ns.
 # Only buffers whose nets span under resize_reach (um) are resized.

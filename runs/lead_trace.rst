@@ -66,13 +66,56 @@ applying any. One resize brings capture SRAM 0 to 0.726 ns, octave SRAM 0
 to 0.745 ns and octave SRAM 5 to 0.731 ns; capture SRAM 1, whose branch is
 already strong, reaches 0.701 ns at best.
 
-4 Fix
+4 Trial eco_lead_apply
+----------------------
+
+The ECO with the measured resize step was applied to release_1_4's routed
+database, in a build folder of its own at 8 threads, twice. The build folder
+did not outlast the session, so the figures below are those read from its
+report while it ran.
+
+At 8f4f5d1, where every buffer of the branch could be resized, the first
+round moved capture SRAM 0 by +0.022 ns against +0.028 ns timed and octave
+SRAM 5 by +0.048 ns against +0.036 ns, but the resize of octave SRAM 0's
+feed, fed from the octave channel's tap, routed the tap net again and moved
+the other octave SRAMs' leads by about +0.03 ns. In the second round two
+repeaters resized on 400 um nets moved their leads by -0.112 and -0.116 ns
+against -0.050 and -0.040 ns timed. In the third, the resize of octave
+SRAM 1's feed moved every octave lead by +0.1 to +0.24 ns, and the fourth
+round added stages to six branches. The run was stopped in the fourth
+round's router call.
+
+At c95c6b2, where the tap-fed buffer and buffers on nets of 100 um or more
+are left out and leads are set in the first two rounds only, the first
+round resized capture SRAM 0's and octave SRAM 5's clock buffers from
+``sg13g2_buf_4`` to ``sg13g2_buf_8``, gave capture SRAM 1's long nets the
+root rule and octave SRAM 0 a stage. The second round's extraction read the
+leads below (ns, A_CLK then B_CLK), the other octave SRAMs unmoved by the
+first round's changes; the second round resized a buffer on each of capture
+SRAM 1's and octave SRAM 0's branches. The trial's later extractions were
+not read before the session ended.
+
+==================  ==============
+Macro               Round 2 before
+==================  ==============
+capture SRAM 0      0.720
+capture SRAM 1      0.695
+octave SRAM 0       0.693, 0.692
+octave SRAM 1       0.760, 0.760
+octave SRAM 2       0.741, 0.741
+octave SRAM 3       0.759, 0.759
+octave SRAM 4       0.730, 0.730
+octave SRAM 5       0.710, 0.711
+==================  ==============
+
+5 Fix
 -----
 
-The tree stage now places each SRAM clock pin's diode before the lead
-search and hangs it with its pin, the aims are refitted on the figures of
-section 2 (octave +0.06 and capture +0.02 ns at the tree stage, +0.18 and
-+0.09 ns at global route), and the ECO's lead step tries the resizes on the
-extraction in hand and takes the measured lead nearest 0.75 ns, the stage
-and the root rule competing only where no resize lands in the window
-(doc/flow.rst, sections 4.9, 4.12 and 5.7).
+The tree stage places each SRAM clock pin's diode before the lead search and
+hangs it with its pin, the aims are refitted on the figures of section 2
+(octave +0.06 and capture +0.02 ns at the tree stage, +0.18 and +0.09 ns at
+global route), and the ECO's lead step, in its first two rounds, tries
+resizes of the branch's buffers below the tap-fed one whose nets span under
+100 um on the extraction in hand and takes the measured lead nearest
+0.75 ns, the stage and the root rule competing only where no resize lands
+in the window (doc/flow.rst, sections 4.9, 4.12 and 5.7).
