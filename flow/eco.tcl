@@ -413,7 +413,14 @@ proc branch_chain {buffer} {
 # other layers: in trial eco_lead_apply two repeaters resized on 400 um
 # nets moved their leads by -0.112 and -0.116 ns against -0.050 and -0.040
 # ns timed, where clock buffers between short nets came within 0.012 ns.
-# Only buffers whose nets span under resize_reach (um) are resized.
+# Buffers whose nets span under resize_reach (um) are resized first. Where
+# none of those lands a lead in the window, single resizes of the longer
+# ones are timed too, since they are the only step that delays a macro's
+# clock by less than a stage where its own buffer is already the smallest
+# clock buffer: in an ECO without them octave SRAM 0 kept 0.814 ns and
+# octave SRAM 3 0.796 ns (trial eco_lead_sizes on run release_1_5's
+# routed database). A lead that the rerouting moves out again in the
+# first round is set again in the second.
 set resize_reach 100.0
 proc long_nets_at {inst} {
     global dbu resize_reach
@@ -449,14 +456,15 @@ proc branch_slew {chain} {
 }
 
 # Every resize of count (1 or 2) of the chain's buffers to another size of
-# tech(clock_buffers), tried on the timing in hand and undone. Returns the
+# tech(clock_buffers), tried on the timing in hand and undone, the buffers
+# on nets beyond resize_reach left out unless reach is 0. Returns the
 # trial whose lead comes nearest 0.75 ns within clock_net_slew, as
 # {{name master ...} lead}, or nothing.
-proc size_trials {pins neighbours chain count} {
+proc size_trials {pins neighbours chain count {reach 1}} {
     global tech clock_net_slew
     set singles {}
     foreach buffer $chain {
-        if {[long_nets_at $buffer]} continue
+        if {$reach && [long_nets_at $buffer]} continue
         set master [[$buffer getMaster] getName]
         foreach other $tech(clock_buffers) {
             if {$other ne $master} { lappend singles [list [$buffer getName] $other] }
@@ -519,6 +527,10 @@ proc set_sram_leads {round} {
             if {[llength $pair] && (![llength $best] || abs([lindex $pair 1] - 0.75) < abs([lindex $best 1] - 0.75))} {
                 set best $pair
             }
+        }
+        if {![llength $best] || ![in_lead_window [lindex $best 1]]} {
+            set far [size_trials $pins $neighbours $chain 1 0]
+            if {[llength $far] && [in_lead_window [lindex $far 1]]} { set best $far }
         }
         # As changes with a delay added to the clock pin
         set candidates {}

@@ -26,6 +26,8 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 proc note {line} { puts $line }
+# TRIAL_REACH, where set, replaces the ECO's resize reach (um)
+if {[info exists ::env(TRIAL_REACH)]} { set resize_reach $::env(TRIAL_REACH) }
 
 read_parasitics [list slow $::env(TRIAL_SPEF)slow.spef fast $::env(TRIAL_SPEF)fast.spef]
 note_leads "trial"
@@ -40,6 +42,15 @@ foreach inst [$block getInsts] {
     set lead [macro_lead $pins $neighbours]
     set buffer [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]]]
     set chain [branch_chain $buffer]
+    # Each of the branch's buffers with the spans of its input and output
+    # nets (um), and whether the resize reach leaves it out
+    foreach b $chain {
+        set spans [lmap term {A X} {
+            set box [[[$b findITerm $term] getNet] getTermBBox]
+            format %.0f [expr {([$box dx] + [$box dy]) / double($dbu)}]
+        }]
+        puts [format "  %s %s: nets %s um, left out %d" [$b getName] [[$b getMaster] getName] [join $spans /] [long_nets_at $b]]
+    }
     set started [clock milliseconds]
     set single [size_trials $pins $neighbours $chain 1]
     set pair [size_trials $pins $neighbours $chain 2]
