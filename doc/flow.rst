@@ -791,13 +791,18 @@ the tap, which is left out, since resizing it routes the tap net again with
 every sink on it (in trial eco_lead_apply two such feeds on the octave
 channel's taps moved the other octave SRAMs' leads by about +0.03 and
 +0.1 ns). Of those, the buffers whose input and output nets both span under
-100 um are resized, since a resized cell's nets are routed again and a
-long one can come back on other layers (two repeaters on 400 um nets moved
-their leads by -0.112 and -0.116 ns against -0.050 and -0.040 ns timed).
-Their resizes are tried on the extraction in hand:
+100 um are resized first, since a resized cell's nets are routed again and
+a long one can come back on other layers (two repeaters on 400 um nets
+moved their leads by -0.112 and -0.116 ns against -0.050 and -0.040 ns
+timed). Where none of their resizes lands the lead in the window, single
+resizes of the buffers on longer nets are timed too: they are the only step
+that delays a macro's clock by less than a stage where its own buffer is
+already ``sg13g2_buf_4``, and without them the first ECO of run release_1_5
+left octave SRAM 0 at 0.814 ns (runs/release_1_5.rst, section 2).
+The resizes are tried on the extraction in hand:
 every other clock-buffer size (``sg13g2_buf_4``, ``_8``, ``_16``) on one
-buffer, and on two where no single resize lands in the window, each timed
-and undone. A trial that leaves a pin of the branch over 0.2 ns of slew is
+buffer, and, of the buffers on short nets, on two where no single resize
+lands in the window, each timed and undone. A trial that leaves a pin of the branch over 0.2 ns of slew is
 not taken, since the next round would strengthen that buffer again. A
 resize is thus judged by its measured lead, with the load that it puts on
 the stage ahead; only the rerouting of the resized cell's nets is left
