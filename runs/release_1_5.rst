@@ -100,7 +100,7 @@ longer nets where no resize on short nets lands in the window (doc/flow.rst,
 section 4.12).
 
 3 The ECO at 03431bc
--------------------
+--------------------
 
 ============================  =================  ==================  ================
 Branch                        Round 1            Round 2             After the rounds

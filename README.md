@@ -16,10 +16,10 @@ port configures the block and reads its results. The block is built by the
 project's own Yosys and OpenROAD Tcl flow, one script per stage, driven by
 make.
 
-![Final layout of run release_1_4](runs/layout.png)
+![Final layout of run release_1_5](runs/layout.png)
 
 The picture is drawn by flow/layout_image.py from the final layout of run
-release_1_4. The six octave SRAMs sit in two rows along the north edge
+release_1_5. The six octave SRAMs sit in two rows along the north edge
 with the fenced octave engine (orange) between them, the main logic (blue)
 fills the middle band, the two capture SRAMs sit on the south edge, and the
 clock tree's cells are drawn as dots.
@@ -31,18 +31,25 @@ of the machine's `signoff` is signed off.
 
 | Release | Commit | Run | Verdict | Open |
 |---|---|---|---|---|
+| 1.5 | 03431bc (flow), records at the commit that adds runs/release_1_5.rst | release_1_5 | @@REL15VERDICT@@ | none of the block's own checks fails; capture SRAM 0's clock lead (0.795 ns) lies 5 ps inside its window |
 | 1.4 | cc2be25 (flow), records at the commit that adds runs/release_1_4.rst | release_1_4 | own `signoff run` in `make signoff`: SIGNOFF PASS, 28 groups; the release check was not run | own insertion check: 6 of 14 SRAM clock pins outside 0.70 to 0.80 ns (0.695 to 0.813 ns); strict antenna check 0 markers (runs/release_1_4.rst) |
 | 1.3 | be031bb (ECO), the RTL and other flow files of 180077e, records at the commit that adds runs/release_1_3.rst | release_1_3 | `signoff run --release -j 4` in a fresh clone at 6f65d13: SIGNOFF PASS, 30 groups, 1,115 s (runs/release_1_3.rst, section 3) | its GDS breaks the kit's antenna rule on octave SRAM 0's `A_ADDR[8]` (250 on Metal2 against 200) when the SRAMs' own gates are read and a diode or driver counts only from the metal that joins it; the strict antenna check was made after it and not run on its GDS here. Fast hold +0.021 ns, capture SRAM 1's lead inside its window by about 1 ps |
 | 1.2 | 180077e (RTL and flow), records at the commit that adds runs/release_1_2_b.rst | release_1_2_b | `signoff run --release -j 4` in a fresh clone at 6afd031 and again at a85bf65: SIGNOFF PASS, 30 groups (runs/release_1_2_b.rst, section 3) | own insertion check: capture SRAM 1 leads by 0.700 ns, under 0.70 by less than 0.5 ps |
 | 1.1 | b2aa77d (stages before the ECO), 47fee50 (ECO and later), records 0598bbf | release_1_1_b | `signoff run --release -j 4` in a fresh clone: SIGNOFF PASS, 30 groups, 2,008 s (runs/release_1_1_b.rst) | own insertion check: 6 of 14 SRAM clock pins outside 0.70 to 0.80 ns |
 | 1.0 | 1ece698, records bf81907 | release_1_0_b | `signoff run --release` at bf81907: SIGNOFF PASS, 30 groups (runs/release_1_0.rst) | own clock checks fail on three counts, and a remake from a clean checkout failed sign-off |
 
-Release 1.3 is release 1.2's layout with one ECO change: the ECO acts on
-SRAM clock leads outside 0.705 to 0.795 ns, 5 ps inside the insertion
-check's window, so that a lead its own extraction reads at the window's edge
-is moved. Its run took every stage up to detailed route from run
-release_1_2_b, whose inputs are the same, and ran the ECO, finish, the own
-checks and sign-off anew. Every own check passes.
+Release 1.5 is the first layout of the flow in which the SRAM clock pins'
+antenna diodes are in place when the tree stage settles the leads, with the
+lead aims refitted on release 1.4 and an ECO that times resizes of each
+branch's clock buffers on its own extraction. Run release_1_5 made it from
+an empty build folder; its stages up to detailed route ran at ad747cb, whose
+inputs to those stages equal 03431bc's, and its ECO, finish, own checks and
+sign-off at 03431bc, which took the earlier stages by their content hashes.
+An ECO of the same routed database at ad747cb, whose lead step did not yet
+resize buffers on nets of 100 um or more, left octave SRAM 0 at 0.814 ns
+(runs/release_1_5.rst, section 2). All 14 SRAM clock leads lie within 0.717
+to 0.795 ns, every own check passes, and the strict antenna check finds no
+marker on its GDS.
 
 Release 1.2 lays out the frame-start repair, in which CAP_ARM, FREEZE,
 FRAME_LOAD, the clear and the MEAS_START origin loads act by the slot-0
@@ -63,7 +70,8 @@ clone with an empty build folder: release 1.0 at 1ece698, release 1.1 at
 equal those of 180077e. Release 1.3 is `make signoff` at be031bb, but run
 release_1_3 took the stages before the ECO from release_1_2_b's build by
 their content hashes, and no run of be031bb from an empty build folder has
-been made. No release was made by an ECO or metal change on an earlier
+been made. Release 1.4 is `make signoff` at cc2be25 and release 1.5 at
+03431bc. No release was made by an ECO or metal change on an earlier
 release's database, so no such script or patch stands apart from the flow.
 Release 1.0 did not come out the same when made so again (see below).
 
