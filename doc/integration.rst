@@ -16,8 +16,8 @@ Liberty timing views at the slow, typical and fast corners. The die is
 gives what the chip must provide around it. Ports, formats and registers are
 given in the Derby-DMAP interface specification.
 
-The figures in this note come from run release_1_3, the release 1.3 run
-at commit be031bb, whose sign-off passed and whose own checks all passed.
+The figures in this note come from run release_1_5, the release 1.5 run
+at commit 03431bc, whose sign-off passed and whose own checks all passed.
 Figures marked (est.) rest on the typical corner alone or on the SRAMs'
 abstract views and are estimates.
 
@@ -63,7 +63,7 @@ Tester                 south       Scan ports and test controls (section 9).
 
 Signal pins sit on the die edge, on Metal3 on the west and east edges and on
 Metal2 on the south edge. The north edge has no pin. The order along each edge
-in the final layout of run release_1_3 is given below, with positions in um
+in the final layout of run release_1_5 is given below, with positions in um
 from the die's lower-left corner (y on the west and east edges, x on the south
 edge). Buses run from bit 0 at the lower position.
 
@@ -129,7 +129,7 @@ the ``clk_core`` pin's arrival plus that mean, at each corner. The same holds
 for the host bridge and ``clk_reg``.
 
 The insertion delay from the rising edge at the clock pin is given below, on
-the final layout of run release_1_3 without OCV derate, timed with OpenSTA
+the final layout of run release_1_5 without OCV derate, timed with OpenSTA
 on the hand-off SPEF of each corner and the kit's cell and SRAM Liberty. The
 2.7 ns cap applies at the slow corner with the constraints' 5% OCV derate,
 to every sink, SRAM clock pins included.
@@ -138,32 +138,32 @@ to every sink, SRAM clock pins included.
 Corner       ``clk_core`` registers,       ``clk_core`` SRAM  Latest sink,   ``clk_reg``
              min / mean / max (ns)         pins (ns)          5% OCV (ns)    (ns)
 ===========  ============================  =================  =============  ============
-slow         1.617 / 1.942 / 2.166         1.203 to 1.298     2.274          0.642 to 0.666
-typical      1.044 / 1.236 / 1.395         0.755 to 0.851     1.464          0.411 to 0.427
-fast         0.699 / 0.833 / 0.948         0.509 to 0.594     0.996          0.276 to 0.289
+slow         1.630 / 1.945 / 2.198         1.138 to 1.313     2.307          0.642 to 0.667
+typical      1.054 / 1.239 / 1.423         0.716 to 0.870     1.494          0.412 to 0.427
+fast         0.707 / 0.837 / 0.969         0.486 to 0.611     1.017          0.276 to 0.289
 ===========  ============================  =================  =============  ============
 
 The latest sink at slow with 5% OCV, a register of the octave channel, is
 within the 2.7 ns cap. The SRAM clock pins are tapped early on purpose, so
 that they lead the flops around them by 0.70 to 0.80 ns. At slow with 5% OCV
-all 14 do, by 0.701 ns (capture SRAM 1, inside the window by about 1 ps) to
-0.785 ns, as the block's own insertion check, which sign-off does not make,
-found. The worst clock slew is 0.196 ns at slow, within the tree's 0.5 ns
+all 14 do, by 0.717 ns (octave SRAM 5) to 0.795 ns (capture SRAM 0, inside
+the window by 5 ps), as the block's own insertion check, which sign-off does
+not make, found. The worst clock slew is 0.192 ns at slow, within the tree's 0.5 ns
 limit. Sign-off's own
 clock figures (port skew, slew at register clock pins) pass. The Liberty
 views carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path``
-on each clock pin (``clk_core`` 1.023 to 2.003 ns at slow, rising edge).
+on each clock pin (``clk_core`` 0.956 to 2.033 ns at slow, rising edge).
 
 The mean register arrival that the port budgets count from is given below, as
-sign-off of run release_1_3 measured it (midway between early and late
+sign-off of run release_1_5 measured it (midway between early and late
 arrival, SRAMs left out).
 
 ===========  ==============  ==============  =======================================
 Corner       ``clk_core``    ``clk_reg``     Spread over the port registers
 ===========  ==============  ==============  =======================================
-slow         1.916 ns        0.642 ns        0.267 ns on ``clk_core`` (limit 0.5 ns)
-typical      1.215 ns        0.410 ns        0.185 ns
-fast         0.817 ns        0.275 ns        0.129 ns
+slow         1.919 ns        0.642 ns        0.258 ns on ``clk_core`` (limit 0.5 ns)
+typical      1.218 ns        0.410 ns        0.179 ns
+fast         0.820 ns        0.276 ns        0.125 ns
 ===========  ==============  ==============  =======================================
 
 5 Port timing
@@ -210,19 +210,19 @@ core is in reset.
 -----------------------
 
 The worst slack of each interface against its budget is given below, on the
-final layout of run release_1_3 with the constraints' 5% OCV derate.
+final layout of run release_1_5 with the constraints' 5% OCV derate.
 
 ================  ===============  ===============  ===============
 Interface         Setup / hold     Setup / hold     Setup / hold
                   slow (ns)        typical (ns)     fast (ns)
 ================  ===============  ===============  ===============
-``dfr_*`` in      3.060 / 0.600    3.593 / 0.361    3.911 / 0.232
-``dfr_ready``     3.528 / 0.492    3.788 / 0.276    3.915 / 0.156
-``ref_phase``     3.490 / 0.609    4.003 / 0.366    4.315 / 0.239
-``ref_slot``      3.294 / 0.389    3.664 / 0.209    3.847 / 0.118
-``fw_*``          2.848 / 0.502    3.379 / 0.269    3.659 / 0.146
-``reg_*`` in      10.479 / 0.730   10.956 / 0.433   11.227 / 0.279
-``reg_*`` out     11.055 / 0.457   11.318 / 0.262   11.465 / 0.156
+``dfr_*`` in      3.067 / 0.612    3.595 / 0.370    3.912 / 0.239
+``dfr_ready``     3.532 / 0.486    3.792 / 0.270    3.918 / 0.151
+``ref_phase``     3.499 / 0.622    4.008 / 0.375    4.318 / 0.245
+``ref_slot``      3.271 / 0.393    3.651 / 0.211    3.840 / 0.118
+``fw_*``          2.742 / 0.507    3.317 / 0.272    3.622 / 0.147
+``reg_*`` in      10.478 / 0.730   10.955 / 0.432   11.227 / 0.279
+``reg_*`` out     11.087 / 0.456   11.337 / 0.261   11.475 / 0.156
 ================  ===============  ===============  ===============
 
 Every port meets its budget at every corner. For a chip that times the
@@ -234,17 +234,17 @@ for an output the latest and earliest change at the pin.
 ================  ==============================  ==============================
 Interface         Slow, latest / earliest (ns)    Fast, latest / earliest (ns)
 ================  ==============================  ==============================
-``dfr_*`` in      9.001 / 1.202                   8.690 / 0.526
-``ref_phase``     9.031 / 1.193                   8.694 / 0.520
-``dfr_ready``     2.641 / 2.338                   1.096 / 0.962
-``ref_slot``      2.875 / 2.235                   1.164 / 0.925
-``fw_*``          3.322 / 2.347                   1.352 / 0.952
-``reg_*`` in      19.178 / -0.130                 19.529 / -0.024
-``reg_*`` out     1.374 / 1.101                   0.573 / 0.459
+``dfr_*`` in      9.004 / 1.189                   8.691 / 0.522
+``ref_phase``     9.036 / 1.178                   8.697 / 0.516
+``dfr_ready``     2.639 / 2.336                   1.096 / 0.962
+``ref_slot``      2.901 / 2.244                   1.174 / 0.930
+``fw_*``          3.430 / 2.358                   1.392 / 0.959
+``reg_*`` in      19.168 / -0.136                 19.525 / -0.026
+``reg_*`` out     1.342 / 1.100                   0.563 / 0.459
 ================  ==============================  ==============================
 
 A negative earliest arrival means the input may change that long before the
-edge. The Liberty views give the arcs of run release_1_3 per pin.
+edge. The Liberty views give the arcs of run release_1_5 per pin.
 
 6 Resets
 ========
@@ -285,7 +285,7 @@ state unchanged. In scan shift both resets must be held high (section 9).
 The block's supply pins are its TopMetal1 straps, which run north to south
 over the whole core. The block draws nothing on TopMetal2, which belongs to
 the chip. The straps are given below, from the final layout of run
-release_1_3.
+release_1_5.
 
 =====  =======  =========  =========  ================================  ==================
 Net    Straps   Width      Pitch      Centres (x)                       Length
@@ -306,17 +306,17 @@ A chip grid that feeds the straps less often is outside the analysis.
 The static drop limit is 3% of 1.2 V (36 mV) per rail, from the chip's supply
 to the cells. The block's grid is designed for 2% (24 mV) below the feed
 points, and the chip's mesh must keep its own drop up to the feed points
-within the remaining 1% (12 mV). The drop that sign-off of run release_1_3
+within the remaining 1% (12 mV). The drop that sign-off of run release_1_5
 measured below the feed points is given below.
 
 =====  ============  ====================  ==================================
 Rail   Worst drop    Share of 1.2 V        Worst place (um)
 =====  ============  ====================  ==================================
-VDD    0.518 mV      0.043% (est.)         319.92, 756.51 (clock buffer)
-VSS    0.596 mV      0.050% (est.)         1,206.96, 222.63 (clock buffer)
+VDD    0.524 mV      0.044% (est.)         321.19, 755.72 (buffer)
+VSS    0.589 mV      0.049% (est.)         1,206.96, 222.63 (clock buffer)
 =====  ============  ====================  ==================================
 
-The block thus takes 0.050% of the 3% budget, well inside its 2%. The figure
+The block thus takes 0.049% of the 3% budget, well inside its 2%. The figure
 is an estimate for two reasons. The power behind it is the typical corner's
 alone, from a zero-delay workload simulation without glitches. The SRAMs are
 abstract views, so their current enters at their supply pins and their
@@ -325,7 +325,7 @@ internal grid is not part of the analysis.
 7.3 Power
 ---------
 
-The power of run release_1_3 on the sign-off workload is given below, at
+The power of run release_1_5 on the sign-off workload is given below, at
 the typical corner with ``clk_core`` at 115 MHz and ``clk_reg`` at 50 MHz.
 The total and the clock network are sign-off's figures. The other parts sum
 sign-off's power per instance by cell type (flops, SRAMs), and the
@@ -334,11 +334,11 @@ combinational part is the rest less the clock network.
 =================  ===============
 Part               Power
 =================  ===============
-Clock network      14.55 mW (est.)
-Sequential         35.49 mW (est.)
-Combinational      21.53 mW (est.)
+Clock network      14.50 mW (est.)
+Sequential         35.47 mW (est.)
+Combinational      21.52 mW (est.)
 SRAMs              15.33 mW (est.)
-Total              86.90 mW (est.)
+Total              86.82 mW (est.)
 =================  ===============
 
 8 TopMetal2 above the block
@@ -359,7 +359,7 @@ laid next to each other over the block need that gap as well.
 Every flop of the block is scanned, and the SRAMs are not on the chains. Their
 BIST ports are tied inactive inside the block. No chain crosses a clock, so no
 lockup latch is needed. ``scan_in[n]`` and ``scan_out[n]`` are the ends of
-chain n. The chains of the final layout of run release_1_3 are given below.
+chain n. The chains of the final layout of run release_1_5 are given below.
 
 =====  ============  ======  ==========================
 Chain  Clock         Flops   Pins
@@ -391,15 +391,15 @@ chain 7). ``scan_en`` and ``test_mode`` change only between tester cycles and
 must be settled one ``clk_core`` period (8.695 ns) before the next shift or
 capture edge. Both are 0 in functional operation.
 
-The scan timing that sign-off of run release_1_3 measured is given below.
+The scan timing that sign-off of run release_1_5 measured is given below.
 
 ====================================  ============  ============  ============
 Check                                 Slow          Typical       Fast
 ====================================  ============  ============  ============
-Setup, mode ``shift``                 +7.465 ns     +7.936 ns     +8.209 ns
-Hold, mode ``shift``                  +0.126 ns     +0.063 ns     +0.021 ns
-``scan_out`` setup, mode ``shift``    +18.24 ns     +18.72 ns     +19.01 ns
+Setup, mode ``shift``                 +7.464 ns     +7.935 ns     +8.208 ns
+Hold, mode ``shift``                  +0.142 ns     +0.108 ns     +0.058 ns
+``scan_out`` setup, mode ``shift``    +18.22 ns     +18.71 ns     +19.01 ns
 ====================================  ============  ============  ============
 
-A shift simulation of the final netlist of run release_1_3 passed through
+A shift simulation of the final netlist of run release_1_5 passed through
 all 8 chains.

@@ -116,6 +116,7 @@ hangs it with its pin, the aims are refitted on the figures of section 2
 (octave +0.06 and capture +0.02 ns at the tree stage, +0.18 and +0.09 ns at
 global route), and the ECO's lead step, in its first two rounds, tries
 resizes of the branch's buffers below the tap-fed one whose nets span under
-100 um on the extraction in hand and takes the measured lead nearest
-0.75 ns, the stage and the root rule competing only where no resize lands
+100 um on the extraction in hand, and single resizes of those on longer
+nets where none of the former lands in the window, and takes the measured
+lead nearest 0.75 ns, the stage and the root rule competing only where no resize lands
 in the window (doc/flow.rst, sections 4.9, 4.12 and 5.7).

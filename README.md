@@ -31,7 +31,7 @@ of the machine's `signoff` is signed off.
 
 | Release | Commit | Run | Verdict | Open |
 |---|---|---|---|---|
-| 1.5 | 03431bc (flow), records at the commit that adds runs/release_1_5.rst | release_1_5 | @@REL15VERDICT@@ | none of the block's own checks fails; capture SRAM 0's clock lead (0.795 ns) lies 5 ps inside its window |
+| 1.5 | 03431bc (flow), records at the commit that adds runs/release_1_5.rst | release_1_5 | own `signoff run` in `make signoff`: SIGNOFF PASS, 28 groups; the release check, `signoff run --release` in a fresh clone at 6ac032e, has no recorded result yet | none of the block's own checks fails; capture SRAM 0's clock lead (0.795 ns) lies 5 ps inside its window |
 | 1.4 | cc2be25 (flow), records at the commit that adds runs/release_1_4.rst | release_1_4 | own `signoff run` in `make signoff`: SIGNOFF PASS, 28 groups; the release check was not run | own insertion check: 6 of 14 SRAM clock pins outside 0.70 to 0.80 ns (0.695 to 0.813 ns); strict antenna check 0 markers (runs/release_1_4.rst) |
 | 1.3 | be031bb (ECO), the RTL and other flow files of 180077e, records at the commit that adds runs/release_1_3.rst | release_1_3 | `signoff run --release -j 4` in a fresh clone at 6f65d13: SIGNOFF PASS, 30 groups, 1,115 s (runs/release_1_3.rst, section 3) | its GDS breaks the kit's antenna rule on octave SRAM 0's `A_ADDR[8]` (250 on Metal2 against 200) when the SRAMs' own gates are read and a diode or driver counts only from the metal that joins it; the strict antenna check was made after it and not run on its GDS here. Fast hold +0.021 ns, capture SRAM 1's lead inside its window by about 1 ps |
 | 1.2 | 180077e (RTL and flow), records at the commit that adds runs/release_1_2_b.rst | release_1_2_b | `signoff run --release -j 4` in a fresh clone at 6afd031 and again at a85bf65: SIGNOFF PASS, 30 groups (runs/release_1_2_b.rst, section 3) | own insertion check: capture SRAM 1 leads by 0.700 ns, under 0.70 by less than 0.5 ps |
@@ -87,93 +87,79 @@ a review or a failing test.
 
 ## Targets
 
-The targets against the measured results of release 1.3 are given below.
-Every figure is from run release_1_3; its global-route figures are run
-release_1_2_b's, whose routed database it took.
+The targets against the measured results of release 1.5 are given below.
+Every figure is from run release_1_5 (flow at 03431bc, runs/release_1_5.rst).
 
-| Target | Limit | Measured in run release_1_3 |
+| Target | Limit | Measured in run release_1_5 |
 |---|---|---|
-| Core clock, setup | 8.695 ns (115 MHz) | +0.625 ns at slow, +3.063 ns at typical and +3.362 ns at fast in func, +7.465 ns in shift at slow |
-| Core clock, global route | nearly met before detailed routing | worst setup +0.415 ns after repair, hold +0.10 ns, no overflow (run release_1_2_b) |
-| Hold | 0 ns at slow and fast | +0.125 ns at slow, +0.063 ns at typical, +0.021 ns at fast |
+| Core clock, setup | 8.695 ns (115 MHz) | +0.685 ns at slow, +3.190 ns at typical and +3.488 ns at fast in func, +7.464 ns in shift at slow |
+| Core clock, global route | nearly met before detailed routing | setup met after repair (worst negative slack 0), hold +0.09 ns, no overflow |
+| Hold | 0 ns at slow and fast | +0.142 ns at slow, +0.108 ns at typical, +0.058 ns at fast |
 | Update interval per client | at most 16 cycles | 12 cycles (sign-off bench) |
 | Slot to frequency word | at most 8 cycles | 5 cycles (sign-off bench) |
-| Core insertion delay | at most 2.7 ns at slow | latest register 2.274 ns with 5% OCV (own check), sign-off's clk_core arrival 1.916 ns |
-| Clock slew | 0.5 ns at every clock pin, 150 ps at register pins at typical | 0.196 ns at slow at `u_octave.u_terms.high_count[6]/CLK` (own check), 120 ps at register pins |
-| Port skew | 0.5 ns | 0.267 ns |
-| SRAM clock lead | 0.70 to 0.80 ns | 14 of 14 pins within, 0.701 ns (capture SRAM 1) to 0.785 ns |
+| Core insertion delay | at most 2.7 ns at slow | latest register 2.307 ns with 5% OCV (own check), sign-off's clk_core arrival 1.919 ns |
+| Clock slew | 0.5 ns at every clock pin, 150 ps at register pins at typical | 0.192 ns at slow at `u_octave.u_terms.selected_count[27]/CLK` (own check), 116.9 ps at register pins |
+| Port skew | 0.5 ns | 0.258 ns |
+| SRAM clock lead | 0.70 to 0.80 ns | 14 of 14 pins within, 0.717 ns (octave SRAM 5) to 0.795 ns (capture SRAM 0) |
 | Starting utilization, aspect ratio | 54%, 1.4:1 | the outline frozen at 54% and 1.4:1 at RTL freeze, 54.28% for this netlist; floorplan check passed (within 0.5 points, aspect 1.400) |
 | Die area | at most 4,139,320 um2 | 4.13931e6 um2 (sign-off's figure), die-area goal passed |
 | Cells after synthesis | 1.5 times the plan (sign-off size) | 46,732 (sign-off's count), size group passed |
 | Line and branch coverage | 90% | 99.7% and 99.7% |
 | Mutants caught | 85% of 30, 70% of 20 control | 100% and 100% |
-| Static IR drop | 3% per rail | 0.050% (0.60 mV) |
-| Power | no limit | 86.90 mW at typical (clock 14.55, sequential 35.49, combinational 21.53, SRAMs 15.33 mW) |
+| Static IR drop | 3% per rail | 0.049% (0.59 mV) |
+| Power | no limit | 86.82 mW at typical (clock 14.50, sequential 35.47, combinational 21.52, SRAMs 15.33 mW) |
 | Transition, capacitance, fanout | Liberty and SDC limits | no violation |
 | Routing | signals on Metal1 to Metal5, no overflow | no overflow, 0 router markers, routing group passed |
-| DRC, LVS, antenna | no violation | DRC and LVS clean, 0 antenna nets (release_1_3); release_1_4: sign-off's groups passed and the strict antenna check found 0 markers |
-| Layer RC | within 10% of extraction by total error | rc-check passed, Metal2 to Metal5 within -0.4% to +2.6% (runs/rc_fit.rst) |
+| DRC, LVS, antenna | no violation | sign-off's DRC (862 rules, density not checked), LVS and antenna groups passed; the strict antenna check found 0 markers on final.gds |
+| Layer RC | within 10% of extraction by total error | rc-check passed, Metal2 to Metal5 within -0.6% to +2.2% (runs/rc_fit.rst) |
 | Stage margins | no endpoint that meets a margin fails after extraction | margin check passed with 2.18, 2.06 and 0.79 ns in use, on the first extraction of the routed database, its damaged case failing (runs/stage_margins.rst) |
 
 ## Own checks
 
 `signoff` judges the block, and the project's own scripts cover what it
 does not measure. `make signoff` runs them on the final layout and fails
-where one fails. In run release_1_3 it ended with `signoff: 15 passed, 0
-failed` (runs/release_1_3.rst, section 4). The results are given below.
+where one fails. In run release_1_5 it ended with `signoff: 17 passed, 0
+failed` (runs/release_1_5.rst, section 5). The results are given below.
 
-| Script | Checks | Run release_1_3 |
+| Script | Checks | Run release_1_5 |
 |---|---|---|
 | scripts/xcheck.sh | Four-state simulation: no control output unknown after reset, no SRAM port collision | passed, its broken cases failing |
 | scripts/scan_shift.sh | Shift through every scan chain of the netlist | passed on the final netlist, its bad chains failing |
 | checks/floorplan.tcl | Utilization, aspect, keep-outs, pin sides, macro orientation, chains, routing layers, no TopMetal2 shape | passed on the final layout, 9,343 of 9,343 scan flops on chains |
-| checks/clock_slew.tcl | Slew at every clock pin, corner and mode against 0.5 ns | passed: 0.196 ns at slow at `u_octave.u_terms.high_count[6]/CLK`, register clock pins at most 0.120 ns at typical |
-| checks/insertion.tcl | clk_core insertion against 2.7 ns, SRAM clock lead against 0.70 to 0.80 ns | passed: latest register 2.274 ns, every SRAM lead within 0.701 to 0.785 ns |
-| checks/cell_lists.tcl (make cell-lists) | No cell of `tech(dont_use)` outside its allowed use | passed, 186,911 cells |
+| checks/clock_slew.tcl | Slew at every clock pin, corner and mode against 0.5 ns | passed: 0.192 ns at slow at `u_octave.u_terms.selected_count[27]/CLK`, register clock pins at most 0.117 ns at typical |
+| checks/insertion.tcl | clk_core insertion against 2.7 ns, SRAM clock lead against 0.70 to 0.80 ns | passed: latest register 2.307 ns, every SRAM lead within 0.717 to 0.795 ns |
+| checks/cell_lists.tcl (make cell-lists) | No cell of `tech(dont_use)` outside its allowed use | passed, 188,515 cells |
+| checks/antenna_strict.sh (make antenna-strict, make antenna-strict-cases) | The kit's antenna deck with a diode or driver counted only from the metal that joins it | 0 markers on final.gds (1,166 s on 4 threads); the diode joined only through Metal3 failing and the one joined on Metal2 passing |
 | checks/views_*.tcl, checks/views_netlist.py | Hand-off views against the block | passed, each damaged view failing |
 | flow/rc_fit.py (make rc-check) | Layer RC in use within 10% of extraction | passed, the table a quarter high failing |
 | flow/margins.tcl (make margins-check) | No endpoint that meets a stage margin fails on the first extraction of the routed database | passed with 2.18, 2.06 and 0.79 ns in use, its damaged endpoint failing at every stage |
 | formal/saturation.sh (make formal, make formal-mutants) | Saturation proofs of the TDEV accumulator and term counters, and their mutated bounds | passed, every mutated bound failing |
-| scripts/eco_repeat.sh (make eco-repeat) | Two ECO runs on one routed database give the same DEF | passed: `make eco-repeat ECO_FIRST=build/flow/eco.odb` on release_1_3's routed database, a second ECO at be031bb gave a DEF equal to release_1_3's (186,911 components), the copy with one component moved failing (runs/release_1_3.rst, section 4) |
+| scripts/eco_repeat.sh (make eco-repeat) | Two ECO runs on one routed database give the same DEF | passed: `make eco-repeat ECO_FIRST=build/flow/eco.odb` beside run release_1_5's ECO gave a DEF equal to release_1_5's (188,515 components), the copy with one component moved failing |
 
 The clock checks and the floorplan check also failed their bad layouts, as
 they must. No item is pending, so the project has no `signoff/pending` file.
 
 ## Open items and known weaknesses
 
-- Release 1.4 (run release_1_4) puts an antenna diode beside every SRAM input and every gate that an SRAM output drives, and its final GDS passes the strict antenna check with 0 markers and sign-off with SIGNOFF PASS, but its own insertion check fails: 6 of 14 SRAM clock pins lie outside 0.70 to 0.80 ns (capture SRAMs 0 and 1 at 0.697 and 0.695 ns, octave SRAM 5 at 0.696 ns, octave SRAM 0 at 0.813 ns), and the ECO found no branch change nearer 0.75 ns. Its release check and ECO repeat were not run. CI (`.ci/run` in a fresh clone with an empty HOME) passed at 2319939 (`ci: 5 passed, 0 failed`), with the strict antenna check's cases as its new step. The targets and own-check tables below still give release_1_3's figures; release_1_4's are in runs/release_1_4.rst (sections 2 and 3).
-- The global-route repairs count the macro diodes as fanout loads and split tie nets (50 SRAM pins moved to new nets in release_1_4), and legalization puts some diodes up to 69 um from their SRAM pins where the pins crowd, so a diode counts as beside its pin within 100 um (doc/flow.rst, section 4.10).
-
-- Capture SRAM 1's lead passes by about 1 ps (0.701 ns) in release 1.3. The ECO's branch-spacing step, chosen for it, moved its clock pin by about 2 ps where 44 ps was expected, since its two nets lost only 5% and 12% of their capacitance, so a later layout can fall out of the window again (runs/release_1_3.rst, sections 1 and 4).
-- Fast hold fell from +0.056 ns in release 1.2 to +0.021 ns in release 1.3, on a capture write register into capture SRAM 1's data pins through a buffer that the ECO's first round added; the ECO repairs hold to 0.05 ns on its estimate and took its extraction's +0.023 ns as clean (runs/release_1_3.rst, section 2).
-- Run release_1_3 took its stages before the ECO from run release_1_2_b's build, so be031bb has not been made from an empty build folder (runs/release_1_3.rst, section 5).
+- The SRAM clock leads are settled in three places. The tree stage and global route aim at 0.75 ns plus offsets fitted on run release_1_4 (doc/flow.rst, section 5.7), but in run release_1_5 the shift from the global-route estimate to extraction spread from -0.05 to -0.18 ns over the eight macros, more than the 0.09 ns window, so three branches were left to the ECO (runs/release_1_5.rst, section 1). The ECO sets leads in its first two rounds only and acts on leads outside 0.705 to 0.795 ns, and a lead that a later round, the antenna repair or fill moves is not set again: capture SRAM 0 ended at 0.795 ns, 5 ps inside the window, with no change to its branch.
+- The ECO times its resizes on the extraction in hand, but the resized cell's nets are routed again unseen. Resizes of buffers between short nets have come within 0.012 ns of their timed change; resizes on nets of 400 to 650 um moved leads by 1.2 to 3.5 times their timed change (-0.061 against -0.053 ns and -0.139 against -0.040 ns in run release_1_5, -0.112 and -0.116 against -0.050 and -0.040 ns in trial eco_lead_apply), and why the rerouted nets come out slower was not traced. In run release_1_5 the second round set octave SRAM 3 back from 0.665 to 0.742 ns; a second miss of that size would have been left (runs/release_1_5.rst, section 3).
+- The ECO's stage step assumes 0.16 ns (measured on run release_1_0_b) and its root-rule step 0.022 ns a net (trial branch_spacing); in release_1_4 the root rule moved the capture leads by 0.002 and 0.004 ns, so a lead too short by more than a resize can reach has no reliable step.
+- The global-route repairs count the macro diodes as fanout loads and split tie nets, legalization puts some diodes up to 93 um from their SRAM pins where the pins crowd, so a diode counts as beside its pin within 100 um, and each ECO round adds about 30 diodes for pins that its buffers took onto new nets (doc/flow.rst, section 4.10; 2,746 placed at global route in run release_1_5, 52 after its repairs, 29 and 30 in its ECO rounds).
+- Fast hold is +0.058 ns, on `u_capture.write_value[9]` into capture SRAM 1's `A_DIN[9]`; the ECO repairs hold to 0.05 ns on its own extraction, so fast hold ends near that margin rather than at one chosen for the chip.
 - The bench bounds the edge at which a write takes effect to a window of 3 to 5 edges from the register port; the freeze sweep has no check of its own that every offset was reached, and its clean reference writes rest on the bridge's usual latency.
 - The tone run's start sweep holds every client phase at 0 (no records, FREQ_INIT 0), so origins are loaded only with the DPLL idle; with every edge a wrap it meets one tone angle alone (sine -101, cosine 32767); every start is written in IDLE, none in RUN or STOPPING; and it finds the start's edge from the capture memory, so a capture fault would show as a sweep failure rather than pass unseen.
-- CI (`.ci/run` in a fresh clone with an empty HOME) passed at 9d0740d (`ci: 4 passed, 0 failed`, steps 761 s) and again at 093efe4, after the ECO change (`ci: 4 passed, 0 failed`, steps 733 s). CI stops at global placement, so the ECO is not part of it.
-
-- The tree stage settles SRAM leads on the placement estimate, and the ECO moves a lead only by a whole stage, one size step or the spacing of its branch. In release 1.1 six pins stayed outside (runs/release_1_1_b.rst, section 2, and runs/clock_estimate.rst); in release 1.2 one did, capture SRAM 1 at 0.700 ns, which the ECO's own extraction read as inside the window (runs/release_1_2_b.rst, section 4); and in releases 1.2 and 1.3 the ECO's size step on octave SRAM 0 lengthened its lead by 0.016 and 0.017 ns where a 0.03 ns shortening was expected, so a second round gave it a stage (runs/release_1_3.rst, section 1).
-- The lead aims fitted after release 1.1 put all 14 leads within 0.703 to 0.789 ns before any ECO in trial lead_aims, but they rest on one tree and one placement and have not been through the ECO and sign-off (runs/lead_aims.rst).
-- Global-route parasitics read the planned tree's clock later than extraction, and runs release_1_1 and release_1_1_b only reported their 15 missed global-route clock targets (doc/flow.rst, section 5.7).
-- The ECO's branch-spacing step, added after release 1.1, lengthened octave SRAMs 0 and 3 by only 0.010 and 0.037 ns in trial spacing_eco, and 6 of 14 pins stayed outside (runs/spacing_eco.rst).
-- The ECO's other lead steps all shorten a lead, and in run release_1_1_b octave SRAM 5's two size steps moved its lead by +0.015 and -0.033 ns against -0.04 and -0.06 ns expected (runs/release_1_1_b.rst, section 3).
-- Until b2aa77d the ECO set SRAM leads only from its second round, so run release_1_1 set none, and taking a stage out stopped with GRT-0703 on the routed database (runs/release_1_1.rst, section 4, and runs/eco_lead_trial.rst).
+- CI (`.ci/run` in a fresh clone with an empty HOME) passed at 03431bc (`ci: 5 passed, 0 failed`, steps 1,082 s). CI stops at global placement, so the clock tree, routing and the ECO are not part of it.
 - OpenSTA's violation count treats a limit slack within about 1 fF as zero, so the ECO judges a five-decimal listing instead, and its stop on a short or unreadable listing has not been seen to act (runs/release_1_1.rst, section 5, and doc/flow.rst, section 4.12).
-- Two ECO runs on one routed database differed in release 1.0, and after two causes were removed run release_1_1's two ECOs gave the same DEF, as did release_1_3's, but which cause acted was not traced (doc/flow.rst, section 4.12).
-- Run release_1_2_b took 3 h 10 min of flow and about 40 min of sign-off, against 7 h 37 min and 89 min for run release_1_1_b. Detailed route (93 min, 20 iterations for its last marker) and the ECO (36 min for two rounds) are most of it (runs/release_1_2_b.rst, section 1, and runs/run_time.rst). The ECO of run release_1_3 took 48 min, 22 of them in the antenna repair's router call (runs/release_1_3.rst, section 1).
-- The ECO's third round buffered nothing in release_1_0 and release_1_0_b, because its pins lay on nets whose drivers were already the strongest, and the reroute cleared them (runs/release_1_0.rst, section 2).
-- Global route of release_1_0_b read -0.90 ns on the register read mux, from a net across octave SRAM 5 and two crossing clock nets, where run release_1_1 read +1.086 ns (runs/release_1_0_timing.rst, section 3).
-- The stage margins in use (2.18, 2.06 and 0.79 ns) are each the worst loss of one run, release_1_2, and placement and the tree stage cannot reach them (1,170 and 5,529 endpoints left under them in run release_1_2_b), so the check judges only the endpoints that do. No endpoint of release_1_2_b ended within 0.5 ns of failing on its routed extraction, so that run gives nothing to refit from, and `make margins` on such a run writes zero margins. The placement estimate's bias (signal capacitance a quarter low, wire delay half again high) was measured but not fitted out (doc/flow.rst, section 5.5, runs/trial_a12.rst, runs/release_1_0_timing.rst, section 4).
-- Two routes of one tree put the octave SRAM leads 0.034 ns apart on average, of the order of the half window, and the ECO's only step that shortens a lead by less than a whole stage is sizing a `sg13g2_buf_8` clock buffer down, since sizing a `sg13g2_buf_16` down moved leads the wrong way in three runs, so trial eco_calls left 8 of 14 pins outside (doc/flow.rst, sections 4.12 and 5.7, runs/run_time.rst).
-- Design repair on global-route parasitics, tried to spare the ECO's first round, ended the stage at -2.76 ns after its legalization moved buffers up to 125 um, and was taken out again (doc/flow.rst, section 4.10).
+- Two ECO runs on one routed database differed in release 1.0; after two causes in the script were removed, the ECO repeat has given equal DEFs in runs release_1_1, release_1_3 and release_1_5, but which cause acted was not traced (doc/flow.rst, section 4.12).
+- Run release_1_5 took about 30 min to the clock tree, 10 min of global route, 70 min of detailed route, 47 min of ECO (19 of them in the antenna repair) and 53 min of own checks and sign-off side by side, of which sign-off's DRC group took 2,720 s (runs/release_1_5.rst, section 1).
+- The stage margins in use (2.18, 2.06 and 0.79 ns) are each the worst loss of one run, release_1_2, and placement and the tree stage cannot reach them, so the check judges only the endpoints that do. The placement estimate's bias (signal capacitance a quarter low, wire delay half again high) was measured but not fitted out (doc/flow.rst, section 5.5, runs/trial_a12.rst, runs/release_1_0_timing.rst, section 4).
 - The ECO names the buffers that it inserts, because `insert_buffer` without names crashed OpenROAD (signal 11) and rebuffering failed on those nets with RSZ-0075 (doc/flow.rst, section 4.12).
 - The TDEV accumulator and term counter saturation are proven on their units (`make formal`) rather than reached by the testbench, and the TDEV proof takes the unit's square as given (doc/design_review.rst, section 1, finding 17).
 - The testbench cannot show a same-cycle SRAM port collision, which the X-check monitor covers instead (doc/design_review.rst, section 1, finding 16).
 - Of the findings on the two-tree clock, the strips beside the rows are not blocked and no skew window holds the registers on paths between the trees (doc/design_review.rst, section 2).
 - Of the findings on the gate trunk, the trunk is not repeated beyond 800 um, no window holds each gate's lateness, and no check counts clock buffers without loads (doc/design_review.rst, section 3).
-- The release checks of 1.1, 1.2 and 1.3 did not run the kit's extra DRC rules (over 10,000 cells) and did not check density (runs/release_1_1_b.rst, section 4, runs/release_1_2_b.rst, section 3, and runs/release_1_3.rst, section 3).
-- Release 1.0 made again from a clean checkout failed sign-off on 26 slew pins that its ECO handed over, and the released layout meets setup only on the platform's older cell library, +0.152 against -0.094 ns on the kit's (doc/flow.rst, sections 3.1 and 4.12).
-- Release 1.0's own clock checks fail on three counts, with the latest sink at 2.734 ns, octave SRAMs 4 and 5 at 0.663 and 0.665 ns and 0.681 ns of clock slew (runs/release_1_0.rst, section 4).
-- Release 1.0's tree builder placed clock buffers as if the SRAM rows were open, so 44 clock nets crossed the south octave row and caused those misses, where release 1.1's planned tree crosses once (runs/cts_row_crossing.rst and runs/planned_tree.rst).
+- Sign-off did not check density (runs/release_1_5.rst, section 5).
+- Earlier releases keep the misses listed in the status table: release 1.0 made again from a clean checkout failed sign-off on 26 slew pins that its ECO handed over, met setup only on the platform's older cell library, and failed its own clock checks on three counts (runs/release_1_0.rst, section 4, and doc/flow.rst, sections 3.1 and 4.12); releases 1.1 to 1.3 were signed off without the kit's extra DRC rules; and release 1.3's GDS breaks the kit's antenna rule at octave SRAM 0's `A_ADDR[8]`.
 
 ## Documents
 
@@ -181,7 +167,7 @@ they must. No item is pending, so the project has no `signoff/pending` file.
 |---|---|
 | doc/specification.rst | The plan: units, pipeline, memories, size, clocks, budgets, floorplan, power grid, clock tree, scan |
 | doc/interface.rst | Ports, formats, reset outcomes, ordering rules and the register map |
-| doc/integration.rst | What the chip must provide around the block, with the figures of release 1.3 |
+| doc/integration.rst | What the chip must provide around the block, with the figures of release 1.5 |
 | doc/flow.rst | The flow: stages, settings and their derivation, checks, run costs |
 | doc/design_review.rst | Faults found in the plan, their fixes and covers |
 | runs/ | The run table (runs.csv), sign-off figures (signoff.csv) and a record of each run that decided something |
