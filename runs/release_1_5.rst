@@ -102,21 +102,15 @@ section 4.12).
 3 The ECO at 03431bc
 --------------------
 
-============================  =================  ==================  ================
-Branch                        Round 1            Round 2             After the rounds
-============================  =================  ==================  ================
-octave SRAM 0                 0.819 ns; repeater 0.758 ns            0.760 ns
-                              to ``sg13g2_buf_8``
-                              (0.766 timed)
-octave SRAM 3                 0.804 ns; repeater 0.665 ns; repeater  0.732 ns
-                              to ``sg13g2_buf_8`` back to
-                              (0.764 timed)      ``sg13g2_buf_16``
-                                                 (0.709 timed)
-octave SRAM 4                 0.831 ns; stage    0.678 ns; clock     0.721 ns
-                              (0.671 expected)   buffer to
-                                                 ``sg13g2_buf_8``
-                                                 (0.713 timed)
-============================  =================  ==================  ================
+- Octave SRAM 0: 0.819 ns in round 1, its repeater resized to
+  ``sg13g2_buf_8`` (0.766 ns timed); 0.758 ns in round 2; 0.760 ns after
+  the rounds.
+- Octave SRAM 3: 0.804 ns in round 1, its repeater resized to
+  ``sg13g2_buf_8`` (0.764 ns timed); 0.665 ns in round 2, the repeater set
+  back to ``sg13g2_buf_16`` (0.709 ns timed); 0.732 ns after the rounds.
+- Octave SRAM 4: 0.831 ns in round 1, a stage added (0.671 ns expected);
+  0.678 ns in round 2, its clock buffer resized to ``sg13g2_buf_8``
+  (0.713 ns timed); 0.721 ns after the rounds.
 
 Octave SRAM 0's repeater moved its lead by -0.061 ns against -0.053 ns
 timed, and octave SRAM 3's by -0.139 ns against -0.040 ns; undoing the
@@ -169,3 +163,17 @@ second ECO whose DEF equals the first (188,515 components), and the copy
 with one component moved failed. Sign-off's DRC group noted that density
 was not checked.
 
+
+6 Release check
+---------------
+
+The release check was ``signoff run signoff/derby_dmap.toml --release -j
+12`` in a fresh clone beside the project's lock, with a copy of this run's
+build folder, at 6ac032e, the commit that adds this record and runs/signoff.csv's
+figures. It printed ``SIGNOFF PASS derby_dmap: 30 passed; not applicable:
+frozen, rebuilt, levels, faults`` after about 14 minutes. Its lock group
+passed (2 of 2 items), its goals group 3 of 3 and its record group 18 of 18
+(hold 0.058235 ns, setup 0.68511 ns, power 86.819 mW). Its DRC group noted
+that the kit's extra rules were not run (a release of over 10,000 cells)
+and that density was not checked; sign-off within ``make signoff`` ran the
+full deck of 862 rules on the same GDS and passed it.

@@ -102,4 +102,4 @@ release_1_3,2026-12-29,be031bb,eco,0.625,,0.021,,,,on release_1_2_b's routed dat
 release_1_3,2026-12-29,be031bb,signoff,0.625,,0.021,0,0,1157242,SIGNOFF PASS 28 groups; power 86.90 mW; make signoff: 15 passed 0 failed; every SRAM lead 0.701 to 0.785 ns; signoff --release on 6f65d13: SIGNOFF PASS 30 groups
 release_1_4,2026-12-30,cc2be25,signoff,0.468,,0.051,0,0,1173590,antenna diodes beside every SRAM input and SRAM-driven gate (2760 before groute); SIGNOFF PASS 28 groups; power 86.91 mW; strict antenna 0 markers; make signoff: 16 passed 1 failed (insertion: 6 SRAM pins 0.695 to 0.813 ns); release check not run
 release_1_5,2026-12-31,ad747cb,eco,0.685,,0.058,0,0,1173354,first ECO on the routed database; octave SRAM 0 left at 0.814 ns (no resize on short nets delays it); SIGNOFF PASS 29 groups on its GDS; its report overwritten by a later make that took the ECO as out of date
-release_1_5,2026-12-31,03431bc,signoff,0.685,,0.058,0,0,1173478,from an empty build folder (stages to route at ad747cb); ECO resized two repeaters on long nets; SIGNOFF PASS 28 groups; power 86.82 mW; strict antenna 0 markers; make signoff: 17 passed 0 failed; SRAM leads 0.717 to 0.795 ns; eco-repeat equal DEFs
+release_1_5,2026-12-31,03431bc,signoff,0.685,,0.058,0,0,1173478,from an empty build folder (stages to route at ad747cb); ECO resized two repeaters on long nets; SIGNOFF PASS 28 groups; power 86.82 mW; strict antenna 0 markers; make signoff: 17 passed 0 failed; SRAM leads 0.717 to 0.795 ns; eco-repeat equal DEFs; signoff --release on 6ac032e: SIGNOFF PASS 30 groups

@@ -31,7 +31,7 @@ of the machine's `signoff` is signed off.
 
 | Release | Commit | Run | Verdict | Open |
 |---|---|---|---|---|
-| 1.5 | 03431bc (flow), records at the commit that adds runs/release_1_5.rst | release_1_5 | own `signoff run` in `make signoff`: SIGNOFF PASS, 28 groups; the release check, `signoff run --release` in a fresh clone at 6ac032e, has no recorded result yet | none of the block's own checks fails; capture SRAM 0's clock lead (0.795 ns) lies 5 ps inside its window |
+| 1.5 | 03431bc (flow), records at the commit that adds runs/release_1_5.rst | release_1_5 | `signoff run --release -j 12` in a fresh clone at 6ac032e: SIGNOFF PASS, 30 groups, about 14 min (runs/release_1_5.rst, section 6); in `make signoff`: SIGNOFF PASS, 28 groups, with the kit's full DRC deck | none of the block's own checks fails; capture SRAM 0's clock lead (0.795 ns) lies 5 ps inside its window |
 | 1.4 | cc2be25 (flow), records at the commit that adds runs/release_1_4.rst | release_1_4 | own `signoff run` in `make signoff`: SIGNOFF PASS, 28 groups; the release check was not run | own insertion check: 6 of 14 SRAM clock pins outside 0.70 to 0.80 ns (0.695 to 0.813 ns); strict antenna check 0 markers (runs/release_1_4.rst) |
 | 1.3 | be031bb (ECO), the RTL and other flow files of 180077e, records at the commit that adds runs/release_1_3.rst | release_1_3 | `signoff run --release -j 4` in a fresh clone at 6f65d13: SIGNOFF PASS, 30 groups, 1,115 s (runs/release_1_3.rst, section 3) | its GDS breaks the kit's antenna rule on octave SRAM 0's `A_ADDR[8]` (250 on Metal2 against 200) when the SRAMs' own gates are read and a diode or driver counts only from the metal that joins it; the strict antenna check was made after it and not run on its GDS here. Fast hold +0.021 ns, capture SRAM 1's lead inside its window by about 1 ps |
 | 1.2 | 180077e (RTL and flow), records at the commit that adds runs/release_1_2_b.rst | release_1_2_b | `signoff run --release -j 4` in a fresh clone at 6afd031 and again at a85bf65: SIGNOFF PASS, 30 groups (runs/release_1_2_b.rst, section 3) | own insertion check: capture SRAM 1 leads by 0.700 ns, under 0.70 by less than 0.5 ps |
@@ -158,7 +158,7 @@ they must. No item is pending, so the project has no `signoff/pending` file.
 - The testbench cannot show a same-cycle SRAM port collision, which the X-check monitor covers instead (doc/design_review.rst, section 1, finding 16).
 - Of the findings on the two-tree clock, the strips beside the rows are not blocked and no skew window holds the registers on paths between the trees (doc/design_review.rst, section 2).
 - Of the findings on the gate trunk, the trunk is not repeated beyond 800 um, no window holds each gate's lateness, and no check counts clock buffers without loads (doc/design_review.rst, section 3).
-- Sign-off did not check density (runs/release_1_5.rst, section 5).
+- Sign-off did not check density, and the release check does not run the kit's extra DRC rules on a release of over 10,000 cells; sign-off within `make signoff` ran the full deck on release 1.5's GDS (runs/release_1_5.rst, sections 5 and 6).
 - Earlier releases keep the misses listed in the status table: release 1.0 made again from a clean checkout failed sign-off on 26 slew pins that its ECO handed over, met setup only on the platform's older cell library, and failed its own clock checks on three counts (runs/release_1_0.rst, section 4, and doc/flow.rst, sections 3.1 and 4.12); releases 1.1 to 1.3 were signed off without the kit's extra DRC rules; and release 1.3's GDS breaks the kit's antenna rule at octave SRAM 0's `A_ADDR[8]`.
 
 ## Documents
